@@ -1,0 +1,434 @@
+=================
+eu_regfile plan
+=================
+
+eu_regfile is the general register file and operand collector of one GPU
+execution unit. It holds 8 threads of 64 registers of 512 bits (16 lanes of
+32 bits, 32 KB in all) and hands up to three source operands per instruction
+to the ALU at 850 MHz. A source is direct, where lane l reads dword l of one
+register, or a gather, where every lane reads its own dword of the thread's
+1,024-dword file. Port behaviour is specified in the interface document
+(doc/interface.rst). This document is the implementation plan: levels, units,
+pipeline, clocking, floorplan and the budgets behind them.
+
+The block is built in ASAP7 on the yield-approved cell list, with
+SystemVerilog RTL, synthesis through OpenROAD-flow-scripts and our own
+OpenROAD stages after it.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - eu_regfile (top)
+     - 1
+     - intake, address add, lane address table, 16 row pickers with credits,
+       return bus, in-order release, AHB-Lite registers and crossings, port
+       buffers
+   * - bank_pair (partition)
+     - u_pair0 to u_pair7
+     - banks 2p and 2p+1 with their request and write queues, lanes 2p and
+       2p+1 of every collector, the output registers of those lanes
+
+bank_pair is instantiated with no parameter override and the eight copies are
+identical. A partition learns nothing about its position except through its
+inputs: the top slices the return bus lane masks and the writeback lanes for
+it.
+
+The sizing parameter is ``COLLECTORS`` in the RTL package (6 to 12). Its
+value and the cell counts that set it are recorded in runs/.
+
+Storage
+=======
+
+Bank b (0 to 15) holds lane b of every register in two fakeram7_256x34
+SRAMs, even registers in one (SRAM 0) and odd registers in the other
+(SRAM 1). The row is ``{thread[2:0], reg[5:1]}``. Each word is 32 data bits
+and two even-parity bits, bit 32 for bits 15:0 and bit 33 for bits 31:16.
+Parity is generated on write and checked at the bank output register on every
+read. Lane enables are bank write enables.
+
+Pipeline
+========
+
+Edges are counted from the edge that accepts an instruction (edge 0) into an
+idle block with opnd_ready high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - direct, 3 sources
+     - gather, 3 sources, conflict-free
+   * - accepted into the issue register
+     - 0
+     - 0
+   * - address add (48 adders), table write
+     - none
+     - 1
+   * - same-register matrix loaded into the pickers
+     - none
+     - 2
+   * - first request registered
+     - 1
+     - 3
+   * - SRAM captures the address
+     - 2
+     - 4
+   * - bank output register
+     - 3
+     - 5
+   * - slot captures from the return bus
+     - 4
+     - 6
+   * - last source's slot
+     - 6
+     - 8
+   * - operand set loaded (opnd_valid seen high one edge later)
+     - 7 (limit 8)
+     - 9 (limit 11)
+
+The one cycle of slack on the direct path and the two on the gather path are
+used by two rules below: a bank may fall one cycle behind, and the release is
+in order. Neither is allowed to use more.
+
+Intake
+------
+
+The issue register sits at the west end of the strip, beside the issue pins.
+It allocates the next collector in ring order. issue_ready is registered and
+is computed from the state after the current edge:
+
+* the core reset copy and the rst_n pin are both high (the pin term makes
+  the ready fall at the edge where rst_n is first sampled low),
+* no clear sweep is commanded or running,
+* a collector is free after counting one accepted at this edge,
+* no pick of an earlier source remains after the next edge,
+* no bank reports write pressure (``wb_urgent``).
+
+The fourth term is the backlog rule. A direct instruction accepted at edge a
+makes its first pick in the cycle after a, so it must find the pickers free.
+The intake keeps a count of the direct sources still to pick. A gather's pick
+count is not known until its matrix is built, so after a gather is accepted
+issue_ready stays low until the pickers hold the last source and report that
+every bank has one register left to serve. That costs one idle picker cycle
+after each gather and keeps every instruction within its limit, because no
+instruction waits for earlier picks. Counting only waiting sources would let a
+direct instruction accepted behind a 16-row gather wait 16 cycles.
+
+A sustained two-source direct stream still runs at one instruction every two
+cycles: the instruction accepted at edge a picks at a+1 and a+2, and the next
+is accepted at a+2.
+
+Address add and lane address table
+----------------------------------
+
+48 ten-bit adders (16 lanes, 3 sources) add the immediate to each lane
+address for gather sources, and write the table entry of that collector
+source at edge 1. The table has one entry per collector source (3 x
+COLLECTORS), each 16 lanes of 10 bits. Table entries are clock gated and open
+only when written.
+
+Row pickers
+-----------
+
+The sixteen pickers, one per bank, all work on the same source: the oldest
+source not yet picked. For a gather the state is the source's lane addresses,
+the same-register matrix ``M[i][j]`` (lanes i and j have the same full 10-bit
+dword address, so the same bank, SRAM and row) and a 16-bit pending mask.
+Each cycle the picker of bank b takes the lowest pending lane in bank b,
+requests its SRAM and row with the lane mask of every pending lane that has
+the same address, and clears those lanes from the pending mask. The matrix is
+built the cycle before the source enters the pickers, from the table, so the
+one-cycle loop is only pending mask, first-lane select, matrix row and clear.
+
+Comparing the full address matters. With lane addresses ``16*l``, every lane
+is in bank 0, and lanes 0 and 1 read registers 0 and 1, which sit on row 0 of
+two different SRAMs. They need two reads.
+
+A direct source needs no matrix. It is picked straight from the issue
+register or the direct source queue in one cycle, lane b from bank b.
+
+Each pick is registered and sent to the bank's request queue in the
+partition with SRAM, row, tag (collector and source) and lane mask. The top
+keeps a credit counter per bank, 4 at reset. A pick spends a credit and the
+partition's dequeue pulse (``req_credit``) returns it. A bank without credit
+holds all sixteen pickers, so no request is dropped.
+
+Banks
+-----
+
+Each bank has a request queue of 4 and a write queue of 4 for each SRAM.
+Each cycle each SRAM of the bank does one of these:
+
+* read the head request, when it addresses this SRAM,
+* write the head of its write queue,
+* nothing.
+
+Rules, in priority order:
+
+#. A forced write takes the bank for one cycle and the head request waits. A
+   write is forced when it has waited 8 cycles or its queue is full, and the
+   bank is not behind (its request queue holds at most the head request).
+#. Otherwise the head request is read. If a queued write for the same SRAM
+   and row exists, the read data is taken from the youngest such write
+   (forwarding), and the write stays queued.
+#. The SRAM that is not read writes the head of its write queue.
+
+Forwarding replaces the plan's earlier rule that made the read wait for a
+matching write, which could add a cycle to an accepted read. The forced write
+can still delay one read, so a bank can fall one cycle behind. It cannot fall
+further, since a behind bank forces no write, and it catches up in the first
+cycle without a new request. The write-pressure report (``wb_urgent``: a
+write that has waited 8 cycles or a full queue) holds issue_ready low, which
+gives the bank those idle cycles. Writes therefore cannot starve, and an
+accepted read is delayed by one cycle at most.
+
+Because a bank can run one cycle behind the others, two banks can return data
+for the same lane from two different sources at one edge. The collector slots
+therefore select by tag.
+
+Clear sweep
+-----------
+
+On the SWEEP command the top lowers both readies, waits until the pickers are
+idle, every credit is back, every bank pipeline is empty and every write queue
+is empty (``wb_empty``), then pulses ``wb_sweep``. Each partition then writes
+zero with good parity to row 0 to 255 of both SRAMs of both banks, one row per
+cycle. The top counts the same 256 cycles and sets SWEEP_DONE.
+
+Return bus and collector slots
+------------------------------
+
+Each bank's output register holds valid, tag, 32 data bits and the 16-bit
+lane mask. The top carries all sixteen to all eight partitions in one cycle,
+and gives partition p bits 2p and 2p+1 of each mask. The slot for collector c,
+source s and lane l captures bank b's data when bank b is valid, its tag is
+(c, s) and its mask has lane l. Each slot has its own clock gate, enabled by
+that capture.
+
+Release
+-------
+
+Collectors are released in acceptance order. Every partition keeps the same
+allocation and release pointers as the top, driven by ``coll_alloc`` and by
+the release itself, and the core reset clears them all. Each partition
+reports ``coll_head_done`` when its slots of the head collector are complete,
+the top ANDs the eight reports with its own record of the head, and returns
+the result as ``coll_all_done``. The output registers load when
+``coll_all_done`` is high and opnd_valid is low or opnd_ready is high. The
+same expression advances the release pointers. opnd_ready is used
+unregistered, by the top and by each partition's output stage, where it drives
+only the output clock gates. A registered ready would let an operand set go
+out twice.
+
+The output register of a none source is loaded with zero.
+
+Parity errors
+-------------
+
+The partition checks both halfword parities at the bank output register and
+reports ``perr_valid`` with the SRAM and row one edge later. The top keeps the
+flag, the log of the first error and the saturating count.
+
+AHB registers and crossings
+---------------------------
+
+The registers live in the hclk domain. Control reaches the core as a held
+word (CTRL and the command request bits) with a four-phase request and
+acknowledge handshake through two-flop synchronizers, started again whenever
+the previous one completes, so the core's copy converges to the current
+value after either reset. Status and counters reach hclk as a snapshot with
+the same kind of handshake.
+
+Each command is a request bit in the word. The AHB side keeps a command in
+three states: idle (bit 0), requested (bit 1, until the snapshot shows the
+core's acknowledge) and finishing (bit 0, until the snapshot shows the
+acknowledge withdrawn). The core performs a command when a captured word has
+its bit set and its acknowledge is clear, sets the acknowledge, and clears it
+when a word arrives with the bit clear. A held level cannot therefore start a
+second sweep after a core reset, and a short request cannot be lost behind a
+running handshake.
+
+While the core is in reset the hclk side shows reset values for the snapshot,
+from a synchronized copy of the core reset.
+
+Resets
+------
+
+rst_n is registered once and the core logic is reset from that copy; the
+partitions receive the copy on their rst_n port. issue_ready, wb_ready and
+opnd_valid are registered from the pin and the copy together. Every clock
+gate is open while the core reset copy is low, so the reset reaches every flop
+behind a closed gate.
+
+Units and files
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - function
+   * - eu_regfile
+     - top
+     - port registers, return bus, partition instances
+   * - eu_intake
+     - top
+     - issue register, allocation, backlog rule, direct source queue
+   * - eu_addr_table
+     - top
+     - address add and lane address table
+   * - eu_pickers
+     - top
+     - matrix, sixteen row pickers, credits, request registers
+   * - eu_release
+     - top
+     - head record, release, opnd_valid
+   * - eu_core_ctrl
+     - top
+     - sweep sequencer, parity flag and log, counters
+   * - eu_ahb_regs
+     - top
+     - AHB-Lite registers and both crossings
+   * - bank_pair
+     - partition
+     - two banks, collector slots, output registers
+   * - eu_bank
+     - partition
+     - request queue, write queues, SRAM pair, parity, output register
+   * - eu_slots
+     - partition
+     - slots of one lane in every collector source, with their select
+   * - eu_sram
+     - wrapper
+     - fakeram7_256x34
+   * - eu_clock_gate
+     - wrapper
+     - ICGx1_ASAP7_75t_R
+   * - eu_sync
+     - wrapper
+     - two-flop synchronizer
+
+Partition ports
+===============
+
+p is the partition index, j the local bank (0 or 1, bank 2p+j), l the local
+lane (0 or 1, lane 2p+l). Fields of bank j or lane l sit at index j or l of
+each bus. All outputs come from registers except ``coll_head_done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - the top's registered copy of the core reset
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     - scan controls
+   * - scan_in, scan_out
+     - in, out
+     - 2 each
+     - the partition's two scan chains
+   * - req_valid
+     - in
+     - 2
+     - a request for bank j this cycle
+   * - req_sram, req_row, req_tag, req_mask
+     - in
+     - 2, 16, 12, 32
+     - SRAM, row, tag and 16-lane mask of each request
+   * - req_credit
+     - out
+     - 2
+     - one pulse per request dequeued by bank j
+   * - rd_valid, rd_tag, rd_mask, rd_data
+     - out
+     - 2, 12, 32, 64
+     - bank output registers, to the return bus
+   * - ret_valid, ret_tag
+     - in
+     - 16, 96
+     - return bus, every bank
+   * - ret_mask
+     - in
+     - 32
+     - bank b's mask bits for lanes 2p and 2p+1 in bits 2b+1:2b
+   * - ret_data
+     - in
+     - 512
+     - bank b's dword in bits 32b+31:32b
+   * - wb_valid
+     - in
+     - 1
+     - a writeback is accepted at this edge
+   * - wb_thread, wb_reg, wb_lane_en, wb_data
+     - in
+     - 3, 6, 2, 64
+     - the writeback's fields for lanes 2p and 2p+1
+   * - wb_inject
+     - in
+     - 2
+     - store bad parity in bank j
+   * - wb_sweep
+     - in
+     - 1
+     - start the 256-row clear sweep at the next edge
+   * - wb_room
+     - out
+     - 2
+     - both write queues of bank j can take the writebacks that may still
+       arrive before wb_ready falls
+   * - wb_empty
+     - out
+     - 2
+     - bank j has no queued write
+   * - wb_urgent
+     - out
+     - 2
+     - bank j has a write that has waited 8 cycles or a full queue
+   * - coll_alloc
+     - in
+     - 1
+     - allocate the next collector (high in the cycle after the accepting
+       edge)
+   * - coll_used
+     - in
+     - 3
+     - sources of the allocated instruction that are not none
+   * - coll_head_done
+     - out
+     - 1
+     - the head collector exists and its slots here are complete
+   * - coll_all_done
+     - in
+     - 1
+     - every partition and the top report the head complete
+   * - opnd_ready
+     - in
+     - 1
+     - the port, unregistered
+   * - opnd_data0, opnd_data1, opnd_data2
+     - out
+     - 64 each
+     - output registers of lanes 2p and 2p+1
+   * - perr_valid, perr_sram, perr_row
+     - out
+     - 2, 2, 16
+     - parity error at bank j's output register, with its SRAM and row

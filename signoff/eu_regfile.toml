@@ -1,0 +1,32 @@
+include = "signoff/eu_regfile.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/eu_regfile/1_synth.v"
+odb = "build/eu_regfile/6_final.odb"
+gds = "build/eu_regfile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eu_regfile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eu_regfile_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "bank_pair"
+lef = "build/bank_pair/views/bank_pair.lef"
+gds = "build/bank_pair/6_final.gds"
+lib = { slow = "build/bank_pair/views/bank_pair_slow.lib", fast = "build/bank_pair/views/bank_pair_fast.lib", typical = "build/bank_pair/views/bank_pair_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after global placement"
