@@ -1,0 +1,178 @@
+// Clear sweep sequencer, parity error record and the port counters. A sweep
+// first waits until no read or write is left anywhere in the banks, then
+// pulses wb_sweep and counts the rows that every bank writes. The parity
+// reports are registered once before they update the flag, log and count.
+
+module eu_core_ctrl
+  import eu_regfile_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          core_rst_n,
+
+  input  logic                          sweep_start,
+  output logic                          sweep_busy,
+  output logic                          sweep_done,
+  output logic                          wb_sweep,
+  input  logic                          pickers_idle,
+  input  logic                          credits_full,
+  input  logic [BANKS-1:0]              rd_valid,
+  input  logic [BANKS-1:0]              wb_empty,
+
+  input  logic                          perr_clear,
+  input  logic [BANKS-1:0]              perr_valid,
+  input  logic [BANKS-1:0]              perr_sram,
+  input  logic [BANKS-1:0][ROW_W-1:0]   perr_row,
+  output logic                          perr_flag,
+  output logic [12:0]                   perr_log,
+  output logic [15:0]                   perr_count,
+
+  input  logic                          issue_accept,
+  input  logic                          wb_accept,
+  input  logic                          opnd_take,
+  output logic [31:0]                   issue_count,
+  output logic [31:0]                   wb_count,
+  output logic [31:0]                   opnd_count
+);
+
+  // The bank starts writing one edge after wb_sweep, so its last row is
+  // written at the edge where the count reaches ROWS.
+  localparam int SWEEP_COUNT_W = 9;
+  localparam int QUIET_CYCLES = 2;
+
+  typedef enum logic [1:0] {
+    SWEEP_IDLE,
+    SWEEP_DRAIN,
+    SWEEP_CLEAR
+  } sweep_state_t;
+
+  sweep_state_t             sweep_state;
+  logic                     sweep_again;
+  logic [SWEEP_COUNT_W-1:0] sweep_count;
+  logic                     quiet;
+
+  assign quiet = pickers_idle & credits_full & ~|rd_valid & &wb_empty;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sweep_state <= SWEEP_IDLE;
+      sweep_busy <= 1'b0;
+      sweep_done <= 1'b0;
+      sweep_again <= 1'b0;
+      sweep_count <= '0;
+      wb_sweep <= 1'b0;
+    end else begin
+      wb_sweep <= 1'b0;
+
+      case (sweep_state)
+        SWEEP_IDLE: begin
+          if (sweep_start) begin
+            sweep_state <= SWEEP_DRAIN;
+            sweep_busy <= 1'b1;
+            sweep_done <= 1'b0;
+            sweep_count <= '0;
+          end
+        end
+
+        SWEEP_DRAIN: begin
+          sweep_again <= 1'b0;
+          if (!quiet) begin
+            sweep_count <= '0;
+          end else if (sweep_count == SWEEP_COUNT_W'(QUIET_CYCLES - 1)) begin
+            sweep_state <= SWEEP_CLEAR;
+            sweep_count <= '0;
+            wb_sweep <= 1'b1;
+          end else begin
+            sweep_count <= sweep_count + 1'b1;
+          end
+        end
+
+        SWEEP_CLEAR: begin
+          sweep_count <= sweep_count + 1'b1;
+          if (sweep_start) begin
+            sweep_again <= 1'b1;
+          end
+          if (sweep_count == SWEEP_COUNT_W'(ROWS)) begin
+            sweep_count <= '0;
+            if (sweep_again || sweep_start) begin
+              sweep_state <= SWEEP_DRAIN;
+            end else begin
+              sweep_state <= SWEEP_IDLE;
+              sweep_busy <= 1'b0;
+              sweep_done <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          sweep_state <= SWEEP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // parity reports, registered at the strip
+  logic [4:0]  perr_number;
+  logic [12:0] perr_first;
+  logic [4:0]  perr_number_q;
+  logic [12:0] perr_first_q;
+
+  always_comb begin
+    perr_number = '0;
+    perr_first = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      perr_number = perr_number + 5'(perr_valid[b]);
+      if (perr_valid[b]) begin
+        perr_first = {perr_row[b], perr_sram[b], 4'(b)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      perr_number_q <= '0;
+      perr_first_q <= '0;
+    end else begin
+      perr_number_q <= perr_number;
+      perr_first_q <= perr_first;
+    end
+  end
+
+  // flag, log and saturating count, keeping an error that arrives with the clear
+  logic        flag_kept;
+  logic [15:0] count_kept;
+  logic [16:0] count_sum;
+
+  assign flag_kept = perr_flag & ~perr_clear;
+  assign count_kept = perr_clear ? '0 : perr_count;
+  assign count_sum = {1'b0, count_kept} + 17'(perr_number_q);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      perr_flag <= 1'b0;
+      perr_log <= '0;
+      perr_count <= '0;
+    end else begin
+      perr_flag <= flag_kept | (perr_number_q != '0);
+      if (!flag_kept && perr_number_q != '0) begin
+        perr_log <= perr_first_q;
+      end else if (perr_clear) begin
+        perr_log <= '0;
+      end
+      perr_count <= count_sum[16] ? 16'hffff : count_sum[15:0];
+    end
+  end
+
+  // port counters
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      issue_count <= '0;
+      wb_count <= '0;
+      opnd_count <= '0;
+    end else begin
+      issue_count <= issue_count + 32'(issue_accept);
+      wb_count <= wb_count + 32'(wb_accept);
+      opnd_count <= opnd_count + 32'(opnd_take);
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// Simulation model of fakeram7_256x34 with a plain write
+
+module fakeram7_256x34 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg  [33:0] rd_out;
+  input       [7:0]  addr_in;
+  input              we_in;
+  input       [33:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [33:0] mem [0:255];
+
+  // rd_out shows the old word on a write, as the kit model does
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
