@@ -293,7 +293,7 @@ ignored, and unmapped words read as zero.
      - CMD
      - RW
      - bit 0 SWEEP, bit 1 PERR_CLEAR. Writing 1 requests the command; the bit
-       reads 1 until the command is complete (see Commands). Writing 0 has no
+       reads 1 until the core has taken it (see Commands). Writing 0 has no
        effect.
    * - 0x0C
      - STATUS
@@ -307,19 +307,21 @@ ignored, and unmapped words read as zero.
    * - 0x14
      - PERR_COUNT
      - RO
-     - bits 15:0 parity errors since the last clear or core reset, saturating
+     - bits 15:0 parity errors since the last clear or core reset, saturating.
+       A source reads each distinct dword once, so a bad dword read by several
+       lanes of one gather source counts once.
    * - 0x18
      - ISSUE_COUNT
      - RO
-     - instructions accepted since the core reset, wrapping
+     - instructions accepted since the core reset, 32 bits, wrapping
    * - 0x1C
      - WB_COUNT
      - RO
-     - writebacks accepted since the core reset, wrapping
+     - writebacks accepted since the core reset, 32 bits, wrapping
    * - 0x20
      - OPND_COUNT
      - RO
-     - operand sets delivered since the core reset, wrapping
+     - operand sets delivered since the core reset, 32 bits, wrapping
 
 STATUS, PERR_LOG and the counters are a snapshot of the core. A read returns
 values that the core held at most 24 hclk cycles earlier (with clk running at
@@ -337,7 +339,8 @@ the core, which performs it once and acknowledges it. The bit then reads 1
 until the acknowledge has come back and been withdrawn, and a new write of 1
 is possible only after the bit reads 0; a write of 1 while the bit reads 1 is
 ignored. PERR_CLEAR clears the flag, PERR_LOG and PERR_COUNT. SWEEP starts a
-clear sweep.
+clear sweep, and the core acknowledges it when the sweep starts, so the bit
+can read 0 while the sweep still runs. STATUS.SWEEP_DONE tells when it ends.
 
 A completed command is never performed again. A core reset after the core has
 acted on a command, but before the bit reads 0, can make the core perform it a
@@ -363,14 +366,16 @@ rst_n and hresetn are independent. Either can be asserted at any time.
    * - event
      - outcome
    * - rst_n sampled low at edge e
-     - issue_ready, wb_ready and opnd_valid are low from edge e onwards. A
-       transfer at edge e on any core port is the last one. Instructions
-       accepted at or before edge e deliver no operands. A writeback accepted
-       at or before edge e may or may not be written. SRAM contents are kept.
-       The parity error flag, its log and the counters are cleared.
+     - issue_ready, wb_ready and opnd_valid are low after edge e. A transfer
+       at edge e on any core port is the last one, and an operand set
+       transferred at edge e is delivered. Instructions whose operand sets
+       have not been transferred by edge e deliver none. A writeback accepted
+       in the 64 edges up to edge e may or may not be written; earlier ones
+       are written. SRAM contents are kept. The parity error flag, its log and
+       the counters are cleared.
    * - rst_n sampled high again at edge r
-     - issue_ready and wb_ready can be high from edge r+1, so the first
-       transfer is at edge r+2 or later. The first issue or writeback
+     - issue_ready and wb_ready are high from edge r+1 unless another rule
+       holds them low, so the first transfer is at edge r+2. The first issue or writeback
        accepted then behaves as in a block just out of power-on, with the
        SRAM contents kept.
    * - hresetn low

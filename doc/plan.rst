@@ -128,10 +128,12 @@ Address add and lane address table
 ----------------------------------
 
 48 ten-bit adders (16 lanes, 3 sources) add the immediate to each lane
-address for gather sources, and write the table entry of that collector
-source at edge 1. The table has one entry per collector source (3 x
-COLLECTORS), each 16 lanes of 10 bits. Table entries are clock gated and open
-only when written.
+address for gather sources, and write the table entry of that source at
+edge 1. The backlog rule accepts an instruction only when every earlier
+source has been picked, so the table needs one entry per source of the
+current instruction, not one per collector source as first planned. Each
+entry is 16 lanes of 10 bits behind its own clock gate, which opens only when
+the entry is written.
 
 Row pickers
 -----------
@@ -173,7 +175,11 @@ Rules, in priority order:
 
 #. A forced write takes the bank for one cycle and the head request waits. A
    write is forced when it has waited 8 cycles or its queue is full, and the
-   bank is not behind (its request queue holds at most the head request).
+   bank is not behind: no request is held in its queue from an earlier
+   cycle. The request that arrives in this cycle may wait, one that has
+   already waited may not. Judging "behind" by queue occupancy alone lets a
+   bank catch up to one late request and then delay it again, two cycles in
+   all, which the bank queue model finds.
 #. Otherwise the head request is read. If a queued write for the same SRAM
    and row exists, the read data is taken from the youngest such write
    (forwarding), and the write stays queued.
@@ -186,7 +192,10 @@ further, since a behind bank forces no write, and it catches up in the first
 cycle without a new request. The write-pressure report (``wb_urgent``: a
 write that has waited 8 cycles or a full queue) holds issue_ready low, which
 gives the bank those idle cycles. Writes therefore cannot starve, and an
-accepted read is delayed by one cycle at most.
+accepted read is delayed by one cycle at most. A due write can still wait as
+long as the picks already accepted keep its SRAM busy, about 50 cycles behind
+a three-source gather with 16 registers in one bank, with wb_ready low
+meanwhile.
 
 Because a bank can run one cycle behind the others, two banks can return data
 for the same lane from two different sources at one edge. The collector slots
@@ -253,6 +262,17 @@ its bit set and its acknowledge is clear, sets the acknowledge, and clears it
 when a word arrives with the bit clear. A held level cannot therefore start a
 second sweep after a core reset, and a short request cannot be lost behind a
 running handshake.
+
+A command changes state on the AHB side only after a whole round since its
+last change: a word loaded after that change has been taken by the core, and
+a snapshot requested after that has come back. Otherwise a request word
+loaded at the edge that enters finishing can cross a core reset and make the
+core act again after CMD already reads 0, and a stale acknowledge could end
+the next command before the core saw it. For the same reason a request bit is
+kept out of the held word until one round has passed after hresetn, and
+neither handshake starts until 7 hclk cycles after hresetn, so that a late
+answer to a request from before the reset is not taken for a new one (this
+holds for clk down to about 270 MHz).
 
 While the core is in reset the hclk side shows reset values for the snapshot,
 from a synchronized copy of the core reset.
@@ -432,3 +452,55 @@ each bus. All outputs come from registers except ``coll_head_done``.
      - out
      - 2, 2, 16
      - parity error at bank j's output register, with its SRAM and row
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - clk
+     - clk
+     - 1.176 ns (850 MHz), setup uncertainty 35 ps, hold 8 ps
+     - 10 ns
+   * - hclk
+     - hclk
+     - 2.5 ns (400 MHz), asynchronous to clk
+     - 10 ns
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at
+both the slow and the fast corner for hold, with 5% on-chip variation on
+cells and nets. In func mode scan_en and test_mode are held low by case
+analysis; in shift mode both are high and every port has 40% of the 10 ns
+period each way.
+
+Crossings between hclk and clk are the control word and the status snapshot.
+Each is bounded by set_max_delay of one core period (1.176 ns) with the hold
+check removed, on the synchronizer first stages and on the held data that
+their request and acknowledge qualify. Nothing else crosses.
+
+Scan
+====
+
+Full scan. After synthesis every flip-flop is swapped for the SDFH cell of
+the same drive by a database script. SDFH has only QN, so each chain inverts
+once per flop. Chains are stitched by location after global placement, one
+clock domain per chain. Each partition has two chains, passed straight to
+top ports (scan_in and scan_out bits 2p and 2p+1). The top has four core
+chains (bits 16 to 19) and one hclk chain (bit 20). No chain ends on a
+synchronizer's first stage. Clock gates open on scan_en or test_mode.
+
+Cell list
+=========
+
+A build-time script derives the approved cells from the installed Liberty by
+function. It removes the fractional-drive logic cells (xp33, xp5, xp67) in
+every threshold voltage, keeping the fillers, and every AND-OR or OR-AND cell
+with a three-input group, and it gives the clock tree a list without SLVT
+cells. A per-level report counts cells by threshold voltage and banned
+instances by class. Both levels must have zero banned instances, tree, hold
+and repair buffers included, and at most 25% SLVT cells.

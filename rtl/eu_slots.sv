@@ -93,7 +93,11 @@ module eu_slots
       logic        filled_next;
 
       assign capture = first_source[K] || last_source[K];
-      assign captured = first_source[K] ? first_data : last_data;
+
+      // The AND-OR gives zero to a slot that matches neither candidate, which
+      // happens only while rst_n holds the gate open. The operand registers
+      // also load during reset, so this keeps another source's data out.
+      assign captured = (first_data & {32{first_source[K]}}) | (last_data & {32{last_source[K]}});
 
       eu_clock_gate u_gate (
         .clk         (clk),

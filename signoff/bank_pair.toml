@@ -23,3 +23,66 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after global placement"
+
+# partition port budgets, derived from the top's in the plan
+[[timing.port]]
+name = ["ret_*"]
+modes = ["func"]
+input_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["wb_valid", "wb_thread*", "wb_reg*", "opnd_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["wb_lane_en*", "wb_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["coll_all_done"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.991]
+
+[[timing.port]]
+name = ["coll_head_done"]
+modes = ["func"]
+output_ns = [0.0, 1.026]
+
+[[timing.port]]
+name = ["opnd_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]         # requests and control from the strip's registers
+output_ns = [0.0, 0.70]        # credits, write queue state and parity reports
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
