@@ -151,8 +151,17 @@ module bank_pair
   end
 
   // slots of both lanes
-  logic [SLOTS-1:0][31:0] slot_data [2];
-  logic [SLOTS-1:0]       slot_filled_next [2];
+  logic [SLOTS-1:0][31:0]    slot_data [2];
+  logic [SLOTS-1:0]          slot_filled [2];
+  logic [SLOTS-1:0]          slot_capture [2];
+  logic [BANKS-1:0][SLOTS-1:0] ret_slot;
+
+  // return tags decoded once for both lanes
+  for (genvar b = 0; b < BANKS; b++) begin : g_ret_slot
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+      assign ret_slot[b][k] = ret_tag[TAG_W*b +: TAG_W] == {COLL_W'(k / SOURCES), SRC_W'(k % SOURCES)};
+    end
+  end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [BANKS-1:0] lane_mask;
@@ -167,29 +176,56 @@ module bank_pair
       .test_enable      (test_enable),
       .ret_valid        (ret_valid),
       .ret_tag          (ret_tag),
+      .ret_slot         (ret_slot),
       .lane_mask        (lane_mask),
       .ret_data         (ret_data),
       .alloc            (alloc_onehot),
       .alloc_used       (coll_used),
       .slot_data        (slot_data[l]),
-      .slot_filled_next (slot_filled_next[l])
+      .slot_filled      (slot_filled[l]),
+      .slot_capture     (slot_capture[l])
     );
   end
 
   // head completion, registered
-  logic [COLLECTORS-1:0]   complete_next;
+  // The head pointers are early and the captures late, so each capture meets
+  // a decoded pointer in one AND-OR rather than a collector mux.
   logic [COLL_COUNT_W-1:0] count_after_alloc;
   logic                    head_stays_done;
   logic                    head_advances_done;
+  logic [1:0][SOURCES-1:0] head_ready;
+  logic [1:0][SOURCES-1:0] next_ready;
+  logic [COLLECTORS-1:0]   head_onehot;
+  logic [COLLECTORS-1:0]   next_onehot;
 
-  for (genvar c = 0; c < COLLECTORS; c++) begin : g_complete
-    assign complete_next[c] = (&slot_filled_next[0][SOURCES*c +: SOURCES])
-                            && (&slot_filled_next[1][SOURCES*c +: SOURCES]);
+  for (genvar c = 0; c < COLLECTORS; c++) begin : g_head_onehot
+    assign head_onehot[c] = head_ptr == COLL_PTR_W'(c);
+    assign next_onehot[c] = head_next_ptr == COLL_PTR_W'(c);
   end
 
+  always_comb begin
+    head_ready = '0;
+    next_ready = '0;
+    for (int l = 0; l < 2; l++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int c = 0; c < COLLECTORS; c++) begin
+          head_ready[l][s] = head_ready[l][s]
+                           | (head_onehot[c] & (slot_filled[l][SOURCES * c + s] | slot_capture[l][SOURCES * c + s]));
+          next_ready[l][s] = next_ready[l][s]
+                           | (next_onehot[c] & (slot_filled[l][SOURCES * c + s] | slot_capture[l][SOURCES * c + s]));
+        end
+      end
+    end
+  end
+
+  // An allocation into the head's place only happens when the ring is empty
+  // (head stays) or holds one collector (head advances); no slot of a fresh
+  // collector can capture yet, so only its none sources count.
   assign count_after_alloc = coll_count + COLL_COUNT_W'(coll_alloc);
-  assign head_stays_done = count_after_alloc != '0 && complete_next[head_ptr];
-  assign head_advances_done = count_after_alloc != COLL_COUNT_W'(1) && complete_next[head_next_ptr];
+  assign head_stays_done = count_after_alloc != '0
+                         && (alloc_onehot[head_ptr] ? !(|coll_used) : (&head_ready));
+  assign head_advances_done = count_after_alloc != COLL_COUNT_W'(1)
+                            && (alloc_onehot[head_next_ptr] ? !(|coll_used) : (&next_ready));
 
   // The release comes late through the top's AND, so it only picks between
   // the two precomputed results.

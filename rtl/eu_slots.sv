@@ -6,7 +6,8 @@
 // We select two candidates per lane instead of one bank per slot. The banks
 // work on one source at a time and never fall more than a cycle behind, so one
 // edge brings this lane at most two sources, each from a single bank, and the
-// lowest and highest hitting banks cover both.
+// lowest and highest hitting banks cover both. The capture enables, which are
+// later than the data, come straight from each bank's decoded tag instead.
 
 module eu_slots
   import eu_regfile_pkg::*;
@@ -17,6 +18,7 @@ module eu_slots
 
   input  logic [BANKS-1:0]              ret_valid,
   input  logic [BANKS-1:0][TAG_W-1:0]   ret_tag,
+  input  logic [BANKS-1:0][SLOTS-1:0]   ret_slot,
   input  logic [BANKS-1:0]              lane_mask,
   input  logic [BANKS-1:0][31:0]        ret_data,
 
@@ -24,7 +26,8 @@ module eu_slots
   input  logic [SOURCES-1:0]            alloc_used,
 
   output logic [SLOTS-1:0][31:0]        slot_data,
-  output logic [SLOTS-1:0]              slot_filled_next
+  output logic [SLOTS-1:0]              slot_filled,
+  output logic [SLOTS-1:0]              slot_capture
 );
 
   // banks answering this lane
@@ -67,7 +70,7 @@ module eu_slots
     end
   end
 
-  // candidate tag decode
+  // candidate select per slot
   logic [SLOTS-1:0] first_source;
   logic [SLOTS-1:0] last_source;
 
@@ -77,6 +80,14 @@ module eu_slots
 
       assign first_source[c * SOURCES + s] = any_hit && first_tag == SLOT_TAG;
       assign last_source[c * SOURCES + s] = any_hit && last_tag == SLOT_TAG;
+    end
+  end
+
+  // capture enables from the decoded bank tags
+  always_comb begin
+    slot_capture = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      slot_capture = slot_capture | (ret_slot[b] & {SLOTS{hit[b]}});
     end
   end
 
@@ -92,7 +103,7 @@ module eu_slots
       logic        filled;
       logic        filled_next;
 
-      assign capture = first_source[K] || last_source[K];
+      assign capture = slot_capture[K];
 
       // The AND-OR gives zero to a slot that matches neither candidate, which
       // happens only while rst_n holds the gate open. The operand registers
@@ -121,7 +132,7 @@ module eu_slots
       end
 
       assign slot_data[K] = word;
-      assign slot_filled_next[K] = filled_next;
+      assign slot_filled[K] = filled;
     end
   end
 
