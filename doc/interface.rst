@@ -198,7 +198,10 @@ Each lane whose wb_lane_en bit is set gets its dword of wb_data, the other
 lanes keep their contents. A writeback with no lane enabled is accepted and
 changes nothing. wb_ready is a register. It is low during a core reset and in
 the first edge after it, while a clear sweep is commanded or running, and
-while a bank's write queue could not take one more writeback.
+while a bank's write queue could not take one more writeback. Outside a reset
+and a sweep, wb_ready is high at least once in every 80 edges, whatever the
+issue traffic: a write that cannot find its SRAM free holds issue_ready low
+until it is written.
 
 Ordering
 ========

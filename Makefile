@@ -1,0 +1,68 @@
+# eu_regfile: RTL to placement for bank_pair and the top, sign-off and own checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+LEVELS := bank_pair eu_regfile
+SIGNOFF := signoff
+CONFIG_bank_pair := signoff/bank_pair.toml
+CONFIG_eu_regfile := signoff/eu_regfile.toml
+
+.PHONY: all test test-rtl-bank_pair test-rtl-eu_regfile test-flow selftest clean
+
+all: test
+
+# CI: sign-off of the sources at both levels, and the flow of bank_pair
+# through global placement with its checks, in parallel
+CI_CORES ?= 5
+
+test:
+	$(SIGNOFF) lock
+	$(MAKE) --no-print-directory -j 3 test-rtl-bank_pair test-rtl-eu_regfile test-flow
+
+test-rtl-%:
+	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out build/signoff/$*.rtl > build/test-rtl-$*.log 2>&1 || { cat build/test-rtl-$*.log; exit 1; }
+	@cat build/test-rtl-$*.log
+
+test-flow:
+	$(MAKE) --no-print-directory selftest-cells
+	$(MAKE) --no-print-directory check-gpl-bank_pair check-gpl-fails-bank_pair
+	$(MAKE) --no-print-directory check-floorplan-bank_pair check-floorplan-fails-bank_pair
+	$(SIGNOFF) run $(CONFIG_bank_pair) --early build/bank_pair/4_gpl.odb --out build/signoff/bank_pair.early
+	$(MAKE) --no-print-directory synth-eu_regfile
+	$(SIGNOFF) run $(CONFIG_eu_regfile) --early build/eu_regfile/1_synth.v --out build/signoff/eu_regfile.early
+
+# global placement checks, and the same checks on a constraint file that
+# names a missing port
+check-gpl-%: build/%/4_gpl.odb
+	@mkdir -p build/$*/logs
+	env LEVEL=$* PNR_DIR=build/$* PNR_NETLIST=build/$*/1_synth.v PNR_SDC=build/$*/1_synth.sdc \
+	  PNR_INPUT=build/$*/4_gpl.odb openroad -exit -no_init -threads 4 flow/scripts/gpl_checks.tcl \
+	  > build/$*/logs/gpl_checks.log 2>&1 || { grep -E 'FAIL|rror' build/$*/logs/gpl_checks.log; exit 1; }
+	@tail -n 1 build/$*/logs/gpl_checks.log
+
+check-gpl-fails-%: build/%/4_gpl.odb
+	@mkdir -p build/$*/logs
+	cat build/$*/1_synth.sdc tests/cases/unmatched_port.sdc > build/$*/unmatched.sdc
+	@if env LEVEL=$* PNR_DIR=build/$* PNR_NETLIST=build/$*/1_synth.v PNR_SDC=build/$*/unmatched.sdc \
+	  PNR_INPUT=build/$*/4_gpl.odb openroad -exit -no_init -threads 4 flow/scripts/gpl_checks.tcl \
+	  > build/$*/logs/gpl_checks_bad.log 2>&1; then echo "gpl_checks passed a missing port"; exit 1; fi
+	@grep -q "^FAIL constraint matches nothing.*no_such_port" build/$*/logs/gpl_checks_bad.log \
+	  || { echo "gpl_checks failed the bad constraints for another reason"; exit 1; }
+	@echo "gpl_checks fails on a constraint that matches nothing, as it should"
+
+-include flow/synth.mk
+-include flow/pnr.mk
+-include model/model.mk
+
+# sign-off groups that need only the sources
+bench-%:
+	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench --out build/signoff/$*.bench
+
+mutants-%:
+	$(SIGNOFF) run $(CONFIG_$*) --only mutants --out build/signoff/$*.mutants
+
+clean:
+	rm -rf build/*
