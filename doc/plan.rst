@@ -198,8 +198,10 @@ a three-source gather with 16 registers in one bank, with wb_ready low
 meanwhile.
 
 Because a bank can run one cycle behind the others, two banks can return data
-for the same lane from two different sources at one edge. The collector slots
-therefore select by tag.
+for the same lane from two different sources at one edge. No more than two
+can: the pickers serve one source per cycle, every bank's output belongs to
+the pick of three or four cycles earlier, and within one source each lane is
+served by exactly one bank.
 
 Clear sweep
 -----------
@@ -215,10 +217,13 @@ Return bus and collector slots
 
 Each bank's output register holds valid, tag, 32 data bits and the 16-bit
 lane mask. The top carries all sixteen to all eight partitions in one cycle,
-and gives partition p bits 2p and 2p+1 of each mask. The slot for collector c,
-source s and lane l captures bank b's data when bank b is valid, its tag is
-(c, s) and its mask has lane l. Each slot has its own clock gate, enabled by
-that capture.
+and gives partition p bits 2p and 2p+1 of each mask. For each of its two
+lanes a partition finds the lowest and the highest bank whose output is valid
+and has the lane's mask bit, and takes their tags and data as two candidates.
+The slot for collector c, source s and lane l captures a candidate whose tag
+is (c, s). Each slot has its own clock gate, enabled by that capture. A slot
+select over all sixteen banks per slot, as first planned, does the same work
+with 1.9 times the partition's cells.
 
 Release
 -------
@@ -227,7 +232,8 @@ Collectors are released in acceptance order. Every partition keeps the same
 allocation and release pointers as the top, driven by ``coll_alloc`` and by
 the release itself, and the core reset clears them all. Each partition
 reports ``coll_head_done`` when its slots of the head collector are complete,
-the top ANDs the eight reports with its own record of the head, and returns
+from a flop that is loaded with the state after each edge, so that the round
+trip starts at a register. The top ANDs the eight reports with its own record of the head, and returns
 the result as ``coll_all_done``. The output registers load when
 ``coll_all_done`` is high and opnd_valid is low or opnd_ready is high. The
 same expression advances the release pointers. opnd_ready is used
@@ -340,7 +346,7 @@ Partition ports
 
 p is the partition index, j the local bank (0 or 1, bank 2p+j), l the local
 lane (0 or 1, lane 2p+l). Fields of bank j or lane l sit at index j or l of
-each bus. All outputs come from registers except ``coll_head_done``.
+each bus. All outputs come from registers.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,131 @@
+# Physical stages after synthesis, for each level
+#
+# Every stage reads the previous stage's database and writes its own. A stage
+# reruns when the content of one of its inputs or settings changes: its stamp
+# holds their checksums and is rewritten only when they differ.
+
+PNR_BUILD ?= build
+PNR_THREADS := 4
+OPENROAD ?= openroad
+PNR_SCRIPTS := flow/scripts
+PNR_DONT_USE ?= build/celllist/dont_use.txt
+
+# bank_pair: the smallest outline that placed and routed in the density
+# trial, on 0.432 um columns and 0.27 um rows (see the bank_pair density run)
+bank_pair_SETTINGS := PNR_DIE_WIDTH=51.84 PNR_DIE_HEIGHT=127.17 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
+  PNR_DENSITY=0.85
+bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
+
+# eu_regfile: eight partitions in a row with 5.184 um channels, a 38.88 um
+# strip for the per-cut wire count and a south margin for the port buffers
+eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 \
+  PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 \
+  PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
+  PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
+PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
+eu_regfile_CHECK := PNR_PARTITION_DB=$(PNR_BUILD)/bank_pair/5_dpl.odb
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) level, $(2) stage, $(3) inputs
+define pnr_stamp
+$(PNR_BUILD)/$(1)/stamps/$(2).md5: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(3); echo '$$($(1)_SETTINGS)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) level, $(2) log name, $(3) script, extra environment in $(4)
+define pnr_run
+	@mkdir -p $(PNR_BUILD)/$(1)/logs $(PNR_BUILD)/$(1)/reports
+	@echo "$(1) $(2)"
+	@env $($(1)_SETTINGS) LEVEL=$(1) PNR_DIR=$(PNR_BUILD)/$(1) PNR_DONT_USE=$(PNR_DONT_USE) \
+	  PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(4) \
+	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) $(3) \
+	  > $(PNR_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+define pnr_level
+$(call pnr_stamp,$(1),2_floorplan,$(PNR_BUILD)/$(1)/1_synth.v $(PNR_BUILD)/$(1)/1_synth.sdc \
+  $(PNR_SCRIPTS)/floorplan_$(1).tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/pin_rows.tcl \
+  $(PNR_SCRIPTS)/scan_swap.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/2_floorplan.odb: $(PNR_BUILD)/$(1)/stamps/2_floorplan.md5
+	$$(call pnr_run,$(1),2_floorplan,$(PNR_SCRIPTS)/floorplan_$(1).tcl,PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),3_pdn,$(PNR_BUILD)/$(1)/2_floorplan.odb $(PNR_SCRIPTS)/pdn_$(1).tcl)
+$(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/stamps/3_pdn.md5
+	$$(call pnr_run,$(1),3_pdn,$(PNR_SCRIPTS)/pdn_$(1).tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/2_floorplan.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),4_gpl,$(PNR_BUILD)/$(1)/3_pdn.odb $(PNR_BUILD)/$(1)/1_synth.sdc \
+  $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/stamps/4_gpl.md5
+	$$(call pnr_run,$(1),4_gpl,$(PNR_SCRIPTS)/global_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/3_pdn.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),5_dpl,$(PNR_BUILD)/$(1)/4_gpl.odb $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/5_dpl.odb: $(PNR_BUILD)/$(1)/stamps/5_dpl.md5
+	$$(call pnr_run,$(1),5_dpl,$(PNR_SCRIPTS)/detail_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/4_gpl.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),report,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/report.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/reports/5_dpl.rpt: $(PNR_BUILD)/$(1)/stamps/report.md5
+	$$(call pnr_run,$(1),report,$(PNR_SCRIPTS)/report.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),groute,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/global_route_check.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
+	$$(call pnr_run,$(1),groute,$(PNR_SCRIPTS)/global_route_check.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.odb scripts/layout_png.py
+	@mkdir -p $(PNR_BUILD)/$(1)/logs
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd def=$(PNR_BUILD)/$(1)/5_dpl.def \
+	  -rd blocks="$(filter %.lef,$(PNR_VIEWS_$(1)))" -rd png=$$@ \
+	  -rd congestion=$(PNR_BUILD)/$(1)/reports/congestion.rpt \
+	  > $(PNR_BUILD)/$(1)/logs/png.log 2>&1 || { tail $(PNR_BUILD)/$(1)/logs/png.log; exit 1; }
+
+$(call pnr_stamp,$(1),views,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/write_views.tcl \
+  $(PNR_SCRIPTS)/libs.tcl)
+$(PNR_BUILD)/$(1)/views/$(1).lef: $(PNR_BUILD)/$(1)/stamps/views.md5
+	$$(call pnr_run,$(1),views_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_CORNER=slow)
+	$$(call pnr_run,$(1),views_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_CORNER=fast)
+$(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib: $(PNR_BUILD)/$(1)/views/$(1).lef ;
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) detail-place-$(1) report-$(1) groute-$(1) png-$(1) \
+  views-$(1) check-floorplan-$(1) check-floorplan-fails-$(1) pnr-$(1)
+floorplan-$(1): $(PNR_BUILD)/$(1)/2_floorplan.odb
+pdn-$(1): $(PNR_BUILD)/$(1)/3_pdn.odb
+place-$(1): $(PNR_BUILD)/$(1)/4_gpl.odb
+detail-place-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
+report-$(1): $(PNR_BUILD)/$(1)/reports/5_dpl.rpt
+	@grep -E '^(utilization|wns|tns)' $$<
+groute-$(1): $(PNR_BUILD)/$(1)/reports/groute.rpt
+	@cat $$<
+png-$(1): $(PNR_BUILD)/$(1)/$(1).png
+views-$(1): $(PNR_BUILD)/$(1)/views/$(1).lef
+check-floorplan-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
+	$$(call pnr_run,$(1),check_floorplan,scripts/check_floorplan.tcl,PNR_INPUT=$$< $$($(1)_CHECK))
+	@tail -n 3 $(PNR_BUILD)/$(1)/logs/check_floorplan.log
+check-floorplan-fails-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
+	$$(call pnr_run,$(1),damage,tests/cases/floorplan_damage.tcl,PNR_INPUT=$$< PNR_OUTPUT=$(PNR_BUILD)/$(1)/damaged.odb)
+	@if env $($(1)_SETTINGS) $($(1)_CHECK) LEVEL=$(1) PNR_DIR=$(PNR_BUILD)/$(1) PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v \
+	  PNR_INPUT=$(PNR_BUILD)/$(1)/damaged.odb $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) \
+	  scripts/check_floorplan.tcl > $(PNR_BUILD)/$(1)/logs/check_damaged.log 2>&1; then \
+	  echo "check_floorplan passed a damaged $(1)"; exit 1; fi
+	@grep -q '^FAIL every port on its side .*opnd_data0.0. on north' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
+	  && grep -Eq '^FAIL .* (pins face the inside|stands in R0)' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
+	  && grep -q '^FAIL every scan flop on a chain' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
+	  || { echo "check_floorplan failed the damaged $(1) for another reason"; exit 1; }
+	@grep '^FAIL' $(PNR_BUILD)/$(1)/logs/check_damaged.log
+pnr-$(1): report-$(1) groute-$(1) check-floorplan-$(1)
+endef
+
+$(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))

@@ -1,0 +1,21 @@
+# Design repair on estimated wires, then legal placement
+
+set scripts_dir [file dirname [info script]]
+source $scripts_dir/libs.tcl
+read_db $::env(PNR_INPUT)
+source $scripts_dir/dont_use.tcl
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placement and repair add buffers, which need their supply pins joined
+global_connect
+
+write_db $::env(PNR_OUTPUT)
+write_def $::env(PNR_DIR)/5_dpl.def

@@ -1,0 +1,106 @@
+# eu_regfile floorplan: partition row, strip, pins, taps and scan swap
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set scripts_dir [file dirname [info script]]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_256x34.lef
+read_lef $::env(PNR_BLOCK_LEF)
+source $scripts_dir/libs.tcl
+
+read_verilog $::env(PNR_NETLIST)
+link_design eu_regfile
+source $scripts_dir/dont_use.tcl
+read_sdc $::env(PNR_SDC)
+
+# Outline
+#
+# Eight partitions stand in one row on the south margin, with the strip above
+# them along the north edge. Every size is a multiple of the 0.432 by 4.32 um
+# grid that keeps the partitions' pins and rows on the top's tracks.
+set pair_master [[ord::get_db] findMaster bank_pair]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pair_width [expr { double([$pair_master getWidth]) / $dbu }]
+set pair_height [expr { double([$pair_master getHeight]) / $dbu }]
+set channel $::env(PNR_CHANNEL)
+set strip $::env(PNR_STRIP)
+set south_margin $::env(PNR_SOUTH_MARGIN)
+set side_margin $::env(PNR_SIDE_MARGIN)
+
+set die_width [expr { 2 * $side_margin + 8 * $pair_width + 7 * $channel }]
+set die_height [expr { $south_margin + $pair_height + $strip }]
+set core_margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr { $die_width - $core_margin }] [expr { $die_height - $core_margin }]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$::env(PNR_TOP_LAYER) -clock M4-$::env(PNR_TOP_LAYER)
+set block [ord::get_db_block]
+
+# Partitions in lane order, u_pair0 at the west
+for {set pair 0} {$pair < 8} {incr pair} {
+  set x($pair) [expr { $side_margin + $pair * ($pair_width + $channel) }]
+  place_macro -macro_name u_pair$pair -location [list $x($pair) $south_margin] -orientation R0 -exact
+}
+
+# Taps, with rows cut 1.08 um around each partition
+set tap_tag [expr { "R" in $vt_tags ? "R" : [lindex $vt_tags 0] }]
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_$tap_tag \
+  -endcap_master TAPCELL_ASAP7_75t_$tap_tag \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# Pins
+#
+# Each lane's operand and writeback data sit under its own partition, in the
+# partition's own order, so the port buffers in the south margin line up with
+# the partition pins above them. The shared operand and writeback controls
+# take the middle channel. Issue enters at the west end of the strip and AHB
+# at the east end, clk at the middle of the north edge with the scan ports.
+source $scripts_dir/pin_rows.tcl
+
+for {set lane 0} {$lane < 16} {incr lane} {
+  set ports [list wb_lane_en\[$lane\]]
+  for {set bit [expr { 32 * $lane }]} {$bit < 32 * $lane + 32} {incr bit} {
+    lappend ports opnd_data0\[$bit\] opnd_data1\[$bit\] opnd_data2\[$bit\] wb_data\[$bit\]
+  }
+  set pair [expr { $lane / 2 }]
+  set from [expr { $x($pair) + ($lane % 2) * $pair_width / 2 + 0.5 }]
+  set to [expr { $x($pair) + ($lane % 2 + 1) * $pair_width / 2 - 0.5 }]
+  place_pin_row $ports south [list [list M5 $from $to] [list M3 $from $to]]
+}
+set middle [expr { $x(4) - $channel }]
+place_pin_row {opnd_valid opnd_ready wb_valid wb_ready wb_thread[0] wb_thread[1] wb_thread[2]
+  wb_reg[0] wb_reg[1] wb_reg[2] wb_reg[3] wb_reg[4] wb_reg[5]} south \
+  [list [list M5 [expr { $middle + 0.5 }] [expr { $x(4) - 0.5 }]]]
+
+set strip_bottom [expr { $south_margin + $pair_height + 1.0 }]
+set strip_top [expr { $die_height - 1.0 }]
+set strip_spans [list [list M4 $strip_bottom $strip_top] [list M6 $strip_bottom $strip_top]]
+set issue [lsort -dictionary [lmap port [$block getBTerms] {
+  expr { [string match issue_* [$port getName]] ? [$port getName] : [continue] }
+}]]
+place_pin_row $issue west $strip_spans
+set bus [lsort -dictionary [lmap port [$block getBTerms] {
+  expr { [regexp {^h|^parity_error$} [$port getName]] ? [$port getName] : [continue] }
+}]]
+place_pin_row $bus east $strip_spans
+
+set scan_in {}
+set scan_out {}
+for {set chain 0} {$chain < 21} {incr chain} {
+  lappend scan_in scan_in\[$chain\]
+  lappend scan_out scan_out\[$chain\]
+}
+set north [concat $scan_in scan_en test_mode rst_n clk $scan_out]
+set centre [expr { $die_width / 2 }]
+place_pin_row $north north [list [list M5 [expr { $centre - 10 }] [expr { $centre + 10 }]]]
+
+# Scan
+source $scripts_dir/scan_swap.tcl
+
+write_db $::env(PNR_OUTPUT)

@@ -1,0 +1,32 @@
+# Liberty of one corner, shared by every stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $platform_dir/liberty_suppressions.tcl
+set lib_dir $platform_dir/lib/NLDM
+
+# Vt flavours come from the synthesized netlist, so repair never brings in a
+# flavour that synthesis was not given.
+set file [open $::env(PNR_NETLIST) r]
+set vt_tags [lsort -unique [lmap {match tag} [regexp -all -inline {_ASAP7_75t_(SL|L|R)\M} [read $file]] {
+  set tag
+}]]
+close $file
+
+set corner [expr { [info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "slow" }]
+set corner_code [dict get {slow SS fast FF} $corner]
+
+foreach tag $vt_tags {
+  set vt [dict get {R RVT L LVT SL SLVT} $tag]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_${release}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x34.lib
+
+# hardened partition views
+if { [info exists ::env(PNR_BLOCK_LIBS)] } {
+  foreach lib $::env(PNR_BLOCK_LIBS) {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}

@@ -1,0 +1,40 @@
+# eu_regfile supply grid: rails and straps for the strip, M8/M9 mesh over all
+
+read_db $::env(PNR_INPUT)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top cells and mesh
+#
+# M5/M6 straps serve the top's own rows and stop at the partitions, whose
+# abstracts block M1 to M6. M7 straps cross every M6 strap and partition pin
+# and carry them up to the M8/M9 mesh. The M9 straps are the supply pins. The
+# V6 and V8 cuts get a wider pitch, since pdngen's default arrays break the
+# kit's via spacing rules there.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.008
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.008
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 12.96 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 12.96 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 12.96 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: the M7 straps land on each partition's M6 supply pins
+define_pdn_grid -name pairs -voltage_domains CORE -macro -cells bank_pair -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid pairs -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(PNR_OUTPUT)
