@@ -13,12 +13,12 @@ PNR_DONT_USE ?= build/celllist/dont_use.txt
 # bank_pair: the smallest outline that placed and routed in the density
 # trial, on 0.432 um columns and 0.27 um rows (see the bank_pair density run)
 bank_pair_SETTINGS := PNR_DIE_WIDTH=51.84 PNR_DIE_HEIGHT=127.17 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
-  PNR_DENSITY=0.85
+  PNR_DENSITY=0.85 PNR_REPAIR_VT=SL
 bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 
 # eu_regfile: eight partitions in a row with 5.184 um channels, a 38.88 um
 # strip for the per-cut wire count and a south margin for the port buffers
-eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 \
+eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 PNR_REPAIR_VT=SL \
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
@@ -67,7 +67,7 @@ $(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/stamps/4_gpl.md5
 	$$(call pnr_run,$(1),4_gpl,$(PNR_SCRIPTS)/global_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/3_pdn.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),5_dpl,$(PNR_BUILD)/$(1)/4_gpl.odb $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/libs.tcl \
+$(call pnr_stamp,$(1),5_dpl,$(PNR_BUILD)/$(1)/4_gpl.odb $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/port_buffers.tcl $(PNR_SCRIPTS)/libs.tcl \
   $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/5_dpl.odb: $(PNR_BUILD)/$(1)/stamps/5_dpl.md5
 	$$(call pnr_run,$(1),5_dpl,$(PNR_SCRIPTS)/detail_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/4_gpl.odb PNR_OUTPUT=$$@.tmp)

@@ -163,15 +163,27 @@ module eu_core_ctrl
   end
 
   // port counters
+  // The transfers are registered first, so that the carry chains do not
+  // follow the port budgets; the counts lag the ports by one edge.
+  logic issue_accept_q;
+  logic wb_accept_q;
+  logic opnd_take_q;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      issue_accept_q <= 1'b0;
+      wb_accept_q <= 1'b0;
+      opnd_take_q <= 1'b0;
       issue_count <= '0;
       wb_count <= '0;
       opnd_count <= '0;
     end else begin
-      issue_count <= issue_count + 32'(issue_accept);
-      wb_count <= wb_count + 32'(wb_accept);
-      opnd_count <= opnd_count + 32'(opnd_take);
+      issue_accept_q <= issue_accept;
+      wb_accept_q <= wb_accept;
+      opnd_take_q <= opnd_take;
+      issue_count <= issue_count + 32'(issue_accept_q);
+      wb_count <= wb_count + 32'(wb_accept_q);
+      opnd_count <= opnd_count + 32'(opnd_take_q);
     end
   end
 

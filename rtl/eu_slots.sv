@@ -70,16 +70,16 @@ module eu_slots
     end
   end
 
-  // candidate select per slot
+  // candidate select per slot, from the decoded bank tags
   logic [SLOTS-1:0] first_source;
   logic [SLOTS-1:0] last_source;
 
-  for (genvar c = 0; c < COLLECTORS; c++) begin : g_decode_collector
-    for (genvar s = 0; s < SOURCES; s++) begin : g_decode_source
-      localparam logic [TAG_W-1:0] SLOT_TAG = {COLL_W'(c), SRC_W'(s)};
-
-      assign first_source[c * SOURCES + s] = any_hit && first_tag == SLOT_TAG;
-      assign last_source[c * SOURCES + s] = any_hit && last_tag == SLOT_TAG;
+  always_comb begin
+    first_source = '0;
+    last_source = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      first_source = first_source | (ret_slot[b] & {SLOTS{first_select[b]}});
+      last_source = last_source | (ret_slot[b] & {SLOTS{last_select[b]}});
     end
   end
 

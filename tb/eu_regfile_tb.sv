@@ -254,6 +254,7 @@ module eu_regfile_tb;
   int max_gather_excess = -1000;
   int direct_measured = 0;
   int gather_measured = 0;
+  int latency_of [int];
 
   // core reset tracking
   bit reset_acted = 0;
@@ -268,6 +269,12 @@ module eu_regfile_tb;
   int low_run = 0;
   int sweep_count = 0;
   int sweeps_requested = 0;
+  bit sweep_window = 0;
+
+  // writeback starvation limit, in edges
+  localparam int WB_READY_GAP = 80;
+  int wb_ready_low_edges = 0;
+  int longest_wb_ready_gap = 0;
 
   // parity flag tracking
   bit perr_judged = 0;
@@ -422,6 +429,7 @@ module eu_regfile_tb;
   task automatic note_latency(input expected_t head, input int first_edge);
     int latency;
     latency = first_edge - 1 - head.accept_edge;
+    latency_of[head.accept_edge] = latency;
 
     // limits hold only with opnd_ready high from acceptance to delivery
     if (last_opnd_ready_low >= head.accept_edge) begin
@@ -597,6 +605,19 @@ module eu_regfile_tb;
       end
 
       monitor_parity();
+
+      // wb_ready high once in every 80 edges outside a reset and a sweep
+      if (core_reset_low || edge_count <= reset_high_edge + 1 || sweep_window || wb_ready) begin
+        wb_ready_low_edges = 0;
+      end else begin
+        wb_ready_low_edges++;
+        if (wb_ready_low_edges > longest_wb_ready_gap) begin
+          longest_wb_ready_gap = wb_ready_low_edges;
+        end
+        if (wb_ready_low_edges == WB_READY_GAP) begin
+          fail($sformatf("wb_ready low for %0d edges outside a reset and a sweep", WB_READY_GAP));
+        end
+      end
     end
 
     if (!rst_n && edge_count == reset_low_edge) begin
@@ -811,6 +832,7 @@ module eu_regfile_tb;
     int polls = 0;
     sweeps_before = sweep_count;
     sweeps_requested++;
+    sweep_window = 1;
     ahb_write(ADDR_CMD, CMD_SWEEP);
     ahb_read(ADDR_CMD, data);
     check_equal("CMD while the sweep is pending", data & CMD_SWEEP, CMD_SWEEP);
@@ -828,6 +850,7 @@ module eu_regfile_tb;
       end
     end while (!(busy_seen && data[STATUS_SWEEP_DONE] && !data[STATUS_SWEEP_BUSY]));
     wait_command_done(CMD_SWEEP, 100);
+    sweep_window = 0;
     if (sweep_count != sweeps_before + 1) begin
       fail($sformatf("%0d sweeps seen at the core ports, expected 1", sweep_count - sweeps_before));
     end
@@ -965,6 +988,33 @@ module eu_regfile_tb;
     wait_idle(2000);
     run_stream(1, interval);
     $display("FIGURE single_sram_issue_interval %0.3f", interval);
+
+    // issue held high with even reads, even writebacks offered every edge
+    for (int index = 0; index < 400; index++) begin
+      issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 2 + $urandom_range(1), {5'($urandom), 1'b0}, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}));
+      wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), 1'b0}, index % 4 == 0 ? 16'($urandom) : 16'hffff));
+    end
+    wait_idle(20000);
+
+    // back-to-back gathers with sixteen even rows in one bank, writes to that bank
+    for (int index = 0; index < 12; index++) begin
+      bit [159:0] addresses;
+      int bank = index % 3 * 5;
+      instruction_t instruction;
+      for (int lane = 0; lane < 16; lane++) begin
+        addresses[10 * lane +: 10] = {5'(lane), 1'b0, 4'(bank)};
+      end
+      instruction = stimulus.gather_instruction(3'($urandom), addresses, 10'd0);
+      instruction.kind[1] = KIND_GATHER;
+      instruction.index[1] = 10'd512;
+      instruction.kind[2] = KIND_GATHER;
+      instruction.index[2] = 10'd32;
+      issue_queue.push_back(instruction);
+      for (int count = 0; count < 8; count++) begin
+        wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), 1'b0}, 16'd1 << bank));
+      end
+    end
+    wait_idle(20000);
   endtask
 
   task automatic idle_instruction(input instruction_t instruction);
@@ -1020,6 +1070,31 @@ module eu_regfile_tb;
     issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}));
     wait_idle(1000);
 
+    // one SRAM of every bank read each cycle under writebacks of its parity, then a read of both SRAMs
+    for (int variant = 0; variant < 24; variant++) begin
+      bit busy = variant % 2 == 0;
+      int lead = 2 + variant / 2 + $urandom_range(3);
+      bit [5:0] first = {5'd0, busy};
+      bit [5:0] second = {5'd1, busy};
+      bit [5:0] third = {5'd0, !busy};
+      for (int index = 0; index < lead; index++) begin
+        issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 1 + $urandom_range(2), {5'($urandom), busy}, {5'($urandom), busy}, {5'($urandom), busy}));
+      end
+      for (int index = 0; index < 3 * lead + 12; index++) begin
+        wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), busy}, 16'hffff));
+      end
+      if (variant >= 4) begin
+        first = {5'($urandom), busy};
+        second = {5'($urandom), busy};
+        third = {5'($urandom), !busy};
+      end
+      issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, first, second, third));
+      for (int index = 0; index < 4; index++) begin
+        issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, {5'($urandom), busy}, {5'($urandom), busy}, {5'($urandom), busy}));
+      end
+      wait_idle(2000);
+    end
+
     // loaded: random mix with writebacks
     for (int index = 0; index < 300; index++) begin
       issue_queue.push_back(stimulus.random_instruction(index % 3 == 0 ? 30 : 0));
@@ -1068,6 +1143,62 @@ module eu_regfile_tb;
       issue_queue.push_back(stimulus.gather_instruction(3'($urandom), addresses, 10'(100 + $urandom_range(900))));
     end
 
+    // lane 15 and lane 0 share banks with other lanes on other registers
+    for (int index = 0; index < 45; index++) begin
+      bit [15:0][9:0] target;
+      bit [159:0] addresses;
+      bit [9:0] immediate = 10'($urandom);
+      bit [2:0] thread = {1'($urandom), 1'b0, 1'($urandom)};
+      int rotation = $urandom_range(15);
+      int partner = index % 15;
+      int other = 1 + (index * 7) % 14;
+      instruction_t instruction;
+      for (int lane = 0; lane < 16; lane++) begin
+        target[lane] = {6'($urandom), 4'(lane + rotation)};
+      end
+      target[15] = {target[partner][9:4] + 6'($urandom_range(1, 31)), target[partner][3:0]};
+      if (index % 3 != 0 && other != partner) begin
+        target[other] = {target[0][9:4] + 6'($urandom_range(32, 63)), target[0][3:0]};
+      end
+      if (index % 4 == 1) begin
+        target[(partner + 5) % 15] = target[15];
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        addresses[10 * lane +: 10] = target[lane] - immediate;
+      end
+      instruction = stimulus.gather_instruction(thread, addresses, immediate);
+      if (index % 5 == 2) begin
+        instruction.kind[1] = KIND_GATHER;
+        instruction.index[1] = immediate + 10'd16 * 10'($urandom_range(1, 63));
+        instruction.kind[2] = KIND_DIRECT;
+      end
+      issue_queue.push_back(instruction);
+      if (index % 9 == 0) begin
+        wait_idle(400);
+      end
+    end
+    wait_idle(2000);
+
+    // lane 15 and a lower lane on one dword, behind a still lower lane of that bank
+    for (int shared = 1; shared < 15; shared++) begin
+      bit [15:0][9:0] target;
+      bit [159:0] addresses;
+      int lower = $urandom_range(shared - 1);
+      int bank = $urandom_range(15);
+      for (int lane = 0; lane < 16; lane++) begin
+        target[lane] = {6'($urandom), 4'(lane)};
+      end
+      target[bank][3:0] = target[15][3:0];
+      target[lower] = {6'($urandom), 4'(bank)};
+      target[shared] = {target[lower][9:4] + 6'($urandom_range(1, 63)), 4'(bank)};
+      target[15] = target[shared];
+      for (int lane = 0; lane < 16; lane++) begin
+        addresses[10 * lane +: 10] = target[lane];
+      end
+      issue_queue.push_back(stimulus.gather_instruction({1'($urandom), 1'b0, 1'($urandom)}, addresses, 10'd0));
+    end
+    wait_idle(2000);
+
     // random addresses and immediates, gathers mixed with direct sources
     for (int index = 0; index < 150; index++) begin
       instruction_t instruction = stimulus.random_instruction(70);
@@ -1105,6 +1236,27 @@ module eu_regfile_tb;
       wait (wb_queue.size() == 0 && !wb_offered);
       issue_queue.push_back(stimulus.direct_instruction(thread, 1, register, 6'd0, 6'd0));
       wait_idle(200);
+    end
+
+    // a write still queued behind even reads is read at once
+    for (int index = 0; index < 24; index++) begin
+      bit [2:0] thread = 3'(index % 8);
+      bit [5:0] register = {5'($urandom), 1'b0};
+      int started;
+      int target;
+      wb_queue.push_back(stimulus.make_writeback(thread, register, 16'hffff));
+      wait_idle(200);
+      clk_cycles(10);
+      started = issue_accepted;
+      for (int busy = 0; busy < 30; busy++) begin
+        issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 1 + $urandom_range(2), {5'($urandom), 1'b0}, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}));
+      end
+      wait (issue_accepted >= started + 2 + index % 6);
+      target = wb_accepted + 1;
+      wb_queue.push_back(stimulus.make_writeback(thread, register, 16'hffff));
+      wait (wb_accepted == target);
+      issue_queue.push_front(stimulus.direct_instruction(thread, 1 + index % 3, register, register, register));
+      wait_idle(1000);
     end
 
     // predicated writebacks, none enabled among them
@@ -1322,6 +1474,7 @@ module eu_regfile_tb;
     ahb_read(ADDR_STATUS, data);
     check_equal("STATUS after the sweep", data, 32'h1);
     sweeps_requested++;
+    sweep_window = 1;
     ahb_write(ADDR_CMD, CMD_SWEEP | CMD_PERR_CLEAR);
     ahb_read(ADDR_CMD, data);
     check_equal("CMD with both commands pending", data, 32'h3);
@@ -1336,6 +1489,7 @@ module eu_regfile_tb;
         fail("second sweep did not finish");
       end
     end while (!(data[STATUS_SWEEP_DONE] && !data[STATUS_SWEEP_BUSY]));
+    sweep_window = 0;
     crossing_wait();
     ahb_expect(ADDR_STATUS, 32'h1);
     if (sweep_count != 2) begin
@@ -1574,10 +1728,77 @@ module eu_regfile_tb;
     ahb_expect(ADDR_STATUS, 32'h1);
   endtask
 
+  // A forced write holds the bank one cycle behind through a gather's rows,
+  // so the lane's last row from that bank reaches the collector at the same
+  // edge as the lane's direct source from its own, on-time bank.
+  task automatic late_bank_pair(input int lane, input int bank, input int delay, output int latency, output int bound);
+    bit parity = 1'($urandom);
+    bit [2:0] thread = 3'($urandom);
+    bit [15:0][9:0] target;
+    int started = issue_accepted;
+    instruction_t instruction;
+
+    // lanes up to this one on their own rows of the bank, the rest spread out
+    for (int index = 0; index < 16; index++) begin
+      target[index] = {6'($urandom), 4'(index)};
+      if (index <= lane) begin
+        target[index] = {5'(index), parity, 4'(bank)};
+      end else if (index == bank) begin
+        target[index][3:0] = 4'(lane);
+      end
+    end
+    instruction = stimulus.gather_instruction(thread, target, 10'd0);
+    instruction.kind[1] = KIND_GATHER;
+    instruction.index[1] = 10'd512;
+    instruction.kind[2] = KIND_DIRECT;
+    issue_queue.push_back(instruction);
+
+    // writes of the same parity reach the bank after its reads have started
+    wait (issue_accepted > started);
+    clk_cycles(delay);
+    for (int index = 0; index < 2; index++) begin
+      wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), parity}, 16'd1 << bank));
+    end
+    wait_idle(2000);
+    latency = latency_of.exists(accept_edges[started]) ? latency_of[accept_edges[started]] : -1;
+    bound = model.latency_bound(instruction);
+  endtask
+
   task automatic test_mixed();
+    int late_count = 0;
     start_run();
     fill_threads(8'hff);
     wait_idle(2000);
+
+    // one bank behind under a direct stream, its lane arriving after the others
+    for (int bank = 0; bank < 16; bank++) begin
+      bit parity = 1'($urandom);
+      for (int index = 0; index < 24; index++) begin
+        issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 1, {5'($urandom), parity}, 6'd0, 6'd0));
+      end
+      for (int index = 0; index < 6; index++) begin
+        wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), parity}, 16'd1 << bank));
+      end
+      wait_idle(2000);
+    end
+
+    // Two banks answer one lane at one edge. A slipped bank shows as a
+    // latency one above the unloaded value, which is the bound less 2.
+    for (int lane = 4; lane < 16; lane++) begin
+      for (int step = 1; step < 16; step++) begin
+        int latency;
+        int bound;
+        late_bank_pair(lane, (lane + step) % 16, $urandom_range(2 * lane - 5), latency, bound);
+        if (latency == bound - 1) begin
+          late_count++;
+        end
+      end
+    end
+    $display("%0d of 180 gathers had a bank one cycle behind", late_count);
+    if (late_count < 90) begin
+      fail("bench: the forced writes no longer put the bank behind during the gathers");
+    end
+
     for (int phase = 0; phase < 3; phase++) begin
       issue_rate = 50 + 25 * phase;
       wb_rate = 50 + 25 * phase;
@@ -1634,6 +1855,7 @@ module eu_regfile_tb;
     if (sets_delivered == 0) begin
       fail("no operand set delivered");
     end
+    $display("longest wb_ready gap outside resets and sweeps: %0d edges", longest_wb_ready_gap);
     $display("FIGURE cycles %0d", edge_count);
     $display("%0d instructions, %0d writebacks, %0d operand sets", issue_accepted, wb_accepted, sets_delivered);
     if (!failed) begin

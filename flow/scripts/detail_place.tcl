@@ -7,9 +7,16 @@ source $scripts_dir/dont_use.tcl
 read_sdc $::env(PNR_SDC)
 source $platform_dir/setRC.tcl
 
+source $scripts_dir/port_buffers.tcl
+
 estimate_parasitics -placement
 repair_design
 
+detailed_placement
+
+# setup repair on placement parasitics, with the clock still ideal
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
