@@ -45,7 +45,8 @@ def statements(handle):
                 yield piece
 
 
-GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+# A group's name may hold several quoted words (statetable ("CLK ENA SE", "IQ")).
+GROUP = re.compile(r'^\s*(\w+)\s*\(([^{]*)\)\s*\{')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 
 
@@ -59,6 +60,7 @@ def read_liberty(path):
             group = GROUP.match(line)
             if group:
                 kind, name = group.groups()
+                name = name.strip().strip('"')
                 stack.append(kind)
                 if kind == "cell" and len(stack) == 2:
                     cell = {"name": name, "pins": {}, "sequential": False, "area": None, "library": Path(path).name}
@@ -86,6 +88,12 @@ def read_liberty(path):
                     pin = None
                 elif closed == "cell":
                     cell = None
+    # Every cell header in the file must have been read as a cell; a group
+    # that the reader miscounts would otherwise drop the cells after it.
+    with open_text(path) as handle:
+        headers = len(re.findall(r"^\s*cell\s*\(", handle.read(), re.M))
+    if headers != len(cells) or stack:
+        raise CellListError(f"{path}: {headers} cell headers, {len(cells)} cells read")
     return cells
 
 

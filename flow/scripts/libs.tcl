@@ -12,6 +12,12 @@ set vt_tags [lsort -unique [lmap {match tag} [regexp -all -inline {_ASAP7_75t_(S
 }]]
 close $file
 
+# Timing repair may also take the flavours named here, which synthesis was
+# not given; the Vt report holds SLVT under its cap at every level.
+if { [info exists ::env(PNR_REPAIR_VT)] } {
+  set vt_tags [lsort -unique [concat $vt_tags $::env(PNR_REPAIR_VT)]]
+}
+
 set corner [expr { [info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "slow" }]
 set corner_code [dict get {slow SS fast FF} $corner]
 
