@@ -9,7 +9,7 @@ SIGNOFF := signoff
 CONFIG_bank_pair := signoff/bank_pair.toml
 CONFIG_eu_regfile := signoff/eu_regfile.toml
 
-.PHONY: all test test-rtl-bank_pair test-rtl-eu_regfile test-flow selftest clean
+.PHONY: all test test-flow selftest clean
 
 all: test
 
@@ -21,10 +21,15 @@ test:
 	$(SIGNOFF) lock
 	$(MAKE) --no-print-directory -j 3 test-rtl-bank_pair test-rtl-eu_regfile test-flow
 
-test-rtl-%:
-	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out build/signoff/$*.rtl > build/test-rtl-$*.log 2>&1 || { cat build/test-rtl-$*.log; exit 1; }
-	@cat build/test-rtl-$*.log
+define test_rtl
+.PHONY: test-rtl-$(1)
+test-rtl-$(1):
+	@mkdir -p build
+	$(SIGNOFF) run $(CONFIG_$(1)) --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out build/signoff/$(1).rtl > build/test-rtl-$(1).log 2>&1 || { cat build/test-rtl-$(1).log; exit 1; }
+	@cat build/test-rtl-$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call test_rtl,$(level))))
 
 test-flow:
 	$(MAKE) --no-print-directory selftest-cells
