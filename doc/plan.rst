@@ -292,6 +292,99 @@ opnd_valid are registered from the pin and the copy together. Every clock
 gate is open while the core reset copy is low, so the reset reaches every flop
 behind a closed gate.
 
+Floorplan
+=========
+
+The eight partitions stand in one row along the south edge in lane order,
+u_pair0 at the west, with 5.184 um channels between them. A strip along the
+north edge holds the top's logic and every east-west bus. Port buffers sit in
+a 4.32 um south margin directly under their partitions. Sizes are multiples
+of the 0.432 by 4.32 um grid that keeps partition pins and rows on the top's
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - from
+   * - bank_pair
+     - 51.84 x 127.17 um
+     - the density run (runs/dr9_bank_pair_density.rst)
+   * - strip
+     - 38.88 um
+     - 1,371 wires at the worst cut over 37.7 usable tracks per um
+   * - channels
+     - 5.184 um
+     - nothing crosses below the strip; limit 12 um
+   * - side and south margins
+     - 4.32 um
+     - port buffers and the pin rows
+   * - die
+     - 459.6 x 170.4 um (2.70 to 1)
+     - 8 partitions, 7 channels, margins and strip
+
+Inside a partition the four SRAMs form two stacks of two at the south end,
+against the west and east edges, pins facing inward (the west stack is
+mirrored). The bank logic sits between the stacks, and the collector slots
+fill the north half under the return-bus pins. With the SRAMs at the north
+end, as first planned, every return-bus bit had to cross the stacks to reach
+the slots, and M3 and M5 overflowed.
+
+The strip height comes from a count of the wires at each cut of a trial top
+placement, not from the return bus alone. The worst cut, between u_pair1 and
+u_pair2, carries 1,371 nets. M2, M4 and M6 give 62.4 horizontal tracks per
+um; the router's 25% adjustment leaves 46.8, the M6 straps take 2.4, and 15%
+is kept for the strip's own cells, which leaves 37.7. 1,371 wires then need
+36.4 um, rounded up to nine rows of the grid.
+
+Flat utilization, the standard cells of both levels and the 32 SRAMs over
+the top's core, is 48.5% at placement against the requirement's 52%. The
+partitions carry nearly all the cell area and reach 68 to 73% at placement;
+the implied 45.8 x 109.4 um partition does not place at all (116%). A
+partition near 48 x 118 um would reach 52% and has not been tried.
+
+Clock tree and power
+====================
+
+The clk pin is at the north edge centre. The top's tree feeds the eight
+partition clock pins and its own registers, balanced so that flat skew,
+partition flops included, is at most 100 ps and insertion delay at most
+595 ps. No SLVT cell is used in any clock tree; the cell list gives the tree
+its own cell list. Every data register bank sits behind a fine clock gate:
+each collector slot, write queue entry and output register in the
+partitions, and each table entry, the matrix and the picker state in the
+top. The gates open on their write enables, on the core reset and on scan.
+
+Partitions use M1 rails and M5 and M6 straps, with supply pins on M6. The
+top routes signals up to M7 and carries its grid on M8 and M9, with vias
+onto the partitions' M6 pins. The 2.5% static IR limit is shared as 0.7%
+inside a partition and 1.8% in the top, with 2.5 mW per SRAM, and the top is
+fed as the SoC's bumps feed it: one source point per rail on the M9 straps
+every 50 um in both directions.
+
+Model checking
+==============
+
+The bank and its queues are model-checked in Murphi (``make model``, outside
+CI) before and beside the RTL. The model is one bank with its two SRAMs, a
+request queue of 4 with credits, write queues of 2 per SRAM with writes
+forced at age 2 (the RTL has 4 and 8), forwarding, and the intake's backlog
+and write-pressure rules. The other banks appear only as free inputs that
+lower issue_ready or wb_ready, which covers any number of them. Data is
+tracked for one register. It checks that every read returns every writeback
+accepted before its instruction, that writes land in order and none is lost,
+that no queue overflows and credits never run out, that no read is more than
+one cycle late, and that the queues can always drain. 67,908 states, 23 s
+on four threads. Three broken variants (no forwarding, no behind check,
+behind judged by occupancy) each fail with a counterexample, and each
+counterexample is a directed bench case.
+
+The model leaves out the pickers' lane order, the return bus and slots,
+release, the clear sweep, resets and parity. A second model of the whole
+pipeline with its latency bounds has not been written; the bench measures
+those bounds instead.
+
 Units and files
 ===============
 

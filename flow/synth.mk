@@ -71,6 +71,8 @@ $(SYNTH_BUILD)/$(1)/1_synth.v: $(SYNTH_BUILD)/$(1)/stamps/synth.sha
 	$$(SYNTH_NETLIST_FIX_$(1)) $(SYNTH_BUILD)/$(1)/synth/results/asap7/$(1)/base/1_2_yosys.v > $$@.tmp
 	mv $$@.tmp $$@
 
+$(SYNTH_BUILD)/$(1)/1_synth.sdc: $(SYNTH_BUILD)/$(1)/1_synth.v ;
+
 synth-$(1): $(SYNTH_BUILD)/$(1)/1_synth.v
 endef
 
