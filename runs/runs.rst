@@ -1,0 +1,112 @@
+====
+Runs
+====
+
+Each row is one run of the flow, oldest first. Timing is the slow corner,
+func mode, ideal clocks, placement parasitics (global-route parasitics where
+marked). Hold, DRC and area after routing are not known until the design is
+routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
+collectors.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - DR-9 run 1, netlist A, 64.8 x 170.1 um
+     - bank_pair
+     - global route
+     - -199.6
+     - -71.6
+     - not run
+     - 375,683
+     - not run
+     - 4,310
+   * - DR-9 run 2, netlist B, 57.0 x 146.9 um, SRAMs north
+     - bank_pair
+     - global route
+     - -201.8
+     - -26.9
+     - not run
+     - 291,735
+     - not run
+     - 4,330
+   * - DR-9 run 3, netlist B, SRAMs south
+     - bank_pair
+     - global route
+     - -165.5
+     - -12.6
+     - not run
+     - 171,682
+     - not run
+     - 4,330
+   * - DR-9 run 4, netlist C, 45.8 x 109.4 um
+     - bank_pair
+     - floorplan (does not place, GPL-0301)
+     -
+     -
+     -
+     -
+     -
+     - 2,373
+   * - DR-9 run 5, netlist C, 51.84 x 127.17 um
+     - bank_pair
+     - global route
+     - -232.9 (global route)
+     - -294.6
+     - not run
+     - 0
+     - not run
+     - 2,373
+   * - DR-9 run 6, netlist D
+     - bank_pair
+     - global route
+     - -221.0
+     - -303.7
+     - not run
+     - 0
+     - not run
+     - about 3,000
+   * - first top placement
+     - eu_regfile
+     - global route
+     - -338
+     - not recorded
+     - not run
+     - 1,020
+     - not run
+     - about 1,800
+   * - setup repair at placement
+     - bank_pair
+     - detailed placement
+     - -108.3
+     - -149.8
+     - not run
+     - not run
+     - not run
+     - about 3,100
+   * - setup repair with SLVT (commit 814509b, 0f3db25 RTL)
+     - bank_pair
+     - global route
+     - -55.1
+     - -48.3
+     - not run
+     - 0
+     - not run
+     - 3,173.5
+   * - timing-driven top (commit eb98794)
+     - eu_regfile
+     - global route
+     - +18.8
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,263.8

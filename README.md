@@ -21,7 +21,32 @@ Timing at placement uses the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 timing model, so every timing figure is an estimate until the tree is built
 and the design routed.
 
-RESULTS_TABLE
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock | 850 MHz (1.176 ns) | bank_pair WNS -55.1 ps at placement; top +18.8 ps on partition models, about -8 ps flat estimate | runs/placement_timing.rst, eb98794 |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, eb98794 |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, eb98794 |
+| modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, eb98794 |
+| SLVT share | at most 25% per level | bank_pair 19.0%, top 0.0% (5 cells) | Vt report of 5_dpl, eb98794 |
+| banned cells | zero at every level | zero in every class at both levels | Vt report of 5_dpl, eb98794 |
+| core skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | open |
+| idle power | at most 15% of sustained | not measured | open |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, eb98794 |
+| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, eb98794 |
+| channels | at most 12 um | 5.18 um | check_floorplan, eb98794 |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, eb98794 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | set in global route; top global route 0 overflow, bank_pair 0 | groute reports, eb98794 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | not measured | open |
+| direct issue interval | at most 2.0 | 2.0 | bench workload, 55105e1 |
+| direct latency | at most 8 cycles | 8 | bench latency, 55105e1 |
+| gather latency excess | at most 0 | -2 | bench latency, 55105e1 |
+| single-SRAM issue interval | recorded | 3.2 | bench single_sram, 55105e1 |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,639 = 201,095 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, eb98794 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, 55105e1 |
+
+Known weaknesses: mutant survivors that no test reaches are listed in
+runs/mutants.rst; the pipeline model with latency bounds is not written; the
+partitions' placed timing models look optimistic (runs/placement_timing.rst).
 
 ## Layout
 
