@@ -283,6 +283,8 @@ module eu_regfile
   assign scan_out[20:16] = '0;
 
   // partitions, bank 2p+j is local bank j of u_pair<p>
+  // The eight instances are written out rather than generated, so that they
+  // keep the names u_pair0 to u_pair7 that the floorplan and sign-off use.
   bank_pair u_pair0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
