@@ -33,6 +33,7 @@ $(foreach level,$(LEVELS),$(eval $(call test_rtl,$(level))))
 
 test-flow:
 	$(MAKE) --no-print-directory selftest-cells
+	$(MAKE) --no-print-directory xcheck xcheck-fails
 	$(MAKE) --no-print-directory check-gpl-bank_pair check-gpl-fails-bank_pair
 	$(MAKE) --no-print-directory check-floorplan-bank_pair check-floorplan-fails-bank_pair
 	$(SIGNOFF) run $(CONFIG_bank_pair) --early build/bank_pair/4_gpl.odb --out build/signoff/bank_pair.early
@@ -61,6 +62,8 @@ check-gpl-fails-%: build/%/4_gpl.odb
 -include flow/synth.mk
 -include flow/pnr.mk
 -include model/model.mk
+-include tests/xcheck.mk
+-include tests/scan.mk
 
 # sign-off groups that need only the sources
 bench-%:

@@ -203,18 +203,16 @@ module bank_pair
     assign next_onehot[c] = head_next_ptr == COLL_PTR_W'(c);
   end
 
-  always_comb begin
-    head_ready = '0;
-    next_ready = '0;
-    for (int l = 0; l < 2; l++) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        for (int c = 0; c < COLLECTORS; c++) begin
-          head_ready[l][s] = head_ready[l][s]
-                           | (head_onehot[c] & (slot_filled[l][SOURCES * c + s] | slot_capture[l][SOURCES * c + s]));
-          next_ready[l][s] = next_ready[l][s]
-                           | (next_onehot[c] & (slot_filled[l][SOURCES * c + s] | slot_capture[l][SOURCES * c + s]));
-        end
+  for (genvar l = 0; l < 2; l++) begin : g_head_lane
+    for (genvar s = 0; s < SOURCES; s++) begin : g_head_source
+      logic [COLLECTORS-1:0] ready;
+
+      for (genvar c = 0; c < COLLECTORS; c++) begin : g_collector
+        assign ready[c] = slot_filled[l][SOURCES * c + s] | slot_capture[l][SOURCES * c + s];
       end
+
+      assign head_ready[l][s] = |(head_onehot & ready);
+      assign next_ready[l][s] = |(next_onehot & ready);
     end
   end
 

@@ -30,3 +30,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_req", "u_ahb.snap_req"]
+gated_by = ["core_rst_n"]
+reason = "requests of the control and status handshakes into clk, two flops in eu_sync, reset by the core reset copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_ack", "u_ahb.snap_ack", "core_rst_n"]
+reason = "acknowledges of both handshakes, and the core reset copy for STATUS.CORE_RESET, into hclk through eu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.ctrl_word", "u_ahb.snapshot_core"]
+reason = "held words, stable while their request or acknowledge is high, captured under the synchronized request (ctrl_word) or acknowledge (snapshot)"
