@@ -9,7 +9,7 @@ SIGNOFF := signoff
 CONFIG_bank_pair := signoff/bank_pair.toml
 CONFIG_eu_regfile := signoff/eu_regfile.toml
 
-.PHONY: all test test-flow selftest clean
+.PHONY: all test test-flow selftest clean signoff
 
 all: test
 
@@ -71,6 +71,17 @@ bench-%:
 
 mutants-%:
 	$(SIGNOFF) run $(CONFIG_$*) --only mutants --out build/signoff/$*.mutants
+
+# Every level to GDS, then the full sign-off and our own checks. This takes
+# hours and runs outside CI; a level that fails stops the target, and its
+# failures are the next work.
+signoff:
+	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair
+	$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
+	$(MAKE) --no-print-directory gds-eu_regfile
+	$(SIGNOFF) run $(CONFIG_eu_regfile) --out build/signoff/eu_regfile
+	$(MAKE) --no-print-directory xcheck scan-sim vt-report-bank_pair VT_INPUT=build/bank_pair/8_final.odb
+	$(MAKE) --no-print-directory vt-report-eu_regfile VT_INPUT=build/eu_regfile/8_final.odb
 
 clean:
 	rm -rf build/*

@@ -3,8 +3,8 @@ design = "designs/bank_pair.json"
 
 [files]
 synth = "build/bank_pair/1_synth.v"
-odb = "build/bank_pair/6_final.odb"
-gds = "build/bank_pair/6_final.gds"
+odb = "build/bank_pair/8_final.odb"
+gds = "build/bank_pair/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/eu_regfile/1_synth.v"
-odb = "build/eu_regfile/6_final.odb"
-gds = "build/eu_regfile/6_final.gds"
+odb = "build/eu_regfile/8_final.odb"
+gds = "build/eu_regfile/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,7 +22,7 @@ model = ["tb/models/fakeram7_256x34.v"]
 [[macro]]
 name = "bank_pair"
 lef = "build/bank_pair/views/bank_pair.lef"
-gds = "build/bank_pair/6_final.gds"
+gds = "build/bank_pair/8_final.gds"
 lib = { slow = "build/bank_pair/views/bank_pair_slow.lib", fast = "build/bank_pair/views/bank_pair_fast.lib", typical = "build/bank_pair/views/bank_pair_typical.lib" }
 
 [[inserted]]

@@ -11,7 +11,8 @@ and two lanes each.
 ![eu_regfile placed, trial floorplan](runs/eu_regfile.png)
 
 The design is not signed off. Both levels are synthesized and placed at full
-size; clock tree, routing, GDS and the full sign-off run are the next work.
+size, and bank_pair has its clock tree. The top's clock tree, routing, GDS
+and the full sign-off run are the next work.
 
 ## Targets and results
 
@@ -29,7 +30,8 @@ and the design routed.
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, eb98794 |
 | SLVT share | at most 25% per level | bank_pair 19.0%, top 0.0% (5 cells) | Vt report of 5_dpl, eb98794 |
 | banned cells | zero at every level | zero in every class at both levels | Vt report of 5_dpl, eb98794 |
-| core skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | open |
+| core skew, insertion delay | 100 ps, 595 ps | bank_pair alone: 53.3 ps and 344.6 ps at slow; top tree not built (a trial gave about 280 ps and 725 ps flat) | runs/clock_tree_bank_pair.rst |
+| hold at FF | met | bank_pair after its tree: met at slow and fast with repair at both corners (trial run); top not timed | runs/clock_tree_bank_pair.rst |
 | idle power | at most 15% of sustained | not measured | open |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, eb98794 |
 | rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, eb98794 |
@@ -42,6 +44,8 @@ and the design routed.
 | gather latency excess | at most 0 | -2 | bench latency, 55105e1 |
 | single-SRAM issue interval | recorded | 3.2 | bench single_sram, 55105e1 |
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,639 = 201,095 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, eb98794 |
+| reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck |
+| scan shift | every chain shifts | 21 of 21 chains on the placed netlists, 27,585 scan flops; a broken chain fails | make scan-sim |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, 55105e1 |
 
 Known weaknesses: mutant survivors that no test reaches are listed in
