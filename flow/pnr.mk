@@ -9,6 +9,7 @@ PNR_THREADS := 4
 OPENROAD ?= openroad
 PNR_SCRIPTS := flow/scripts
 PNR_DONT_USE ?= build/celllist/dont_use.txt
+PNR_CTS_CELLS ?= build/celllist/cts_buffers.txt
 
 # bank_pair: the smallest outline that placed and routed in the density
 # trial, on 0.432 um columns and 0.27 um rows (see the bank_pair density run)
@@ -86,6 +87,27 @@ $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
 	$$(call pnr_run,$(1),groute,$(PNR_SCRIPTS)/global_route_check.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
+# Clock tree with setup and hold repair at the slow and fast corners, both
+# loaded under their own names. The report reads
+# each corner in a session of its own and ends with the Vt report.
+$(call pnr_stamp,$(1),6_cts,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/cts.tcl \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_CTS_CELLS) \
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/stamps/6_cts.md5
+	$$(call pnr_run,$(1),6_cts,$(PNR_SCRIPTS)/cts.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp \
+	  PNR_CTS_CELLS=$(PNR_CTS_CELLS) PNR_CORNERS="slow fast")
+	@mv $$@.tmp $$@
+
+$(PNR_BUILD)/$(1)/reports/6_cts.rpt: $(PNR_BUILD)/$(1)/6_cts.odb $(PNR_SCRIPTS)/cts_report.tcl
+	$$(call pnr_run,$(1),6_cts_slow,$(PNR_SCRIPTS)/cts_report.tcl,PNR_INPUT=$$< PNR_CORNER=slow \
+	  PNR_REPORT=$(PNR_BUILD)/$(1)/reports/6_cts_slow.rpt)
+	$$(call pnr_run,$(1),6_cts_fast,$(PNR_SCRIPTS)/cts_report.tcl,PNR_INPUT=$$< PNR_CORNER=fast \
+	  PNR_REPORT=$(PNR_BUILD)/$(1)/reports/6_cts_fast.rpt)
+	@$(MAKE) --no-print-directory vt-report-$(1) VT_INPUT=$$< > /dev/null
+	@cat $(PNR_BUILD)/$(1)/reports/6_cts_slow.rpt $(PNR_BUILD)/$(1)/reports/6_cts_fast.rpt \
+	  $(PNR_BUILD)/$(1)/reports/vt_report.txt > $$@.tmp
+	@mv $$@.tmp $$@
+
 $(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.odb scripts/layout_png.py
 	@mkdir -p $(PNR_BUILD)/$(1)/logs
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd def=$(PNR_BUILD)/$(1)/5_dpl.def \
@@ -101,7 +123,7 @@ $(PNR_BUILD)/$(1)/views/$(1).lef: $(PNR_BUILD)/$(1)/stamps/views.md5
 $(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib: $(PNR_BUILD)/$(1)/views/$(1).lef ;
 
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) detail-place-$(1) report-$(1) groute-$(1) png-$(1) \
-  views-$(1) check-floorplan-$(1) check-floorplan-fails-$(1) pnr-$(1)
+  views-$(1) cts-$(1) check-floorplan-$(1) check-floorplan-fails-$(1) pnr-$(1)
 floorplan-$(1): $(PNR_BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(PNR_BUILD)/$(1)/3_pdn.odb
 place-$(1): $(PNR_BUILD)/$(1)/4_gpl.odb
@@ -111,6 +133,8 @@ report-$(1): $(PNR_BUILD)/$(1)/reports/5_dpl.rpt
 groute-$(1): $(PNR_BUILD)/$(1)/reports/groute.rpt
 	@cat $$<
 png-$(1): $(PNR_BUILD)/$(1)/$(1).png
+cts-$(1): $(PNR_BUILD)/$(1)/reports/6_cts.rpt
+	@grep -E '^(corner|tree_buffers|clock |  (insertion|skew)_ps|setup_wns|hold_wns|  SLVT share|VT REPORT)' $$<
 views-$(1): $(PNR_BUILD)/$(1)/views/$(1).lef
 check-floorplan-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
 	$$(call pnr_run,$(1),check_floorplan,scripts/check_floorplan.tcl,PNR_INPUT=$$< $$($(1)_CHECK))
@@ -130,3 +154,67 @@ pnr-$(1): report-$(1) groute-$(1) check-floorplan-$(1)
 endef
 
 $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))
+
+# Routing, final views and GDS
+#
+# The GDS is streamed as the flow scripts do it. The .lyt finds its LEFs
+# relative to the DEF's folder, so it is written there with paths counted
+# from that folder. With wrong paths KLayout still writes a GDS and only
+# warns, so any warning but the DEF's units stops the stage. The platform
+# ships no layout for the SRAM, which stays an empty cell.
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_ROUTE_THREADS := 6
+PNR_DROUTE_END_ITER := 64
+PNR_APPROVED ?= build/celllist/approved.txt
+PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PNR_PLATFORM)/lef/fakeram7_256x34.lef
+PNR_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
+
+define pnr_route_level
+$(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/global_route.tcl \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
+	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
+	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
+	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/final.tcl \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/8_final.odb: $(PNR_BUILD)/$(1)/stamps/8_final.md5
+	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),8_gds,$(PNR_BUILD)/$(1)/8_final.odb $(PNR_PLATFORM)/KLayout/asap7.lyt $(PNR_LEFS) $(PNR_GDS) \
+  $(PNR_GDS_$(1)) $(filter %.lef,$(PNR_VIEWS_$(1))))
+$(PNR_BUILD)/$(1)/8_final.gds: $(PNR_BUILD)/$(1)/stamps/8_gds.md5
+	@echo "$(1) 8_gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PNR_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(PNR_BUILD)/$(1)/klayout.lyt --reference-dir $(PNR_BUILD)/$(1) \
+	  --lef-files $(PNR_LEFS) $(filter %.lef,$(PNR_VIEWS_$(1)))
+	@GDS_ALLOW_EMPTY=fakeram7_256x34 QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$(PNR_BUILD)/$(1)/8_final.def -rd in_files="$(PNR_GDS) $(PNR_GDS_$(1))" -rd seal_file= \
+	  -rd out_file=$(PNR_BUILD)/$(1)/8_final.tmp.gds -rd tech_file=$(PNR_BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_BUILD)/$(1)/logs/8_gds.log 2>&1 \
+	  || { tail -n 30 $(PNR_BUILD)/$(1)/logs/8_gds.log; exit 1; }
+	@if grep -v 'DEF UNITS does not match' $(PNR_BUILD)/$(1)/logs/8_gds.log | grep -q '^Warning'; then \
+	  grep '^Warning' $(PNR_BUILD)/$(1)/logs/8_gds.log | head -n 5; echo "$(1) GDS streamed with warnings"; exit 1; fi
+	@mv $(PNR_BUILD)/$(1)/8_final.tmp.gds $$@
+
+.PHONY: global-route-$(1) route-$(1) final-$(1) gds-$(1)
+global-route-$(1): $(PNR_BUILD)/$(1)/7_1_grt.odb
+route-$(1): $(PNR_BUILD)/$(1)/7_2_route.odb
+	@grep -E 'Detailed route DRC markers|Unrouted nets' $(PNR_BUILD)/$(1)/logs/7_2_route.log
+final-$(1): $(PNR_BUILD)/$(1)/8_final.odb
+	@head -n 5 $(PNR_BUILD)/$(1)/reports/8_final.rpt
+gds-$(1): $(PNR_BUILD)/$(1)/8_final.gds
+endef
+
+$(foreach level,bank_pair eu_regfile,$(eval $(call pnr_route_level,$(level))))

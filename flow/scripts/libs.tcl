@@ -19,20 +19,34 @@ if { [info exists ::env(PNR_REPAIR_VT)] } {
 }
 
 set corner [expr { [info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "slow" }]
+
+# A stage that repairs hold loads both corners (PNR_CORNERS), each under its
+# own name, so that repair sees slow setup and fast hold at once.
+set corners [expr { [info exists ::env(PNR_CORNERS)] ? $::env(PNR_CORNERS) : [list $corner] }]
+set corner_flag {}
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
+}
+
+foreach corner_name $corners {
+  if { [llength $corners] > 1 } {
+    set corner_flag [list -corner $corner_name]
+  }
+  set corner_code [dict get {slow SS fast FF} $corner_name]
+  foreach tag $vt_tags {
+    set vt [dict get {R RVT L LVT SL SLVT} $tag]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_${release}.lib.gz
+    }
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_flag $lib_dir/fakeram7_256x34.lib
+
+  # hardened partition views
+  if { [info exists ::env(PNR_BLOCK_LIBS)] } {
+    foreach lib $::env(PNR_BLOCK_LIBS) {
+      read_liberty {*}$corner_flag [string map [list CORNER $corner_name] $lib]
+    }
+  }
+}
 set corner_code [dict get {slow SS fast FF} $corner]
-
-foreach tag $vt_tags {
-  set vt [dict get {R RVT L LVT SL SLVT} $tag]
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_${release}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram7_256x34.lib
-
-# hardened partition views
-if { [info exists ::env(PNR_BLOCK_LIBS)] } {
-  foreach lib $::env(PNR_BLOCK_LIBS) {
-    read_liberty [string map [list CORNER $corner] $lib]
-  }
-}

@@ -1,0 +1,44 @@
+# Final database, DEF and netlist, then slow-corner timing on extracted wires
+
+set scripts_dir [file dirname [info script]]
+source $scripts_dir/libs.tcl
+read_db $::env(PNR_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+
+# Extraction drops the router's patches from the database, so every view is
+# written ahead of it.
+write_db $::env(PNR_OUTPUT)
+write_def $::env(PNR_DIR)/8_final.def
+write_verilog $::env(PNR_DIR)/8_final.v
+
+# wire length
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set length 0
+set routed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] in {POWER GROUND} || $wire == "NULL" } {
+    continue
+  }
+  set length [expr { $length + [$wire getLength] }]
+  incr routed
+}
+set report $::env(PNR_DIR)/reports/8_final.rpt
+set file [open $report w]
+puts $file [format "routed_nets %d" $routed]
+puts $file [format "wire_length_um %.0f" [expr { double($length) / $dbu }]]
+close $file
+
+# timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set file [open $report a]
+puts $file [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $file ""
+close $file
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
