@@ -64,6 +64,7 @@ check-gpl-fails-%: build/%/4_gpl.odb
 -include model/model.mk
 -include tests/xcheck.mk
 -include tests/scan.mk
+-include tests/flat.mk
 
 # sign-off groups that need only the sources
 bench-%:

@@ -111,19 +111,41 @@ module eu_core_ctrl
   end
 
   // parity reports, registered at the strip
-  logic [4:0]  perr_number;
-  logic [12:0] perr_first;
-  logic [4:0]  perr_number_q;
-  logic [12:0] perr_first_q;
+  // The reports are registered as they arrive and counted a cycle later, so
+  // the wire from the farthest partition and the lowest-bank select do not
+  // share one cycle.
+  logic [BANKS-1:0]            perr_valid_q;
+  logic [BANKS-1:0]            perr_sram_q;
+  logic [BANKS-1:0][ROW_W-1:0] perr_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      perr_valid_q <= '0;
+    end else begin
+      perr_valid_q <= perr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    perr_sram_q <= perr_sram;
+    perr_row_q <= perr_row;
+  end
+
+  // count and lowest reporting bank
+  logic [BANKS-1:0] perr_lowest;
+  logic [4:0]       perr_number;
+  logic [12:0]      perr_first;
+  logic [4:0]       perr_number_q;
+  logic [12:0]      perr_first_q;
+
+  assign perr_lowest = perr_valid_q & ~(perr_valid_q - 1'b1);
 
   always_comb begin
     perr_number = '0;
     perr_first = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      perr_number = perr_number + 5'(perr_valid[b]);
-      if (perr_valid[b]) begin
-        perr_first = {perr_row[b], perr_sram[b], 4'(b)};
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      perr_number = perr_number + 5'(perr_valid_q[b]);
+      perr_first = perr_first | ({perr_row_q[b], perr_sram_q[b], 4'(b)} & {13{perr_lowest[b]}});
     end
   end
 
