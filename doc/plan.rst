@@ -247,8 +247,12 @@ Parity errors
 -------------
 
 The partition checks both halfword parities at the bank output register and
-reports ``perr_valid`` with the SRAM and row one edge later. The top keeps the
-flag, the log of the first error and the saturating count.
+reports ``perr_valid`` with the SRAM and row one edge later. The top registers
+the reports as they arrive, picks the lowest reporting bank and counts the
+reports from those registers, and keeps the flag, the log of the first error
+and the saturating count. parity_error rises three edges after the slot
+load. With the select in the same cycle as the flight from u_pair7, the flat
+run missed by 120 ps on this path.
 
 AHB registers and crossings
 ---------------------------

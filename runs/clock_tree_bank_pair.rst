@@ -29,35 +29,43 @@ Three problems showed on the way, each from a failing check:
    * - figure
      - placement
      - tree, repair at slow
-     - tree, repair at slow and fast
+     - tree, repair at slow and fast (trial)
+     - make cts-bank_pair (commit a202e01)
    * - setup WNS at slow (ps)
      - -55.1 (ideal clock)
      - -70.6
      - -63.6
+     - -74.0
    * - setup TNS at slow (ns)
      - -48.3
      - -73.7
      - -73.5
+     - -70.8
    * - hold WNS at fast (ps)
      - not timed
      - -29.6 (318 endpoints)
      - met
+     - -0.4 (one endpoint)
    * - insertion at slow / fast (ps)
      -
      - 344.6 / 202.1
      - 344.6 / 202.1
+     - 336.3 / 194.2
    * - skew of late arrivals at slow / fast (ps)
      -
      - 53.3 / 39.6
      - 54.5 / 40.5
-   * - hold buffers
+     - 33.9 / 25.4
+   * - tree buffers
      -
-     - 622
-     - 3,581
+     - 488
+     - 488
+     - 495
    * - standard cells, SLVT share
      - 23,057, 19.0%
      - 24.0%
      - 27,525, 24.0%
+     - 26,735, 23.5%
 
 Insertion includes about 68 ps from the SDC's BUFx2 driving cell on clk;
 the partition's own insertion is 215 to 265 ps at slow. The setup misses are

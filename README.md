@@ -24,14 +24,14 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | bank_pair WNS -55.1 ps at placement; top +18.8 ps on partition models, about -8 ps flat estimate | runs/placement_timing.rst, eb98794 |
+| core clock | 850 MHz (1.176 ns) | placement: bank_pair -55.1 ps on its budgets, flat across both levels -21.3 ps (was -120.3 ps); bank_pair after its tree -74.0 ps | runs/placement_timing.rst, runs/flat_timing.rst, f9faeb7 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, eb98794 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, eb98794 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, eb98794 |
 | SLVT share | at most 25% per level | bank_pair 19.0%, top 0.0% (5 cells) | Vt report of 5_dpl, eb98794 |
 | banned cells | zero at every level | zero in every class at both levels | Vt report of 5_dpl, eb98794 |
-| core skew, insertion delay | 100 ps, 595 ps | bank_pair alone: 53.3 ps and 344.6 ps at slow; top tree not built (a trial gave about 280 ps and 725 ps flat) | runs/clock_tree_bank_pair.rst |
-| hold at FF | met | bank_pair after its tree: met at slow and fast with repair at both corners (trial run); top not timed | runs/clock_tree_bank_pair.rst |
+| core skew, insertion delay | 100 ps, 595 ps | bank_pair alone: 33.9 ps and 336.3 ps at slow; top tree not built (a trial gave about 280 ps and 725 ps flat) | runs/clock_tree_bank_pair.rst, a202e01 |
+| hold at FF | met | bank_pair after its tree: -0.4 ps at fast (one endpoint), met at slow; setup -74.0 ps at slow; top not timed | runs/clock_tree_bank_pair.rst, a202e01 |
 | idle power | at most 15% of sustained | not measured | open |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, eb98794 |
 | rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, eb98794 |
@@ -50,7 +50,11 @@ and the design routed.
 
 Known weaknesses: mutant survivors that no test reaches are listed in
 runs/mutants.rst; the pipeline model with latency bounds is not written; the
-partitions' placed timing models look optimistic (runs/placement_timing.rst).
+partitions' placed timing models are optimistic (clk to rd_data 20 ps in the
+model, 205 ps in the partition), so the top is judged flat
+(runs/flat_timing.rst); bank_pair detailed routing left 18,856 violations
+after its first round and was stopped, and scan_en reaches 3,191 pins with
+no buffer.
 
 ## Layout
 
