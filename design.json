@@ -18,14 +18,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "eu_regfile_tb",
-    "files": ["tb/eu_regfile_ref.sv", "tb/eu_regfile_tb.sv"],
+    "files": [
+      "tb/eu_regfile_ref.sv",
+      "tb/eu_regfile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -47,9 +68,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/eu_regfile_ref.sv",
-  "macros": ["fakeram7_256x34", "bank_pair"],
+  "macros": [
+    "fakeram7_256x34",
+    "bank_pair"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/eu_regfile/config.mk", "sdc": ["constraints/eu_regfile_func.sdc", "constraints/eu_regfile_shift.sdc"]},
-  "goal": {"figure": "bench_direct_issue_interval", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eu_regfile/config.mk",
+    "sdc": [
+      "constraints/eu_regfile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_direct_issue_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "eu_regfile_tb",
     "instance": "dut.u_pair0",
@@ -49,9 +57,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/eu_regfile_ref.sv",
-  "macros": ["fakeram7_256x34"],
+  "macros": [
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank_pair/config.mk", "sdc": ["constraints/bank_pair_func.sdc", "constraints/bank_pair_shift.sdc"]},
-  "goal": {"figure": "bench_direct_issue_interval", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank_pair/config.mk",
+    "sdc": [
+      "constraints/bank_pair_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_direct_issue_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

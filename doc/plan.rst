@@ -108,7 +108,9 @@ is computed from the state after the current edge:
 * no clear sweep is commanded or running,
 * a collector is free after counting one accepted at this edge,
 * no pick of an earlier source remains after the next edge,
-* no bank reports write pressure (``wb_urgent``).
+* no bank reports write pressure (``wb_urgent``),
+* every bank holds at least two credits, so that the last pick of an earlier
+  source cannot be held and "no pick remains" is exact.
 
 The fourth term is the backlog rule. A direct instruction accepted at edge a
 makes its first pick in the cycle after a, so it must find the pickers free.
@@ -153,7 +155,9 @@ is in bank 0, and lanes 0 and 1 read registers 0 and 1, which sit on row 0 of
 two different SRAMs. They need two reads.
 
 A direct source needs no matrix. It is picked straight from the issue
-register or the direct source queue in one cycle, lane b from bank b.
+register in one cycle, lane b from bank b. The backlog rule means the issue
+register is never overwritten while one of its sources waits, so no separate
+source queue is needed.
 
 Each pick is registered and sent to the bank's request queue in the
 partition with SRAM, row, tag (collector and source) and lane mask. The top
@@ -403,7 +407,7 @@ Units and files
      - port registers, return bus, partition instances
    * - eu_intake
      - top
-     - issue register, allocation, backlog rule, direct source queue
+     - issue register, allocation, backlog rule
    * - eu_addr_table
      - top
      - address add and lane address table
