@@ -49,8 +49,20 @@ module eu_core_ctrl
   logic                     sweep_again;
   logic [SWEEP_COUNT_W-1:0] sweep_count;
   logic                     quiet;
+  logic                     quiet_q;
 
+  // The drain check is registered, so the partitions' reports do not reach
+  // the sweep counter in the cycle they arrive. Nothing new enters during
+  // the drain, so a quiet cycle seen one edge late is still quiet.
   assign quiet = pickers_idle & credits_full & ~|rd_valid & &wb_empty;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= quiet;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -75,7 +87,7 @@ module eu_core_ctrl
 
         SWEEP_DRAIN: begin
           sweep_again <= 1'b0;
-          if (!quiet) begin
+          if (!quiet_q) begin
             sweep_count <= '0;
           end else if (sweep_count == SWEEP_COUNT_W'(QUIET_CYCLES - 1)) begin
             sweep_state <= SWEEP_CLEAR;
