@@ -33,7 +33,8 @@ one edge later, within the interface's limit of four.
    * - worst
      - -8
      - -120.3 (perr_valid into the parity log)
-     - -21.3 (rd_valid into the sweep counter)
+     - -21.3 (rd_valid into the sweep counter); +17.1 after the sweep check fix
+       (commit da1bea3, rst_n into issue_ready)
    * - TNS (ns)
      -
      - -0.900
@@ -55,10 +56,11 @@ one edge later, within the interface's limit of four.
      - +18.7
      - met
 
-The worst path is now the sweep sequencer's quiet check, which reads every
-bank's rd_valid in the cycle it arrives; registering that check, as was done
-for the parity reports, is the next change. The block is within 2% of the
-period flat at placement.
+The worst path was then the sweep sequencer's drain check, which read every
+bank's rd_valid in the cycle it arrived. Registering that check, as for the
+parity reports, left the whole block meeting the period flat at placement:
+worst slack +17.1 ps (rst_n into issue_ready), TNS 0, with the return bus at
++95 ps and more.
 
 Every net but the ideal clock nets and 29 AHB input bits that drive nothing
 carries parasitics; a top netlist with one partition missing, and the top's

@@ -110,3 +110,48 @@ collectors.rst.
      - 0
      - not run
      - 2,263.8
+   * - clock tree, repair at slow and fast (commit a202e01)
+     - bank_pair
+     - clock tree
+     - -74.0
+     - -70.8
+     - -0.4 ps at fast
+     - not run
+     - not run
+     - 26,735 cells
+   * - global route after the tree (commit a202e01 scripts)
+     - bank_pair
+     - global route
+     - -189.2 (global-route parasitics)
+     - not recorded
+     - -22.1 ps at slow
+     - 0 (M3 77%)
+     - not run
+     -
+   * - detailed route (stopped after 40 minutes)
+     - bank_pair
+     - detailed route, round 1 of 64
+     -
+     -
+     -
+     -
+     - 18,856 after round 0
+     -
+   * - flat, both levels (commit f9faeb7)
+     - block
+     - placement
+     - -21.3
+     - -0.101
+     - not run
+     -
+     -
+     -
+   * - flat, both levels (commit da1bea3)
+     - block
+     - placement
+     - +17.1
+     - 0
+     - not run
+     -
+     -
+     -

@@ -24,29 +24,29 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | placement: bank_pair -55.1 ps on its budgets, flat across both levels -21.3 ps (was -120.3 ps); bank_pair after its tree -74.0 ps | runs/placement_timing.rst, runs/flat_timing.rst, f9faeb7 |
-| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, eb98794 |
-| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, eb98794 |
-| modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, eb98794 |
-| SLVT share | at most 25% per level | bank_pair 19.0%, top 0.0% (5 cells) | Vt report of 5_dpl, eb98794 |
-| banned cells | zero at every level | zero in every class at both levels | Vt report of 5_dpl, eb98794 |
+| core clock | 850 MHz (1.176 ns) | placement: flat across both levels +17.1 ps, TNS 0 (first flat run -120.3 ps); bank_pair -55.1 ps on its own budgets, -74.0 ps after its tree | runs/flat_timing.rst, runs/placement_timing.rst, da1bea3 |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
+| modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
+| SLVT share | at most 25% per level | bank_pair 19.0% placed, 23.5% after its tree; top 0.0% (2 cells) | Vt reports of 5_dpl and 6_cts, da1bea3 |
+| banned cells | zero at every level | zero in every class at both levels, tree and hold buffers included | Vt reports of 5_dpl and 6_cts, da1bea3 |
 | core skew, insertion delay | 100 ps, 595 ps | bank_pair alone: 33.9 ps and 336.3 ps at slow; top tree not built (a trial gave about 280 ps and 725 ps flat) | runs/clock_tree_bank_pair.rst, a202e01 |
 | hold at FF | met | bank_pair after its tree: -0.4 ps at fast (one endpoint), met at slow; setup -74.0 ps at slow; top not timed | runs/clock_tree_bank_pair.rst, a202e01 |
 | idle power | at most 15% of sustained | not measured | open |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, eb98794 |
-| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, eb98794 |
-| channels | at most 12 um | 5.18 um | check_floorplan, eb98794 |
-| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, eb98794 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | set in global route; top global route 0 overflow, bank_pair 0 | groute reports, eb98794 |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
+| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, da1bea3 |
+| channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | set in global route; top global route 0 overflow, bank_pair 0 | groute reports, da1bea3 |
 | static IR drop | 2.5% (0.7% partition, 1.8% top) | not measured | open |
-| direct issue interval | at most 2.0 | 2.0 | bench workload, 55105e1 |
-| direct latency | at most 8 cycles | 8 | bench latency, 55105e1 |
-| gather latency excess | at most 0 | -2 | bench latency, 55105e1 |
-| single-SRAM issue interval | recorded | 3.2 | bench single_sram, 55105e1 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,639 = 201,095 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, eb98794 |
+| direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
+| direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
+| gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
+| single-SRAM issue interval | recorded | 3.2 | bench single_sram, da1bea3 |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,548 = 201,004 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, da1bea3 |
 | reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck |
 | scan shift | every chain shifts | 21 of 21 chains on the placed netlists, 27,585 scan flops; a broken chain fails | make scan-sim |
-| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, 55105e1 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
 
 Known weaknesses: mutant survivors that no test reaches are listed in
 runs/mutants.rst; the pipeline model with latency bounds is not written; the
