@@ -129,8 +129,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 
-# Hold is repaired at the slow corner only, because the session holds one
-# corner. The fast corner is reported in a session of its own.
+# The stage loads the slow and the fast corner (PNR_CORNERS), so setup is
+# repaired at slow and hold at both. Each corner is reported in a session of
+# its own.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 
