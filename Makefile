@@ -65,6 +65,7 @@ check-gpl-fails-%: build/%/4_gpl.odb
 -include tests/xcheck.mk
 -include tests/scan.mk
 -include tests/flat.mk
+-include tests/power.mk
 
 # sign-off groups that need only the sources
 bench-%:

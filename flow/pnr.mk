@@ -24,8 +24,16 @@ eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SO
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
+PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
 eu_regfile_CHECK := PNR_PARTITION_DB=$(PNR_BUILD)/bank_pair/5_dpl.odb
+
+# Views come from the routed database. PNR_VIEWS_FROM=6_cts.odb lets the top
+# start on the partition's clock tree before its routing is done.
+PNR_VIEWS_FROM ?= 8_final.odb
+PNR_VIEWS_SETTINGS_8_final.odb := PNR_VIEWS_TREE=1 PNR_VIEWS_WIRES=extract
+PNR_VIEWS_SETTINGS_6_cts.odb := PNR_VIEWS_TREE=1 PNR_VIEWS_WIRES=placement
+PNR_VIEWS_SETTINGS_5_dpl.odb := PNR_VIEWS_TREE=0 PNR_VIEWS_WIRES=placement
 
 .PHONY: FORCE
 FORCE:
@@ -38,19 +46,29 @@ $(PNR_BUILD)/$(1)/stamps/$(2).md5: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# The flow's SDC is the functional one with scan_en and test_mode left free.
+# Held at 0, the enable net is constant to repair, so it stays unbuffered,
+# and the scan paths into SI go untimed, so shift gets no hold repair. The
+# sign-off modes hold both by case analysis again.
+$(PNR_BUILD)/%/flow.sdc: $(PNR_BUILD)/%/1_synth.sdc
+	@sed -E '/^set_case_analysis 0 \[get_ports (scan_en|test_mode)\]$$/d' $< > $@.tmp
+	@if [ $$(($$(wc -l < $<) - $$(wc -l < $@.tmp))) -ne 2 ] || grep -q 'set_case_analysis' $@.tmp; then \
+	  echo "$<: expected one case analysis line each for scan_en and test_mode"; exit 1; fi
+	@mv $@.tmp $@
+
 # $(1) level, $(2) log name, $(3) script, extra environment in $(4)
 define pnr_run
 	@mkdir -p $(PNR_BUILD)/$(1)/logs $(PNR_BUILD)/$(1)/reports
 	@echo "$(1) $(2)"
 	@env $($(1)_SETTINGS) LEVEL=$(1) PNR_DIR=$(PNR_BUILD)/$(1) PNR_DONT_USE=$(PNR_DONT_USE) \
-	  PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(4) \
+	  PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(4) \
 	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) $(3) \
 	  > $(PNR_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
 define pnr_level
-$(call pnr_stamp,$(1),2_floorplan,$(PNR_BUILD)/$(1)/1_synth.v $(PNR_BUILD)/$(1)/1_synth.sdc \
+$(call pnr_stamp,$(1),2_floorplan,$(PNR_BUILD)/$(1)/1_synth.v $(PNR_BUILD)/$(1)/flow.sdc \
   $(PNR_SCRIPTS)/floorplan_$(1).tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/pin_rows.tcl \
   $(PNR_SCRIPTS)/scan_swap.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/2_floorplan.odb: $(PNR_BUILD)/$(1)/stamps/2_floorplan.md5
@@ -62,7 +80,7 @@ $(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/stamps/3_pdn.md5
 	$$(call pnr_run,$(1),3_pdn,$(PNR_SCRIPTS)/pdn_$(1).tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/2_floorplan.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),4_gpl,$(PNR_BUILD)/$(1)/3_pdn.odb $(PNR_BUILD)/$(1)/1_synth.sdc \
+$(call pnr_stamp,$(1),4_gpl,$(PNR_BUILD)/$(1)/3_pdn.odb $(PNR_BUILD)/$(1)/flow.sdc \
   $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/libs.tcl \
   $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/stamps/4_gpl.md5
@@ -90,12 +108,14 @@ $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
 # Clock tree with setup and hold repair at the slow and fast corners, both
 # loaded under their own names. The report reads
 # each corner in a session of its own and ends with the Vt report.
-$(call pnr_stamp,$(1),6_cts,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/cts.tcl \
+$(call pnr_stamp,$(1),6_cts,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/cts.tcl $(PNR_CTS_TRUNK_$(1)) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_CTS_CELLS) \
   $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/stamps/6_cts.md5
 	$$(call pnr_run,$(1),6_cts,$(PNR_SCRIPTS)/cts.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp \
 	  PNR_CTS_CELLS=$(PNR_CTS_CELLS) PNR_CORNERS="slow fast")
+	$(if $(PNR_CTS_TRUNK_$(1)),$$(call pnr_run,$(1),6_cts_balance,$(PNR_SCRIPTS)/cts_balance.tcl,\
+	  PNR_INPUT=$$@.tmp PNR_OUTPUT=$$@.tmp PNR_CORNERS="slow fast"))
 	@mv $$@.tmp $$@
 
 $(PNR_BUILD)/$(1)/reports/6_cts.rpt: $(PNR_BUILD)/$(1)/6_cts.odb $(PNR_SCRIPTS)/cts_report.tcl
@@ -115,12 +135,17 @@ $(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.odb scripts/layout_png.py
 	  -rd congestion=$(PNR_BUILD)/$(1)/reports/congestion.rpt \
 	  > $(PNR_BUILD)/$(1)/logs/png.log 2>&1 || { tail $(PNR_BUILD)/$(1)/logs/png.log; exit 1; }
 
-$(call pnr_stamp,$(1),views,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/write_views.tcl \
-  $(PNR_SCRIPTS)/libs.tcl)
+$(call pnr_stamp,$(1),views,$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) $(PNR_BUILD)/$(1)/1_synth.sdc \
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/views/$(1).lef: $(PNR_BUILD)/$(1)/stamps/views.md5
-	$$(call pnr_run,$(1),views_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_CORNER=slow)
-	$$(call pnr_run,$(1),views_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_CORNER=fast)
-$(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib: $(PNR_BUILD)/$(1)/views/$(1).lef ;
+	$$(call pnr_run,$(1),views_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
+	  PNR_CORNER=slow PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
+	$$(call pnr_run,$(1),views_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
+	  PNR_CORNER=fast PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
+	$$(call pnr_run,$(1),views_typical,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
+	  PNR_CORNER=typical PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
+$(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib $(PNR_BUILD)/$(1)/views/$(1)_typical.lib: \
+  $(PNR_BUILD)/$(1)/views/$(1).lef ;
 
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) detail-place-$(1) report-$(1) groute-$(1) png-$(1) \
   views-$(1) cts-$(1) check-floorplan-$(1) check-floorplan-fails-$(1) pnr-$(1)
@@ -163,7 +188,7 @@ $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))
 # warns, so any warning but the DEF's units stops the stage. The platform
 # ships no layout for the SRAM, which stays an empty cell.
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
-PNR_ROUTE_THREADS := 6
+PNR_ROUTE_THREADS := 8
 PNR_DROUTE_END_ITER := 64
 PNR_APPROVED ?= build/celllist/approved.txt
 PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -173,7 +198,7 @@ PNR_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.
 PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
 define pnr_route_level
-$(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/global_route.tcl \
+$(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
 	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp)
@@ -186,7 +211,7 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_SCRIPTS)/final.tcl \
+$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/8_final.odb: $(PNR_BUILD)/$(1)/stamps/8_final.md5
 	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp)
@@ -218,3 +243,39 @@ gds-$(1): $(PNR_BUILD)/$(1)/8_final.gds
 endef
 
 $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_route_level,$(level))))
+
+# Bump feed points in the top's sign-off configuration, checked against the
+# top's grid. The grid is read as it stands, since a prerequisite would let
+# make rerun the stages behind it.
+.PHONY: power-sources power-sources-fails
+POWER_SOURCES_CONFIG ?= $(CONFIG_eu_regfile)
+power-sources:
+	@test -f $(PNR_BUILD)/eu_regfile/3_pdn.odb || { echo "FAIL $(PNR_BUILD)/eu_regfile/3_pdn.odb is missing"; exit 1; }
+	@SOURCES_INPUT=$(PNR_BUILD)/eu_regfile/3_pdn.odb $(OPENROAD) -exit -no_init scripts/power_sources.tcl > $(PNR_BUILD)/eu_regfile/logs/power_sources.log 2>&1 \
+	  || { tail -n 5 $(PNR_BUILD)/eu_regfile/logs/power_sources.log; exit 1; }
+	@sed -n '/^sources\.VDD/,$$p' $(PNR_BUILD)/eu_regfile/logs/power_sources.log > $(PNR_BUILD)/eu_regfile/power_sources.toml
+	@awk '/^sources\.VDD/ { on = 1 } on { print } on && /^\]$$/ && ++closed == 2 { exit }' $(POWER_SOURCES_CONFIG) \
+	  | diff - $(PNR_BUILD)/eu_regfile/power_sources.toml > /dev/null \
+	  || { echo "FAIL power.sources in $(POWER_SOURCES_CONFIG) differ from the grid: see $(PNR_BUILD)/eu_regfile/power_sources.toml"; exit 1; }
+	@echo "power.sources match the top's M9 straps ($$(grep -o M9 $(PNR_BUILD)/eu_regfile/power_sources.toml | wc -l) points)"
+
+# a configuration with one VDD point moved off its strap
+power-sources-fails:
+	@sed '0,/\["M9", \([0-9.]*\), 75.000\]/s//["M9", 1.000, 75.000]/' $(CONFIG_eu_regfile) > $(PNR_BUILD)/eu_regfile/moved_source.toml
+	@! cmp -s $(CONFIG_eu_regfile) $(PNR_BUILD)/eu_regfile/moved_source.toml
+	@if $(MAKE) --no-print-directory power-sources POWER_SOURCES_CONFIG=$(PNR_BUILD)/eu_regfile/moved_source.toml \
+	  > $(PNR_BUILD)/eu_regfile/logs/power_sources_bad.log 2>&1; then echo "power-sources passed a moved point"; exit 1; fi
+	@grep -q '^FAIL power.sources in .*moved_source.toml differ' $(PNR_BUILD)/eu_regfile/logs/power_sources_bad.log \
+	  || { cat $(PNR_BUILD)/eu_regfile/logs/power_sources_bad.log; echo "power-sources failed for another reason"; exit 1; }
+	@echo "power-sources fails on a moved feed point, as it should"
+
+# Hand-off views of a level: GDS, abstract LEF, Liberty at each corner,
+# netlist, extracted SPEF and the constraints of both modes
+.PHONY: handoff-bank_pair handoff-eu_regfile
+handoff-%: $(PNR_BUILD)/%/8_final.gds $(PNR_BUILD)/%/views/%.lef
+	@rm -rf $(PNR_BUILD)/$*/handoff
+	@mkdir -p $(PNR_BUILD)/$*/handoff
+	@cp $(PNR_BUILD)/$*/8_final.gds $(PNR_BUILD)/$*/handoff/$*.gds
+	@cp $(addprefix $(PNR_BUILD)/$*/views/$*,.lef _slow.lib _fast.lib _typical.lib .v .spef) $(PNR_BUILD)/$*/handoff/
+	@cp constraints/$*_func.sdc constraints/$*_shift.sdc $(PNR_BUILD)/$*/handoff/
+	@ls $(PNR_BUILD)/$*/handoff

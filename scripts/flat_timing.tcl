@@ -1,4 +1,4 @@
-# Flat slow-corner timing of eu_regfile with its bank_pair partitions
+# Flat timing of eu_regfile with its bank_pair partitions
 
 set scripts_dir [file dirname [file normalize [info script]]]
 set flow_scripts [file join [file dirname $scripts_dir] flow scripts]
@@ -7,6 +7,11 @@ set flat_dir $::env(FLAT_DIR)
 proc fail {message} {
   puts "FAIL $message"
   exit 1
+}
+
+set stage [expr { [info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "placement" }]
+if { $stage ni {placement final} } {
+  fail "unknown stage $stage"
 }
 
 # Extraction, one level a session (openroad)
@@ -19,42 +24,85 @@ if { $::env(FLAT_STEP) eq "extract" } {
   source $flow_scripts/libs.tcl
 
   read_db $::env(FLAT_INPUT)
+  if { $stage eq "final" } {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(FLAT_SDC)
   source $platform_dir/setRC.tcl
 
-  # Taps and other physical-only cells stay out of the netlist
+  # Taps, fill and other physical-only cells stay out of the netlist
+  set block [ord::get_db_block]
   set physical {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if { [$inst isPhysicalOnly] || [string match TAPCELL* $master] } {
+    if { [$inst isPhysicalOnly] || [regexp {^(FILLER|DECAP|TAPCELL)} $master] } {
       lappend physical $master
     }
   }
   set physical [lsort -unique $physical]
 
-  estimate_parasitics -placement -spef_file $flat_dir/$level.spef
+  # Tree buffers are counted as in the clock tree report
+  set tree_buffers 0
+  set routed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      incr routed
+    }
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] eq "CLOCK" && $driver ne "NULL"
+         && ![string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      incr tree_buffers
+    }
+  }
+
+  # A database without wires before routing gets estimated parasitics, clock
+  # nets on M5 as in the clock tree stage.
+  set spef $flat_dir/$level.spef
+  if { $stage eq "placement" } {
+    set method estimated
+    estimate_parasitics -placement -spef_file $spef
+  } elseif { $routed > 0 } {
+    set method extracted
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  } else {
+    set method estimated
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement -spef_file $spef
+  }
   write_verilog -remove_cells $physical $flat_dir/$level.v
 
-  if { ![file exists $flat_dir/$level.spef] || [file size $flat_dir/$level.spef] == 0 } {
+  if { ![file exists $spef] || [file size $spef] == 0 } {
     fail "no parasitics written for $level"
   }
-  puts "EXTRACTED $level"
+  set file [open $flat_dir/$level.tree w]
+  puts $file "tree_buffers $tree_buffers routed_nets $routed parasitics $method"
+  close $file
+  puts "EXTRACTED $level parasitics $method routed_nets $routed tree_buffers $tree_buffers"
   exit 0
 }
 
-# Timing, both levels in one session (sta)
+# Timing, both levels in one session a corner (sta)
 
 sta::set_thread_count $::env(FLAT_THREADS)
+set corner [expr { [info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "slow" }]
+if { ![dict exists {slow SS fast FF} $corner] } {
+  fail "unknown corner $corner"
+}
+set corner_code [dict get {slow SS fast FF} $corner]
 
-# Slow-corner Liberty as the flow reads it. The platform's message
+# Liberty of one corner as the flow reads it. The platform's message
 # suppressions are written for openroad, so they are repeated here.
 suppress_msg 1212
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${release}.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_${release}.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
 
@@ -83,22 +131,66 @@ if { $black_boxes > 0 } {
   fail "$black_boxes leaf cells have no timing view"
 }
 
-# Placement parasitics
 read_spef $flat_dir/eu_regfile.spef
 foreach name $partitions {
   read_spef -path $name $flat_dir/bank_pair.spef
 }
 
-read_sdc $::env(FLAT_SDC)
+# Clock trees
+#
+# The partitions must have their trees. A top without one still has its
+# clocks as bare nets, so its clocks stay ideal and the clock report counts
+# only the partitions' own trees.
+set clocks ideal
+set top_ideal 0
+set parasitics estimated
+if { $stage eq "final" } {
+  foreach level {bank_pair eu_regfile} {
+    set tree_file $flat_dir/$level.tree
+    if { ![file exists $tree_file] } {
+      fail "$tree_file is missing"
+    }
+    set file [open $tree_file r]
+    set tree [read $file]
+    close $file
+    if { ![regexp {^tree_buffers (\d+) routed_nets (\d+) parasitics (\w+)} $tree -> buffers routed method] } {
+      fail "$tree_file does not parse"
+    }
+    dict set tree_buffers $level $buffers
+    dict set methods $level $method
+  }
+  if { [dict get $tree_buffers bank_pair] == 0 } {
+    fail "bank_pair has no clock tree"
+  }
+  if { [dict get $tree_buffers eu_regfile] == 0 } {
+    set top_ideal 1
+    puts "NOTE eu_regfile has no clock tree, so clocks are ideal in timing and the top's clock sinks count as 0 ps"
+  } else {
+    set ::clock_tree_built 1
+    set clocks propagated
+  }
+  set parasitics [join [lsort -unique [dict values $methods]] " and "]
+}
 
-puts "Setup at SS in func mode, ideal clocks, placement parasitics"
+read_sdc $::env(FLAT_SDC)
+if { [info exists ::env(FLAT_CASE)] } {
+  source $::env(FLAT_CASE)
+}
+
+puts "Timing at $corner_code in func mode, $clocks clocks, $parasitics parasitics"
 report_worst_slack -max -digits 1
-report_tns -digits 1
+report_tns -max -digits 1
+if { $stage eq "final" } {
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+puts ""
 
 # Annotation
 #
-# Estimation writes no clock nets, since clocks are ideal here, and a port
-# with no load has no net. Every other driver must carry parasitics.
+# A port with no load has no net. At placement the estimate writes no clock
+# nets, since clocks are ideal there. Every other driver must carry
+# parasitics.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -114,7 +206,7 @@ foreach line [split $annotation "\n"] {
     lappend missing $name
     continue
   }
-  if { [sta::is_clock $pin] } {
+  if { $stage eq "placement" && [sta::is_clock $pin] } {
     set reason clock
   } elseif { [$pin net] eq "NULL" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0 } {
     set reason unloaded
@@ -140,7 +232,12 @@ if { [llength $missing] > 0 || $partial > 0 } {
   foreach name [lrange $missing 0 19] {
     puts "  $name"
   }
-  fail "[llength $missing] drivers without parasitics, $partial partly annotated"
+  set clock_drivers [llength [lmap name $missing {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || ![sta::is_clock $pin] } continue
+    set name
+  }]]
+  fail "[llength $missing] drivers without parasitics ($clock_drivers on clock nets), $partial partly annotated"
 }
 
 # Worst paths
@@ -167,15 +264,21 @@ proc path_line {path_end} {
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
 }
 
-puts "Worst setup path"
-report_checks -path_delay max -sort_by_slack -digits 1 -fields {fanout cap}
-
-puts "20 worst setup paths (slack ps, route, startpoint, endpoint)"
-set worst [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
-foreach path_end [lrange $worst 0 19] {
-  puts [path_line $path_end]
+set checks {max setup}
+if { $stage eq "final" } {
+  lappend checks min hold
 }
-puts ""
+foreach {delay check} $checks {
+  puts "Worst $check path"
+  report_checks -path_delay $delay -sort_by_slack -digits 1 -fields {fanout cap slew}
+
+  puts "20 worst $check paths (slack ps, route, startpoint, endpoint)"
+  set worst [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end [lrange $worst 0 19] {
+    puts [path_line $path_end]
+  }
+  puts ""
+}
 
 # Partition boundary
 #
@@ -187,17 +290,19 @@ foreach pin [get_pins [lindex $partitions 0]/*] {
     dict set ports $port [get_property $pin direction]
   }
 }
-puts "Worst path through each partition port (slack ps, route, startpoint, endpoint)"
-foreach port [lsort [dict keys $ports]] {
-  set pins [get_pins [lmap name $partitions { string cat $name/$port* }]]
-  set path_end [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1 -sort_by_slack] 0]
-  if { $path_end eq "" } {
-    puts [format "%-16s %-6s unconstrained" $port [dict get $ports $port]]
-  } else {
-    puts [format "%-16s %-6s %s" $port [dict get $ports $port] [path_line $path_end]]
+foreach {delay check} $checks {
+  puts "Worst $check path through each partition port (slack ps, route, startpoint, endpoint)"
+  foreach port [lsort [dict keys $ports]] {
+    set pins [get_pins [lmap name $partitions { string cat $name/$port* }]]
+    set path_end [lindex [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack] 0]
+    if { $path_end eq "" } {
+      puts [format "%-16s %-6s unconstrained" $port [dict get $ports $port]]
+    } else {
+      puts [format "%-16s %-6s %s" $port [dict get $ports $port] [path_line $path_end]]
+    }
   }
+  puts ""
 }
-puts ""
 
 foreach {from to} {rd_valid ret_valid rd_data ret_data coll_head_done coll_all_done} {
   puts "Worst path from $from to $to"
@@ -209,5 +314,21 @@ puts "Worst request path into a partition"
 report_checks -path_delay max -digits 1 -fields {fanout cap} \
   -through [get_pins [lmap name $partitions { string cat $name/req_* }]]
 
-puts [format "FLAT TIMING wns_ps %.1f tns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-  [expr { [sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0 }]]
+proc slack_ps {delay} {
+  sta::time_sta_ui [sta::worst_slack_cmd $delay]
+}
+
+proc tns_ns {delay} {
+  expr { [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]] / 1000.0 }
+}
+
+if { $stage eq "placement" } {
+  puts [format "FLAT TIMING wns_ps %.1f tns_ns %.3f" [slack_ps max] [tns_ns max]]
+  exit 0
+}
+
+puts [format "FLAT TIMING corner %s setup_wns_ps %.1f setup_tns_ns %.3f hold_wns_ps %.1f hold_tns_ns %.3f clocks %s" \
+  $corner [slack_ps max] [tns_ns max] [slack_ps min] [tns_ns min] $clocks]
+puts ""
+
+source $scripts_dir/flat_clock.tcl

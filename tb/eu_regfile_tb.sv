@@ -237,6 +237,9 @@ module eu_regfile_tb;
   bit wb_follows_issue = 0;
   int wb_credit = 0;
 
+  // ports without a transfer keep their values instead of random ones
+  bit hold_inputs = 0;
+
   // the ALU stalls when this many results wait for a writeback
   localparam int WB_LAG_LIMIT = 8;
 
@@ -365,7 +368,7 @@ module eu_regfile_tb;
       issue_src1_index = offered_instruction.index[1];
       issue_src2_index = offered_instruction.index[2];
       issue_lane_addr = offered_instruction.lane_address;
-    end else begin
+    end else if (!hold_inputs) begin
       issue_thread = 3'($urandom);
       issue_src0_kind = 2'($urandom);
       issue_src1_kind = 2'($urandom);
@@ -387,7 +390,7 @@ module eu_regfile_tb;
       wb_reg = offered_writeback.destination;
       wb_lane_en = offered_writeback.lane_enable;
       wb_data = offered_writeback.data;
-    end else begin
+    end else if (!hold_inputs) begin
       wb_thread = 3'($urandom);
       wb_reg = 6'($urandom);
       wb_lane_en = 16'($urandom);
@@ -1764,6 +1767,24 @@ module eu_regfile_tb;
     bound = model.latency_bound(instruction);
   endtask
 
+  // Clocks run with no instruction, writeback or AHB transfer for
+  // IDLE_EDGES edges after the sweep, then one read shows the block still
+  // answers.
+  localparam int IDLE_EDGES = 1500;
+
+  task automatic test_idle();
+    start_run();
+    fill_threads(8'h01);
+    wait_idle(2000);
+    hold_inputs = 1;
+    $display("idle from edge %0d", edge_count + 1);
+    clk_cycles(IDLE_EDGES);
+    $display("idle to edge %0d", edge_count);
+    hold_inputs = 0;
+    issue_queue.push_back(stimulus.direct_instruction(3'd0, 3, 6'd0, 6'd1, 6'd2));
+    wait_idle(200);
+  endtask
+
   task automatic test_mixed();
     int late_count = 0;
     start_run();
@@ -1845,6 +1866,7 @@ module eu_regfile_tb;
       "reset_ahb": test_reset_ahb();
       "sweep": test_sweep();
       "mixed": test_mixed();
+      "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(2000);

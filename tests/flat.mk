@@ -54,3 +54,102 @@ flat-timing-fails: flat-extract
 	@cp $(FLAT_DIR)/eu_regfile.v $(FLAT_DIR)/bank_pair.v $(FLAT_DIR)/eu_regfile.spef $(FLAT_DIR)/wrong_spef/
 	@cp $(FLAT_DIR)/eu_regfile.spef $(FLAT_DIR)/wrong_spef/bank_pair.spef
 	@$(call flat_case,wrong_spef,the top's SPEF read for each partition,[0-9]* drivers without parasitics)
+
+# Flat timing, clock skew and insertion delay of the final databases, one
+# sta session a corner. Only the slow corner judges skew and insertion; the
+# fast one is reported alongside.
+
+.PHONY: flat-final flat-final-extract flat-final-fails
+
+FLAT_FINAL_DIR ?= build/flat_final
+FLAT_FINAL_PAIR ?= build/bank_pair/8_final.odb
+FLAT_FINAL_TOP ?= build/eu_regfile/8_final.odb
+FLAT_CORNERS ?= slow fast
+
+flat-final-extract:
+	@mkdir -p $(FLAT_FINAL_DIR)
+	@for entry in bank_pair:$(FLAT_FINAL_PAIR) eu_regfile:$(FLAT_FINAL_TOP); do \
+	  level=$${entry%%:*}; input=$${entry#*:}; \
+	  test -f $$input || { echo "FAIL $$input is missing"; exit 1; }; \
+	  $(FLAT_ENV) FLAT_STAGE=final FLAT_STEP=extract FLAT_DIR=$(FLAT_FINAL_DIR) FLAT_LEVEL=$$level \
+	    FLAT_INPUT=$$input FLAT_NETLIST=build/$$level/1_synth.v \
+	    FLAT_SDC=constraints/$${level}_func.sdc \
+	    $$(test $$level = eu_regfile && echo PNR_BLOCK_LIBS=build/bank_pair/views/bank_pair_CORNER.lib) \
+	    openroad -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	    > $(FLAT_FINAL_DIR)/extract_$$level.log 2>&1 \
+	    || { tail -n 20 $(FLAT_FINAL_DIR)/extract_$$level.log; exit 1; }; \
+	  grep "^EXTRACTED $$level" $(FLAT_FINAL_DIR)/extract_$$level.log \
+	    || { echo "FAIL extraction of $$level did not finish"; exit 1; }; \
+	done
+
+# Reads the FLAT CLOCK lines of one log. Exit 0 when skew and insertion
+# pass, 1 on a miss, 2 when a line is missing or does not parse.
+flat_clock_check = awk -v corner=$(2) ' \
+  BEGIN { number = "-?[0-9]+\\.[0-9]"; \
+    head = "^FLAT CLOCK (clk|hclk) corner " corner " sinks [1-9][0-9]* insertion_ps " number " skew_ps " number } \
+  !/^FLAT CLOCK / { next } \
+  $$0 ~ head " limits [0-9]+ [0-9]+$$" && $$3 == "clk" { limited++; print; next } \
+  $$0 ~ head " limits none$$" && $$3 == "hclk" { informed++; print; next } \
+  $$0 ~ "^FLAT CLOCK clk corner " corner " (insertion|skew) PASS$$" { passed++; print; next } \
+  $$0 ~ "^FLAT CLOCK clk corner " corner " (insertion|skew) MISS$$" { missed++; print; next } \
+  { print "FAIL unparsed line: " $$0; unparsed++ } \
+  END { if (unparsed || limited != 1 || informed != 1 || passed + missed != 2) { \
+      print "FAIL clock summary of corner " corner " is incomplete"; exit 2 } \
+    exit (missed ? 1 : 0) }' $(1)
+
+flat_final_time = \
+	$(FLAT_ENV) FLAT_STAGE=final FLAT_STEP=time FLAT_CORNER=$(2) FLAT_DIR=$(1) FLAT_SDC=$(FLAT_SDC) \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(1)/flat_$(2).log 2>&1
+
+flat-final: flat-final-extract
+	@case " $(FLAT_CORNERS) " in *" slow "*) ;; *) echo "FAIL FLAT_CORNERS leaves out the slow corner"; exit 1;; esac; \
+	missed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  start=$$(date +%s); log=$(FLAT_FINAL_DIR)/flat_$$corner.log; \
+	  $(call flat_final_time,$(FLAT_FINAL_DIR),$$corner) \
+	    || { grep -E "^(FAIL|Error)" $$log || true; echo "FAIL flat timing at the $$corner corner stopped"; exit 1; }; \
+	  grep -E "^(NOTE|FLAT TIMING)" $$log || true; \
+	  grep -q "^FLAT TIMING corner $$corner " $$log || { echo "FAIL no timing summary in $$log"; exit 1; }; \
+	  status=0; $(call flat_clock_check,$$log,$$corner) || status=$$?; \
+	  test $$status -le 1 || exit 1; \
+	  test $$corner != slow || missed=$$status; \
+	  echo "$$corner corner took $$(( $$(date +%s) - start )) s, report in $$log"; \
+	done; \
+	test $$missed -eq 0 || { echo "FAIL flat clock skew or insertion delay missed at the slow corner"; exit 1; }
+
+# Broken inputs at the slow corner: the two above, a partition SPEF without
+# its clock nets, and a partition whose clock arrives a nanosecond late.
+flat_final_case = \
+	if $(call flat_final_time,$(FLAT_FINAL_DIR)/$(1),slow); then \
+	  echo "flat timing passed $(2)"; exit 1; fi; \
+	grep -q "^FAIL $(3)" $(FLAT_FINAL_DIR)/$(1)/flat_slow.log \
+	  || { tail -n 5 $(FLAT_FINAL_DIR)/$(1)/flat_slow.log; echo "flat timing failed $(2) for another reason"; exit 1; }; \
+	echo "flat timing fails on $(2), as it should"
+
+flat_final_inputs = eu_regfile.v bank_pair.v eu_regfile.spef bank_pair.spef eu_regfile.tree bank_pair.tree
+
+flat-final-fails: flat-final-extract
+	@cd $(FLAT_FINAL_DIR) && rm -rf missing_partition wrong_spef clock_parasitics late_partition \
+	  && mkdir missing_partition wrong_spef clock_parasitics late_partition
+	@for name in $(flat_final_inputs); do \
+	  for case in missing_partition wrong_spef clock_parasitics late_partition; do \
+	    cp $(FLAT_FINAL_DIR)/$$name $(FLAT_FINAL_DIR)/$$case/; \
+	  done; \
+	done
+	@sed '/^ *bank_pair u_pair3 (/,/;/d' $(FLAT_FINAL_DIR)/eu_regfile.v > $(FLAT_FINAL_DIR)/missing_partition/eu_regfile.v
+	@! grep -q "u_pair3 (" $(FLAT_FINAL_DIR)/missing_partition/eu_regfile.v
+	@$(call flat_final_case,missing_partition,a netlist without u_pair3,partition u_pair3 is not a linked bank_pair)
+	@cp $(FLAT_FINAL_DIR)/eu_regfile.spef $(FLAT_FINAL_DIR)/wrong_spef/bank_pair.spef
+	@$(call flat_final_case,wrong_spef,the top's SPEF read for each partition,[0-9]* drivers without parasitics)
+	@awk -f tests/cases/spef_drop_clock_nets.awk $(FLAT_FINAL_DIR)/bank_pair.spef > $(FLAT_FINAL_DIR)/clock_parasitics/bank_pair.spef
+	@! cmp -s $(FLAT_FINAL_DIR)/bank_pair.spef $(FLAT_FINAL_DIR)/clock_parasitics/bank_pair.spef
+	@$(call flat_final_case,clock_parasitics,a partition SPEF without its clock nets,[0-9]* drivers without parasitics ([1-9][0-9]* on clock nets))
+	@log=$(FLAT_FINAL_DIR)/late_partition/flat_slow.log; \
+	FLAT_CASE=tests/cases/flat_clock_late.tcl $(call flat_final_time,$(FLAT_FINAL_DIR)/late_partition,slow) \
+	  || { grep -E "^(FAIL|Error)" $$log || true; echo "flat timing stopped on a late partition clock"; exit 1; }; \
+	status=0; $(call flat_clock_check,$$log,slow) || status=$$?; \
+	test $$status -eq 1 || { echo "flat clock check gave $$status on a late partition clock, not a miss"; exit 1; }; \
+	grep -q "^FLAT CLOCK clk corner slow insertion MISS" $$log \
+	  && grep -q "latest late arrival .* u_pair5/" $$log \
+	  || { echo "flat clock check missed a late partition clock for another reason"; exit 1; }; \
+	echo "flat clock check fails on a late partition clock, as it should"

@@ -1,4 +1,4 @@
-# Scan shift simulation of the placed top with its partitions (Icarus)
+# Scan shift simulation of the routed top with its partitions (Icarus)
 
 SCAN_DIR := build/scan
 SCAN_NETLISTS := $(SCAN_DIR)/netlist/eu_regfile.v $(SCAN_DIR)/netlist/bank_pair.v
@@ -7,7 +7,10 @@ SCAN_CUT_CHAIN := 17
 
 .PHONY: scan-sim scan-sim-fails
 
-$(SCAN_DIR)/netlist/%.v: build/%/5_dpl.odb scripts/scan_sim.py
+# SCAN_STAGE=5_dpl runs it on the placed databases
+SCAN_STAGE ?= 8_final
+
+$(SCAN_DIR)/netlist/%.v: build/%/$(SCAN_STAGE).odb scripts/scan_sim.py
 	python3 scripts/scan_sim.py netlist $< $@
 
 $(SCAN_DIR)/cells.v: $(SCAN_NETLISTS) scripts/scan_sim.py

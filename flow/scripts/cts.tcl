@@ -55,6 +55,26 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# Partitions off the tree
+#
+# Given the partitions' clock pins as sinks, the tree builder spread their
+# arrivals over 190 ps and delayed the top's registers another 130 ps past
+# them. The pins get a trunk of their own after the tree is built instead.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [string match fakeram* [$master getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if { [$iterm getNet] == "NULL" } {
+    error "[$inst getName] has no clock"
+  }
+  lappend partition_clocks $iterm
+  set partition_clock_net [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
 # The tree builder takes its balancing loads from the whole library, not from
 # the buffer list, so SLVT is barred until the clock nets are repaired.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -116,6 +136,11 @@ foreach {iterm root_name} $sram_clocks {
   utl::report "[[$iterm getInst] getName] clocked from [$best getName], [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] um away"
 }
 
+# Partition trunk
+if { [llength $partition_clocks] } {
+  source $scripts_dir/cts_trunk.tcl
+}
+
 repair_clock_nets
 detailed_placement
 unset_dont_use $slvt_cells
@@ -131,9 +156,12 @@ read_sdc $::env(PNR_SDC)
 
 # The stage loads the slow and the fast corner (PNR_CORNERS), so setup is
 # repaired at slow and hold at both. Each corner is reported in a session of
-# its own.
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# its own. At the top the register tree gets its delay first, in a session of
+# its own that then repairs timing.
+if { ![llength $partition_clocks] } {
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 10
+}
 
 # SLVT share
 #

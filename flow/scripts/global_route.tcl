@@ -8,11 +8,34 @@ read_sdc $::env(PNR_SDC)
 source $platform_dir/setRC.tcl
 source $scripts_dir/routing.tcl
 
-# Without -allow_congestion an overflow stops the stage.
+# Capacity by layer for routing only (placement keeps the flat 0.25). The
+# first bank_pair route left M2 and M3 at 63% and 77% after global route,
+# against 13% to 50% above, and its detailed-route markers sat mostly on M2
+# and M3, where pin access also takes tracks. Less of M2 and M3 on offer
+# sends the longer wires up to M4 and M5.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+
+# A few dozen overflowing edges are left to the detailed router, which
+# resolves them locally. More than that stops the stage, since the router
+# then takes hours and rarely converges.
 set reports $::env(PNR_DIR)/reports
+file delete $reports/7_1_congestion.rpt
 pin_access
-global_route -verbose -congestion_iterations 30 \
+global_route -verbose -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $reports/7_1_congestion.rpt
+# The router writes the report only when something overflows.
+set overflow_cells 0
+if { [file exists $reports/7_1_congestion.rpt] } {
+  set file [open $reports/7_1_congestion.rpt r]
+  set overflow_cells [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+utl::report "Global route overflowing cells: $overflow_cells"
+if { $overflow_cells > 50 } {
+  error "global route left $overflow_cells overflowing cells"
+}
 
 # The ASAP7 technology LEF has no antenna rules, so check_antennas and
 # repair_antennas have nothing to work on and are left out.

@@ -32,7 +32,7 @@ foreach corner_name $corners {
   if { [llength $corners] > 1 } {
     set corner_flag [list -corner $corner_name]
   }
-  set corner_code [dict get {slow SS fast FF} $corner_name]
+  set corner_code [dict get {slow SS fast FF typical TT} $corner_name]
   foreach tag $vt_tags {
     set vt [dict get {R RVT L LVT SL SLVT} $tag]
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -49,4 +49,4 @@ foreach corner_name $corners {
     }
   }
 }
-set corner_code [dict get {slow SS fast FF} $corner]
+set corner_code [dict get {slow SS fast FF typical TT} $corner]

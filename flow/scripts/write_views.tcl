@@ -1,5 +1,9 @@
-# Abstract LEF and one corner's timing model of a placed partition
+# Abstract LEF and one corner's timing model of a level
 #
+# From a database with a clock tree (PNR_VIEWS_TREE = 1) the clocks are
+# propagated, so the model carries the tree's insertion delay; from a routed
+# one (PNR_VIEWS_WIRES = extract) the wires are extracted, else estimated
+# from placement.
 # One session per corner, because with several corners loaded the fast model
 # takes the slow clock-to-output and hides hold misses at the top. The SDC is
 # read without set_driving_cell, which the model would otherwise count into
@@ -18,14 +22,36 @@ set views_sdc $views/$::env(LEVEL)_$corner.sdc
 set file [open $views_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell}] "\n"]
 close $file
+if { $::env(PNR_VIEWS_TREE) } {
+  set ::clock_tree_built 1
+}
 read_sdc $views_sdc
 
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+switch $::env(PNR_VIEWS_WIRES) {
+  extract { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
+  placement { estimate_parasitics -placement }
+  default { error "PNR_VIEWS_WIRES must be extract or placement" }
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
   $views/$::env(LEVEL)_$corner.lib
 if { $corner == "fast" } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
+}
+
+# netlist and parasitics, once
+if { $corner == "slow" } {
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [$inst isPhysicalOnly] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $views/$::env(LEVEL).v
+  if { $::env(PNR_VIEWS_WIRES) eq "extract" } {
+    write_spef $views/$::env(LEVEL).spef
+  }
 }

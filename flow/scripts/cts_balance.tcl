@@ -1,0 +1,110 @@
+# Register tree delay at the top, to meet the partitions' flops
+#
+# The top's registers should be clocked with the partitions' flops, which lag
+# their clock pins by the partition's own tree. That lag is the mean of the
+# early and late clock tree paths of the slow timing model. The register tree
+# gets whole buffers at its root until it meets the partitions' mean arrival.
+
+set scripts_dir [file dirname [info script]]
+source $scripts_dir/libs.tcl
+read_db $::env(PNR_INPUT)
+source $scripts_dir/dont_use.tcl
+source $platform_dir/setRC.tcl
+source $scripts_dir/routing.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
+      continue
+    }
+    if { [get_property [get_property $pin clocks] full_name] ne $clock } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}
+
+# partition pins and their lag
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && ![string match fakeram* [$master getName]] } {
+    lappend partition_pins [get_pins [$inst getName]/clk]
+  }
+}
+if { ![llength $partition_pins] } {
+  error "no partition clock pins"
+}
+
+set file [open [string map {CORNER slow} [lindex $::env(PNR_BLOCK_LIBS) 0]] r]
+set model [read $file]
+close $file
+set lag {}
+foreach type {min max} {
+  set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
+  if { ![regexp $pattern $model -> value] } {
+    error "no $type clock tree path in the partition model"
+  }
+  lappend lag $value
+}
+set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
+
+set pin_arrivals [lmap pin $partition_pins { get_property $pin arrival_max_rise }]
+set target [expr { [tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $lag }]
+set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]
+set before [mean_register_arrival $clock]
+
+# Register roots are the clock port's loads other than the trunk.
+set port_net [[$block findBTerm [get_property [get_property [get_clocks $clock] sources] full_name]] getNet]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if { ![string match trunk_* $name] } {
+    lappend register_roots [get_pins $name/[[$iterm getMTerm] getName]]
+  }
+}
+lassign [[lindex [$port_net getITerms] 0] getAvgXY] found root_x root_y
+
+set register_net [$port_net getName]
+set delays 0
+set mean $before
+while { $mean < $target - 10.0 } {
+  if { $delays == 40 } {
+    error "register tree still [expr { $target - $mean }] ps early after 40 delay buffers"
+  }
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $register_net -load_pins $register_roots \
+    -location [list [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) }]] \
+    -buffer_name trunk_delay -net_name trunk_delay_clk
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $register_roots 0]] \
+    -filter "direction == output"] 0]
+  set register_roots [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  incr delays
+  detailed_placement
+  read_sdc $::env(PNR_SDC)
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+}
+set after $mean
+utl::report [format "partition pins %.1f to %.1f ps, flop lag %.1f ps, target %.1f ps" \
+  [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $lag $target]
+utl::report [format "registers at %.1f ps, after %d delay buffers %.1f ps" $before $delays $after]
+
+# timing again on the moved clock
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $::env(PNR_OUTPUT)

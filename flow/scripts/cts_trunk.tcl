@@ -1,0 +1,44 @@
+# Clock trunk to the partitions, and the register tree's delay to match
+#
+# The partitions stand in one row with their clock pins on a line, so the
+# trunk is a binary tree of equal branches just above them: one buffer over
+# the middle, then one over each half, down to one buffer for each pair of
+# pins. The register tree gets its delay in a session of its own (see
+# cts_balance.tcl).
+
+# insert_buffer numbers the names it is given, so the new net and buffer are
+# looked up from the loads.
+proc insert_driver {net loads x y name} {
+  insert_buffer -buffer_cell $::root_buffer -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_clk
+  set new_net [get_nets -of_objects [lindex $loads 0]]
+  set driver [lindex [get_pins -of_objects $new_net -filter "direction == output"] 0]
+  return [list [get_full_name $new_net] [get_full_name [get_cells -of_objects $driver]]]
+}
+
+proc trunk_level {net pins y} {
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu }]
+  set loads [lmap pin $pins { get_pins [[$pin getInst] getName]/clk }]
+  set name trunk_[llength $pins]_[expr { int($x) }]
+  lassign [insert_driver $net $loads $x $y $name] branch
+  if { [llength $pins] > 2 } {
+    set half [expr { [llength $pins] / 2 }]
+    trunk_level $branch [lrange $pins 0 [expr { $half - 1 }]] $y
+    trunk_level $branch [lrange $pins $half end] $y
+  }
+}
+
+set pins [lsort -command { apply {{a b} {
+  expr { [lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1] }
+}} } $partition_clocks]
+set net [$block findNet $partition_clock_net]
+foreach pin $pins {
+  $pin connect $net
+}
+set dbu [$block getDbUnitsPerMicron]
+set trunk_y [expr { [lindex [[lindex $pins 0] getAvgXY] 2] / double($dbu) + 2.0 }]
+set ::root_buffer $root_buffer
+trunk_level $partition_clock_net $pins $trunk_y
+detailed_placement
