@@ -75,15 +75,21 @@ mutants-%:
 	$(SIGNOFF) run $(CONFIG_$*) --only mutants --out build/signoff/$*.mutants
 
 # Every level to GDS, then the full sign-off and our own checks. This takes
-# hours and runs outside CI; a level that fails stops the target, and its
-# failures are the next work.
+# hours and runs outside CI. Every check runs even when an earlier one
+# misses, and the target fails at the end if any did; sign-off's own verdict
+# is in build/signoff/<level>/report.json.
+OWN_CHECKS := check-final-bank_pair check-final-eu_regfile vt-final-bank_pair vt-final-eu_regfile \
+  power-sources xcheck scan-sim flat-final idle-power
+
 signoff:
-	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair
+	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair handoff-bank_pair
 	$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
-	$(MAKE) --no-print-directory gds-eu_regfile
+	$(MAKE) --no-print-directory gds-eu_regfile views-eu_regfile handoff-eu_regfile
 	$(SIGNOFF) run $(CONFIG_eu_regfile) --out build/signoff/eu_regfile
-	$(MAKE) --no-print-directory xcheck scan-sim vt-report-bank_pair VT_INPUT=build/bank_pair/8_final.odb
-	$(MAKE) --no-print-directory vt-report-eu_regfile VT_INPUT=build/eu_regfile/8_final.odb
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+vt-final-%:
+	$(MAKE) --no-print-directory vt-report-$* VT_INPUT=build/$*/8_final.odb
 
 clean:
 	rm -rf build/*

@@ -347,10 +347,9 @@ is kept for the strip's own cells, which leaves 37.7. 1,371 wires then need
 36.4 um, rounded up to nine rows of the grid.
 
 Flat utilization, the standard cells of both levels and the 32 SRAMs over
-the top's core, is 48.5% at placement against the requirement's 52%. The
+the top's core, is 51.5% at placement against the requirement's 52%. The
 partitions carry nearly all the cell area and reach 68 to 73% at placement;
-the implied 45.8 x 109.4 um partition does not place at all (116%). A
-partition near 48 x 118 um would reach 52% and has not been tried.
+the implied 45.8 x 109.4 um partition does not place at all (116%).
 
 Clock tree and power
 ====================
@@ -363,6 +362,21 @@ its own cell list. Every data register bank sits behind a fine clock gate:
 each collector slot, write queue entry and output register in the
 partitions, and each table entry, the matrix and the picker state in the
 top. The gates open on their write enables, on the core reset and on scan.
+
+The partition pins get a trunk of their own rather than a place in the tree
+builder's balancing, which spread them over 190 ps in a trial. The pins lie
+on one line along the top of the partition row, so the trunk is a binary
+tree of equal branches 2 um above them: one BUFx16f over the middle, one
+over each half and one for each pair of pins. The top's registers get a
+tree from the tree builder, and whole BUFx16f stages at its root until their
+mean arrival meets the partitions' mean flop arrival, which is the pin
+arrival plus the mean of the early and late clock tree paths of the
+partition's slow timing model. Inside a partition the SRAM clock pins are
+taken off before the tree and hung on the nearest register leaf after it.
+
+The flow's SDC is the functional one with scan_en and test_mode free, so
+that the enable net is buffered and the shift paths get hold repair. The
+sign-off modes hold both by case analysis.
 
 Partitions use M1 rails and M5 and M6 straps, with supply pins on M6. The
 top routes signals up to M7 and carries its grid on M8 and M9, with vias

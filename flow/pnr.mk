@@ -24,9 +24,14 @@ eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SO
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
+PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
 eu_regfile_CHECK := PNR_PARTITION_DB=$(PNR_BUILD)/bank_pair/5_dpl.odb
+
+# The layout picture is of the routed level; PNR_PNG_FROM=5_dpl draws the
+# placement with its congestion.
+PNR_PNG_FROM ?= 8_final
 
 # Views come from the routed database. PNR_VIEWS_FROM=6_cts.odb lets the top
 # start on the partition's clock tree before its routing is done.
@@ -128,9 +133,9 @@ $(PNR_BUILD)/$(1)/reports/6_cts.rpt: $(PNR_BUILD)/$(1)/6_cts.odb $(PNR_SCRIPTS)/
 	  $(PNR_BUILD)/$(1)/reports/vt_report.txt > $$@.tmp
 	@mv $$@.tmp $$@
 
-$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/5_dpl.odb scripts/layout_png.py
+$(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/$(PNR_PNG_FROM).odb scripts/layout_png.py
 	@mkdir -p $(PNR_BUILD)/$(1)/logs
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd def=$(PNR_BUILD)/$(1)/5_dpl.def \
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_png.py -rd def=$(PNR_BUILD)/$(1)/$(PNR_PNG_FROM).def \
 	  -rd blocks="$(filter %.lef,$(PNR_VIEWS_$(1)))" -rd png=$$@ \
 	  -rd congestion=$(PNR_BUILD)/$(1)/reports/congestion.rpt \
 	  > $(PNR_BUILD)/$(1)/logs/png.log 2>&1 || { tail $(PNR_BUILD)/$(1)/logs/png.log; exit 1; }
@@ -148,7 +153,7 @@ $(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib $(PN
   $(PNR_BUILD)/$(1)/views/$(1).lef ;
 
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) detail-place-$(1) report-$(1) groute-$(1) png-$(1) \
-  views-$(1) cts-$(1) check-floorplan-$(1) check-floorplan-fails-$(1) pnr-$(1)
+  views-$(1) cts-$(1) check-floorplan-$(1) check-final-$(1) check-floorplan-fails-$(1) pnr-$(1)
 floorplan-$(1): $(PNR_BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(PNR_BUILD)/$(1)/3_pdn.odb
 place-$(1): $(PNR_BUILD)/$(1)/4_gpl.odb
@@ -164,6 +169,9 @@ views-$(1): $(PNR_BUILD)/$(1)/views/$(1).lef
 check-floorplan-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
 	$$(call pnr_run,$(1),check_floorplan,scripts/check_floorplan.tcl,PNR_INPUT=$$< $$($(1)_CHECK))
 	@tail -n 3 $(PNR_BUILD)/$(1)/logs/check_floorplan.log
+check-final-$(1): $(PNR_BUILD)/$(1)/8_final.odb
+	$$(call pnr_run,$(1),check_final,scripts/check_floorplan.tcl,PNR_INPUT=$$< $$(subst 5_dpl,8_final,$$($(1)_CHECK)))
+	@tail -n 3 $(PNR_BUILD)/$(1)/logs/check_final.log
 check-floorplan-fails-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
 	$$(call pnr_run,$(1),damage,tests/cases/floorplan_damage.tcl,PNR_INPUT=$$< PNR_OUTPUT=$(PNR_BUILD)/$(1)/damaged.odb)
 	@if env $($(1)_SETTINGS) $($(1)_CHECK) LEVEL=$(1) PNR_DIR=$(PNR_BUILD)/$(1) PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v \
@@ -199,9 +207,11 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
+  $(PNR_GRT_REPAIR_$(1)) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
-	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
+	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast"))
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl \

@@ -123,11 +123,11 @@ foreach macro $macros {
   result [expr { [llength $intruders] == 0 }] "no cell within $macro_halo um of $name ([lrange $intruders 0 2])"
 }
 
-# Utilization
+# Utilization, without taps and fill
 set area_unit [expr { $dbu * $dbu }]
 set cell_area 0.0
 foreach cell $cells {
-  if { ![$cell isPhysicalOnly] && ![string match TAPCELL* [[$cell getMaster] getName]] } {
+  if { ![$cell isPhysicalOnly] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$cell getMaster] getName]] } {
     set master [$cell getMaster]
     set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / $area_unit }]
   }
@@ -150,7 +150,7 @@ if { $level == "bank_pair" } {
   set partition_area 0.0
   foreach inst [[[$partition_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
-    if { ![$inst isPhysicalOnly] && ![string match TAPCELL* [$master getName]] } {
+    if { ![$inst isPhysicalOnly] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
       set partition_area [expr { $partition_area + [$master getWidth] * [$master getHeight] / $area_unit }]
     }
   }

@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF
+# Picture of a placed or routed level from its DEF
 #
 # klayout -zz -r scripts/layout_png.py -rd def=DEF -rd png=PNG [-rd blocks="BLOCK.lef ..."]
 #   [-rd congestion=REPORT]

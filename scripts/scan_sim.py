@@ -17,14 +17,24 @@ def fail(message):
     sys.exit(1)
 
 
-# Netlist from a placed database
+# Netlist from a placed or routed database
 
 def write_netlist(args):
     output = Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.unlink(missing_ok=True)
     script = output.with_suffix(".tcl")
-    script.write_text(f"read_db {args.odb}\nwrite_verilog {output}\n")
+    # Taps, fill and decap cells have no logic and no simulation model.
+    script.write_text(
+        f"read_db {args.odb}\n"
+        "set physical {}\n"
+        "foreach inst [[ord::get_db_block] getInsts] {\n"
+        "  set master [[$inst getMaster] getName]\n"
+        "  if { [$inst isPhysicalOnly] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] } {\n"
+        "    lappend physical $master\n"
+        "  }\n"
+        "}\n"
+        f"write_verilog -remove_cells [lsort -unique $physical] {output}\n")
     result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", str(script)],
                             capture_output=True, text=True)
     if result.returncode != 0 or not output.exists():

@@ -13,23 +13,17 @@ write_db $::env(PNR_OUTPUT)
 write_def $::env(PNR_DIR)/8_final.def
 write_verilog $::env(PNR_DIR)/8_final.v
 
-# wire length
+# routed nets (sign-off reports wire length by layer)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set length 0
 set routed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [$net getSigType] in {POWER GROUND} || $wire == "NULL" } {
-    continue
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+    incr routed
   }
-  set length [expr { $length + [$wire getLength] }]
-  incr routed
 }
 set report $::env(PNR_DIR)/reports/8_final.rpt
 set file [open $report w]
 puts $file [format "routed_nets %d" $routed]
-puts $file [format "wire_length_um %.0f" [expr { double($length) / $dbu }]]
 close $file
 
 # timing

@@ -40,6 +40,11 @@ if { $overflow_cells > 50 } {
 # The ASAP7 technology LEF has no antenna rules, so check_antennas and
 # repair_antennas have nothing to work on and are left out.
 
+# The top repairs timing again here (PNR_GRT_REPAIR).
+if { [info exists ::env(PNR_GRT_REPAIR)] } {
+  source $scripts_dir/global_route_repair.tcl
+}
+
 # timing on global-route parasitics
 set report $reports/7_1_grt.rpt
 estimate_parasitics -global_routing
