@@ -108,3 +108,124 @@ again on global-route parasitics and routes the moved cells incrementally
 (flow/scripts/global_route_repair.tcl). Setup then stood at -140.3 ps, TNS
 -2.57 ns, on rst_n into u_intake.issue_ready. bank_pair was routed before
 this step existed and has not had it yet.
+
+Detailed route and GDS
+======================
+
+Both levels were routed with the detailed router limited to three rounds
+(``make route-bank_pair PNR_DROUTE_END_ITER=2``, and the same for the top
+with the partition's tree-stage views, ``PNR_VIEWS_FROM=6_cts.odb``). The
+route stage stops on any marker left, after writing its database, and for
+this pass each database was taken as written and carried on to the final
+stage and GDS (``make gds-<level>``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - markers after rounds 0, 1, 2
+     - time (threads)
+     - final setup / hold at SS, extracted (ps)
+   * - bank_pair
+     - 26,518, 10,786, 9,593
+     - 94 min (8)
+     - -8.6 / -50.4 (flow SDC, scan inputs timed)
+   * - eu_regfile
+     - 16,691, 3,148, 2,534
+     - 63 min (6)
+     - +68.0 / -27.7 (flow SDC, partition tree-stage views)
+
+The top's markers fall quickly, so more rounds should clear it. bank_pair's
+do not, and the cause is density: 80% of its core is cells and SRAMs after
+the tree. The scan hold buffers alone are 3,424 cells; ordering each chain
+by clock leaf after the tree, so that neighbours share a leaf, is the first
+fix to try, then repair on global-route wires as the top has it.
+
+Sign-off
+========
+
+``signoff run signoff/<level>.toml -j 6 --record`` on both levels, with
+bank_pair's views rewritten from its routed database
+(``make views-bank_pair``) before the top's run. bank_pair took 14.7
+minutes. Both verdicts are FAIL, every failing check is in signoff/pending
+with its figure, and the runs' figures are in runs/signoff.csv.
+
+bank_pair::
+
+  PASS  placement, grid, size, structure, design, macros, equiv, parasitics,
+        corners, crossings, exceptions, constrained, sdc, rtl, coverage,
+        bench, mutants
+  FAIL  lvs          343 shorts
+  FAIL  electrical   slew/func/SS: 82 pins over; worst 0.3841 ns (at most 0.32)
+  FAIL  slack        setup/func/SS: -0.15614 ns, ret_mask[27] to
+                     g_lane[1].u_slots.g_collector[5].g_source[0].word[26];
+                     1596 of 6635 endpoints miss
+                     hold/func/FF: -0.009452 ns; 54 of 6635 endpoints miss
+  FAIL  routing      Lef58EolKeepOut/M2 1539, M4 1310, M3 925, cut spacing
+                     V3 326, V4 343 and more
+  FAIL  clocks       slew/func/TT: 67.458 ps (at most 60); 6 of 3189 pins
+  ERROR power, ir    the workload fails on the final netlist: scan_out is
+                     0x00ffff in functional mode
+  FAIL  gatesim      final/test=*: scan_out is 0x000053 in functional mode
+  FAIL  drc          M4.S.2 340, M5.S.2 148, V4.S.1-2-3 122, M4.AUX.3 108
+  figures: synth_cells=20495 core_area_um2=6427.6 cell_area_um2=3651.4
+           wire_length_um=2.3631e+05 setup_slack_ns=-0.15614
+           hold_slack_ns=-0.009452
+
+eu_regfile (checks finished when this record was written)::
+
+  PASS  placement, size, design, grid, crossings, equiv, parasitics,
+        corners, bench, coverage, exceptions, constrained, sdc, rtl
+  FAIL  structure    constant outputs hreadyout, hresp; 29 unread inputs
+  FAIL  electrical   slew/func/SS: 239 pins over; worst 0.4118 ns
+  FAIL  slack        setup/func/SS: -0.14693 ns to u_pickers.u_matrix_gate
+                     ENA; hold/func/SS: -0.16593 ns, u_pair3/perr_row[1] to
+                     u_core_ctrl.perr_row_q[49]; output_hold/func/SS:
+                     1540 of 1593 endpoints
+  FAIL  lvs          154 shorts
+  FAIL  clocks       slew/func/TT: 176.7 ps (at most 60); 106 of 2234 pins
+  FAIL  routing      router markers as above
+  FAIL  macros       lef/bank_pair: 12 differences from the LEF the layout
+                     was made with
+  ERROR power, ir    scan_out is 0x1d0000 in functional mode
+  FAIL  gatesim      synth/test=*: the slots' two-hit assertion fails in
+                     u_pair0
+
+Two findings need design changes. The scan stitch connects each chain's last
+flop straight to its scan_out port, so the port toggles in functional mode,
+where the interface holds it at zero and the bench checks that; the stitch
+must gate scan_out with scan_en. The top's synthesized netlist with the
+partitions' RTL fails the collector slots' assertion that a lane takes at
+most two sources an edge, which has not been traced yet.
+
+Own checks on the routed levels
+===============================
+
+``make flat-final`` (both final databases extracted, one sta session a
+corner, 27,579 clock sinks) took 18 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - clk insertion
+     - clk skew
+   * - slow
+     - -291.8 ps / -507.0 ns
+     - -36.7 ps / -0.084 ns
+     - 733.3 ps (MISS, 595)
+     - 214.2 ps (MISS, 100)
+   * - fast
+     - +86.4 ps / 0
+     - -26.5 ps / -2.324 ns
+     - 477.0 ps
+     - 144.5 ps (MISS)
+
+The routed partition's tree is some 55 ps faster than its tree-stage model
+said (mean clock tree path 191 ps against 245 ps), so the top's registers,
+balanced to the model, now lag the partitions' flops, and the top's own
+register tree spreads over about 100 ps. The trunk and the register delay
+have to be balanced again against the routed views, and the top routed
+again on them.

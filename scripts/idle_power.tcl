@@ -75,7 +75,7 @@ foreach inst [get_cells -hierarchical *] {
   }
   set cell [$inst liberty_cell]
   if { $cell eq "NULL" } {
-    if { [string match {TAPCELL*} [[$inst cell] name]] || [string match {FILLER*} [[$inst cell] name]] } {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst cell] name]] } {
       incr physical
     } else {
       incr black_boxes
@@ -87,7 +87,7 @@ foreach inst [get_cells -hierarchical *] {
 if { $black_boxes > 0 } {
   fail "$black_boxes leaf cells have no power view"
 }
-puts "partitions [llength $partitions], SRAMs [llength $srams], taps and fillers $physical"
+puts "partitions [llength $partitions], SRAMs [llength $srams], taps, fill and decap $physical"
 if { [llength $srams] != 4 * [llength $partitions] } {
   fail "[llength $srams] SRAMs found, expected [expr { 4 * [llength $partitions] }]"
 }

@@ -8,11 +8,13 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile placed, trial floorplan](runs/eu_regfile.png)
+![eu_regfile routed, first pass](runs/eu_regfile.png)
 
-The design is not signed off. Both levels are synthesized and placed at full
-size, and bank_pair has its clock tree. The top's clock tree, routing, GDS
-and the full sign-off run are the next work.
+The design is not signed off. Both levels have been routed to GDS at full
+size once and signed off once (runs/first_pass.rst): both verdicts are FAIL,
+and every failing check stands in signoff/pending with its figure. The
+detailed route of each level was limited to three rounds and left router
+markers, bank_pair's because its core is 80% full after the clock tree.
 
 ## Targets and results
 
@@ -24,37 +26,37 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | placement: flat across both levels +17.1 ps, TNS 0 (first flat run -120.3 ps); bank_pair -55.1 ps on its own budgets, -74.0 ps after its tree | runs/flat_timing.rst, runs/placement_timing.rst, da1bea3 |
+| core clock | 850 MHz (1.176 ns) | routed, extracted: flat -291.8 ps, TNS -507 ns; sign-off bank_pair -156 ps on its own budgets, top -147 ps on the partition views (placement: flat +17.1 ps) | make flat-final, signoff, runs/first_pass.rst |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
-| SLVT share | at most 25% per level | bank_pair 19.0% placed, 23.5% after its tree; top 0.0% (2 cells) | Vt reports of 5_dpl and 6_cts, da1bea3 |
+| SLVT share | at most 25% per level | bank_pair 24.0% after its tree; top 0.3% | Vt reports of 6_cts, runs/first_pass.rst |
 | banned cells | zero at every level | zero in every class at both levels, tree and hold buffers included | Vt reports of 5_dpl and 6_cts, da1bea3 |
-| core skew, insertion delay | 100 ps, 595 ps | bank_pair alone: 33.9 ps and 336.3 ps at slow; top tree not built (a trial gave about 280 ps and 725 ps flat) | runs/clock_tree_bank_pair.rst, a202e01 |
-| hold at FF | met | bank_pair after its tree: -0.4 ps at fast (one endpoint), met at slow; setup -74.0 ps at slow; top not timed | runs/clock_tree_bank_pair.rst, a202e01 |
-| idle power | at most 15% of sustained | not measured | open |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: 214.2 ps and 733.3 ps at slow (MISS); 144.5 ps and 477.0 ps at fast | make flat-final, runs/first_pass.rst |
+| hold at FF | met | sign-off bank_pair -9.5 ps (54 endpoints); flat -26.5 ps, TNS -2.3 ns; top on the routed partition views -166 ps at SS | signoff, make flat-final |
+| idle power | at most 15% of sustained | placed netlists: 5.3% (estimate); routed: see runs/first_pass.rst | make idle-power |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
 | rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, da1bea3 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | set in global route; top global route 0 overflow, bank_pair 0 | groute reports, da1bea3 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | not measured | open |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; router markers left: bank_pair 9,593, top 2,534 | routing reports, runs/first_pass.rst |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | not measured: sign-off's workload fails on the final netlist (scan_out in functional mode); bump points set (make power-sources) | signoff/pending |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
 | single-SRAM issue interval | recorded | 3.2 | bench single_sram, da1bea3 |
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,548 = 201,004 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, da1bea3 |
 | reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, da1bea3 |
-| scan shift | every chain shifts | 21 of 21 chains on the placed netlists, 27,585 scan flops; a broken chain fails | make scan-sim, 5759900 |
+| scan shift | every chain shifts | 21 of 21 chains on the placed netlists, 27,585 scan flops; a broken chain fails; not yet run on the routed netlists | make scan-sim, 5759900 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
 
 Known weaknesses: mutant survivors that no test reaches are listed in
-runs/mutants.rst; the pipeline model with latency bounds is not written; the
-partitions' placed timing models are optimistic (clk to rd_data 20 ps in the
-model, 205 ps in the partition), so the top is judged flat
-(runs/flat_timing.rst); bank_pair detailed routing left 18,856 violations
-after its first round and was stopped, and scan_en reaches 3,191 pins with
-no buffer.
+runs/mutants.rst; the pipeline model with latency bounds is not written;
+bank_pair's detailed route does not converge at its density; the scan stitch
+drives scan_out in functional mode; the top was laid out on the partition's
+tree-stage views and is 55 ps off the routed partition's clock; `make
+signoff` has not been run from a clean checkout. signoff/pending lists every
+failing sign-off check.
 
 ## Layout
 
@@ -94,8 +96,15 @@ synthesized netlist. Every project check is also run on a bad input and must
 fail there.
 
 Other targets: `make synth`, `make detail-place-<level>`, `make
-report-<level>`, `make groute-<level>`, `make views-bank_pair`, `make
-vt-report-<level> VT_INPUT=<odb>`, `make png-<level>`, `make model`.
+report-<level>`, `make groute-<level>`, `make cts-<level>`, `make
+route-<level>`, `make gds-<level>`, `make views-<level>`, `make
+handoff-<level>`, `make vt-report-<level> VT_INPUT=<odb>`, `make
+png-<level>`, `make model`. Own checks of the routed levels, each with a
+`-fails` twin that must fail on a bad input where one is written: `make
+flat-final`, `make idle-power`, `make power-sources`, `make
+check-final-<level>`, `make scan-sim`, `make xcheck`. `make signoff`
+rebuilds both levels to GDS, runs `signoff` on each and then every own
+check.
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
