@@ -147,7 +147,7 @@ Sign-off
 ``signoff run signoff/<level>.toml -j 6 --record`` on both levels, with
 bank_pair's views rewritten from its routed database
 (``make views-bank_pair``) before the top's run. bank_pair took 14.7
-minutes. Both verdicts are FAIL, every failing check is in signoff/pending
+minutes and the top 44.1 minutes on 6 cores, most of it in the DRC deck. Both verdicts are FAIL, every failing check is in signoff/pending
 with its figure, and the runs' figures are in runs/signoff.csv.
 
 bank_pair::
@@ -172,10 +172,11 @@ bank_pair::
            wire_length_um=2.3631e+05 setup_slack_ns=-0.15614
            hold_slack_ns=-0.009452
 
-eu_regfile (checks finished when this record was written)::
+eu_regfile::
 
   PASS  placement, size, design, grid, crossings, equiv, parasitics,
-        corners, bench, coverage, exceptions, constrained, sdc, rtl
+        corners, bench, coverage, exceptions, constrained, sdc, rtl,
+        mutants, goals
   FAIL  structure    constant outputs hreadyout, hresp; 29 unread inputs
   FAIL  electrical   slew/func/SS: 239 pins over; worst 0.4118 ns
   FAIL  slack        setup/func/SS: -0.14693 ns to u_pickers.u_matrix_gate
@@ -190,6 +191,11 @@ eu_regfile (checks finished when this record was written)::
   ERROR power, ir    scan_out is 0x1d0000 in functional mode
   FAIL  gatesim      synth/test=*: the slots' two-hit assertion fails in
                      u_pair0
+  FAIL  drc          M4.S.2 531, M4.AUX.3 256, M4.S.1 188 and more, at the
+                     router's markers in the strip
+  FAIL  levels       bank_pair: no run of its own has judged this GDS
+  figures: synth_cells=12744 core_area_um2=76954 wire_length_um=7.0824e+05
+           setup_slack_ns=-0.14693 hold_slack_ns=-0.16593
 
 Two findings need design changes. The scan stitch connects each chain's last
 flop straight to its scan_out port, so the port toggles in functional mode,
@@ -229,3 +235,43 @@ balanced to the model, now lag the partitions' flops, and the top's own
 register tree spreads over about 100 ps. The trunk and the register delay
 have to be balanced again against the routed views, and the top routed
 again on them.
+
+``make idle-power`` on the routed netlists with their extracted parasitics,
+RTL activity over 1,000 core edges of each run, typical corner, SRAMs left
+out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells (mW)
+     - internal
+     - switching
+     - leakage
+   * - idle
+     - 10.9
+     -
+     -
+     -
+   * - sustained workload
+     - 97.9
+     - 46.8
+     - 50.1
+     - 1.0
+   * - ratio
+     - 11.1% (limit 15%)
+     -
+     -
+     -
+
+The Vt report of the routed top (``make vt-final-eu_regfile``) fails: 664
+HB4xp67 hold buffers came in with the repair on global-route wires, which
+ran without the cell list's don't-use set. The script reads it now, and the
+top has to be rebuilt. bank_pair's routed database passes (SLVT 24.0%, no
+banned instance).
+
+The floorplan check on the routed databases (``make check-final-<level>``)
+passes bank_pair (80.1% of its core, limit 85%) and fails the top: flat
+utilization is 57.2% against 49 to 55%, since the partitions grew from
+placement by the tree, the scan hold buffers and repair, and the chain trace
+stops at the HB4xp67 buffers on four chains.

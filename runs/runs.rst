@@ -155,3 +155,30 @@ collectors.rst.
      -
      -
      -
+   * - first pass, routed in three rounds (runs/first_pass.rst)
+     - bank_pair
+     - GDS, signed off (FAIL)
+     - -156.1
+     - -131.9
+     - -9.5 at FF
+     - 32 at global route
+     - 9,593 router markers
+     - 3,651
+   * - first pass, routed in three rounds, partition tree-stage views
+     - eu_regfile
+     - GDS, signed off (FAIL)
+     - -146.9
+     - -1.0
+     - -165.9 at SS on the routed partition views
+     - 0
+     - 2,534 router markers
+     - 2,823
+   * - first pass, flat (make flat-final)
+     - block
+     - routed, extracted
+     - -291.8
+     - -507.0
+     - -26.5 at FF
+     -
+     -
+     -

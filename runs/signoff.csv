@@ -15,3 +15,20 @@ bank_pair,setup_slack_ns,-0.156139
 bank_pair,synth_cells,20495
 bank_pair,timed_endpoints,13936
 bank_pair,wire_length_um,236312
+eu_regfile,bench_cycles,2781
+eu_regfile,bench_direct_issue_interval,2
+eu_regfile,bench_direct_latency,8
+eu_regfile,bench_gather_latency_excess,-2
+eu_regfile,bench_single_sram_issue_interval,3.2
+eu_regfile,cell_area_um2,2823.18
+eu_regfile,core_area_um2,76954.1
+eu_regfile,die_area_um2,78310.2
+eu_regfile,excepted_endpoints,612
+eu_regfile,exceptions,12
+eu_regfile,hold_slack_ns,-0.165926
+eu_regfile,max_delays_ns,1.176
+eu_regfile,period_ns,1.176
+eu_regfile,setup_slack_ns,-0.146929
+eu_regfile,synth_cells,12744
+eu_regfile,timed_endpoints,25062
+eu_regfile,wire_length_um,708241

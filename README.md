@@ -30,13 +30,13 @@ and the design routed.
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
-| SLVT share | at most 25% per level | bank_pair 24.0% after its tree; top 0.3% | Vt reports of 6_cts, runs/first_pass.rst |
-| banned cells | zero at every level | zero in every class at both levels, tree and hold buffers included | Vt reports of 5_dpl and 6_cts, da1bea3 |
+| SLVT share | at most 25% per level | routed: bank_pair 24.0%, top 2.6% | make vt-final-<level> |
+| banned cells | zero at every level | bank_pair routed: zero; top routed: 664 HB4xp67 hold buffers from repair on global-route wires without the don't-use list (fixed in the script, top not yet rebuilt) | make vt-final-<level>, signoff/pending |
 | core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: 214.2 ps and 733.3 ps at slow (MISS); 144.5 ps and 477.0 ps at fast | make flat-final, runs/first_pass.rst |
 | hold at FF | met | sign-off bank_pair -9.5 ps (54 endpoints); flat -26.5 ps, TNS -2.3 ns; top on the routed partition views -166 ps at SS | signoff, make flat-final |
-| idle power | at most 15% of sustained | placed netlists: 5.3% (estimate); routed: see runs/first_pass.rst | make idle-power |
+| idle power | at most 15% of sustained | 11.1% (idle 10.9 mW, workload 97.9 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; placed: 5.3%) | make idle-power, runs/first_pass.rst |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
-| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1, 51.5% flat at placement | check_floorplan, da1bea3 |
+| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1; flat utilization 51.5% at placement, 57.2% routed | check_floorplan, make check-final-eu_regfile |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
 | routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; router markers left: bank_pair 9,593, top 2,534 | routing reports, runs/first_pass.rst |
