@@ -6,7 +6,7 @@ Each row is one run of the flow, oldest first. Timing is the slow corner,
 func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
-collectors.rst.
+collectors.rst, first_pass.rst.
 
 .. list-table::
    :header-rows: 1
