@@ -12,8 +12,9 @@ proc fail { message } {
   incr failures
 }
 
-# constraints that match nothing
-set sdc_log $::env(PNR_DIR)/logs/gpl_checks_sdc.log
+# constraints that match nothing; the log is named after the SDC so that
+# runs on different constraint files can go side by side
+set sdc_log $::env(PNR_DIR)/logs/gpl_checks_[file rootname [file tail $::env(PNR_SDC)]].log
 tee -file $sdc_log "read_sdc $::env(PNR_SDC)"
 set file [open $sdc_log]
 set sdc_text [read $file]
