@@ -25,6 +25,7 @@ eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SO
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
+PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
 eu_regfile_CHECK := PNR_PARTITION_DB=$(PNR_BUILD)/bank_pair/5_dpl.odb
@@ -86,7 +87,7 @@ $(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/stamps/3_pdn.md5
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),4_gpl,$(PNR_BUILD)/$(1)/3_pdn.odb $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/scan_common.tcl $(PNR_SCRIPTS)/libs.tcl \
   $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/stamps/4_gpl.md5
 	$$(call pnr_run,$(1),4_gpl,$(PNR_SCRIPTS)/global_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/3_pdn.odb PNR_OUTPUT=$$@.tmp)
@@ -114,6 +115,7 @@ $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
 # loaded under their own names. The report reads
 # each corner in a session of its own and ends with the Vt report.
 $(call pnr_stamp,$(1),6_cts,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/cts.tcl $(PNR_CTS_TRUNK_$(1)) \
+  $(PNR_SCRIPTS)/scan_reorder.tcl $(PNR_SCRIPTS)/scan_common.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_CTS_CELLS) \
   $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/stamps/6_cts.md5
@@ -181,6 +183,7 @@ check-floorplan-fails-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
 	@grep -q '^FAIL every port on its side .*opnd_data0.0. on north' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
 	  && grep -Eq '^FAIL .* (pins face the inside|stands in R0)' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
 	  && grep -q '^FAIL every scan flop on a chain' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
+	  && grep -q '^FAIL scan chain .*not driven through the scan_en gate' $(PNR_BUILD)/$(1)/logs/check_damaged.log \
 	  || { echo "check_floorplan failed the damaged $(1) for another reason"; exit 1; }
 	@grep '^FAIL' $(PNR_BUILD)/$(1)/logs/check_damaged.log
 pnr-$(1): report-$(1) groute-$(1) check-floorplan-$(1)
@@ -207,7 +210,7 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
-  $(PNR_GRT_REPAIR_$(1)) \
+  $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
 	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
@@ -221,10 +224,21 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
+# ECO on the routed database: slew, hold and setup repaired on extracted
+# wires, and the touched nets routed again
+$(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
+  $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
+	$$(call pnr_run,$(1),7_3_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp \
+	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) \
+	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/7_3_eco.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/8_final.odb: $(PNR_BUILD)/$(1)/stamps/8_final.md5
-	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_3_eco.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),8_gds,$(PNR_BUILD)/$(1)/8_final.odb $(PNR_PLATFORM)/KLayout/asap7.lyt $(PNR_LEFS) $(PNR_GDS) \
@@ -243,10 +257,13 @@ $(PNR_BUILD)/$(1)/8_final.gds: $(PNR_BUILD)/$(1)/stamps/8_gds.md5
 	  grep '^Warning' $(PNR_BUILD)/$(1)/logs/8_gds.log | head -n 5; echo "$(1) GDS streamed with warnings"; exit 1; fi
 	@mv $(PNR_BUILD)/$(1)/8_final.tmp.gds $$@
 
-.PHONY: global-route-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 global-route-$(1): $(PNR_BUILD)/$(1)/7_1_grt.odb
 route-$(1): $(PNR_BUILD)/$(1)/7_2_route.odb
 	@grep -E 'Detailed route DRC markers|Unrouted nets' $(PNR_BUILD)/$(1)/logs/7_2_route.log
+eco-$(1): $(PNR_BUILD)/$(1)/7_3_eco.odb
+	@cat $(PNR_BUILD)/$(1)/reports/7_3_eco.rpt
+	@grep -E 'ECO' $(PNR_BUILD)/$(1)/logs/7_3_eco.log
 final-$(1): $(PNR_BUILD)/$(1)/8_final.odb
 	@head -n 5 $(PNR_BUILD)/$(1)/reports/8_final.rpt
 gds-$(1): $(PNR_BUILD)/$(1)/8_final.gds

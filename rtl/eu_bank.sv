@@ -426,13 +426,25 @@ module eu_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once reset has been seen low. Before that the registers
+  // hold their power-up values, which a gate-level run randomizes, while the
+  // reset into a partition comes through a register of the top that may
+  // power up high.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // queue overflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(request_push && !request_pop && request_count == (REQ_PTR_W + 1)'(REQ_DEPTH)));
       assert (!(write_push[0] && !write_pop[0] && write_count[0] == (WQ_PTR_W + 1)'(WQ_DEPTH)));
       assert (!(write_push[1] && !write_pop[1] && write_count[1] == (WQ_PTR_W + 1)'(WQ_DEPTH)));
     end
   end
+`endif
 
 endmodule

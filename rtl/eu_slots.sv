@@ -136,12 +136,24 @@ module eu_slots
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once reset has been seen low. Before that the registers
+  // hold their power-up values, which a gate-level run randomizes, while the
+  // reset into a partition comes through a register of the top that may
+  // power up high.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // at most two sources per lane and edge, one bank each
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($countones(hit) <= 2);
       assert (!($countones(hit) == 2 && first_tag == last_tag));
     end
   end
+`endif
 
 endmodule

@@ -32,7 +32,22 @@ proc driver_of { net } {
 }
 
 proc is_buffer { inst } {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB\d)} [[$inst getMaster] getName]]
+}
+
+# The net's source port through buffers, or "" if logic drives it
+proc source_port { net } {
+  for {set depth 0} {$depth < 16 && $net != "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
 }
 
 # Targets of each level
@@ -258,6 +273,14 @@ proc scan_sinks { net } {
       if { $output != "NULL" } {
         lappend sinks {*}[scan_sinks $output]
       }
+    } elseif { [string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] == "A" } {
+      # the chain's tail reaches scan_out through an AND with scan_en
+      set output [[$inst findITerm Y] getNet]
+      if { [source_port [[$inst findITerm B] getNet]] != "scan_en" } {
+        lappend sinks "ungated:[$inst getName]"
+      } elseif { $output != "NULL" } {
+        lappend sinks {*}[scan_sinks $output]
+      }
     } elseif { [$iterm getMTerm] != "NULL" && [[$iterm getMTerm] getName] in {SI scan_in[0] scan_in[1]} } {
       lappend sinks $iterm
     }
@@ -296,6 +319,10 @@ foreach index $chain_ports {
       break
     }
     set sink [lindex $sinks 0]
+    if { [string match ungated:* $sink] } {
+      set broken "[string range $sink 8 end] is not gated by scan_en"
+      break
+    }
     if { [string match *dbBTerm* $sink] } {
       if { [$sink getName] != "scan_out\[$index\]" } {
         set broken "ends at [$sink getName]"
@@ -332,6 +359,18 @@ foreach index $chain_ports {
     }
   }
   set domains [lsort -unique $domains]
+  # scan_out is held at zero in functional mode: a chain that ends in this
+  # level reaches it through an AND with scan_en
+  if { $broken == "" && $last != "" && ![[[$block findInst $last] getMaster] isBlock] } {
+    set net [[$block findBTerm scan_out\[$index\]] getNet]
+    set driver [driver_of $net]
+    while { $driver != "NULL" && [is_buffer [$driver getInst]] } {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if { $driver == "NULL" || ![string match scan_out_gate_* [[$driver getInst] getName]] } {
+      set broken "scan_out\[$index\] not driven through the scan_en gate"
+    }
+  }
   result [expr { $broken == "" && $length > 0 }] "scan chain $index from scan_in to scan_out, $length elements $broken"
   result [expr { [llength $domains] == 1 && [lindex $domains 0] != "" }] "scan chain $index in one clock domain ($domains)"
   result [expr { ![regexp -nocase {(^|[./])u_[^./]*sync} $last] }] "scan chain $index does not end on a synchronizer ($last)"

@@ -171,6 +171,10 @@ class Chains:
             elif is_repeater(cell) and pin == "A":
                 output = pins["Y"][0]
                 found += self.targets(module, output, inversions + is_inverter(cell), depth + 1)
+            elif name.startswith("scan_out_gate_") and cell.startswith("AND2") and pin == "A":
+                # the chain's tail reaches scan_out through an AND with scan_en
+                output = pins["Y"][0]
+                found += self.targets(module, output, inversions, depth + 1)
         return found
 
     def walk(self, module, port):

@@ -121,6 +121,16 @@ module scan_tb;
       if (errors[chain] != 0 || first_known[chain] != length[chain])
         failed++;
     end
+
+    // With scan_en low the functional interface holds scan_out at zero.
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    if (scan_out !== '0) begin
+      $display("scan_out %b with scan_en low, expected zero", scan_out);
+      failed++;
+    end else
+      $display("scan_out at zero with scan_en low");
+
     if (failed == 0)
       $display("SCAN PASS, %0d chains, %0d shift cycles", CHAINS, cycles);
     else

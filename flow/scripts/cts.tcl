@@ -144,6 +144,10 @@ if { [llength $partition_clocks] } {
 repair_clock_nets
 detailed_placement
 unset_dont_use $slvt_cells
+
+# Scan chains again, in tree order, ahead of hold repair
+source $scripts_dir/scan_reorder.tcl
+
 source $scripts_dir/dont_use.tcl
 
 # Timing on the built tree

@@ -3,8 +3,6 @@
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
 source $platform_dir/setRC.tcl
 
 # Extraction drops the router's patches from the database, so every view is
@@ -27,7 +25,16 @@ puts $file [format "routed_nets %d" $routed]
 close $file
 
 # timing
+#
+# extract_parasitics writes its result to the database but does not annotate
+# the timer: without the SPEF read back, every wire counted as zero here (a
+# routed bank_pair read -8.6 ps where sign-off read -156.1 ps on the same
+# wires). The SDC is read once the parasitics are in.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/8_final.spef
+read_spef $::env(PNR_DIR)/8_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
 set file [open $report a]
 puts $file [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]

@@ -5,56 +5,7 @@
 # in a serpentine over bands across the longer side of their spread, and the
 # order is cut into as many chains as the domain has scan ports.
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-set chain_ports [dict get {
-  bank_pair {clk {0 1}}
-  eu_regfile {clk {16 17 18 19} hclk {20}}
-} $::env(LEVEL)]
-
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc clock_source { net } {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach port [$net getBTerms] {
-      if { [$port getIoType] == "INPUT" } {
-        return [$port getName]
-      }
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      return "undriven:[$net getName]"
-    }
-    set inst [$driver getInst]
-    set clock_pin [$inst findITerm CLK]
-    if { $clock_pin == "NULL" } {
-      set clock_pin [$inst findITerm A]
-    }
-    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
-      return "[[$inst getMaster] getName]:[$inst getName]"
-    }
-    set net [$clock_pin getNet]
-  }
-  return "too deep:[$net getName]"
-}
-
-# The net that a port's loads hang on, behind its port buffer if it has one.
-proc port_load_net { port_name } {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  set loads [$net getITerms]
-  if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-  }
-  return $net
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Flops by clock domain
 set flops_by_domain [dict create]
@@ -71,6 +22,28 @@ foreach inst [$block getInsts] {
 }
 
 set scan_enable [port_load_net scan_en]
+
+# The scan inputs have no loads when the ports are buffered, so they get their
+# port buffer here, at the pin, and the detailed placement legalizes it.
+proc scan_in_net { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm scan_in\[$port\]]
+  set net [port_load_net scan_in\[$port\]]
+  if { [llength [$net getBTerms]] == 0 } {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$port]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
 
 dict for {domain flops} $flops_by_domain {
   # Serpentine over 5.4 um bands
@@ -117,7 +90,7 @@ dict for {domain flops} $flops_by_domain {
     set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
 
     # Stitch
-    set previous [port_load_net scan_in\[$port\]]
+    set previous [scan_in_net $port]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       [$inst findITerm SE] connect $scan_enable
@@ -128,8 +101,11 @@ dict for {domain flops} $flops_by_domain {
       }
     }
 
-    # scan_out is tied low in the RTL. Follow its buffers back to the tie
-    # cell and feed the last buffer from the chain instead.
+    # scan_out is tied low in the RTL, and the interface holds it at zero in
+    # functional mode. The chain's tail reaches it through an AND with
+    # scan_en (scan_out_gate_PORT), which flow/scripts/scan_reorder.tcl finds
+    # again after the tree. Follow the port's buffers back to the tie cell
+    # and feed the last buffer from the gate instead.
     set out_net [[$block findBTerm scan_out\[$port\]] getNet]
     set driver [net_driver $out_net]
     while { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
@@ -141,25 +117,31 @@ dict for {domain flops} $flops_by_domain {
       set driver $upstream
     }
     if { $driver == "NULL" } {
-      [$block findBTerm scan_out\[$port\]] disconnect
-      [$block findBTerm scan_out\[$port\]] connect $previous
+      error "scan_out\[$port\] has no driver"
     } elseif { [string match BUF* [[[$driver getInst] getMaster] getName]] } {
       set buffer_input [[$driver getInst] findITerm A]
       set source [net_driver [$buffer_input getNet]]
       if { $source == "NULL" || ![string match TIE* [[[$source getInst] getMaster] getName]] } {
         error "scan_out\[$port\] is buffered from logic, not from a tie"
       }
+      set near [$driver getInst]
       $buffer_input disconnect
-      $buffer_input connect $previous
+      set gated [odb::dbNet_create $block scan_out_gated_$port]
+      $buffer_input connect $gated
     } elseif { [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      set near [$driver getInst]
       $driver disconnect
-      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex [split [[[$driver getInst] getMaster] getName] _] end]]
-      set buffer [odb::dbInst_create $block $master scan_out_buffer_$port]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $out_net
+      set gated $out_net
     } else {
       error "scan_out\[$port\] is driven by [[$driver getInst] getName], not by a tie"
     }
+    set vt [lindex [split [[$near getMaster] getName] _] end]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_$vt] scan_out_gate_$port]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$near getLocation]
+    $gate setPlacementStatus PLACED
     utl::report "Scan chain $port: $domain, [llength $chain] flops"
     incr index
   }

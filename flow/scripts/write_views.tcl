@@ -22,15 +22,25 @@ set views_sdc $views/$::env(LEVEL)_$corner.sdc
 set file [open $views_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell}] "\n"]
 close $file
+
+# From extraction the SPEF is written and read back, since extract_parasitics
+# does not annotate the timer by itself (every wire then counts as zero), and
+# the SDC is read after it. Placement estimates need the clocks first.
+source $platform_dir/setRC.tcl
 if { $::env(PNR_VIEWS_TREE) } {
   set ::clock_tree_built 1
 }
-read_sdc $views_sdc
-
-source $platform_dir/setRC.tcl
 switch $::env(PNR_VIEWS_WIRES) {
-  extract { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules }
-  placement { estimate_parasitics -placement }
+  extract {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views/$::env(LEVEL)_$corner.spef
+    read_spef $views/$::env(LEVEL)_$corner.spef
+    read_sdc $views_sdc
+  }
+  placement {
+    read_sdc $views_sdc
+    estimate_parasitics -placement
+  }
   default { error "PNR_VIEWS_WIRES must be extract or placement" }
 }
 set_clock_latency -source 0 [all_clocks]
@@ -52,6 +62,6 @@ if { $corner == "slow" } {
   }
   write_verilog -remove_cells [lsort -unique $physical] $views/$::env(LEVEL).v
   if { $::env(PNR_VIEWS_WIRES) eq "extract" } {
-    write_spef $views/$::env(LEVEL).spef
+    file copy -force $views/$::env(LEVEL)_$corner.spef $views/$::env(LEVEL).spef
   }
 }

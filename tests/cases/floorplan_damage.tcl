@@ -1,6 +1,7 @@
 # Damaged copy of a placed level, which check_floorplan must fail: an operand
 # pin moved to the north edge, the macros of the east half mirrored (SRAM pins
-# then face outward, partitions leave R0), and one scan input left open.
+# then face outward, partitions leave R0), one scan input left open, and the
+# scan_en gates before scan_out bypassed.
 
 read_db $::env(PNR_INPUT)
 set block [ord::get_db_block]
@@ -23,6 +24,19 @@ foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     [$inst findITerm SI] disconnect
     break
+  }
+}
+
+foreach inst [$block getInsts] {
+  if { [string match scan_out_gate_* [$inst getName]] } {
+    set chain [[$inst findITerm A] getNet]
+    set gated [[$inst findITerm Y] getNet]
+    foreach iterm [$gated getITerms] {
+      if { [$iterm getInst] != $inst } {
+        $iterm disconnect
+        $iterm connect $chain
+      }
+    }
   }
 }
 

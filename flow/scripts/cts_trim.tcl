@@ -1,0 +1,102 @@
+# Trim of the ungated register tree's delay chain (levels without partitions),
+# on global-route parasitics
+#
+# The tree builder counts the clock gates as macros: it builds their tree and
+# the ungated registers' tree (clk_regs) apart and puts a chain of delay
+# buffers ahead of clk_regs to match the gated branches. In bank_pair it
+# overshot: at sign-off the ungated registers were clocked 53 ps after the
+# gated ones (335 against 282 ps at SS), which adds to the block's insertion
+# delay and to the skew between its registers. On the tree stage's estimated
+# wires the two groups stood 1.8 ps apart, so the gap is judged on the global
+# route's wires instead. Buffers are taken out of that
+# chain one at a time from the root, while the ungated registers' mean arrival
+# stays more than half a buffer's delay after the gated registers' mean.
+
+proc trim_registers_below { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if { [regexp {^(SDF|DFF)} $cell] } {
+      lappend found "[$inst getName]/CLK"
+    } elseif { [regexp {^(BUF|ICG)} $cell] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output != "NULL" } {
+        lappend found {*}[trim_registers_below $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc trim_mean { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+set block [ord::get_db_block]
+set trim_clock_net [[$block findBTerm clk] getNet]
+set trim_chain {}
+set trim_net $trim_clock_net
+while { 1 } {
+  set next ""
+  foreach iterm [$trim_net getITerms] {
+    if { [$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]] } {
+      set next [$iterm getInst]
+    }
+  }
+  if { $next == "" } {
+    break
+  }
+  lappend trim_chain $next
+  set trim_net [[$next findITerm Y] getNet]
+  if { [llength [$trim_net getITerms]] != 2 } {
+    break
+  }
+}
+
+if { [llength $trim_chain] } {
+  estimate_parasitics -global_routing
+  set ungated [trim_registers_below [[[lindex $trim_chain end] findITerm Y] getNet]]
+  array unset trim_is_ungated
+  foreach pin $ungated {
+    set trim_is_ungated($pin) 1
+  }
+  set gated {}
+  foreach pin [trim_registers_below $trim_clock_net] {
+    if { ![info exists trim_is_ungated($pin)] } {
+      lappend gated $pin
+    }
+  }
+  set trimmed 0
+  set before [expr { [trim_mean $ungated] - [trim_mean $gated] }]
+  set gap $before
+  foreach buffer $trim_chain {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set step [expr { [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }]
+    if { $gap <= $step / 2.0 } {
+      break
+    }
+    foreach iterm [$output getITerms] {
+      if { $iterm != [$buffer findITerm Y] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr trimmed
+    estimate_parasitics -global_routing
+    set gap [expr { [trim_mean $ungated] - [trim_mean $gated] }]
+  }
+  utl::report [format "ungated registers %.1f ps after the gated ones; %d of %d delay buffers taken out, now %.1f ps" \
+    $before $trimmed [llength $trim_chain] $gap]
+}

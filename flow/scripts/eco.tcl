@@ -1,0 +1,123 @@
+# ECO on the routed database
+#
+# Slew, load, hold and setup are repaired on the extracted wires of the routed
+# layout, at the slow and the fast corner (PNR_CORNERS), and only the nets
+# that the repair touched are routed again. Cells that were there before stay
+# where they are: they are locked around the detailed placement, so that only
+# new and resized cells move. A net counts as touched when its pins, or the
+# place or cell of any instance on it, differ from before the repair; its
+# wires are taken out and routed afresh.
+
+set scripts_dir [file dirname [info script]]
+source $scripts_dir/libs.tcl
+read_db $::env(PNR_INPUT)
+source $scripts_dir/dont_use.tcl
+source $platform_dir/setRC.tcl
+source $scripts_dir/routing.tcl
+set block [ord::get_db_block]
+
+# extracted wires, read back for each corner (extract_parasitics alone does
+# not annotate the timer)
+set spef $::env(PNR_DIR)/7_3_eco_in.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner_name $corners {
+  if { [llength $corners] > 1 } {
+    read_spef -corner $corner_name $spef
+  } else {
+    read_spef $spef
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+
+proc eco_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port:[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_report { label } {
+  set file [open $::env(PNR_DIR)/reports/7_3_eco.rpt a]
+  puts $file [format "%s setup_wns_ps %.1f hold_wns_ps %.1f slew_violations %d" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
+  close $file
+}
+
+file delete $::env(PNR_DIR)/reports/7_3_eco.rpt
+eco_report before
+
+array set before {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    set before([$net getName]) [eco_signature $net]
+  }
+}
+array set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    set locked([$inst getName]) 1
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+eco_report "after repair, touched nets estimated"
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [info exists locked([$inst getName])] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set touched 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  if { [info exists before($name)] && $before($name) eq [eco_signature $net] } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+utl::report "ECO: $touched nets touched"
+global_route -end_incremental
+
+# fill again, then route the touched nets
+set file [open $::env(PNR_APPROVED) r]
+set approved [split [string trim [read $file]] "\n"]
+close $file
+set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$}]
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set reports $::env(PNR_DIR)/reports
+set drc_report $reports/7_3_eco_drc.rpt
+file delete $drc_report
+set_thread_count $::env(PNR_ROUTE_THREADS)
+detailed_route -output_drc $drc_report -droute_end_iter $::env(PNR_DROUTE_END_ITER) -verbose 1
+write_db $::env(PNR_OUTPUT)
+
+set file [open $drc_report r]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+utl::report "ECO detailed route DRC markers: $markers"
+if { $markers > 0 } {
+  error "ECO detailed route left $markers DRC markers"
+}
