@@ -76,17 +76,21 @@ mutants-%:
 
 # Every level to GDS, then the full sign-off and our own checks. This takes
 # hours and runs outside CI. Every check runs even when an earlier one
-# misses, and the target fails at the end if any did; sign-off's own verdict
-# is in build/signoff/<level>/report.json.
+# misses, and the target fails at the end if any did or if a level's verdict
+# (build/signoff/<level>/report.json) is neither PASS nor OPEN.
 OWN_CHECKS := check-final-bank_pair check-final-eu_regfile vt-final-bank_pair vt-final-eu_regfile \
   power-sources xcheck scan-sim flat-final idle-power
 
 signoff:
 	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair handoff-bank_pair
-	$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
+	-$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
 	$(MAKE) --no-print-directory gds-eu_regfile views-eu_regfile handoff-eu_regfile
-	$(SIGNOFF) run $(CONFIG_eu_regfile) --out build/signoff/eu_regfile
+	-$(SIGNOFF) run $(CONFIG_eu_regfile) --out build/signoff/eu_regfile
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	@for level in $(LEVELS); do \
+	  verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$level/report.json); \
+	  echo "$$level: SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed=1; \
+	done; [ -z "$$failed" ]
 
 vt-final-%:
 	$(MAKE) --no-print-directory vt-report-$* VT_INPUT=build/$*/8_final.odb
