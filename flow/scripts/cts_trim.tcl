@@ -74,17 +74,20 @@ if { [llength $trim_chain] } {
       lappend gated $pin
     }
   }
+  # The gap is read once: the nets that a removal joins have no global route
+  # until the incremental route after the repair, so each buffer's own delay
+  # stands for what its removal gains.
   set trimmed 0
-  set before [expr { [trim_mean $ungated] - [trim_mean $gated] }]
-  set gap $before
+  set gap [expr { [trim_mean $ungated] - [trim_mean $gated] }]
+  set left $gap
   foreach buffer $trim_chain {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
     set step [expr { [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
       - [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }]
-    if { $gap <= $step / 2.0 } {
+    if { $left <= $step / 2.0 } {
       break
     }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
     foreach iterm [$output getITerms] {
       if { $iterm != [$buffer findITerm Y] } {
         $iterm disconnect
@@ -93,10 +96,9 @@ if { [llength $trim_chain] } {
     }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
+    set left [expr { $left - $step }]
     incr trimmed
-    estimate_parasitics -global_routing
-    set gap [expr { [trim_mean $ungated] - [trim_mean $gated] }]
   }
-  utl::report [format "ungated registers %.1f ps after the gated ones; %d of %d delay buffers taken out, now %.1f ps" \
-    $before $trimmed [llength $trim_chain] $gap]
+  utl::report [format "ungated registers %.1f ps after the gated ones on global-route wires; %d of %d delay buffers taken out, about %.1f ps left" \
+    $gap $trimmed [llength $trim_chain] $left]
 }

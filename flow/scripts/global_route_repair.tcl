@@ -31,9 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if { !$partitions } {
-  global_route -start_incremental
   source $scripts_dir/cts_trim.tcl
-  global_route -end_incremental
 }
 
 # Slew and load are repaired to 80% of their limits: the first pass met the
