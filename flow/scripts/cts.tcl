@@ -79,7 +79,16 @@ foreach inst [$block getInsts] {
 # the buffer list, so SLVT is barred until the clock nets are repaired.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer
+# A level can ask for sink clusters of a bounded size. The top's registers
+# stand thinly along the strip, and without clusters one leaf of the first
+# pass spread its 11 flops over 64 um, with a clock slew of 177 ps at TT
+# against 60 ps.
+set cts_args {}
+if { [info exists ::env(PNR_CTS_CLUSTER_DIAMETER)] } {
+  lappend cts_args -sink_clustering_enable -sink_clustering_size 20 \
+    -sink_clustering_max_diameter $::env(PNR_CTS_CLUSTER_DIAMETER)
+}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer {*}$cts_args
 
 # SRAMs onto register leaves
 #
