@@ -378,6 +378,10 @@ The flow's SDC is the functional one with scan_en and test_mode free, so
 that the enable net is buffered and the shift paths get hold repair. The
 sign-off modes hold both by case analysis.
 
+The top's tree builds its leaves as sink clusters of at most 20 flops within
+20 um: the top's registers stand thinly along the strip, and without clusters
+a leaf spread 11 flops over 64 um and missed the 60 ps clock slew limit.
+
 Partitions use M1 rails and M5 and M6 straps, with supply pins on M6. The
 top routes signals up to M7 and carries its grid on M8 and M9, with vias
 onto the partitions' M6 pins. The 2.5% static IR limit is shared as 0.7%
@@ -614,6 +618,20 @@ clock domain per chain. Each partition has two chains, passed straight to
 top ports (scan_in and scan_out bits 2p and 2p+1). The top has four core
 chains (bits 16 to 19) and one hclk chain (bit 20). No chain ends on a
 synchronizer's first stage. Clock gates open on scan_en or test_mode.
+
+Each chain's last flop reaches its scan_out port through an AND with
+scan_en, so scan_out stays at zero in functional mode, as the interface
+states. A scan input port gets its port buffer from the stitch, since it has
+no load when the ports are buffered.
+
+Once the clock tree is built the chains of each domain are laid again in
+the order of a walk down the tree: the flops of one leaf follow each other,
+nearest first, and the subtrees under one net are visited nearest first.
+Two neighbours on different leaves see the clock apart by the uncommon part
+of their branches, derated early on one side and late on the other, and
+stitched by location alone 2,895 of bank_pair's 3,189 scan inputs needed a
+hold buffer. In tree order 2,820 of its 3,187 links join flops of one leaf,
+and hold repair inserted 774 buffers in all.
 
 Cell list
 =========

@@ -70,6 +70,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set partitions 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]] } {
+    incr partitions
+  }
+}
+if { $partitions } {
+  source $scripts_dir/eco_balance.tcl
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5

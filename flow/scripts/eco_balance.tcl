@@ -1,0 +1,116 @@
+# Register tree delay at the top, set again on extracted wires
+#
+# The tree stage sets the top's register delay on estimated wires, and those
+# put the trunk to the partition pins about 90 ps slower than extraction
+# finds it (340 ps against 248 ps at SS in the first pass), so the top's
+# registers ended up after the partitions' flops. Here the delay chain at the
+# register root (trunk_delay*) is shortened or lengthened by whole buffers
+# until the registers' mean arrival meets the partitions' mean flop arrival:
+# the pins' mean arrival plus the mean of the early and late clock tree paths
+# of the partition's slow timing model. The change is read once, from each
+# buffer's own delay, since the nets it joins have no extracted wires yet.
+
+proc balance_mean_register_arrival { clock } {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
+      continue
+    }
+    if { [get_property [get_property $pin clocks] full_name] ne $clock } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}
+
+set balance_block [ord::get_db_block]
+set partition_pins {}
+foreach inst [$balance_block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && ![string match fakeram* [$master getName]] } {
+    lappend partition_pins [get_pins [$inst getName]/clk]
+  }
+}
+
+set file [open [string map {CORNER slow} [lindex $::env(PNR_BLOCK_LIBS) 0]] r]
+set model [read $file]
+close $file
+set lag {}
+foreach type {min max} {
+  set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
+  if { ![regexp $pattern $model -> value] } {
+    error "no $type clock tree path in the partition model"
+  }
+  lappend lag $value
+}
+set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
+
+set pin_arrivals [lmap pin $partition_pins { get_property $pin arrival_max_rise }]
+set target [expr { [tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $lag }]
+set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]
+set mean [balance_mean_register_arrival $clock]
+
+# the chain, from the clock port down
+set port_net [[$balance_block findBTerm [get_property [get_property [get_clocks $clock] sources] full_name]] getNet]
+set chain {}
+set net $port_net
+while { 1 } {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match trunk_delay* [[$iterm getInst] getName]] } {
+      set next [$iterm getInst]
+    }
+  }
+  if { $next == "" } {
+    break
+  }
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+if { ![llength $chain] } {
+  error "no trunk_delay chain at the register root"
+}
+set steps [lmap buffer $chain {
+  expr { [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }
+}]
+set step [expr { [tcl::mathop::+ {*}$steps] / [llength $steps] }]
+set gap [expr { $mean - $target }]
+
+set removed 0
+set added 0
+set left $gap
+while { $left > $step / 2.0 && $removed < [llength $chain] } {
+  set buffer [lindex $chain $removed]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { $iterm != [$buffer findITerm Y] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set left [expr { $left - [lindex $steps $removed] }]
+  incr removed
+}
+while { $left < -$step / 2.0 && $added < 20 } {
+  set first [lindex $chain 0]
+  set load [get_pins [$first getName]/A]
+  lassign [$first getLocation] x y
+  set dbu [$balance_block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name trunk_delay -net_name trunk_delay_clk
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+  set chain [linsert $chain 0 [$balance_block findInst [get_full_name [get_cells -of_objects $driver]]]]
+  set left [expr { $left + $step }]
+  incr added
+}
+utl::report [format "partition flops at %.1f ps (pins %.1f to %.1f, lag %.1f), registers at %.1f ps: %d delay buffers taken out, %d added, about %.1f ps left" \
+  $target [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $lag $mean $removed $added $left]
