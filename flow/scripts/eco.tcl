@@ -80,7 +80,10 @@ if { $partitions } {
   source $scripts_dir/eco_balance.tcl
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5
+# Setup is repaired on the worst tenth of its failing endpoints only: on the
+# routed database every moved or resized cell costs routing, and at global
+# route a full repair of bank_pair's 1,693 endpoints took over half an hour.
+repair_timing -setup -setup_margin 5 -repair_tns 10
 repair_timing -hold -hold_margin 5
 eco_report "after repair, touched nets estimated"
 detailed_placement
