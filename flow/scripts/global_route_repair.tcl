@@ -43,8 +43,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Setup is repaired on the worst tenth of its failing endpoints: a full repair
+# of bank_pair's 1,693 endpoints on global-route wires ran for over an hour
+# without finishing its first pass.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 10
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
