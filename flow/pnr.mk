@@ -26,6 +26,8 @@ eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SO
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
+# bank_pair skips setup repair on global-route wires (see global_route_repair.tcl)
+PNR_GRT_ENV_bank_pair := PNR_GRT_SETUP=0
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
 eu_regfile_CHECK := PNR_PARTITION_DB=$(PNR_BUILD)/bank_pair/5_dpl.odb
@@ -214,7 +216,7 @@ $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
 	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
-	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast"))
+	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast") $(PNR_GRT_ENV_$(1)))
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl \

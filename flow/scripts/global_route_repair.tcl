@@ -43,11 +43,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup is repaired on the worst tenth of its failing endpoints: a full repair
-# of bank_pair's 1,693 endpoints on global-route wires ran for over an hour
-# without finishing its first pass.
+# Setup repair on global-route wires is for the top, whose misses here are a
+# few hundred long strip paths. On bank_pair's 1,693 failing endpoints it ran
+# for over an hour without finishing its first pass, and again for half an
+# hour when held to the worst tenth, so bank_pair leaves setup to the tree
+# stage and the ECO stage (PNR_GRT_SETUP = 0).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 10
+if { ![info exists ::env(PNR_GRT_SETUP)] || $::env(PNR_GRT_SETUP) } {
+  repair_timing -setup -setup_margin 10
+}
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
