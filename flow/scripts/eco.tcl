@@ -60,15 +60,23 @@ foreach net [$block getNets] {
     set before([$net getName]) [eco_signature $net]
   }
 }
+# Fill and decap come out first: locked fill cells stay where they are, and
+# the new cells then find no room (DPL-0036 on the top's hold buffers). Both
+# go in again before routing.
+remove_fillers
+foreach inst [$block getInsts] {
+  if { [string match DECAP* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
 array set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
-    set locked([$inst getName]) 1
+    set locked([$inst getName]) [[$inst getMaster] getName]
   }
 }
 
-remove_fillers
 global_route -start_incremental
 set partitions 0
 foreach inst [$block getInsts] {
@@ -86,6 +94,16 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 10
 repair_timing -hold -hold_margin 5
 eco_report "after repair, touched nets estimated"
+# resized cells may now overlap their neighbours, so they move with the new ones
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists locked($name)] && $locked($name) ne [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::report "ECO: $resized cells resized"
 detailed_placement
 foreach inst [$block getInsts] {
   if { [info exists locked([$inst getName])] } {
