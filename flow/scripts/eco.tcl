@@ -128,11 +128,13 @@ foreach net [$block getNets] {
 utl::report "ECO: $touched nets touched"
 global_route -end_incremental
 
-# fill again, then route the touched nets
+# Fill again, then route the touched nets. Only plain fill goes back: decap
+# cells carry M1 obstructions, and put back under the wires that stayed they
+# gave the top's trial 754,090 markers in the first tenths of its route.
 set file [open $::env(PNR_APPROVED) r]
 set approved [split [string trim [read $file]] "\n"]
 close $file
-set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$}]
+set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5)_ASAP7_75t_(L|R|SL)$}]
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
