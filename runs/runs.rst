@@ -6,7 +6,7 @@ Each row is one run of the flow, oldest first. Timing is the slow corner,
 func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
-collectors.rst, first_pass.rst.
+collectors.rst, first_pass.rst, second_pass.rst.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,33 @@ collectors.rst, first_pass.rst.
      - -291.8
      - -507.0
      - -26.5 at FF
+     -
+     -
+     -
+   * - second pass, routed in three rounds (runs/second_pass.rst, f624371)
+     - bank_pair
+     - GDS, signed off (OPEN once the stale pending rows are gone)
+     - -141.2
+     - -140.2
+     - +9.7 at FF
+     - 7 at global route
+     - 7,342 router markers (6,727 in sign-off's check)
+     - 3,476
+   * - second pass, partition tree-stage views to detailed route, routed views after
+     - eu_regfile
+     - GDS, signed off without drc (partial)
+     - -156.1
+     - -21.2
+     - -23.4 at FF
+     - 0
+     - 0 router markers
+     - not recorded
+   * - second pass, flat (make flat-final)
+     - block
+     - routed, extracted
+     - -276.2
+     - -368.0
+     - -51.3 at SS
      -
      -
      -

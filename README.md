@@ -8,13 +8,22 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, first pass](runs/eu_regfile.png)
+![eu_regfile routed, second pass](runs/eu_regfile.png)
 
 The design is not signed off. Both levels have been routed to GDS at full
-size once and signed off once (runs/first_pass.rst): both verdicts are FAIL,
-and every failing check stands in signoff/pending with its figure. The
-detailed route of each level was limited to three rounds and left router
-markers, bank_pair's because its core is 80% full after the clock tree.
+size twice. The first pass (runs/first_pass.rst) was signed off once in
+both modes at both corners; the second (runs/second_pass.rst) fixed the
+flow's routed timing, which had read every wire as zero, gated scan_out,
+laid the scan chains in clock-tree order and routed the top clean, while
+bank_pair's detailed route still does not converge at its density. Every
+failing sign-off check stands in signoff/pending with its figure.
+
+RTL freeze: the RTL is frozen at commit 0f46a54. Its last change made two
+assertion blocks wait for reset, outside synthesis, and left both
+synthesized netlists as they were. It gives 8 x 20,499 + 12,752 = 176,744 cells at
+synthesis, COLLECTORS = 8, a 459.6 x 170.4 um die and the flat
+utilization in the table below. Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -26,21 +35,21 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | routed, extracted: flat -291.8 ps, TNS -507 ns; sign-off bank_pair -156 ps on its own budgets, top -147 ps on the partition views (placement: flat +17.1 ps) | make flat-final, signoff, runs/first_pass.rst |
+| core clock | 850 MHz (1.176 ns) | second pass, routed and extracted: flat -276.2 ps, TNS -368 ns; sign-off bank_pair -141.2 ps on its own budgets (return bus into collector slots), top -156.1 ps on the routed partition views (first pass: flat -291.8 ps) | make flat-final, signoff, runs/second_pass.rst, f624371 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
-| SLVT share | at most 25% per level | routed: bank_pair 24.0%, top 2.6% | make vt-final-<level> |
-| banned cells | zero at every level | bank_pair routed: zero; top routed: 664 HB4xp67 hold buffers from repair on global-route wires without the don't-use list (fixed in the script, top not yet rebuilt) | make vt-final-<level>, signoff/pending |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: 214.2 ps and 733.3 ps at slow (MISS); 144.5 ps and 477.0 ps at fast | make flat-final, runs/first_pass.rst |
-| hold at FF | met | sign-off bank_pair -9.5 ps (54 endpoints); flat -26.5 ps, TNS -2.3 ns; top on the routed partition views -166 ps at SS | signoff, make flat-final |
+| SLVT share | at most 25% per level | routed: bank_pair 24.0%, top 3.2% | make vt-final-<level>, runs/second_pass.rst, f624371 |
+| banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/second_pass.rst, f624371 |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS: skew 271.4 ps, insertion 782.0 ps (MISS): the top's registers lag the partitions' flops by about 116 ps, and the ECO stage that rebalances them does not route yet; inside bank_pair sign-off reads 36.0 ps of skew and 311.9 ps of latency | make flat-final, signoff, runs/second_pass.rst, f624371 |
+| hold at FF | met | sign-off bank_pair +9.7 ps (met); top -23.4 ps at FF on 90 endpoints; flat -51.3 ps at SS | signoff, make flat-final, runs/second_pass.rst, f624371 |
 | idle power | at most 15% of sustained | 11.1% (idle 10.9 mW, workload 97.9 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; placed: 5.3%) | make idle-power, runs/first_pass.rst |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
-| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1; flat utilization 51.5% at placement, 57.2% routed | check_floorplan, make check-final-eu_regfile |
+| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1; flat utilization 55.4% routed (limit of the check 49 to 55%; first pass 57.2%) | make check-final-eu_regfile, runs/second_pass.rst, f624371 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; router markers left: bank_pair 9,593, top 2,534 | routing reports, runs/first_pass.rst |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | not measured: sign-off's workload fails on the final netlist (scan_out in functional mode); bump points set (make power-sources) | signoff/pending |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; top routes clean (0 markers); bank_pair 7,342 markers after three rounds | routing reports, runs/second_pass.rst, f624371 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.28% (met); top 16.59% on VDD (MISS, not yet traced) | signoff, runs/second_pass.rst, f624371 |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
@@ -50,13 +59,18 @@ and the design routed.
 | scan shift | every chain shifts | 21 of 21 chains on the placed netlists, 27,585 scan flops; a broken chain fails; not yet run on the routed netlists | make scan-sim, 5759900 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
 
-Known weaknesses: mutant survivors that no test reaches are listed in
-runs/mutants.rst; the pipeline model with latency bounds is not written;
-bank_pair's detailed route does not converge at its density; the scan stitch
-drives scan_out in functional mode; the top was laid out on the partition's
-tree-stage views and is 55 ps off the routed partition's clock; `make
-signoff` has not been run from a clean checkout. signoff/pending lists every
-failing sign-off check.
+Known weaknesses: bank_pair's detailed route does not converge at its
+outline (7,342 markers after three rounds at 77.4% core density); the ECO
+stage after routing stops in its own route (754,159 markers 30% into the
+first round) and is off, so the top's registers still lag the partitions'
+flops by about 116 ps and slew is not repaired after routing; setup misses
+at both levels need RTL or budget work (runs/second_pass.rst); the top's IR
+drop (16.59%) and its two LVS shorts are not traced; the partition scan_out
+crossings are not listed; `make signoff` from a clean checkout (59b8d57)
+reached bank_pair's detailed route in 33 minutes and was stopped during it,
+so it has not run to the end; mutant survivors that no test reaches are listed in
+runs/mutants.rst; the pipeline model with latency bounds is not written.
+signoff/pending lists every failing sign-off check.
 
 ## Layout
 
@@ -104,7 +118,9 @@ png-<level>`, `make model`. Own checks of the routed levels, each with a
 flat-final`, `make idle-power`, `make power-sources`, `make
 check-final-<level>`, `make scan-sim`, `make xcheck`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
-check.
+check. `make eco-<level> PNR_ECO=1` runs the ECO stage on the routed
+database; it is off by default because its route does not work yet
+(runs/second_pass.rst).
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
