@@ -144,15 +144,19 @@ $(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/$(PNR_PNG_FROM).odb scripts/layout
 	  -rd congestion=$(PNR_BUILD)/$(1)/reports/congestion.rpt \
 	  > $(PNR_BUILD)/$(1)/logs/png.log 2>&1 || { tail $(PNR_BUILD)/$(1)/logs/png.log; exit 1; }
 
-$(call pnr_stamp,$(1),views,$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) $(PNR_BUILD)/$(1)/1_synth.sdc \
+# The views read the flow's SDC, with scan_en and test_mode free: held at 0,
+# the scan_en gate ahead of scan_out is constant and the model loses the
+# arc from clk to scan_out, which left the top's 16 partition scan_out
+# ports unconstrained in both modes.
+$(call pnr_stamp,$(1),views,$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) $(PNR_BUILD)/$(1)/flow.sdc \
   $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/views/$(1).lef: $(PNR_BUILD)/$(1)/stamps/views.md5
 	$$(call pnr_run,$(1),views_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
-	  PNR_CORNER=slow PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
+	  PNR_CORNER=slow PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
 	$$(call pnr_run,$(1),views_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
-	  PNR_CORNER=fast PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
+	  PNR_CORNER=fast PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
 	$$(call pnr_run,$(1),views_typical,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
-	  PNR_CORNER=typical PNR_SDC=$(PNR_BUILD)/$(1)/1_synth.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
+	  PNR_CORNER=typical PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
 $(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib $(PNR_BUILD)/$(1)/views/$(1)_typical.lib: \
   $(PNR_BUILD)/$(1)/views/$(1).lef ;
 

@@ -312,8 +312,25 @@ eu_regfile (partial run)::
   OPEN  ir           16.59% on VDD at (200.4, 132.6) um, limit 1.8%
   OPEN  macros       implant obstructions differ between the tree-stage
                      and the routed partition LEF
+  OPEN  clocks       clock slew 340.5 ps at TT on 209 pins (limit 60 ps),
+                     worse than the first pass's 176.7 ps with the 20 um
+                     sink clusters, not yet traced; port register skew
+                     89.2 ps at SS (limit 58.8 ps)
   FAIL  crossings    16 partition scan_out ports seen as asynchronous
                      crossings through the new scan_en gate
+  FAIL  constrained  the same 16 scan_out ports unconstrained
+  ERROR goals        the bench was left out of this run, so its figures
+                     were missing
+
+The views had been written from the functional SDC, whose case analysis
+holds scan_en at 0; the new gate ahead of scan_out then made the port
+constant, and the partition model lost its arc from clk to scan_out, which
+left the 16 ports unconstrained at the top. The views now read the flow's
+SDC, with both scan controls free, and model both arcs. A second run of
+crossings, constrained and slack on the rewritten views (``--only``, 8
+minutes): constrained PASS; the 16 crossings are gone, since the ports now
+count from clk (a [[crossing]] entry written for them then matched nothing
+and was removed); slack unchanged.
 
 Own checks on the routed levels:
 
@@ -326,9 +343,18 @@ Own checks on the routed levels:
    * - flat setup / hold at SS (make flat-final)
      - -291.8 / -36.7 ps
      - -276.2 / -51.3 ps
+   * - flat hold at FF
+     - -26.5 ps
+     - -50.4 ps (TNS -7.5 ns)
    * - flat insertion / skew at SS
      - 733.3 / 214.2 ps
      - 782.0 / 271.4 ps
+   * - flat insertion / skew at FF
+     - 477.0 / 144.5 ps
+     - 527.2 / 203.6 ps
+   * - idle power (make idle-power), TT, RTL activity
+     - 11.1% (10.9 / 97.9 mW)
+     - 10.5% (9.97 / 95.3 mW)
    * - Vt (make vt-final-<level>)
      - top: 664 banned HB4xp67
      - PASS: bank_pair SLVT 24.0%, top 3.2%, no banned cell

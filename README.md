@@ -42,8 +42,8 @@ and the design routed.
 | SLVT share | at most 25% per level | routed: bank_pair 24.0%, top 3.2% | make vt-final-<level>, runs/second_pass.rst, f624371 |
 | banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/second_pass.rst, f624371 |
 | core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS: skew 271.4 ps, insertion 782.0 ps (MISS): the top's registers lag the partitions' flops by about 116 ps, and the ECO stage that rebalances them does not route yet; inside bank_pair sign-off reads 36.0 ps of skew and 311.9 ps of latency | make flat-final, signoff, runs/second_pass.rst, f624371 |
-| hold at FF | met | sign-off bank_pair +9.7 ps (met); top -23.4 ps at FF on 90 endpoints; flat -51.3 ps at SS | signoff, make flat-final, runs/second_pass.rst, f624371 |
-| idle power | at most 15% of sustained | 11.1% (idle 10.9 mW, workload 97.9 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; placed: 5.3%) | make idle-power, runs/first_pass.rst |
+| hold at FF | met | sign-off bank_pair +9.7 ps (met); top -23.4 ps at FF on 90 endpoints; flat -50.4 ps at FF, -51.3 ps at SS | signoff, make flat-final, runs/second_pass.rst, f624371 |
+| idle power | at most 15% of sustained | 10.5% (idle 9.97 mW, workload 95.3 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; first pass 11.1%) | make idle-power, runs/second_pass.rst, f624371 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
 | rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1; flat utilization 55.4% routed (limit of the check 49 to 55%; first pass 57.2%) | make check-final-eu_regfile, runs/second_pass.rst, f624371 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
