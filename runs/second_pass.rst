@@ -355,6 +355,12 @@ Own checks on the routed levels:
    * - idle power (make idle-power), TT, RTL activity
      - 11.1% (10.9 / 97.9 mW)
      - 10.5% (9.97 / 95.3 mW)
+   * - scan shift on the routed netlists (make scan-sim)
+     - not run on the routed netlists
+     - PASS: 21 chains, 27,746 flops, scan_out at zero with scan_en low
+   * - bump feed points (make power-sources)
+     - 54 points on the M9 straps
+     - 54 points on the M9 straps
    * - Vt (make vt-final-<level>)
      - top: 664 banned HB4xp67
      - PASS: bank_pair SLVT 24.0%, top 3.2%, no banned cell

@@ -56,7 +56,7 @@ and the design routed.
 | single-SRAM issue interval | recorded | 3.2 | bench single_sram, da1bea3 |
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,548 = 201,004 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, da1bea3 |
 | reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, da1bea3 |
-| scan shift | every chain shifts | 21 of 21 chains on the placed netlists, 27,585 scan flops; a broken chain fails; not yet run on the routed netlists | make scan-sim, 5759900 |
+| scan shift | every chain shifts | 21 of 21 chains on the routed netlists (27,746 scan flops, 1,723 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/second_pass.rst, 4eb81d2 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
 
 Known weaknesses: bank_pair's detailed route does not converge at its
