@@ -9,7 +9,7 @@ SIGNOFF := signoff
 CONFIG_bank_pair := signoff/bank_pair.toml
 CONFIG_eu_regfile := signoff/eu_regfile.toml
 
-.PHONY: all test test-flow selftest clean signoff
+.PHONY: all test test-flow selftest clean signoff signoff-level-bank_pair
 
 all: test
 
@@ -81,9 +81,11 @@ mutants-%:
 OWN_CHECKS := check-final-bank_pair check-final-eu_regfile vt-final-bank_pair vt-final-eu_regfile \
   power-sources xcheck scan-sim flat-final idle-power
 
+# The top is placed and routed on the partition's early views while the
+# partition routes and is signed off (two jobs); its final stage and GDS then
+# wait for the routed partition's views.
 signoff:
-	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair handoff-bank_pair
-	-$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
+	$(MAKE) --no-print-directory -j 2 signoff-level-bank_pair route-eu_regfile
 	$(MAKE) --no-print-directory gds-eu_regfile views-eu_regfile handoff-eu_regfile
 	-$(SIGNOFF) run $(CONFIG_eu_regfile) --out build/signoff/eu_regfile
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
@@ -91,6 +93,10 @@ signoff:
 	  verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$level/report.json); \
 	  echo "$$level: SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed=1; \
 	done; [ -z "$$failed" ]
+
+signoff-level-bank_pair:
+	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair handoff-bank_pair
+	-$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
 
 vt-final-%:
 	$(MAKE) --no-print-directory vt-report-$* VT_INPUT=build/$*/8_final.odb

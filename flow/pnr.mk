@@ -11,10 +11,16 @@ PNR_SCRIPTS := flow/scripts
 PNR_DONT_USE ?= build/celllist/dont_use.txt
 PNR_CTS_CELLS ?= build/celllist/cts_buffers.txt
 
-# bank_pair: the smallest outline that placed and routed in the density
-# trial, on 0.432 um columns and 0.27 um rows (see the bank_pair density run)
-bank_pair_SETTINGS := PNR_DIE_WIDTH=51.84 PNR_DIE_HEIGHT=127.17 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
-  PNR_DENSITY=0.85 PNR_REPAIR_VT=SL
+# bank_pair: on 0.432 um columns and 0.27 um rows. The density trial's
+# 51.84 x 127.17 um outline placed, but after the tree and repair its core was
+# 77.4% full and detailed route stopped near 7,000 markers, most of them in
+# the channel between the SRAM stacks (runs/second_pass.rst). 54.00 x 132.57
+# um gives the standard cells 12% more room (68.8% for the same area), keeps
+# the top at 2.7 to 1 and puts the flat utilization near 52%. Placement
+# density is held at 0.80, since the markers sat where cells were packed
+# closest.
+bank_pair_SETTINGS := PNR_DIE_WIDTH=54.00 PNR_DIE_HEIGHT=132.57 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
+  PNR_DENSITY=0.80 PNR_REPAIR_VT=SL
 bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 
 # eu_regfile: eight partitions in a row with 5.184 um channels, a 38.88 um
@@ -29,16 +35,24 @@ PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
 # bank_pair skips setup repair on global-route wires (see global_route_repair.tcl)
 PNR_GRT_ENV_bank_pair := PNR_GRT_SETUP=0
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
+# The top is placed, given its tree and routed on the partition's early views
+# (from its tree stage, views_early/), so that it can start while the
+# partition routes; its ECO, final stage, GDS and sign-off read the routed
+# partition's views (views/).
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
+PNR_PLACE_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views_early/bank_pair,.lef _slow.lib _fast.lib)
+PNR_PLACE_ENV_eu_regfile := PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views_early/bank_pair.lef \
+  PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views_early/bank_pair_CORNER.lib
 eu_regfile_CHECK := PNR_PARTITION_DB=$(PNR_BUILD)/bank_pair/5_dpl.odb
 
 # The layout picture is of the routed level; PNR_PNG_FROM=5_dpl draws the
 # placement with its congestion.
 PNR_PNG_FROM ?= 8_final
 
-# Views come from the routed database. PNR_VIEWS_FROM=6_cts.odb lets the top
-# start on the partition's clock tree before its routing is done.
-PNR_VIEWS_FROM ?= 8_final.odb
+# Views come from the routed database (views/), early views from the tree
+# stage with placement wire estimates (views_early/).
+PNR_VIEWS_FROM := 8_final.odb
+PNR_EARLY_VIEWS_FROM := 6_cts.odb
 PNR_VIEWS_SETTINGS_8_final.odb := PNR_VIEWS_TREE=1 PNR_VIEWS_WIRES=extract
 PNR_VIEWS_SETTINGS_6_cts.odb := PNR_VIEWS_TREE=1 PNR_VIEWS_WIRES=placement
 PNR_VIEWS_SETTINGS_5_dpl.odb := PNR_VIEWS_TREE=0 PNR_VIEWS_WIRES=placement
@@ -75,42 +89,58 @@ define pnr_run
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# $(1) level, $(2) views folder, $(3) database they are written from. Each
+# corner is written in a session of its own.
+define pnr_views
+$(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3) $(PNR_BUILD)/$(1)/flow.sdc \
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
+	$$(call pnr_run,$(1),$(2)_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)))
+	$$(call pnr_run,$(1),$(2)_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=fast $(PNR_VIEWS_SETTINGS_$(3)))
+	$$(call pnr_run,$(1),$(2)_typical,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=typical $(PNR_VIEWS_SETTINGS_$(3)))
+$(PNR_BUILD)/$(1)/$(2)/$(1)_slow.lib $(PNR_BUILD)/$(1)/$(2)/$(1)_fast.lib $(PNR_BUILD)/$(1)/$(2)/$(1)_typical.lib: \
+  $(PNR_BUILD)/$(1)/$(2)/$(1).lef ;
+endef
+
 define pnr_level
 $(call pnr_stamp,$(1),2_floorplan,$(PNR_BUILD)/$(1)/1_synth.v $(PNR_BUILD)/$(1)/flow.sdc \
   $(PNR_SCRIPTS)/floorplan_$(1).tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/pin_rows.tcl \
-  $(PNR_SCRIPTS)/scan_swap.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/scan_swap.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/2_floorplan.odb: $(PNR_BUILD)/$(1)/stamps/2_floorplan.md5
-	$$(call pnr_run,$(1),2_floorplan,$(PNR_SCRIPTS)/floorplan_$(1).tcl,PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),2_floorplan,$(PNR_SCRIPTS)/floorplan_$(1).tcl,$(PNR_PLACE_ENV_$(1)) PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),3_pdn,$(PNR_BUILD)/$(1)/2_floorplan.odb $(PNR_SCRIPTS)/pdn_$(1).tcl)
 $(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/stamps/3_pdn.md5
-	$$(call pnr_run,$(1),3_pdn,$(PNR_SCRIPTS)/pdn_$(1).tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/2_floorplan.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),3_pdn,$(PNR_SCRIPTS)/pdn_$(1).tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/2_floorplan.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),4_gpl,$(PNR_BUILD)/$(1)/3_pdn.odb $(PNR_BUILD)/$(1)/flow.sdc \
   $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/scan_common.tcl $(PNR_SCRIPTS)/libs.tcl \
-  $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/stamps/4_gpl.md5
-	$$(call pnr_run,$(1),4_gpl,$(PNR_SCRIPTS)/global_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/3_pdn.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),4_gpl,$(PNR_SCRIPTS)/global_place.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/3_pdn.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),5_dpl,$(PNR_BUILD)/$(1)/4_gpl.odb $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/port_buffers.tcl $(PNR_SCRIPTS)/libs.tcl \
-  $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/5_dpl.odb: $(PNR_BUILD)/$(1)/stamps/5_dpl.md5
-	$$(call pnr_run,$(1),5_dpl,$(PNR_SCRIPTS)/detail_place.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/4_gpl.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),5_dpl,$(PNR_SCRIPTS)/detail_place.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/4_gpl.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),report,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/report.tcl $(PNR_SCRIPTS)/libs.tcl \
-  $(PNR_VIEWS_$(1)))
+  $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/reports/5_dpl.rpt: $(PNR_BUILD)/$(1)/stamps/report.md5
-	$$(call pnr_run,$(1),report,$(PNR_SCRIPTS)/report.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),report,$(PNR_SCRIPTS)/report.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),groute,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/global_route_check.tcl $(PNR_SCRIPTS)/libs.tcl \
-  $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
-	$$(call pnr_run,$(1),groute,$(PNR_SCRIPTS)/global_route_check.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),groute,$(PNR_SCRIPTS)/global_route_check.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 # Clock tree with setup and hold repair at the slow and fast corners, both
@@ -119,18 +149,18 @@ $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
 $(call pnr_stamp,$(1),6_cts,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/cts.tcl $(PNR_CTS_TRUNK_$(1)) \
   $(PNR_SCRIPTS)/scan_reorder.tcl $(PNR_SCRIPTS)/scan_common.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_CTS_CELLS) \
-  $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/stamps/6_cts.md5
-	$$(call pnr_run,$(1),6_cts,$(PNR_SCRIPTS)/cts.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp \
+	$$(call pnr_run,$(1),6_cts,$(PNR_SCRIPTS)/cts.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp \
 	  PNR_CTS_CELLS=$(PNR_CTS_CELLS) PNR_CORNERS="slow fast")
-	$(if $(PNR_CTS_TRUNK_$(1)),$$(call pnr_run,$(1),6_cts_balance,$(PNR_SCRIPTS)/cts_balance.tcl,\
+	$(if $(PNR_CTS_TRUNK_$(1)),$$(call pnr_run,$(1),6_cts_balance,$(PNR_SCRIPTS)/cts_balance.tcl,$(PNR_PLACE_ENV_$(1)) \
 	  PNR_INPUT=$$@.tmp PNR_OUTPUT=$$@.tmp PNR_CORNERS="slow fast"))
 	@mv $$@.tmp $$@
 
 $(PNR_BUILD)/$(1)/reports/6_cts.rpt: $(PNR_BUILD)/$(1)/6_cts.odb $(PNR_SCRIPTS)/cts_report.tcl
-	$$(call pnr_run,$(1),6_cts_slow,$(PNR_SCRIPTS)/cts_report.tcl,PNR_INPUT=$$< PNR_CORNER=slow \
+	$$(call pnr_run,$(1),6_cts_slow,$(PNR_SCRIPTS)/cts_report.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$$< PNR_CORNER=slow \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/reports/6_cts_slow.rpt)
-	$$(call pnr_run,$(1),6_cts_fast,$(PNR_SCRIPTS)/cts_report.tcl,PNR_INPUT=$$< PNR_CORNER=fast \
+	$$(call pnr_run,$(1),6_cts_fast,$(PNR_SCRIPTS)/cts_report.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$$< PNR_CORNER=fast \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/reports/6_cts_fast.rpt)
 	@$(MAKE) --no-print-directory vt-report-$(1) VT_INPUT=$$< > /dev/null
 	@cat $(PNR_BUILD)/$(1)/reports/6_cts_slow.rpt $(PNR_BUILD)/$(1)/reports/6_cts_fast.rpt \
@@ -148,17 +178,8 @@ $(PNR_BUILD)/$(1)/$(1).png: $(PNR_BUILD)/$(1)/$(PNR_PNG_FROM).odb scripts/layout
 # the scan_en gate ahead of scan_out is constant and the model loses the
 # arc from clk to scan_out, which left the top's 16 partition scan_out
 # ports unconstrained in both modes.
-$(call pnr_stamp,$(1),views,$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
-$(PNR_BUILD)/$(1)/views/$(1).lef: $(PNR_BUILD)/$(1)/stamps/views.md5
-	$$(call pnr_run,$(1),views_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
-	  PNR_CORNER=slow PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
-	$$(call pnr_run,$(1),views_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
-	  PNR_CORNER=fast PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
-	$$(call pnr_run,$(1),views_typical,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_VIEWS_FROM) \
-	  PNR_CORNER=typical PNR_SDC=$(PNR_BUILD)/$(1)/flow.sdc $(PNR_VIEWS_SETTINGS_$(PNR_VIEWS_FROM)))
-$(PNR_BUILD)/$(1)/views/$(1)_slow.lib $(PNR_BUILD)/$(1)/views/$(1)_fast.lib $(PNR_BUILD)/$(1)/views/$(1)_typical.lib: \
-  $(PNR_BUILD)/$(1)/views/$(1).lef ;
+$(call pnr_views,$(1),views,$(PNR_VIEWS_FROM))
+$(call pnr_views,$(1),views_early,$(PNR_EARLY_VIEWS_FROM))
 
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) detail-place-$(1) report-$(1) groute-$(1) png-$(1) \
   views-$(1) cts-$(1) check-floorplan-$(1) check-final-$(1) check-floorplan-fails-$(1) pnr-$(1)
@@ -174,15 +195,16 @@ png-$(1): $(PNR_BUILD)/$(1)/$(1).png
 cts-$(1): $(PNR_BUILD)/$(1)/reports/6_cts.rpt
 	@grep -E '^(corner|tree_buffers|clock |  (insertion|skew)_ps|setup_wns|hold_wns|  SLVT share|VT REPORT)' $$<
 views-$(1): $(PNR_BUILD)/$(1)/views/$(1).lef
+views-early-$(1): $(PNR_BUILD)/$(1)/views_early/$(1).lef
 check-floorplan-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
-	$$(call pnr_run,$(1),check_floorplan,scripts/check_floorplan.tcl,PNR_INPUT=$$< $$($(1)_CHECK))
+	$$(call pnr_run,$(1),check_floorplan,scripts/check_floorplan.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$$< $$($(1)_CHECK))
 	@tail -n 3 $(PNR_BUILD)/$(1)/logs/check_floorplan.log
 check-final-$(1): $(PNR_BUILD)/$(1)/8_final.odb
 	$$(call pnr_run,$(1),check_final,scripts/check_floorplan.tcl,PNR_INPUT=$$< $$(subst 5_dpl,8_final,$$($(1)_CHECK)))
 	@tail -n 3 $(PNR_BUILD)/$(1)/logs/check_final.log
 check-floorplan-fails-$(1): $(PNR_BUILD)/$(1)/5_dpl.odb
-	$$(call pnr_run,$(1),damage,tests/cases/floorplan_damage.tcl,PNR_INPUT=$$< PNR_OUTPUT=$(PNR_BUILD)/$(1)/damaged.odb)
-	@if env $($(1)_SETTINGS) $($(1)_CHECK) LEVEL=$(1) PNR_DIR=$(PNR_BUILD)/$(1) PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v \
+	$$(call pnr_run,$(1),damage,tests/cases/floorplan_damage.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$$< PNR_OUTPUT=$(PNR_BUILD)/$(1)/damaged.odb)
+	@if env $($(1)_SETTINGS) $($(1)_CHECK) $(PNR_PLACE_ENV_$(1)) LEVEL=$(1) PNR_DIR=$(PNR_BUILD)/$(1) PNR_NETLIST=$(PNR_BUILD)/$(1)/1_synth.v \
 	  PNR_INPUT=$(PNR_BUILD)/$(1)/damaged.odb $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) \
 	  scripts/check_floorplan.tcl > $(PNR_BUILD)/$(1)/logs/check_damaged.log 2>&1; then \
 	  echo "check_floorplan passed a damaged $(1)"; exit 1; fi
@@ -205,7 +227,10 @@ $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))
 # warns, so any warning but the DEF's units stops the stage. The platform
 # ships no layout for the SRAM, which stays an empty cell.
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
-PNR_ROUTE_THREADS := 8
+# Detailed route threads by level: the top's route runs beside the
+# partition's in make signoff (8 and 6 on 15 cores).
+PNR_ROUTE_THREADS_bank_pair := 8
+PNR_ROUTE_THREADS_eu_regfile := 6
 PNR_DROUTE_END_ITER := 64
 PNR_APPROVED ?= build/celllist/approved.txt
 PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -220,17 +245,17 @@ PNR_FINAL_FROM = $(if $(filter 1,$(PNR_ECO)),7_3_eco,7_2_route)
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
   $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl) \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
-	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
+	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
 	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast") $(PNR_GRT_ENV_$(1)))
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl \
-  $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
-	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
-	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
+	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
+	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
 # ECO on the routed database: slew, hold and setup repaired on extracted
@@ -245,7 +270,7 @@ $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/
   $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
 	$$(call pnr_run,$(1),7_3_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp \
-	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS) \
+	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) \
 	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 

@@ -12,10 +12,15 @@ source $scripts_dir/routing.tcl
 # first bank_pair route left M2 and M3 at 63% and 77% after global route,
 # against 13% to 50% above, and its detailed-route markers sat mostly on M2
 # and M3, where pin access also takes tracks. Less of M2 and M3 on offer
-# sends the longer wires up to M4 and M5.
+# sends the longer wires up to M4 and M5. The second pass's markers then sat
+# mostly on M4 (M4.S.2, M4.AUX.3 and M4.S.1 were 370 of the first 450 in
+# sign-off's deck), where the SRAM pins escape and the 0.15 that global
+# route assumed left it fuller than the detailed router could take; M4 gets
+# 0.25, as the strip's wire count assumes.
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$top_layer 0.15
 
 # A few dozen overflowing edges are left to the detailed router, which
 # resolves them locally. More than that stops the stage, since the router

@@ -13,7 +13,7 @@ set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
 
-set views $::env(PNR_DIR)/views
+set views $::env(PNR_VIEWS_DIR)
 file mkdir $views
 set file [open $::env(PNR_SDC) r]
 set sdc_lines [split [read $file] "\n"]
