@@ -27,7 +27,7 @@ bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 # strip for the per-cut wire count and a south margin for the port buffers
 eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 PNR_REPAIR_VT=SL \
   PNR_GPL_ROUTABILITY=0 \
-  PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 PNR_CTS_CLUSTER_DIAMETER=20 \
+  PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 PNR_CTS_CLUSTER_DIAMETER=20 PNR_CTS_CLUSTER_SIZE=10 PNR_CTS_MAX_WIRE=35 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl

@@ -82,10 +82,11 @@ set_dont_use $slvt_cells
 # A level can ask for sink clusters of a bounded size. The top's registers
 # stand thinly along the strip, and without clusters one leaf of the first
 # pass spread its 11 flops over 64 um, with a clock slew of 177 ps at TT
-# against 60 ps.
+# against 60 ps. With clusters of 20 flops the second pass's leaves still
+# spread over up to 169 um (340 ps at TT), so the size is the level's too.
 set cts_args {}
 if { [info exists ::env(PNR_CTS_CLUSTER_DIAMETER)] } {
-  lappend cts_args -sink_clustering_enable -sink_clustering_size 20 \
+  lappend cts_args -sink_clustering_enable -sink_clustering_size $::env(PNR_CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(PNR_CTS_CLUSTER_DIAMETER)
 }
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer {*}$cts_args
@@ -150,7 +151,16 @@ if { [llength $partition_clocks] } {
   source $scripts_dir/cts_trunk.tcl
 }
 
-repair_clock_nets
+# Clock nets are buffered where a wire runs longer than the library's slew
+# limit allows (178 um at the slow corner). That limit is far above sign-off's
+# 60 ps clock slew at TT: on the second pass's top, leaf nets over about
+# 35 um and the trunk's pair nets read 70 to 340 ps. A level can set a
+# shorter limit (PNR_CTS_MAX_WIRE, um).
+if { [info exists ::env(PNR_CTS_MAX_WIRE)] } {
+  repair_clock_nets -max_wire_length $::env(PNR_CTS_MAX_WIRE)
+} else {
+  repair_clock_nets
+}
 detailed_placement
 unset_dont_use $slvt_cells
 

@@ -29,8 +29,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: the M7 straps land on each partition's M6 supply pins
-define_pdn_grid -name pairs -voltage_domains CORE -macro -cells bank_pair -halo {1.08 1.08 1.08 1.08}
+# Partitions: the M7 straps land on each partition's M6 supply pins. The
+# grid's halo around them is 0.54 um, half the rows' 1.08 um cut: at 1.08 the
+# strip's M5 straps began 0.5 um above its first rail (y 132.57 on the second
+# pass), which had no via to any strap and drooped by 116 mV (16.6%) in the
+# middle of the die. The south margin's last rail stood the same way.
+define_pdn_grid -name pairs -voltage_domains CORE -macro -cells bank_pair -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid pairs -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
