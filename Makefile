@@ -94,8 +94,8 @@ signoff:
 	  echo "$$level: SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed=1; \
 	done; [ -z "$$failed" ]
 
-signoff-level-bank_pair:
-	$(MAKE) --no-print-directory gds-bank_pair views-bank_pair handoff-bank_pair
+# one make process builds both branches, so no stage is built twice
+signoff-level-bank_pair: gds-bank_pair views-bank_pair handoff-bank_pair
 	-$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
 
 vt-final-%:
