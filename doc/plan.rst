@@ -317,8 +317,10 @@ tracks.
      - size
      - from
    * - bank_pair
-     - 51.84 x 127.17 um
-     - the density run (runs/dr9_bank_pair_density.rst)
+     - 54.00 x 132.57 um
+     - the density run's 51.84 x 127.17 um (runs/dr9_bank_pair_density.rst)
+       placed but did not route once the tree and repair had filled it to
+       77.4% (runs/second_pass.rst); 12% more room for the standard cells
    * - strip
      - 38.88 um
      - 1,371 wires at the worst cut over 37.7 usable tracks per um
@@ -329,7 +331,7 @@ tracks.
      - 4.32 um
      - port buffers and the pin rows
    * - die
-     - 459.6 x 170.4 um (2.70 to 1)
+     - 476.9 x 175.8 um (2.71 to 1)
      - 8 partitions, 7 channels, margins and strip
 
 Inside a partition the four SRAMs form two stacks of two at the south end,
@@ -347,9 +349,11 @@ is kept for the strip's own cells, which leaves 37.7. 1,371 wires then need
 36.4 um, rounded up to nine rows of the grid.
 
 Flat utilization, the standard cells of both levels and the 32 SRAMs over
-the top's core, is 51.5% at placement against the requirement's 52%. The
-partitions carry nearly all the cell area and reach 68 to 73% at placement;
-the implied 45.8 x 109.4 um partition does not place at all (116%).
+the top's core, was 51.5% at placement and 55.4% after routing on the
+second pass's 459.6 x 170.4 um die, against the requirement's 52%; the
+larger partition brings the routed figure back towards 52% (third pass,
+runs/third_pass.rst). The partitions carry nearly all the cell area; the
+implied 45.8 x 109.4 um partition does not place at all (116%).
 
 Clock tree and power
 ====================
@@ -378,13 +382,20 @@ The flow's SDC is the functional one with scan_en and test_mode free, so
 that the enable net is buffered and the shift paths get hold repair. The
 sign-off modes hold both by case analysis.
 
-The top's tree builds its leaves as sink clusters of at most 20 flops within
-20 um: the top's registers stand thinly along the strip, and without clusters
-a leaf spread 11 flops over 64 um and missed the 60 ps clock slew limit.
+The top's tree builds its leaves as sink clusters of at most 10 flops, and
+every clock wire longer than 35 um gets a buffer after the tree is built:
+the top's registers stand thinly along the strip. Without clusters a leaf
+spread 11 flops over 64 um (177 ps at TT); with clusters of 20 the leaves
+still spread up to 169 um (340 ps), and the trunk's pair nets read 70 to
+110 ps, against the 60 ps clock slew limit. The library's own limit lets a
+clock wire run 178 um unbuffered.
 
 Partitions use M1 rails and M5 and M6 straps, with supply pins on M6. The
 top routes signals up to M7 and carries its grid on M8 and M9, with vias
-onto the partitions' M6 pins. The 2.5% static IR limit is shared as 0.7%
+onto the partitions' M6 pins. The top's grid keeps 0.54 um off the
+partitions, half the rows' 1.08 um cut, so that the strip's first rail and
+the south margin's last reach the M5 straps; at 1.08 um they had no via and
+the strip's first rail drooped by 116 mV. The 2.5% static IR limit is shared as 0.7%
 inside a partition and 1.8% in the top, with 2.5 mW per SRAM, and the top is
 fed as the SoC's bumps feed it: one source point per rail on the M9 straps
 every 50 um in both directions.

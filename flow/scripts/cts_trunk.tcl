@@ -2,8 +2,10 @@
 #
 # The partitions stand in one row with their clock pins on a line, so the
 # trunk is a binary tree of equal branches just above them: one buffer over
-# the middle, then one over each half, down to one buffer for each pair of
-# pins. The register tree gets its delay in a session of its own (see
+# the middle, then one over each half and each pair, down to one buffer over
+# each pin. A partition's clock pin loads 20.8 fF (its timing view), and with
+# one buffer for each pair of pins the pins' slew at TT was 77 to 80 ps
+# against 60. The register tree gets its delay in a session of its own (see
 # cts_balance.tcl).
 
 # insert_buffer numbers the names it is given, so the new net and buffer are
@@ -23,7 +25,7 @@ proc trunk_level {net pins y} {
   set loads [lmap pin $pins { get_pins [[$pin getInst] getName]/clk }]
   set name trunk_[llength $pins]_[expr { int($x) }]
   lassign [insert_driver $net $loads $x $y $name] branch
-  if { [llength $pins] > 2 } {
+  if { [llength $pins] > 1 } {
     set half [expr { [llength $pins] / 2 }]
     trunk_level $branch [lrange $pins 0 [expr { $half - 1 }]] $y
     trunk_level $branch [lrange $pins $half end] $y

@@ -5,8 +5,8 @@
 # that the repair touched are routed again. Cells that were there before stay
 # where they are: they are locked around the detailed placement, so that only
 # new and resized cells move. A net counts as touched when its pins, or the
-# place or cell of any instance on it, differ from before the repair; its
-# wires are taken out and routed afresh.
+# place or cell of any instance on it, differ from before the repair; it is
+# routed globally again, and then every net is routed in detail on its guide.
 
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
@@ -128,13 +128,30 @@ foreach net [$block getNets] {
 utl::report "ECO: $touched nets touched"
 global_route -end_incremental
 
-# Fill again, then route the touched nets. Only plain fill goes back: decap
-# cells carry M1 obstructions, and put back under the wires that stayed they
-# gave the top's trial 754,090 markers in the first tenths of its route.
+# Every signal wire comes out, and the detailed router routes the whole level
+# again on the global guides, which the touched nets now have anew and the
+# rest keep from global route. Routing only the touched nets beside the old
+# wires reached 754,159 markers 30% into the first round on the top, twice.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::report "ECO: wires of $destroyed nets taken out for the route"
+
+# Fill and decap again, as the route stage places them, then route.
 set file [open $::env(PNR_APPROVED) r]
 set approved [split [string trim [read $file]] "\n"]
 close $file
-set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5)_ASAP7_75t_(L|R|SL)$}]
+set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$}]
+if { [llength $fill_cells] != 21 } {
+  error "fill cells missing from the approved list: $fill_cells"
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
