@@ -239,8 +239,11 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 PNR_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
-PNR_ECO ?= 0
-PNR_FINAL_FROM = $(if $(filter 1,$(PNR_ECO)),7_3_eco,7_2_route)
+# The ECO stage runs on the top (PNR_ECO_eu_regfile = 1), whose registers it
+# balances against the routed partition's views and whose hold it repairs on
+# them; bank_pair's final stage reads its routed database.
+PNR_ECO_bank_pair ?= 0
+PNR_ECO_eu_regfile ?= 1
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
@@ -259,11 +262,8 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	@mv $$@.tmp $$@
 
 # ECO on the routed database: slew, hold and setup repaired on extracted
-# wires, and the touched nets routed again. It is off unless PNR_ECO=1: on
-# the top's routed database its repair and placement went through, but the
-# detailed route of the touched nets reached 754,159 markers 30% into its
-# first round, twice, and the cause is not found yet (runs/second_pass.rst;
-# PNR_ECO and PNR_FINAL_FROM are set ahead of the stages).
+# wires, the touched nets routed globally again and every net in detail on
+# its guide (eco.tcl says why).
 $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
   $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
@@ -274,10 +274,10 @@ $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
 	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/$(PNR_FINAL_FROM).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
+$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/$$(if $$(filter 1,$$(PNR_ECO_$(1))),7_3_eco,7_2_route).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/8_final.odb: $(PNR_BUILD)/$(1)/stamps/8_final.md5
-	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(PNR_FINAL_FROM).odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$$(if $$(filter 1,$$(PNR_ECO_$(1))),7_3_eco,7_2_route).odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),8_gds,$(PNR_BUILD)/$(1)/8_final.odb $(PNR_PLATFORM)/KLayout/asap7.lyt $(PNR_LEFS) $(PNR_GDS) \
