@@ -1,9 +1,10 @@
 # Supply feed points of the top for signoff's [power] table
 #
 # The SoC's bumps feed the top at one point per rail on the M9 straps every
-# 50 um in both directions. Each point of a 50 um grid moves to the centre
-# line of the nearest M9 strap of the rail. The lines printed go into
-# signoff/eu_regfile.toml as they are.
+# 50 um in both directions. The grid starts half a pitch in from the die's
+# south-west corner and keeps half a pitch from the north and east edges
+# too. Each point moves to the centre line of the nearest M9 strap of the
+# rail. The lines printed go into signoff/eu_regfile.toml as they are.
 
 read_db $::env(SOURCES_INPUT)
 set block [ord::get_db_block]
@@ -38,9 +39,9 @@ foreach net_name {VDD VSS} {
   }
 
   set rows {}
-  for { set y [expr { $pitch / 2 }] } { $y < [$die yMax] / double($dbu) } { set y [expr { $y + $pitch }] } {
+  for { set y [expr { $pitch / 2 }] } { $y <= [$die yMax] / double($dbu) - $pitch / 2 } { set y [expr { $y + $pitch }] } {
     set points {}
-    for { set x [expr { $pitch / 2 }] } { $x < [$die xMax] / double($dbu) } { set x [expr { $x + $pitch }] } {
+    for { set x [expr { $pitch / 2 }] } { $x <= [$die xMax] / double($dbu) - $pitch / 2 } { set x [expr { $x + $pitch }] } {
       set best ""
       foreach strap $straps {
         lassign $strap centre bottom top
