@@ -36,6 +36,9 @@ $(CELL_LIST)/dont_use.txt: $(CELL_LIST)/inputs.sha
 	$(PYTHON) scripts/cell_list.py --liberty $(CELL_LIBS) --lef $(CELL_LEFS) --out $(CELL_LIST) \
 	  | tee $(CELL_LIST)/cell_list.log
 
+# the cell-list script writes these beside dont_use.txt
+$(CELL_LIST)/cts_buffers.txt $(CELL_LIST)/approved.txt: $(CELL_LIST)/dont_use.txt ;
+
 cell-list: $(CELL_LIST)/dont_use.txt
 
 # synthesis in ORFS; the netlist and the SDC it was built with go beside the level
