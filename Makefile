@@ -87,7 +87,7 @@ OWN_CHECKS := check-final-bank_pair check-final-eu_regfile vt-final-bank_pair vt
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-level-bank_pair route-eu_regfile
 	$(MAKE) --no-print-directory gds-eu_regfile views-eu_regfile handoff-eu_regfile
-	-$(SIGNOFF) run $(CONFIG_eu_regfile) --out build/signoff/eu_regfile
+	-$(SIGNOFF) run $(CONFIG_eu_regfile) --record --out build/signoff/eu_regfile
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 	@for level in $(LEVELS); do \
 	  verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$level/report.json); \
@@ -96,7 +96,7 @@ signoff:
 
 # one make process builds both branches, so no stage is built twice
 signoff-level-bank_pair: gds-bank_pair views-bank_pair handoff-bank_pair
-	-$(SIGNOFF) run $(CONFIG_bank_pair) --out build/signoff/bank_pair
+	-$(SIGNOFF) run $(CONFIG_bank_pair) --record --out build/signoff/bank_pair
 
 vt-final-%:
 	$(MAKE) --no-print-directory vt-report-$* VT_INPUT=build/$*/8_final.odb
