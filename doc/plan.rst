@@ -350,9 +350,10 @@ is kept for the strip's own cells, which leaves 37.7. 1,371 wires then need
 
 Flat utilization, the standard cells of both levels and the 32 SRAMs over
 the top's core, was 51.5% at placement and 55.4% after routing on the
-second pass's 459.6 x 170.4 um die, against the requirement's 52%; the
-larger partition brings the routed figure back towards 52% (third pass,
-runs/third_pass.rst). The partitions carry nearly all the cell area; the
+second pass's 459.6 x 170.4 um die, against the requirement's 52%. The
+third pass's larger partition and die are to bring the routed figure back
+towards 52%; its run (runs/third_pass.rst) stopped in detailed route, so
+the figure is not yet measured. The partitions carry nearly all the cell area; the
 implied 45.8 x 109.4 um partition does not place at all (116%).
 
 Clock tree and power

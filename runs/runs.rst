@@ -6,7 +6,7 @@ Each row is one run of the flow, oldest first. Timing is the slow corner,
 func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
-collectors.rst, first_pass.rst, second_pass.rst.
+collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,21 @@ collectors.rst, first_pass.rst, second_pass.rst.
      -
      -
      -
+   * - third pass, make signoff from a clean checkout, stopped in detailed route (runs/third_pass.rst, 4ed3754)
+     - bank_pair
+     - detailed route, seventh round
+     - -134.8 (global route)
+     - -139.9
+     - +10.0 at global route
+     - 0
+     - 12 router markers after seven rounds (stopped in the eighth)
+     - not recorded
+   * - third pass, same run, early partition views (runs/third_pass.rst, 4ed3754)
+     - eu_regfile
+     - detailed route
+     - -90.5 (global route)
+     - -2.6
+     - +6.2 at global route
+     - 0
+     - 0 router markers
+     - not recorded

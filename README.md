@@ -10,19 +10,30 @@ and two lanes each.
 
 ![eu_regfile routed, second pass](runs/eu_regfile.png)
 
+The third pass's top, routed on the partition's early views (no final
+stage yet): runs/eu_regfile_route_third_pass.png.
+
 The design is not signed off. Both levels have been routed to GDS at full
 size twice. The first pass (runs/first_pass.rst) was signed off once in
 both modes at both corners; the second (runs/second_pass.rst) fixed the
 flow's routed timing, which had read every wire as zero, gated scan_out,
 laid the scan chains in clock-tree order and routed the top clean, while
-bank_pair's detailed route still does not converge at its density. Every
-failing sign-off check stands in signoff/pending with its figure.
+bank_pair's detailed route did not converge at its density. The third
+pass (runs/third_pass.rst) grows bank_pair to 54.00 x 132.57 um, rebuilds
+the top's clock trunk and grid halo and routes every net again in the ECO
+stage; its `make signoff` from a clean checkout routed the top clean and
+took bank_pair to 12 router markers in seven rounds (3 hours 40 minutes),
+and was stopped there, so it has no final stage, GDS or sign-off yet.
+The sign-off figures below and every failing check in signoff/pending are
+the second pass's.
 
 RTL freeze: the RTL is frozen at commit 0f46a54. Its last change made two
 assertion blocks wait for reset, outside synthesis, and left both
 synthesized netlists as they were. It gives 8 x 20,499 + 12,752 = 176,744 cells at
 synthesis, COLLECTORS = 8, a 459.6 x 170.4 um die and the flat
-utilization in the table below. Later RTL changes need a reason from a
+utilization in the table below (second pass); the third pass's floorplan
+grows the die to 476.9 x 175.8 um (doc/plan.rst), and its flat utilization
+is not yet measured. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
 ## Targets and results
@@ -48,8 +59,8 @@ and the design routed.
 | rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1; flat utilization 55.4% routed (limit of the check 49 to 55%; first pass 57.2%) | make check-final-eu_regfile, runs/second_pass.rst, f624371 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; top routes clean (0 markers); bank_pair 7,342 markers after three rounds | routing reports, runs/second_pass.rst, f624371 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.28% (met); top 16.59% on VDD (MISS, not yet traced) | signoff, runs/second_pass.rst, f624371 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; second pass: top clean (0 markers), bank_pair 7,342 markers after three rounds; third pass: top clean on the early partition views, bank_pair 12 markers after seven rounds (stopped) | routing reports, runs/second_pass.rst, f624371; runs/third_pass.rst, 4ed3754 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.28% (met); top 16.59% on VDD (MISS: the strip's first VDD rail had no via to the straps; the third pass's grid halo mends it, not yet measured) | signoff, runs/second_pass.rst, f624371 |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
@@ -59,17 +70,23 @@ and the design routed.
 | scan shift | every chain shifts | 21 of 21 chains on the routed netlists (27,746 scan flops, 1,723 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/second_pass.rst, 4eb81d2 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
 
-Known weaknesses: bank_pair's detailed route does not converge at its
-outline (7,342 markers after three rounds at 77.4% core density); the ECO
-stage after routing stops in its own route (754,159 markers 30% into the
-first round) and is off, so the top's registers still lag the partitions'
-flops by about 116 ps and slew is not repaired after routing; setup misses
-at both levels need RTL or budget work (runs/second_pass.rst); the top's IR
-drop (16.59%) and its two LVS shorts are not traced; the partition scan_out
-crossings are not listed; `make signoff` from a clean checkout (59b8d57)
-reached bank_pair's detailed route in 33 minutes and was stopped during it,
-so it has not run to the end; mutant survivors that no test reaches are listed in
-runs/mutants.rst; the pipeline model with latency bounds is not written.
+Known weaknesses: bank_pair's detailed route takes over three and a half
+hours at its new outline and stalled at 12 markers, so no run of the third
+pass's floorplan has reached a final stage, GDS or sign-off, and `make
+signoff` from a clean checkout has not yet run to its end (runs/third_pass.rst);
+the top's register tree spreads its registers over about 275 ps at the tree
+stage, since the long-wire repair after the tree adds up to nine buffers
+more on some paths than on others (runs/third_pass.rst), which needed 3,521
+hold buffers and alone misses the 100 ps skew target; the ECO stage, now on for the
+top and routing every net again, has not run to its end on a full design;
+setup misses at both levels need RTL or budget work (runs/second_pass.rst);
+the second pass's IR drop at the top (16.59%, cause found and mended in the
+grid halo, not yet measured) and its two LVS shorts (not traced) stand;
+mutant survivors that no test reaches are listed in runs/mutants.rst; the
+pipeline model with latency bounds is not written; the scripts share some
+code that `duplicates` lists (the ECO's register balance with the tree
+stage's balance and trim, the two gate-level benches' port lists, and
+repeated blocks in the frozen RTL), which is not folded yet.
 signoff/pending lists every failing sign-off check.
 
 ## Layout
@@ -118,9 +135,12 @@ png-<level>`, `make model`. Own checks of the routed levels, each with a
 flat-final`, `make idle-power`, `make power-sources`, `make
 check-final-<level>`, `make scan-sim`, `make xcheck`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
-check. `make eco-<level> PNR_ECO=1` runs the ECO stage on the routed
-database; it is off by default because its route does not work yet
-(runs/second_pass.rst).
+check. `make eco-<level>` runs the ECO stage on the routed
+database; it is on by default for the top (`PNR_ECO_eu_regfile = 1`), which
+it rebalances against the routed partition's views, and off for bank_pair.
+On the second pass's routed top its route of every net read 18,075,
+2,746, 2,236 and 94 markers in its first four rounds, and was not run to
+its end (runs/third_pass.rst).
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
