@@ -152,7 +152,7 @@ A fresh clone of main, with an empty build folder, ran ``make
   Its eighth round had reached 20% in 19 minutes at 17:36.
 
 The run was stopped in bank_pair's eighth round of detailed route, after
-five hours and ten minutes, to land this record within the session; the
+five hours and ten minutes, to land this record in time; the
 router writes its database only at the end, so nothing of that route is
 kept. No stage after detailed route ran on this pass: neither level has a
 final database, GDS, views or sign-off from it, and the own checks did not
@@ -164,7 +164,7 @@ stalled at 12 markers; sign-off's notes on closing (``signoff help
 closing``) give about 40 minutes to GDS for blocks of 21,000 to 35,000
 cells on 8 cores. After three rounds it stood at 3,028 markers, against the
 second pass's 7,342 at the smaller outline, so the larger outline routes
-nearly clean, but too slowly for one session to reach sign-off after it.
+nearly clean, but too slowly for the run to reach sign-off in the time it had.
 
 What is next
 ============
@@ -172,7 +172,7 @@ What is next
 - bank_pair: find what makes its rounds slow (the M3 and M4 demand at the
   SRAM stacks' pins and in the channel between them, read from the
   congestion map of a global route) before another full route; let a run
-  reach sign-off across sessions, or bound the router's rounds and hand the
+  reach sign-off over several sittings, or bound the router's rounds and hand the
   last markers to an ECO.
 - The top's register tree: build a tree whose long nets are buffered while
   it is balanced, so that the repair of long wires does not add 275 ps of
