@@ -317,10 +317,12 @@ tracks.
      - size
      - from
    * - bank_pair
-     - 54.00 x 132.57 um
+     - 56.16 x 137.70 um
      - the density run's 51.84 x 127.17 um (runs/dr9_bank_pair_density.rst)
        placed but did not route once the tree and repair had filled it to
-       77.4% (runs/second_pass.rst); 12% more room for the standard cells
+       77.4% (runs/second_pass.rst); at 54.00 x 132.57 um global route
+       filled M3 to 74.6% and detailed route stalled at 12 markers after
+       3 h 40 min (runs/third_pass.rst); 8% more area for the same wires
    * - strip
      - 38.88 um
      - 1,371 wires at the worst cut over 37.7 usable tracks per um
@@ -331,7 +333,7 @@ tracks.
      - 4.32 um
      - port buffers and the pin rows
    * - die
-     - 476.9 x 175.8 um (2.71 to 1)
+     - 494.2 x 180.9 um (2.73 to 1)
      - 8 partitions, 7 channels, margins and strip
 
 Inside a partition the four SRAMs form two stacks of two at the south end,
@@ -351,9 +353,9 @@ is kept for the strip's own cells, which leaves 37.7. 1,371 wires then need
 Flat utilization, the standard cells of both levels and the 32 SRAMs over
 the top's core, was 51.5% at placement and 55.4% after routing on the
 second pass's 459.6 x 170.4 um die, against the requirement's 52%. The
-third pass's larger partition and die are to bring the routed figure back
-towards 52%; its run (runs/third_pass.rst) stopped in detailed route, so
-the figure is not yet measured. The partitions carry nearly all the cell area; the
+third pass's 476.9 x 175.8 um die stopped in detailed route
+(runs/third_pass.rst); the fourth pass's 494.2 x 180.9 um die, at the same
+cell area, would bring 55.4% down to about 52%. The partitions carry nearly all the cell area; the
 implied 45.8 x 109.4 um partition does not place at all (116%).
 
 Clock tree and power

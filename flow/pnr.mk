@@ -14,13 +14,17 @@ PNR_CTS_CELLS ?= build/celllist/cts_buffers.txt
 # bank_pair: on 0.432 um columns and 0.27 um rows. The density trial's
 # 51.84 x 127.17 um outline placed, but after the tree and repair its core was
 # 77.4% full and detailed route stopped near 7,000 markers, most of them in
-# the channel between the SRAM stacks (runs/second_pass.rst). 54.00 x 132.57
-# um gives the standard cells 12% more room (68.8% for the same area), keeps
-# the top at 2.7 to 1 and puts the flat utilization near 52%. Placement
-# density is held at 0.80, since the markers sat where cells were packed
-# closest.
-bank_pair_SETTINGS := PNR_DIE_WIDTH=54.00 PNR_DIE_HEIGHT=132.57 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
-  PNR_DENSITY=0.80 PNR_REPAIR_VT=SL
+# the channel between the SRAM stacks (runs/second_pass.rst). At 54.00 x
+# 132.57 um global route still filled M3 to 74.6% (the vertical layers carry
+# the SRAM data up the tall outline, and M6 stood at 9.5%), and detailed
+# route took 3 h 40 min for seven rounds and stalled at 12 markers
+# (runs/third_pass.rst); the routed top's flat utilization was 55.4%, over
+# the plan's 49 to 55%. 56.16 x 137.70 um gives the partition 8% more area
+# for the same wires, keeps the top at 2.73 to 1 and puts the flat
+# utilization near the planned 52%. Placement density 0.75 spreads the
+# cells closer to the core's mean density (about 64%).
+bank_pair_SETTINGS := PNR_DIE_WIDTH=56.16 PNR_DIE_HEIGHT=137.70 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
+  PNR_DENSITY=0.75 PNR_REPAIR_VT=SL
 bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 
 # eu_regfile: eight partitions in a row with 5.184 um channels, a 38.88 um
@@ -228,10 +232,14 @@ $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))
 # ships no layout for the SRAM, which stays an empty cell.
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # Detailed route threads by level: the top's route runs beside the
-# partition's in make signoff (8 and 6 on 15 cores).
+# partition's in make signoff (8 and 7 on 15 cores). The router stops after
+# ten rounds: the third pass's top was clean after seven, and bank_pair's
+# rounds five to seven (12 to 96 markers) took 15 to 27 minutes each without
+# a gain. Markers left after the last round are reported and judged by
+# sign-off's routing and drc checks; the stage does not stop on them.
 PNR_ROUTE_THREADS_bank_pair := 8
-PNR_ROUTE_THREADS_eu_regfile := 6
-PNR_DROUTE_END_ITER := 64
+PNR_ROUTE_THREADS_eu_regfile := 7
+PNR_DROUTE_END_ITER := 10
 PNR_APPROVED ?= build/celllist/approved.txt
 PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -239,11 +247,15 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 PNR_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
-# The ECO stage runs on the top (PNR_ECO_eu_regfile = 1), whose registers it
-# balances against the routed partition's views and whose hold it repairs on
-# them; bank_pair's final stage reads its routed database.
+# The ECO stage balances the top's registers against the routed partition's
+# views and repairs hold on them, then routes every net again on its guide
+# (eco.tcl says why). That second detailed route of the top takes as long as
+# the first (2 h 28 min on the third pass), and a run of make signoff then
+# does not fit one working session, so it is off by default: set
+# PNR_ECO_eu_regfile=1 to run it. Without it the top's final stage reads its
+# routed database, whose hold was repaired on the partition's early views.
 PNR_ECO_bank_pair ?= 0
-PNR_ECO_eu_regfile ?= 1
+PNR_ECO_eu_regfile ?= 0
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \

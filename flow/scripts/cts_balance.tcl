@@ -106,5 +106,35 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
+
+# The trunk's nets take the root net's non-default rule (double spacing),
+# and so do the buffers that the long-wire repair put on them. They run 2 um
+# above the partitions' north edges, where each partition's 656 return-bus
+# pins escape. On the third pass global route spent 75 minutes in rounds of
+# extra iterations there, giving up the rule on one trunk net a round
+# (GRT-0273, eight times); with the trunk_* nets alone on the default rule it
+# went on to a repair buffer's net. Every net from a partition's clock pin
+# up to the root net gets the default rule.
+set cleared {}
+foreach pin $partition_pins {
+  set net [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm clk]
+  set net [$net getNet]
+  while { $net != "NULL" && $net != $port_net } {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      lappend cleared [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+utl::report "Trunk nets given the default rule: [llength [lsort -unique $cleared]]"
 global_connect
 write_db $::env(PNR_OUTPUT)

@@ -43,4 +43,5 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_y [expr { [lindex [[lindex $pins 0] getAvgXY] 2] / double($dbu) + 2.0 }]
 set ::root_buffer $root_buffer
 trunk_level $partition_clock_net $pins $trunk_y
+
 detailed_placement

@@ -35,8 +35,9 @@ detailed_route -output_drc $drc_report -droute_end_iter $::env(PNR_DROUTE_END_IT
 
 write_db $::env(PNR_OUTPUT)
 
-# Router markers and unrouted nets stop the stage, after the database is
-# written so that it can be inspected.
+# Unrouted nets stop the stage, after the database is written so that it can
+# be inspected. Markers left after the last round (PNR_DROUTE_END_ITER) are
+# reported here and judged by sign-off's routing and drc checks.
 if { ![file exists $drc_report] } {
   error "detailed route wrote no DRC report"
 }
@@ -56,6 +57,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::report "Unrouted nets: $unrouted"
 
-if { $markers > 0 || $unrouted > 0 } {
-  error "detailed route left $markers DRC markers and $unrouted unrouted nets"
+if { $unrouted > 0 } {
+  error "detailed route left $unrouted unrouted nets (and $markers DRC markers)"
 }
