@@ -374,11 +374,24 @@ The partition pins get a trunk of their own rather than a place in the tree
 builder's balancing, which spread them over 190 ps in a trial. The pins lie
 on one line along the top of the partition row, so the trunk is a binary
 tree of equal branches 2 um above them: one BUFx16f over the middle, one
-over each half and one for each pair of pins. The top's registers get a
-tree from the tree builder, and whole BUFx16f stages at its root until their
-mean arrival meets the partitions' mean flop arrival, which is the pin
-arrival plus the mean of the early and late clock tree paths of the
-partition's slow timing model. Inside a partition the SRAM clock pins are
+over each half and one for each pair of pins. Delay buffers ahead of each
+pin's last trunk buffer hold the eight pins within 12 ps of the latest.
+
+The top's registers hang from register taps: two over each partition, in
+the strip's lowest rows where the registers sit, fed by a second binary
+trunk of BUFx16f from the clock port. Every register and clock gate goes to
+the tap nearest it in x, and a gate whose registers lie under several taps
+is cloned, one copy a tap on the same enable, test enable and clock. Each
+tap is a pair of BUFx24, one for its registers and one for its gates; the
+tree builder builds a tree below each tap's register side and below each
+gate, and nothing else. Delay buffers ahead of the tap buffers then hold
+every side, gated or not, within 12 ps of the latest, and whole BUFx16f
+stages at the register trunk's root move the registers' mean arrival onto
+the partitions' mean flop arrival, which is the pin arrival plus the mean
+of the early and late clock tree paths of the partition's slow timing
+model. Given every register at once, as on the third pass, the tree
+builder ran neighbouring registers through 3 to 12 of the long-wire
+repair's buffers, and their arrivals spread over 276 ps (runs/third_pass.rst). Inside a partition the SRAM clock pins are
 taken off before the tree and hung on the nearest register leaf after it.
 
 The flow's SDC is the functional one with scan_en and test_mode free, so

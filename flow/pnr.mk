@@ -32,13 +32,14 @@ bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 PNR_REPAIR_VT=SL \
   PNR_GPL_ROUTABILITY=0 \
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 PNR_CTS_CLUSTER_DIAMETER=20 PNR_CTS_CLUSTER_SIZE=10 PNR_CTS_MAX_WIRE=35 \
+  PNR_CTS_TAPS=1 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
 # bank_pair skips setup repair on global-route wires (see global_route_repair.tcl)
 PNR_GRT_ENV_bank_pair := PNR_GRT_SETUP=0
-PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
+PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
 # The top is placed, given its tree and routed on the partition's early views
 # (from its tree stage, views_early/), so that it can start while the
 # partition routes; its ECO, final stage, GDS and sign-off read the routed

@@ -89,6 +89,20 @@ if { [info exists ::env(PNR_CTS_CLUSTER_DIAMETER)] } {
   lappend cts_args -sink_clustering_enable -sink_clustering_size $::env(PNR_CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(PNR_CTS_CLUSTER_DIAMETER)
 }
+# A level with register taps (PNR_CTS_TAPS) builds the trees below them,
+# and its partition trunk first: after the tree builder, insert_buffer
+# stopped on the estimator's state (EST-0104).
+set use_taps [expr { [llength $partition_clocks] && [info exists ::env(PNR_CTS_TAPS)] }]
+if { $use_taps } {
+  source $scripts_dir/cts_taps.tcl
+  source $scripts_dir/cts_trunk.tcl
+  lappend cts_args -clk_nets [join $tap_clusters " "]
+  # No non-default rule on the top's clock nets: on the third pass global
+  # route gave up the double spacing of the tree's nets near the partitions'
+  # north edges one net a round (GRT-0273, 75 minutes), and the taps' trees
+  # are short.
+  lappend cts_args -apply_ndr none
+}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer {*}$cts_args
 
 # SRAMs onto register leaves
@@ -147,7 +161,7 @@ foreach {iterm root_name} $sram_clocks {
 }
 
 # Partition trunk
-if { [llength $partition_clocks] } {
+if { [llength $partition_clocks] && !$use_taps } {
   source $scripts_dir/cts_trunk.tcl
 }
 

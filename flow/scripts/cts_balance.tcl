@@ -61,6 +61,133 @@ foreach type {min max} {
 }
 set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
 
+# Register taps (cts_taps.tcl): each side of each tap (its registers, and the
+# registers behind its clock gates) is delayed by whole buffers ahead of its
+# tap buffer until it meets the latest side. The gated side lags the
+# registers' side by the gate and the gated tree, and a tap with many
+# registers has a deeper tree.
+proc tap_of {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]
+    if { [regexp {_ASAP7_75t_} [[$inst getMaster] getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      set input CLK
+    }
+    set iterm [$inst findITerm $input]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      return ""
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [regexp {^rtap_1_(\d+)_(r|g)\d+$} [$inst getName] -> x side] } {
+      return [list $x $side $inst]
+    }
+  }
+  return ""
+}
+
+proc tap_means {clock} {
+  set block [ord::get_db_block]
+  set sums [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
+      continue
+    }
+    if { [get_property [get_property $pin clocks] full_name] ne $clock } {
+      continue
+    }
+    set tap [tap_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    if { $tap eq "" } {
+      continue
+    }
+    lassign $tap x side inst
+    if { ![dict exists $sums $x $side] } {
+      dict set sums $x $side [dict create inst $inst sum 0.0 count 0]
+    }
+    dict set sums $x $side sum [expr { [dict get $sums $x $side sum] + [get_property $pin arrival_max_rise] }]
+    dict set sums $x $side count [expr { [dict get $sums $x $side count] + 1 }]
+  }
+  return $sums
+}
+
+# Each side is a list {arrival buffer}: whole delay buffers go in ahead of
+# the buffer until the side is within 12 ps of the latest side of the first
+# round. The target is held, since a side that overshoots would otherwise
+# raise it round by round. BUFx2 adds about twice the delay of BUFx4 into
+# a tap's BUFx24.
+proc delay_sides {sides_proc name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set latest ""
+  set count 0
+  for {set round 0} {$round < 12} {incr round} {
+    set sides [$sides_proc]
+    if { ![llength $sides] } {
+      break
+    }
+    if { $latest eq "" } {
+      set latest [tcl::mathfunc::max {*}[lmap side $sides { lindex $side 0 }]]
+    }
+    set inserted 0
+    foreach side $sides {
+      lassign $side arrival early
+      if { $arrival > $latest - 12.0 } {
+        continue
+      }
+      set load [get_pins [$early getName]/A]
+      lassign [$early getLocation] ex ey
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list [expr { $ex / double($dbu) }] [expr { $ey / double($dbu) }]] \
+        -buffer_name $name -net_name ${name}_clk
+      incr inserted
+    }
+    if { !$inserted } {
+      break
+    }
+    incr count $inserted
+    read_sdc $::env(PNR_SDC)
+    estimate_parasitics -placement
+  }
+  return $count
+}
+
+set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]
+proc tap_sides {} {
+  set sides {}
+  dict for {x entries} [tap_means $::clock] {
+    dict for {side entry} $entries {
+      lappend sides [list [expr { [dict get $entry sum] / [dict get $entry count] }] [dict get $entry inst]]
+    }
+  }
+  return $sides
+}
+set tap_delays [delay_sides tap_sides tap_delay]
+dict for {x sides} [tap_means $clock] {
+  set line "tap at $x um:"
+  foreach side {r g} {
+    if { [dict exists $sides $side] } {
+      append line [format " %s %.1f ps (%d)" $side [expr { [dict get $sides $side sum] / [dict get $sides $side count] }] [dict get $sides $side count]]
+    }
+  }
+  utl::report $line
+}
+utl::report "tap delay buffers: $tap_delays"
+
+# The partitions' clock pins are held to the latest of them in the same way,
+# ahead of the trunk buffer that drives each pin.
+proc pin_sides {} {
+  set sides {}
+  foreach pin $::partition_pins {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    lappend sides [list [get_property $pin arrival_max_rise] [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
+  }
+  return $sides
+}
+set pin_delays [delay_sides pin_sides pin_delay]
+utl::report "partition pin delay buffers: $pin_delays"
+
 set pin_arrivals [lmap pin $partition_pins { get_property $pin arrival_max_rise }]
 set target [expr { [tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $lag }]
 set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]

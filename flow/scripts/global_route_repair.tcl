@@ -34,6 +34,10 @@ if { !$partitions } {
   source $scripts_dir/cts_trim.tcl
 }
 
+# The incremental routes allow the overflow that the first route left (at
+# most 50 cells, global_route.tcl): without it a top with 17 overflowing
+# cells along the partitions' north edges stopped here (GRT-0116).
+#
 # Slew and load are repaired to 80% of their limits: the first pass met the
 # limits on global-route wires and missed them at sign-off by up to 92 ps on
 # the top's scan_en branches.
@@ -41,7 +45,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Setup repair on global-route wires is for the top, whose misses here are a
 # few hundred long strip paths. On bank_pair's 1,693 failing endpoints it ran
@@ -55,4 +59,4 @@ if { ![info exists ::env(PNR_GRT_SETUP)] || $::env(PNR_GRT_SETUP) } {
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
