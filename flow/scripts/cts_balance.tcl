@@ -19,17 +19,25 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc mean_register_arrival {clock} {
-  set sum 0.0
-  set count 0
+# clock pins of the standard-cell registers on a clock, clock gates left out
+proc clock_registers {clock} {
+  set pins {}
   foreach pin [sta::all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
       continue
     }
-    if { [get_property [get_property $pin clocks] full_name] ne $clock } {
-      continue
+    if { [get_property [get_property $pin clocks] full_name] eq $clock } {
+      lappend pins $pin
     }
+  }
+  return $pins
+}
+
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [clock_registers $clock] {
     set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
     incr count
   }
@@ -91,14 +99,7 @@ proc tap_of {inst} {
 proc tap_means {clock} {
   set block [ord::get_db_block]
   set sums [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
-      continue
-    }
-    if { [get_property [get_property $pin clocks] full_name] ne $clock } {
-      continue
-    }
+  foreach pin [clock_registers $clock] {
     set tap [tap_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
     if { $tap eq "" } {
       continue
