@@ -62,4 +62,18 @@ signoff`` on 15 cores from 18:22.
 - bank_pair's detailed route went on, 8 threads: 12,129 markers after the
   first round (25 min 54 s; third pass 13,446 in 36 min 57 s), 2,918 after
   the second (40 min 58 s; 3,636 in 58 min 13 s), 2,218 after the third
-  (44 min 23 s; 3,028 in 50 min).
+  (44 min 23 s; 3,028 in 50 min), 116 after the fourth (29 min 53 s),
+  12, 5 and 5 after the next three (11 min 28 s, 9 min 52 s, 7 min 54 s),
+  and 0 after the eighth (49 min 23 s, while two other runs shared the
+  cores). 3 hours 39 minutes 49 seconds in all, no unrouted net, ended at
+  22:42. make then stopped, at 4 hours 20 minutes, with the top's failure.
+
+bank_pair to sign-off
+=====================
+
+The partition's branch of the same build (bc4b04d) then ran on by
+``make signoff-level-bank_pair`` and ``make png-bank_pair
+check-final-bank_pair vt-final-bank_pair``: final stage, GDS, views (one
+session a corner), hand-off and ``signoff run --record``. The final report
+reads 25,151 routed nets, worst setup -176.5 ps (TNS -177.3 ns) and hold
++22.4 ps.

@@ -4,18 +4,18 @@ bank_pair,bench_direct_issue_interval,2
 bank_pair,bench_direct_latency,8
 bank_pair,bench_gather_latency_excess,-2
 bank_pair,bench_single_sram_issue_interval,3.2
-bank_pair,cell_area_um2,3476.22
-bank_pair,core_area_um2,6427.56
-bank_pair,die_area_um2,6592.49
+bank_pair,cell_area_um2,3461.92
+bank_pair,core_area_um2,7554.54
+bank_pair,die_area_um2,7733.23
 bank_pair,excepted_endpoints,0
 bank_pair,exceptions,4
-bank_pair,hold_slack_ns,0.009716
+bank_pair,hold_slack_ns,0.004877
 bank_pair,period_ns,1.176
-bank_pair,power_mw,25.1045
-bank_pair,setup_slack_ns,-0.141238
+bank_pair,power_mw,24.9317
+bank_pair,setup_slack_ns,-0.176531
 bank_pair,synth_cells,20495
 bank_pair,timed_endpoints,13934
-bank_pair,wire_length_um,218856
+bank_pair,wire_length_um,217423
 eu_regfile,bench_cycles,2781
 eu_regfile,bench_direct_issue_interval,2
 eu_regfile,bench_direct_latency,8

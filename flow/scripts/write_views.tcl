@@ -47,8 +47,43 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
   $views/$::env(LEVEL)_$corner.lib
+# The abstract's blockages cover the bounding box of the level's shapes: the
+# core's rows on the tree stage, and on the routed level also the wires that
+# run into the margin (0.169 um from the edge on the fourth pass's
+# bank_pair, against 0.432 um). The top was laid out on the one and signed
+# off on the other, and sign-off's macros check read them as different
+# views. Every blockage is drawn over the whole outline, so that both views
+# agree and no top wire runs where the routed level may have its own.
 if { $corner == "fast" } {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
+  set lef $views/$::env(LEVEL).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+    [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+  set file [open $lef r]
+  set text [read $file]
+  close $file
+  set obs_start [string first "\n  OBS\n" $text]
+  set obs_end [string first "\n  END\n" $text $obs_start]
+  if { $obs_start < 0 || $obs_end < 0 } {
+    error "no blockage section in $lef"
+  }
+  set layers [regexp -all -inline {LAYER [^;]*;} [string range $text $obs_start $obs_end]]
+  if { ![llength $layers] } {
+    error "no blockage layer in $lef"
+  }
+  set obs "\n  OBS"
+  set seen {}
+  foreach layer $layers {
+    if { $layer ni $seen } {
+      lappend seen $layer
+      append obs "\n    $layer\n     $outline"
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file "[string range $text 0 [expr { $obs_start - 1 }]]$obs[string range $text $obs_end end]"
+  close $file
 }
 
 # netlist and parasitics, once
