@@ -354,8 +354,10 @@ Flat utilization, the standard cells of both levels and the 32 SRAMs over
 the top's core, was 51.5% at placement and 55.4% after routing on the
 second pass's 459.6 x 170.4 um die, against the requirement's 52%. The
 third pass's 476.9 x 175.8 um die stopped in detailed route
-(runs/third_pass.rst); the fourth pass's 494.2 x 180.9 um die, at the same
-cell area, would bring 55.4% down to about 52%. The partitions carry nearly all the cell area; the
+(runs/third_pass.rst). On the fourth pass's 494.2 x 180.9 um die the
+routed figure is 48.9%, with about 5,700 hold buffers in the top
+(runs/fourth_pass.rst): the partition's 8% more area for routing took the
+die 14% past the second pass's, and the figure just under the check's 49%. The partitions carry nearly all the cell area; the
 implied 45.8 x 109.4 um partition does not place at all (116%).
 
 Clock tree and power

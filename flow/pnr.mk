@@ -18,11 +18,12 @@ PNR_CTS_CELLS ?= build/celllist/cts_buffers.txt
 # 132.57 um global route still filled M3 to 74.6% (the vertical layers carry
 # the SRAM data up the tall outline, and M6 stood at 9.5%), and detailed
 # route took 3 h 40 min for seven rounds and stalled at 12 markers
-# (runs/third_pass.rst); the routed top's flat utilization was 55.4%, over
+# (runs/third_pass.rst); the second pass's routed flat utilization was 55.4%, over
 # the plan's 49 to 55%. 56.16 x 137.70 um gives the partition 8% more area
-# for the same wires, keeps the top at 2.73 to 1 and puts the flat
-# utilization near the planned 52%. Placement density 0.75 spreads the
-# cells closer to the core's mean density (about 64%).
+# for the same wires and keeps the top at 2.73 to 1; it routed clean in
+# eight rounds, and the routed flat utilization came out at 48.9%, just
+# under the check's 49% (runs/fourth_pass.rst). Placement density 0.75
+# spreads the cells closer to the core's mean density (about 64%).
 bank_pair_SETTINGS := PNR_DIE_WIDTH=56.16 PNR_DIE_HEIGHT=137.70 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
   PNR_DENSITY=0.75 PNR_REPAIR_VT=SL
 bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
@@ -349,12 +350,17 @@ power-sources-fails:
 	@echo "power-sources fails on a moved feed point, as it should"
 
 # Hand-off views of a level: GDS, abstract LEF, Liberty at each corner,
-# netlist, extracted SPEF and the constraints of both modes
-.PHONY: handoff-bank_pair handoff-eu_regfile
-handoff-%: $(PNR_BUILD)/%/8_final.gds $(PNR_BUILD)/%/views/%.lef
-	@rm -rf $(PNR_BUILD)/$*/handoff
-	@mkdir -p $(PNR_BUILD)/$*/handoff
-	@cp $(PNR_BUILD)/$*/8_final.gds $(PNR_BUILD)/$*/handoff/$*.gds
-	@cp $(addprefix $(PNR_BUILD)/$*/views/$*,.lef _slow.lib _fast.lib _typical.lib .v .spef) $(PNR_BUILD)/$*/handoff/
-	@cp constraints/$*_func.sdc constraints/$*_shift.sdc $(PNR_BUILD)/$*/handoff/
-	@ls $(PNR_BUILD)/$*/handoff
+# netlist, extracted SPEF and the constraints of both modes. The rules are
+# written out for each level: make skips pattern rules for a phony target,
+# and as a pattern rule this one never ran ("Nothing to be done").
+define pnr_handoff
+.PHONY: handoff-$(1)
+handoff-$(1): $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/views/$(1).lef
+	@rm -rf $(PNR_BUILD)/$(1)/handoff
+	@mkdir -p $(PNR_BUILD)/$(1)/handoff
+	@cp $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/handoff/$(1).gds
+	@cp $(addprefix $(PNR_BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib .v .spef) $(PNR_BUILD)/$(1)/handoff/
+	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_BUILD)/$(1)/handoff/
+	@ls $(PNR_BUILD)/$(1)/handoff
+endef
+$(foreach level,bank_pair eu_regfile,$(eval $(call pnr_handoff,$(level))))

@@ -76,4 +76,60 @@ The partition's branch of the same build (bc4b04d) then ran on by
 check-final-bank_pair vt-final-bank_pair``: final stage, GDS, views (one
 session a corner), hand-off and ``signoff run --record``. The final report
 reads 25,151 routed nets, worst setup -176.5 ps (TNS -177.3 ns) and hold
-+22.4 ps.
++22.4 ps at SS.
+
+bank_pair's sign-off (``signoff run signoff/bank_pair.toml --record``)
+read SIGNOFF FAIL, on four checks whose only failing item was a pending
+row that nothing failed under any more: routing (0 router markers), drc
+(0), lvs and electrical. Those rows are removed. Its one open check is
+slack: setup -176.5 ps at SS on 1,601 of 6,635 endpoints, the return bus
+into the collector slots as before (the slot's gated clock 57 ps ahead of
+the reference register), and the rd_* outputs -156.3 ps at SS, -95.5 ps at
+TT and -53.6 ps at FF. Hold +4.9 ps at FF. Figures of the same run: 24,461
+placed cells, 66.2% of the core, skew 41.4 ps and latency 315.4 ps at SS,
+clock slew 57.1 ps, static drop 0.36% (limit 0.7%), 217,423 um of wire.
+Vt report PASS, floorplan check of the routed level PASS.
+
+The top on register taps (2e52b95)
+==================================
+
+The top's part was then run from a second clone at 2e52b95, whose build
+folder was seeded with the first run's synthesis, cell list and
+bank_pair stages up to detailed placement (their inputs unchanged); make
+rebuilt bank_pair's tree stage and early views, since cts.tcl had
+changed, and the top from its floorplan (``make route-eu_regfile``).
+
+- Tree stage: 16 taps, 19 clock-gate copies, 110 tap delay buffers and 10
+  partition-pin delay buffers; partition pins 380.9 to 394.2 ps, flop lag
+  251.0 ps, registers 541.2 ps moved to 632.8 ps by four root buffers
+  against a target of 639.6 ps; hold repair 1,079 endpoints, 5,680 hold
+  buffers (4,837 with the old tree on the first run).
+- Global route 7 min 42 s, 19 overflowing cells; slew repair 572
+  buffers; setup repair -282.4 to -180.9 ps; 18 hold buffers; the
+  incremental routes passed. Its report reads -348.2 ps: net13761, a
+  return-bus net from u_pair0 to u_pair7 behind one buffer, ran 321 of its
+  413 um of guides on M2, with 1,586 ps of slew at u_pair7/ret_mask[2].
+- Detailed route, 7 threads: 11,062, 2,262, 1,901, 45, 1, 1 and 0
+  markers, 48 minutes in all (the third pass's top: 2 hours 28 minutes),
+  no unrouted net.
+- Final stage on the routed partition's views (taken from the first run's
+  build by naming them on make's command line): 28,281 routed nets, setup
+  -209.7 ps (TNS -20.3 ns), hold +27.2 ps at SS.
+
+Two trials for the M2 net, both on the top's tree-stage database and both
+left out of the flow: resistance-aware global route
+(``global_route -resistance_aware``) took 11 min 38 s and put 7.3% of M7
+to use against 5.2%, with the same 19 overflowing cells, and was stopped
+before its repair gave a slack; ``repair_design -max_wire_length 100``
+had not finished its first pass over 27,124 nets after 35 minutes and
+was stopped.
+
+The top's hand-off rule (``handoff-%``) had never run: make skips pattern
+rules for a phony target and printed "Nothing to be done for
+'handoff-eu_regfile'". The rule is now written out for each level, and on
+this top it copied the GDS, LEF, the three Liberty views, netlist, SPEF
+and both modes' SDC. The routed top's floorplan check
+(``make check-final-eu_regfile``) fails on one item: flat utilization
+48.9% against the check's 49 to 55%; aspect 2.75 and every other item
+pass. Its Vt report passes: 24,977 standard cells, SLVT 4.4%, no banned
+instance.

@@ -137,3 +137,16 @@ the 670 overflow), and 774,847 um of wire. The incremental route after the
 repair then stopped ("[ERROR GRT-0116] Global routing finished with
 congestion"), since only the first route allowed the overflow; both
 incremental routes in global_route_repair.tcl now allow it too.
+
+On the fourth pass
+==================
+
+In the fourth pass's top (2e52b95, 494.2 x 180.9 um die, runs/fourth_pass.rst)
+the tree stage made 19 gate copies and 110 tap delay buffers, held the
+partition pins within 380.9 to 394.2 ps and moved the registers' mean to
+632.8 ps against a target of 639.6 ps; global route took 7 min 42 s with
+19 overflowing cells, and detailed route was clean after seven rounds in 48
+minutes, against 2 hours 28 minutes for the third pass's top. Hold repair
+put in 5,680 buffers at the tree stage, against 4,837 with the old tree on
+the same partition views. The flat skew of the routed design with taps has
+not been measured yet.

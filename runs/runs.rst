@@ -6,7 +6,8 @@ Each row is one run of the flow, oldest first. Timing is the slow corner,
 func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
-collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst.
+collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
+register_taps.rst, fourth_pass.rst.
 
 .. list-table::
    :header-rows: 1
@@ -225,5 +226,32 @@ collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst.
      - -2.6
      - +6.2 at global route
      - 0
+     - 0 router markers
+     - not recorded
+   * - fourth pass, make signoff from a clean checkout, 56.16 x 137.70 um (runs/fourth_pass.rst, bc4b04d)
+     - bank_pair
+     - GDS, signed off (FAIL on four stale pending rows; slack open)
+     - -176.5
+     - -171.7
+     - +4.9 at FF
+     - 0
+     - 0 router markers after eight rounds; sign-off drc 0
+     - 3,462
+   * - fourth pass, same run, early partition views, old tree (runs/fourth_pass.rst, bc4b04d)
+     - eu_regfile
+     - global route (stopped by GRT-0116 after the slew repair)
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - not recorded
+   * - fourth pass, register taps, early partition views to detailed route, routed views after (runs/fourth_pass.rst, 2e52b95)
+     - eu_regfile
+     - final stage
+     - -209.7
+     - -20.3
+     - +27.2 at SS (final stage)
+     - 19 cells
      - 0 router markers
      - not recorded

@@ -27,17 +27,8 @@ set_global_routing_layer_adjustment M5-$top_layer 0.15
 # then takes hours and rarely converges.
 set reports $::env(PNR_DIR)/reports
 file delete $reports/7_1_congestion.rpt
-#
-# A level can ask for resistance-aware layer assignment (PNR_GRT_RESISTANCE),
-# which puts long nets on the upper layers: on the fourth pass's top, a
-# return-bus net from u_pair0 to u_pair7 ran 321 of its 413 um on M2 behind
-# one buffer, with 1,586 ps of slew at its end (setup -348.2 ps).
-set grt_args {}
-if { [info exists ::env(PNR_GRT_RESISTANCE)] } {
-  lappend grt_args -resistance_aware
-}
 pin_access
-global_route -verbose -congestion_iterations 10 -allow_congestion {*}$grt_args \
+global_route -verbose -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $reports/7_1_congestion.rpt
 # The router writes the report only when something overflows.
 set overflow_cells 0

@@ -42,16 +42,10 @@ if { !$partitions } {
 # limits on global-route wires and missed them at sign-off by up to 92 ps on
 # the top's scan_en branches.
 estimate_parasitics -global_routing
-# A level can bound the length of a wire between buffers (PNR_MAX_WIRE, um),
-# so that a long net does not rest on the layer that global route chose.
-set design_args {}
-if { [info exists ::env(PNR_MAX_WIRE)] } {
-  lappend design_args -max_wire_length $::env(PNR_MAX_WIRE)
-}
-repair_design -slew_margin 20 -cap_margin 20 {*}$design_args
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion {*}$grt_args
+global_route -end_incremental -allow_congestion
 
 # Setup repair on global-route wires is for the top, whose misses here are a
 # few hundred long strip paths. On bank_pair's 1,693 failing endpoints it ran
@@ -65,4 +59,4 @@ if { ![info exists ::env(PNR_GRT_SETUP)] || $::env(PNR_GRT_SETUP) } {
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion {*}$grt_args
+global_route -end_incremental -allow_congestion

@@ -10,30 +10,32 @@ and two lanes each.
 
 ![eu_regfile routed, second pass](runs/eu_regfile.png)
 
+![bank_pair routed, fourth pass](runs/bank_pair.png)
+
 The third pass's top, routed on the partition's early views (no final
 stage yet): runs/eu_regfile_route_third_pass.png.
 
-The design is not signed off. Both levels have been routed to GDS at full
-size twice. The first pass (runs/first_pass.rst) was signed off once in
-both modes at both corners; the second (runs/second_pass.rst) fixed the
-flow's routed timing, which had read every wire as zero, gated scan_out,
-laid the scan chains in clock-tree order and routed the top clean, while
-bank_pair's detailed route did not converge at its density. The third
-pass (runs/third_pass.rst) grows bank_pair to 54.00 x 132.57 um, rebuilds
-the top's clock trunk and grid halo and routes every net again in the ECO
-stage; its `make signoff` from a clean checkout routed the top clean and
-took bank_pair to 12 router markers in seven rounds (3 hours 40 minutes),
-and was stopped there, so it has no final stage, GDS or sign-off yet.
-The sign-off figures below and every failing check in signoff/pending are
-the second pass's.
+The design is not signed off. The fourth pass (runs/fourth_pass.rst) grew
+bank_pair to 56.16 x 137.70 um and ran `make signoff` from a clean checkout
+at bc4b04d: bank_pair routed clean in eight rounds of detailed route
+(3 hours 40 minutes) and its sign-off passes every check but slack (setup
+-176.5 ps at SS; the run read FAIL only on four pending rows that nothing
+failed under any more, which are now removed). The top's global route
+stopped that run (GRT-0116 in the incremental route after the slew
+repair), so the run has no top GDS or sign-off; the fix is in
+global_route_repair.tcl. The top's new clock tree of register taps
+(runs/register_taps.rst) was then taken from the same partition's early
+views through detailed route (0 markers in 48 minutes, against 2 hours 28
+minutes on the third pass) and a final stage on the routed partition's
+views, outside a clean `make signoff`. The top's sign-off figures below and
+its rows in signoff/pending are still the second pass's.
 
 RTL freeze: the RTL is frozen at commit 0f46a54. Its last change made two
 assertion blocks wait for reset, outside synthesis, and left both
 synthesized netlists as they were. It gives 8 x 20,499 + 12,752 = 176,744 cells at
-synthesis, COLLECTORS = 8, a 459.6 x 170.4 um die and the flat
-utilization in the table below (second pass); the third pass's floorplan
-grows the die to 476.9 x 175.8 um (doc/plan.rst), and its flat utilization
-is not yet measured. Later RTL changes need a reason from a
+synthesis and COLLECTORS = 8. The die is 494.2 x 180.9 um from the fourth
+pass on (doc/plan.rst), and its routed flat utilization on that pass is
+48.9% (table below). Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
 ## Targets and results
@@ -46,47 +48,54 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | second pass, routed and extracted: flat -276.2 ps, TNS -368 ns; sign-off bank_pair -141.2 ps on its own budgets (return bus into collector slots), top -156.1 ps on the routed partition views (first pass: flat -291.8 ps) | make flat-final, signoff, runs/second_pass.rst, f624371 |
+| core clock | 850 MHz (1.176 ns) | fourth pass: sign-off bank_pair -176.5 ps at SS on its own budgets (return bus into collector slots; rd_* outputs -156.3 ps); top on register taps, final stage on the routed partition views, -209.7 ps (TNS -20.3 ns), not signed off; second pass, routed and extracted: flat -276.2 ps, TNS -368 ns, top sign-off -156.1 ps | signoff, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top); make flat-final, runs/second_pass.rst, f624371 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
-| SLVT share | at most 25% per level | routed: bank_pair 24.0%, top 3.2% | make vt-final-<level>, runs/second_pass.rst, f624371 |
-| banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/second_pass.rst, f624371 |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS: skew 271.4 ps, insertion 782.0 ps (MISS): the top's registers lag the partitions' flops by about 116 ps, and the ECO stage that rebalances them does not route yet; inside bank_pair sign-off reads 36.0 ps of skew and 311.9 ps of latency | make flat-final, signoff, runs/second_pass.rst, f624371 |
-| hold at FF | met | sign-off bank_pair +9.7 ps (met); top -23.4 ps at FF on 90 endpoints; flat -50.4 ps at FF, -51.3 ps at SS | signoff, make flat-final, runs/second_pass.rst, f624371 |
+| SLVT share | at most 25% per level | routed, fourth pass: bank_pair 22.7%, top 4.4% | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top) |
+| banned cells | zero at every level | routed, fourth pass: zero at both levels | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top) |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS, second pass: skew 271.4 ps, insertion 782.0 ps (MISS); the register taps hold the top's registers within 588.5 to 643.7 ps at the tree stage of a trial (against 501.0 to 776.8 ps), not yet measured flat; inside bank_pair sign-off reads 41.4 ps of skew and 315.4 ps of latency (fourth pass) | make flat-final, runs/second_pass.rst, f624371; runs/register_taps.rst, 2e52b95; signoff, runs/fourth_pass.rst, bc4b04d |
+| hold at FF | met | sign-off bank_pair +4.9 ps (met, fourth pass); second pass: top -23.4 ps at FF on 90 endpoints, flat -50.4 ps at FF, -51.3 ps at SS | signoff, runs/fourth_pass.rst, bc4b04d; make flat-final, runs/second_pass.rst, f624371 |
 | idle power | at most 15% of sustained | 10.5% (idle 9.97 mW, workload 95.3 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; first pass 11.1%) | make idle-power, runs/second_pass.rst, f624371 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
-| rectangle | about 2.7:1 at 52% | 459.6 x 170.4 um, 2.72:1; flat utilization 55.4% routed (limit of the check 49 to 55%; first pass 57.2%) | make check-final-eu_regfile, runs/second_pass.rst, f624371 |
+| rectangle | about 2.7:1 at 52% | fourth pass: 494.2 x 180.9 um, core 2.75:1; flat utilization 48.9% routed (MISS of the check's 49 to 55%; second pass 55.4% on 459.6 x 170.4 um) | make check-final-eu_regfile, runs/fourth_pass.rst, 2e52b95 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; second pass: top clean (0 markers), bank_pair 7,342 markers after three rounds; third pass: top clean on the early partition views, bank_pair 12 markers after seven rounds (stopped) | routing reports, runs/second_pass.rst, f624371; runs/third_pass.rst, 4ed3754 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.28% (met); top 16.59% on VDD (MISS: the strip's first VDD rail had no via to the straps; the third pass's grid halo mends it, not yet measured) | signoff, runs/second_pass.rst, f624371 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; fourth pass: bank_pair 0 markers after eight rounds and sign-off drc 0, top 0 markers on the early partition views (register taps); second pass: top clean, bank_pair 7,342 markers | routing reports, signoff, runs/fourth_pass.rst, bc4b04d, 2e52b95; runs/second_pass.rst, f624371 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.36% (met, fourth pass); top 16.59% on VDD on the second pass (MISS: the strip's first VDD rail had no via to the straps; the third pass's grid halo mends it, not yet measured) | signoff, runs/fourth_pass.rst, bc4b04d; runs/second_pass.rst, f624371 |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
 | single-SRAM issue interval | recorded | 3.2 | bench single_sram, da1bea3 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 23,057 + 16,548 = 201,004 placed standard cells (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | runs/collectors.rst, da1bea3 |
+| size | about 169,000 placed cells, 32 SRAMs | fourth pass: 8 x 24,461 + 24,977 = 220,665 placed standard cells, of them 5,698 hold buffers in the top (169,000 at synthesis), 32 SRAMs, COLLECTORS = 8 | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
 | reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, da1bea3 |
 | scan shift | every chain shifts | 21 of 21 chains on the routed netlists (27,746 scan flops, 1,723 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/second_pass.rst, 4eb81d2 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
 
-Known weaknesses: bank_pair's detailed route takes over three and a half
-hours at its new outline and stalled at 12 markers, so no run of the third
-pass's floorplan has reached a final stage, GDS or sign-off, and `make
-signoff` from a clean checkout has not yet run to its end (runs/third_pass.rst);
-the top's register tree spreads its registers over about 275 ps at the tree
-stage, since the long-wire repair after the tree adds up to nine buffers
-more on some paths than on others (runs/third_pass.rst), which needed 3,521
-hold buffers and alone misses the 100 ps skew target; the ECO stage, now on for the
-top and routing every net again, has not run to its end on a full design;
-setup misses at both levels need RTL or budget work (runs/second_pass.rst);
-the second pass's IR drop at the top (16.59%, cause found and mended in the
-grid halo, not yet measured) and its two LVS shorts (not traced) stand;
-mutant survivors that no test reaches are listed in runs/mutants.rst; the
-pipeline model with latency bounds is not written; the scripts share some
-code that `duplicates` lists (the ECO's register balance with the tree
-stage's balance and trim, the two gate-level benches' port lists, and
-repeated blocks in the frozen RTL), which is not folded yet.
+Known weaknesses: no `make signoff` from a clean checkout has yet run to
+its end: the fourth pass's stopped at the top's global route (fixed since)
+after 4 hours 20 minutes, and bank_pair's detailed route alone took 3
+hours 40 minutes, so a full run needs most of a working session; the top
+with register taps has been routed and given a final stage but not signed
+off, its own checks (flat timing and clock, idle power, scan shift) have
+not run on it, and the figures for the top in the table are the second
+pass's where not marked otherwise; the top's hold repair puts in about
+5,700 buffers (1,533 of them drive partitions' wb_data pins directly and
+380 their req_mask pins), which takes the placed cell count to 220,665
+against about 169,000; the
+flat utilization (48.9%) is just under the check's 49%; a return-bus net
+across the strip was routed on M2 behind one buffer at global route
+(-348.2 ps there, -209.7 ps after detailed route); setup misses at both
+levels need RTL or budget work (runs/second_pass.rst, runs/fourth_pass.rst);
+the second pass's IR drop at the top (16.59%, cause found and mended in
+the grid halo, not yet measured) and its two LVS shorts (not traced)
+stand; the ECO stage is off by default, since its route of every net
+takes as long as the top's route; mutant survivors that no test reaches
+are listed in runs/mutants.rst; the pipeline model with latency bounds is
+not written; the scripts share some code that `duplicates` lists (the
+ECO's register balance with the tree stage's balance and trim, the two
+gate-level benches' port lists, and repeated blocks in the frozen RTL),
+which is not folded yet.
 signoff/pending lists every failing sign-off check.
 
 ## Layout
@@ -136,11 +145,13 @@ flat-final`, `make idle-power`, `make power-sources`, `make
 check-final-<level>`, `make scan-sim`, `make xcheck`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
 check. `make eco-<level>` runs the ECO stage on the routed
-database; it is on by default for the top (`PNR_ECO_eu_regfile = 1`), which
-it rebalances against the routed partition's views, and off for bank_pair.
-On the second pass's routed top its route of every net read 18,075,
-2,746, 2,236 and 94 markers in its first four rounds, and was not run to
-its end (runs/third_pass.rst).
+database, which rebalances the top's registers against the routed
+partition's views and routes every net again; it is off by default at both
+levels (`PNR_ECO_eu_regfile ?= 0`), since that route takes as long as the
+top's own, and `make signoff PNR_ECO_eu_regfile=1` turns it on. On the
+second pass's routed top its route read 18,075, 2,746, 2,236 and 94
+markers in its first four rounds, and was not run to its end
+(runs/third_pass.rst).
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
