@@ -133,3 +133,51 @@ and both modes' SDC. The routed top's floorplan check
 48.9% against the check's 49 to 55%; aspect 2.75 and every other item
 pass. Its Vt report passes: 24,977 standard cells, SLVT 4.4%, no banned
 instance.
+
+The top's sign-off
+==================
+
+``signoff run signoff/eu_regfile.toml`` on that top (runE's build, with
+the routed partition's views and GDS copied in; the pending list of
+2e52b95): routing, ir, clocks and lvs pass, the last three on rows that
+nothing fails under any more (the second pass's IR drop of 16.59%, its
+clock slew and port-register skew, and its two shorts are gone; the rows
+are removed). Open:
+
+- slack: setup -209.7 ps at SS on 515 of 10,957 endpoints (TNS -20.25 ns):
+  rst_n into u_intake.issue_ready, a 470 ps input budget and then 778 ps
+  through the intake's ready logic and long strip wires (one buffer alone
+  takes 159 ps), captured 78 ps ahead of the reference register; -39.4 ps
+  at TT on one endpoint; hold -4.8 ps at FF on 18 endpoints
+  (issue_src2_index into u_intake.index), against -23.4 ps on 90 on the
+  second pass.
+- electrical: slew over 320 ps on 172 pins at SS, 96 at TT and 113 at FF,
+  worst 446 ps: long strip wires, with no repair after routing.
+- macros: the routed partition's LEF has its blockages 0.169 um from the
+  west and east edges, the tree-stage LEF 0.432 um, on all 12 layers.
+  write_views.tcl now draws every blockage over the whole outline, so both
+  views agree; a trial on the routed partition wrote the expected LEF.
+
+``make flat-final`` on the same build, slow corner: flat setup -266.7 ps
+(TNS -676.3 ns), hold +30.5 ps; flat clock insertion 900.3 ps and skew
+183.4 ps (second pass 782.0 and 271.4 ps), both misses. The latest sink is
+an SRAM in u_pair1 (900.3 ps), the earliest top register 716.9 ps. The
+partition pins read 380.9 to 394.2 ps at the tree stage, where the
+register trunk is balanced against them with placement wires, and 540 to
+594 ps on global-route wires (an OpenSTA session on the global-route
+database): the trunk to the partitions slows by about 180 ps once routed,
+more than the register trunk does. The balance needs to be made again on
+routed or global-route wires, which the ECO stage would do and which is
+off.
+
+What is next
+============
+
+- One ``make signoff`` from a clean checkout at the head of main, started
+  at the opening of a session: bank_pair's detailed route alone takes
+  about 3 hours 40 minutes on 8 threads, the top's 48 minutes.
+- The top's register trunk balanced again on global-route wires, in the
+  global-route stage, so that the flat skew reflects the routed trunk.
+- The top's hold buffers (about 5,700; 1,533 of them drive the
+  partitions' wb_data pins directly), the flat utilization just under 49%,
+  and the setup misses at both levels.

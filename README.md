@@ -27,8 +27,11 @@ global_route_repair.tcl. The top's new clock tree of register taps
 (runs/register_taps.rst) was then taken from the same partition's early
 views through detailed route (0 markers in 48 minutes, against 2 hours 28
 minutes on the third pass) and a final stage on the routed partition's
-views, outside a clean `make signoff`. The top's sign-off figures below and
-its rows in signoff/pending are still the second pass's.
+views, outside a clean `make signoff`, and signed off there: routing, lvs, IR
+and clocks pass, and slack (-209.7 ps at SS), slew on long strip wires and
+the partition abstract's blockages are open (drc was still running when
+this was written). The top's figures below and its rows in
+signoff/pending are that run's.
 
 RTL freeze: the RTL is frozen at commit 0f46a54. Its last change made two
 assertion blocks wait for reset, outside synthesis, and left both
@@ -48,21 +51,21 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | fourth pass: sign-off bank_pair -176.5 ps at SS on its own budgets (return bus into collector slots; rd_* outputs -156.3 ps); top on register taps, final stage on the routed partition views, -209.7 ps (TNS -20.3 ns), not signed off; second pass, routed and extracted: flat -276.2 ps, TNS -368 ns, top sign-off -156.1 ps | signoff, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top); make flat-final, runs/second_pass.rst, f624371 |
+| core clock | 850 MHz (1.176 ns) | fourth pass: sign-off bank_pair -176.5 ps at SS on its own budgets (return bus into collector slots; rd_* outputs -156.3 ps); sign-off top on register taps -209.7 ps at SS (rst_n into u_intake.issue_ready); flat, routed and extracted, -266.7 ps, TNS -676.3 ns (second pass: flat -276.2 ps, top -156.1 ps) | signoff, make flat-final, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top, final stages outside a clean run) |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
 | SLVT share | at most 25% per level | routed, fourth pass: bank_pair 22.7%, top 4.4% | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top) |
 | banned cells | zero at every level | routed, fourth pass: zero at both levels | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top) |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS, second pass: skew 271.4 ps, insertion 782.0 ps (MISS); the register taps hold the top's registers within 588.5 to 643.7 ps at the tree stage of a trial (against 501.0 to 776.8 ps), not yet measured flat; inside bank_pair sign-off reads 41.4 ps of skew and 315.4 ps of latency (fourth pass) | make flat-final, runs/second_pass.rst, f624371; runs/register_taps.rst, 2e52b95; signoff, runs/fourth_pass.rst, bc4b04d |
-| hold at FF | met | sign-off bank_pair +4.9 ps (met, fourth pass); second pass: top -23.4 ps at FF on 90 endpoints, flat -50.4 ps at FF, -51.3 ps at SS | signoff, runs/fourth_pass.rst, bc4b04d; make flat-final, runs/second_pass.rst, f624371 |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS, fourth pass with register taps: skew 183.4 ps, insertion 900.3 ps (MISS; second pass 271.4 and 782.0 ps): the trunk to the partitions slows by about 180 ps once routed, after the balance made at the tree stage; the top's clock slew and port-register skew pass sign-off; inside bank_pair sign-off reads 41.4 ps of skew and 315.4 ps of latency | make flat-final, signoff, runs/fourth_pass.rst, runs/register_taps.rst, 2e52b95; bc4b04d |
+| hold at FF | met | sign-off bank_pair +4.9 ps (met); top -4.8 ps at FF on 18 endpoints (second pass -23.4 ps on 90); flat +30.5 ps at SS, FF not yet read | signoff, make flat-final, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
 | idle power | at most 15% of sustained | 10.5% (idle 9.97 mW, workload 95.3 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; first pass 11.1%) | make idle-power, runs/second_pass.rst, f624371 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
 | rectangle | about 2.7:1 at 52% | fourth pass: 494.2 x 180.9 um, core 2.75:1; flat utilization 48.9% routed (MISS of the check's 49 to 55%; second pass 55.4% on 459.6 x 170.4 um) | make check-final-eu_regfile, runs/fourth_pass.rst, 2e52b95 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
 | routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; fourth pass: bank_pair 0 markers after eight rounds and sign-off drc 0, top 0 markers on the early partition views (register taps); second pass: top clean, bank_pair 7,342 markers | routing reports, signoff, runs/fourth_pass.rst, bc4b04d, 2e52b95; runs/second_pass.rst, f624371 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.36% (met, fourth pass); top 16.59% on VDD on the second pass (MISS: the strip's first VDD rail had no via to the straps; the third pass's grid halo mends it, not yet measured) | signoff, runs/fourth_pass.rst, bc4b04d; runs/second_pass.rst, f624371 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off, fourth pass: bank_pair 0.36% (met); top within its limit (met; the second pass's 16.59% is gone with the grid halo) | signoff, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
@@ -76,10 +79,11 @@ Known weaknesses: no `make signoff` from a clean checkout has yet run to
 its end: the fourth pass's stopped at the top's global route (fixed since)
 after 4 hours 20 minutes, and bank_pair's detailed route alone took 3
 hours 40 minutes, so a full run needs most of a working session; the top
-with register taps has been routed and given a final stage but not signed
-off, its own checks (flat timing and clock, idle power, scan shift) have
-not run on it, and the figures for the top in the table are the second
-pass's where not marked otherwise; the top's hold repair puts in about
+with register taps was built, routed and signed off partly by hand
+(stages of two commits, the partition's views copied in), its flat clock
+still misses (skew 183.4 ps, insertion 900.3 ps, since the trunk to the
+partitions slows once routed), and the idle-power and scan-shift checks
+have not run on it; the top's hold repair puts in about
 5,700 buffers (1,533 of them drive partitions' wb_data pins directly and
 380 their req_mask pins), which takes the placed cell count to 220,665
 against about 169,000; the
