@@ -139,10 +139,15 @@ The top's sign-off
 
 ``signoff run signoff/eu_regfile.toml`` on that top (runE's build, with
 the routed partition's views and GDS copied in; the pending list of
-2e52b95): routing, ir, clocks and lvs pass, the last three on rows that
-nothing fails under any more (the second pass's IR drop of 16.59%, its
-clock slew and port-register skew, and its two shorts are gone; the rows
-are removed). Open:
+2e52b95) read SIGNOFF FAIL, 21 checks passed: routing, drc (0), lvs, ir
+and clocks pass, the last four failing only on rows that nothing fails
+under any more (the second pass's IR drop of 16.59%, its clock slew and
+port-register skew, and its two shorts are gone; the rows are removed).
+record failed since that run was not recorded (no ``--record``), and levels
+found no run of bank_pair's own in that build folder, the partition's GDS
+having been copied in. Figures of that run: static drop 1.53% (limit
+1.8%), clock slew 29.8 ps, port-register skew 50.9 ps (limit 58.8 ps),
+0 drc violations. Open:
 
 - slack: setup -209.7 ps at SS on 515 of 10,957 endpoints (TNS -20.25 ns):
   rst_n into u_intake.issue_ready, a 470 ps input budget and then 778 ps
@@ -160,7 +165,9 @@ are removed). Open:
 
 ``make flat-final`` on the same build, slow corner: flat setup -266.7 ps
 (TNS -676.3 ns), hold +30.5 ps; flat clock insertion 900.3 ps and skew
-183.4 ps (second pass 782.0 and 271.4 ps), both misses. The latest sink is
+183.4 ps (second pass 782.0 and 271.4 ps), both misses. Fast corner:
+setup +10.6 ps, hold +8.3 ps (the second pass's flat hold was -50.4 ps),
+insertion 549.4 ps (met) and skew 124.9 ps (miss). The latest sink is
 an SRAM in u_pair1 (900.3 ps), the earliest top register 716.9 ps. The
 partition pins read 380.9 to 394.2 ps at the tree stage, where the
 register trunk is balanced against them with placement wires, and 540 to

@@ -27,11 +27,10 @@ global_route_repair.tcl. The top's new clock tree of register taps
 (runs/register_taps.rst) was then taken from the same partition's early
 views through detailed route (0 markers in 48 minutes, against 2 hours 28
 minutes on the third pass) and a final stage on the routed partition's
-views, outside a clean `make signoff`, and signed off there: routing, lvs, IR
-and clocks pass, and slack (-209.7 ps at SS), slew on long strip wires and
-the partition abstract's blockages are open (drc was still running when
-this was written). The top's figures below and its rows in
-signoff/pending are that run's.
+views, outside a clean `make signoff`, and signed off there: routing, drc,
+lvs, IR and clocks pass, and slack (-209.7 ps at SS), slew on long strip
+wires and the partition abstract's blockages are open. The top's figures
+below and its rows in signoff/pending are that run's.
 
 RTL freeze: the RTL is frozen at commit 0f46a54. Its last change made two
 assertion blocks wait for reset, outside synthesis, and left both
@@ -57,15 +56,15 @@ and the design routed.
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
 | SLVT share | at most 25% per level | routed, fourth pass: bank_pair 22.7%, top 4.4% | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top) |
 | banned cells | zero at every level | routed, fourth pass: zero at both levels | make vt-final-<level>, runs/fourth_pass.rst, bc4b04d (bank_pair), 2e52b95 (top) |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, SS, fourth pass with register taps: skew 183.4 ps, insertion 900.3 ps (MISS; second pass 271.4 and 782.0 ps): the trunk to the partitions slows by about 180 ps once routed, after the balance made at the tree stage; the top's clock slew and port-register skew pass sign-off; inside bank_pair sign-off reads 41.4 ps of skew and 315.4 ps of latency | make flat-final, signoff, runs/fourth_pass.rst, runs/register_taps.rst, 2e52b95; bc4b04d |
-| hold at FF | met | sign-off bank_pair +4.9 ps (met); top -4.8 ps at FF on 18 endpoints (second pass -23.4 ps on 90); flat +30.5 ps at SS, FF not yet read | signoff, make flat-final, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted, fourth pass with register taps: skew 183.4 ps and insertion 900.3 ps at SS, skew 124.9 ps and insertion 549.4 ps at FF (MISS; second pass 271.4 and 782.0 ps at SS): the trunk to the partitions slows by about 180 ps once routed, after the balance made at the tree stage; the top's clock slew and port-register skew pass sign-off; inside bank_pair sign-off reads 41.4 ps of skew and 315.4 ps of latency | make flat-final, signoff, runs/fourth_pass.rst, runs/register_taps.rst, 2e52b95; bc4b04d |
+| hold at FF | met | sign-off bank_pair +4.9 ps (met); top -4.8 ps at FF on 18 endpoints (second pass -23.4 ps on 90); flat +8.3 ps at FF and +30.5 ps at SS (met; second pass -50.4 and -51.3 ps) | signoff, make flat-final, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
 | idle power | at most 15% of sustained | 10.5% (idle 9.97 mW, workload 95.3 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics; first pass 11.1%) | make idle-power, runs/second_pass.rst, f624371 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
 | rectangle | about 2.7:1 at 52% | fourth pass: 494.2 x 180.9 um, core 2.75:1; flat utilization 48.9% routed (MISS of the check's 49 to 55%; second pass 55.4% on 459.6 x 170.4 um) | make check-final-eu_regfile, runs/fourth_pass.rst, 2e52b95 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
 | routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range; fourth pass: bank_pair 0 markers after eight rounds and sign-off drc 0, top 0 markers on the early partition views (register taps); second pass: top clean, bank_pair 7,342 markers | routing reports, signoff, runs/fourth_pass.rst, bc4b04d, 2e52b95; runs/second_pass.rst, f624371 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off, fourth pass: bank_pair 0.36% (met); top within its limit (met; the second pass's 16.59% is gone with the grid halo) | signoff, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off, fourth pass: bank_pair 0.36% (met); top 1.53% (met; the second pass's 16.59% is gone with the grid halo) | signoff, runs/fourth_pass.rst, bc4b04d, 2e52b95 |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
