@@ -8,12 +8,12 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, second pass](runs/eu_regfile.png)
+![eu_regfile routed, fourth pass, register taps](runs/eu_regfile_fourth_pass.png)
 
 ![bank_pair routed, fourth pass](runs/bank_pair.png)
 
-The third pass's top, routed on the partition's early views (no final
-stage yet): runs/eu_regfile_route_third_pass.png.
+Earlier pictures of the top: runs/eu_regfile.png (second pass) and
+runs/eu_regfile_route_third_pass.png (third pass, early partition views).
 
 The design is not signed off. The fourth pass (runs/fourth_pass.rst) grew
 bank_pair to 56.16 x 137.70 um and ran `make signoff` from a clean checkout
