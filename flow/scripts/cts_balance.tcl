@@ -19,6 +19,58 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The trunks lose the long-wire repair's buffers
+#
+# cts.tcl repairs every clock net longer than PNR_CTS_MAX_WIRE (35 um at
+# the top, for the leaf nets' slew) and so also buffers the trunks to the
+# partitions (trunk_*) and to the register taps (rtap_*). On the fourth pass
+# that put up to seven BUFx3 to BUFx12f on each trunk path: 320 ps of the
+# partition pins' 620 ps at SS after routing, where one BUFx16f a level
+# drives the wire. The repair stops on a dont_touch net (RSZ-3006) rather
+# than skip it, so its buffers come out here, from the clock port down to
+# the tap and trunk buffers.
+proc trunk_repair_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(wire|max_length)[0-9]+$} [$inst getName]] } {
+      lappend found [$inst getName]
+      lappend found {*}[trunk_repair_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(trunk_|rtap_)} [$inst getName]] } {
+    lappend trunk_nets [[$inst findITerm Y] getNet]
+    # up from each trunk buffer through the repair's buffers to the port net
+    set net [[$inst findITerm A] getNet]
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![regexp {^(wire|max_length)[0-9]+$} [[$driver getInst] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    lappend trunk_nets $net
+  }
+}
+set trunk_nets [lsort -unique $trunk_nets]
+set trunk_buffers {}
+foreach net $trunk_nets {
+  lappend trunk_buffers {*}[trunk_repair_buffers $net]
+}
+utl::report "Long-wire repair buffers taken off the trunks: [llength $trunk_buffers]"
+# remove_buffers with no argument would take out every buffer
+if { [llength $trunk_buffers] } {
+  remove_buffers {*}$trunk_buffers
+  estimate_parasitics -placement
+}
+
 # clock pins of the standard-cell registers on a clock, clock gates left out
 proc clock_registers {clock} {
   set pins {}
@@ -137,7 +189,8 @@ proc delay_sides {sides_proc name} {
       if { $arrival > $latest - 12.0 } {
         continue
       }
-      set load [get_pins [$early getName]/A]
+      set input [expr { [string match ICG* [[$early getMaster] getName]] ? "CLK" : "A" }]
+      set load [get_pins [$early getName]/$input]
       lassign [$early getLocation] ex ey
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
         -location [list [expr { $ex / double($dbu) }] [expr { $ey / double($dbu) }]] \
@@ -176,6 +229,52 @@ dict for {x sides} [tap_means $clock] {
 }
 utl::report "tap delay buffers: $tap_delays"
 
+# Each clock gate is then held to the latest gate in the same way, ahead of
+# its CLK pin. A gate's registers hang from it without a tap buffer between,
+# and the tap sides are balanced on their means only: on the fourth pass's
+# trial the clones with one to three registers (u_intake.u_issue_gate's)
+# were clocked about 60 ps before the mean, since their gated net got no
+# tree.
+proc gate_of {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set cell [[$inst getMaster] getName]
+    set input [expr { [regexp {^(SDF|DFF)} $cell] ? "CLK" : "A" }]
+    set iterm [$inst findITerm $input]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      return ""
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    if { [regexp {^rtap_} [$inst getName]] } {
+      return ""
+    }
+  }
+  return ""
+}
+proc gate_sides {} {
+  set sums [dict create]
+  foreach pin [clock_registers $::clock] {
+    set gate [gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    if { $gate eq "" } {
+      continue
+    }
+    dict lappend sums $gate [get_property $pin arrival_max_rise]
+  }
+  set sides {}
+  dict for {gate arrivals} $sums {
+    lappend sides [list [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }] $gate]
+  }
+  return $sides
+}
+set gate_delays [delay_sides gate_sides gate_delay]
+utl::report "clock gate delay buffers: $gate_delays"
+
 # The partitions' clock pins are held to the latest of them in the same way,
 # ahead of the trunk buffer that drives each pin.
 proc pin_sides {} {
@@ -199,9 +298,15 @@ set port_net [[$block findBTerm [get_property [get_property [get_clocks $clock] 
 set register_roots {}
 foreach iterm [$port_net getITerms] {
   set name [[$iterm getInst] getName]
-  if { ![string match trunk_* $name] } {
-    lappend register_roots [get_pins $name/[[$iterm getMTerm] getName]]
+  if { [string match trunk_* $name] } {
+    continue
   }
+  # On the fourth pass a repair buffer on the port net was taken for a
+  # register root, and the partitions' trunk got the registers' delay too.
+  if { ![string match rtap_* $name] } {
+    error "clock port drives $name, neither the partition trunk nor the register taps"
+  }
+  lappend register_roots [get_pins $name/[[$iterm getMTerm] getName]]
 }
 lassign [[lindex [$port_net getITerms] 0] getAvgXY] found root_x root_y
 
