@@ -71,6 +71,41 @@ if { [llength $trunk_buffers] } {
   estimate_parasitics -placement
 }
 
+# A trunk branch longer than 70 um gets one BUFx16f half way along: the
+# root's two branches run about 123 um each way along the strip. Without
+# the repair's buffers the routed trunk read 194 to 267 ps of slew at TT on
+# those branches (trial on the fourth pass's top, extracted), against
+# Liberty's 320 ps. A repeater every 35 um, as the repair had done, put the
+# partition pins about 100 ps later on global-route wires, for five more
+# BUFx16f on each path.
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(trunk|rtap)_[0-9]+_[0-9]+[0-9]$} [$inst getName] -> kind] } {
+    continue
+  }
+  lassign [[$inst findITerm Y] getAvgXY] found dx dy
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found lx ly
+    if { abs($lx - $dx) + abs($ly - $dy) <= 70 * $dbu } {
+      continue
+    }
+    set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr { ($dx + $lx) / 2.0 / $dbu }] [expr { ($dy + $ly) / 2.0 / $dbu }]] \
+      -buffer_name ${kind}_mid -net_name ${kind}_mid_clk
+    incr repeaters
+  }
+}
+utl::report "Trunk repeaters: $repeaters"
+if { $repeaters } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # clock pins of the standard-cell registers on a clock, clock gates left out
 proc clock_registers {clock} {
   set pins {}
