@@ -7,7 +7,7 @@ func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
-register_taps.rst, fourth_pass.rst.
+register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst.
 
 .. list-table::
    :header-rows: 1
@@ -253,5 +253,32 @@ register_taps.rst, fourth_pass.rst.
      - -20.3
      - +27.2 at SS (final stage)
      - 19 cells
+     - 0 router markers
+     - not recorded
+   * - make signoff from a clean checkout (runs/clean_run.rst, b39e249)
+     - bank_pair
+     - GDS, signed off (OPEN: slack)
+     - -172.6
+     - -166.9
+     - +5.2 at FF
+     - 0
+     - 0 router markers after eight rounds; sign-off drc 0
+     - 3,462
+   * - same run, early partition views to detailed route, routed views after
+     - eu_regfile
+     - GDS, signed off (FAIL: ir, stale macros row; slack, electrical, levels open)
+     - -189.5
+     - -11.5
+     - -1.4 at FF (one endpoint)
+     - 21 cells
+     - 0 router markers after seven rounds; sign-off drc 0
+     - 3,260
+   * - clock-trunk trial 3, by hand on the fourth pass's placed top (runs/clock_trunk.rst, 01b1870)
+     - eu_regfile
+     - final stage
+     - -174.1
+     - -14.6
+     - +28.8 at SS (final stage); flat -6.7 at FF
+     - 13 cells
      - 0 router markers
      - not recorded

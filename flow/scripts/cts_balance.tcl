@@ -24,7 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 # cts.tcl repairs every clock net longer than PNR_CTS_MAX_WIRE (35 um at
 # the top, for the leaf nets' slew) and so also buffers the trunks to the
 # partitions (trunk_*) and to the register taps (rtap_*). On the fourth pass
-# that put up to seven BUFx3 to BUFx12f on each trunk path: 320 ps of the
+# that put up to seven BUFx3 to BUFx12f on each trunk path: 288 ps of the
 # partition pins' 620 ps at SS after routing, where one BUFx16f a level
 # drives the wire. The repair stops on a dont_touch net (RSZ-3006) rather
 # than skip it, so its buffers come out here, from the clock port down to
