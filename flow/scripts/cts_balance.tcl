@@ -161,21 +161,30 @@ set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
 # tap buffer until it meets the latest side. The gated side lags the
 # registers' side by the gate and the gated tree, and a tap with many
 # registers has a deeper tree.
+# the cell that drives an instance's clock input, or "" at the port
+proc clock_driver {inst} {
+  set cell [[$inst getMaster] getName]
+  set input [expr { [string match ICG* $cell] ? "CLK" : "A" }]
+  if { [regexp {_ASAP7_75t_} $cell] && [regexp {^(SDF|DFF)} $cell] } {
+    set input CLK
+  }
+  set iterm [$inst findITerm $input]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    return ""
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver == "NULL" } {
+    return ""
+  }
+  return [$driver getInst]
+}
+
 proc tap_of {inst} {
   for {set depth 0} {$depth < 40} {incr depth} {
-    set input [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]
-    if { [regexp {_ASAP7_75t_} [[$inst getMaster] getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-      set input CLK
-    }
-    set iterm [$inst findITerm $input]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    set inst [clock_driver $inst]
+    if { $inst eq "" } {
       return ""
     }
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
     if { [regexp {^rtap_1_(\d+)_(r|g)\d+$} [$inst getName] -> x side] } {
       return [list $x $side $inst]
     }
@@ -272,22 +281,12 @@ utl::report "tap delay buffers: $tap_delays"
 # tree.
 proc gate_of {inst} {
   for {set depth 0} {$depth < 40} {incr depth} {
-    set cell [[$inst getMaster] getName]
-    set input [expr { [regexp {^(SDF|DFF)} $cell] ? "CLK" : "A" }]
-    set iterm [$inst findITerm $input]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    set inst [clock_driver $inst]
+    if { $inst eq "" || [regexp {^rtap_} [$inst getName]] } {
       return ""
     }
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set inst [$driver getInst]
     if { [string match ICG* [[$inst getMaster] getName]] } {
       return $inst
-    }
-    if { [regexp {^rtap_} [$inst getName]] } {
-      return ""
     }
   }
   return ""
