@@ -183,3 +183,51 @@ partition's early views, whose clock lag (slow model, 225.8 to 276.2 ps)
 is above the routed view's (205.5 to 262.9 ps). Trial 3's slew on the bare
 root branches stays under Liberty's 320 ps but leaves little margin, which
 52edf73 mends.
+
+Trial 5, routed
+===============
+
+Trial 5 is the code of 52edf73 (and 66bf1f1, which gives the same
+tree-stage figures). Global route with the stage's repair left 15
+overflowing cells, worst setup -163.8 ps and hold -2.3 ps (TNS -4.41 ns);
+on its wires the pins read 340.6 to 364.0 ps and the registers 588.6 /
+614.2 / 649.0 ps. Detailed route reached 0 markers in eight rounds, and the
+final stage ran on the same routed partition views as trial 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 3
+     - trial 5
+   * - final stage: setup, TNS, hold (SS)
+     - -174.1 ps, -14.55 ns, +28.8 ps
+     - -182.4 ps, -12.80 ns, +2.2 ps
+   * - partition pins, extracted (SS)
+     - 337.0 to 384.0 ps
+     - 355.0 to 379.9 ps
+   * - top registers, extracted (SS)
+     - 569.0 / 625.9 / 657.0 ps
+     - 589.9 / 630.5 / 667.8 ps
+   * - worst slew at a trunk buffer's input (TT, SS)
+     - 266.6, 275.5 ps
+     - 110.4, 121.5 ps
+   * - flat setup, TNS, hold at SS
+     - -192.6 ps, -272.2 ns, +6.6 ps
+     - -197.9 ps, -369.2 ns, -22.9 ps
+   * - flat skew and insertion at SS
+     - 93.1 ps, 661.9 ps
+     - 81.1 ps (PASS), 667.8 ps (MISS)
+   * - flat setup, hold, skew, insertion at FF
+     - +96.9, -6.7, 80.7, 443.7 ps
+     - +74.4, -34.6 (TNS -0.358 ns), 59.7, 434.0 ps
+
+The repeaters cut the trunk's slew by more than half and the skew by 12
+ps. The flat hold miss at SS runs from a partition flop clocked at 524.3
+ps (u_pair2's perr_sram) straight into u_core_ctrl.perr_sram_q[4], clocked
+at 636.2 ps: once routed, the top's registers sit about 30 ps after the
+partitions' mean flop, since their delay was set at the tree stage on
+placement wires and on the early views' clock lag (251 ps against the
+routed view's 234 ps). A balance on extracted wires against the routed
+views, as the ECO stage's eco_balance.tcl does, is the next step; the ECO
+stage is off by default and has not been run on this design.

@@ -28,9 +28,11 @@ slack, slew and the partition's OPEN verdict open. Its flat clock misses
 weak buffers on the top's clock trunks, and a register delay chain was
 shared with the partitions' trunk. The fix in cts_balance.tcl was tried on
 the same placed top through detailed route and a final stage, outside
-make (runs/clock_trunk.rst): flat skew 93.1 ps (met) and insertion 661.9
-ps, with 1,768 hold buffers in place of 5,680; no clean run has been made
-with it. The figures below are the clean run's unless a row says
+make (runs/clock_trunk.rst, trial 5, the code on main): flat skew 81.1 ps
+(met) and insertion 667.8 ps at SS, with 1,791 hold buffers in place of
+5,680, but flat hold -22.9 ps at SS and -34.6 ps at FF, since the top's registers end up
+about 30 ps after the partitions' flops once routed; no clean run has been
+made with it. The figures below are the clean run's unless a row says
 otherwise.
 
 RTL freeze: the RTL is frozen at commit 0f46a54, and the clean run at
@@ -51,14 +53,14 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | clean run: sign-off bank_pair -172.6 ps at SS on its own budgets (return bus into the collector slots; rd_* outputs -109.6 ps), top -189.5 ps at SS (rst_n into u_intake.issue_ready), -17.4 ps at TT; flat, routed and extracted, -275.6 ps at SS (TNS -570.9 ns), +12.1 ps at FF. Clock-trunk trial 3: top -174.1 ps, flat -192.6 ps (TNS -272.2 ns) | signoff, make flat-final, runs/clean_run.rst, b39e249; runs/clock_trunk.rst, 01b1870 (by hand) |
+| core clock | 850 MHz (1.176 ns) | clean run: sign-off bank_pair -172.6 ps at SS on its own budgets (return bus into the collector slots; rd_* outputs -109.6 ps), top -189.5 ps at SS (rst_n into u_intake.issue_ready), -17.4 ps at TT; flat, routed and extracted, -275.6 ps at SS (TNS -570.9 ns), +12.1 ps at FF. Clock-trunk trial 5: top -182.4 ps, flat -197.9 ps (TNS -369.2 ns) | signoff, make flat-final, runs/clean_run.rst, b39e249; runs/clock_trunk.rst, 52edf73 (by hand) |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
 | SLVT share | at most 25% per level | routed: bank_pair 22.7%, top 4.4% | make vt-final-<level>, runs/clean_run.rst, b39e249 |
 | banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/clean_run.rst, b39e249 |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 215.7 ps and insertion 894.0 ps at SS, skew 141.3 ps and insertion 540.9 ps at FF (MISS); clock-trunk trial 3: skew 93.1 ps (met) and insertion 661.9 ps at SS, 80.7 and 443.7 ps at FF; the top's clock slew and port-register skew pass sign-off; inside bank_pair sign-off reads 41.1 ps of skew and 315.8 ps of latency | make flat-final, signoff, runs/clean_run.rst, b39e249; runs/clock_trunk.rst, 01b1870 (by hand) |
-| hold at FF | met | sign-off bank_pair +5.2 ps (met); top -1.4 ps at FF on one endpoint; flat +11.4 ps at SS and -14.9 ps at FF (TNS -0.058 ns, MISS); clock-trunk trial 3: flat -6.7 ps at FF | signoff, make flat-final, runs/clean_run.rst, b39e249; runs/clock_trunk.rst |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 215.7 ps and insertion 894.0 ps at SS, skew 141.3 ps and insertion 540.9 ps at FF (MISS); clock-trunk trial 5: skew 81.1 ps (met) and insertion 667.8 ps at SS (trial 3, without the trunk repeaters, 93.1 and 661.9 ps); the top's clock slew and port-register skew pass sign-off; inside bank_pair sign-off reads 41.1 ps of skew and 315.8 ps of latency | make flat-final, signoff, runs/clean_run.rst, b39e249; runs/clock_trunk.rst, 52edf73 (by hand) |
+| hold at FF | met | sign-off bank_pair +5.2 ps (met); top -1.4 ps at FF on one endpoint; flat +11.4 ps at SS and -14.9 ps at FF (TNS -0.058 ns, MISS); clock-trunk trial 5: flat -22.9 ps at SS and -34.6 ps at FF (MISS; trial 3 -6.7 ps at FF) | signoff, make flat-final, runs/clean_run.rst, b39e249; runs/clock_trunk.rst |
 | idle power | at most 15% of sustained | 11.5% (idle 11.04 mW, workload 95.94 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics) | make idle-power, runs/clean_run.rst, b39e249 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
 | rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 48.8% routed (MISS of the check's 49 to 55%; second pass 55.4% on 459.6 x 170.4 um) | make check-final-eu_regfile, runs/clean_run.rst, b39e249 |
@@ -70,7 +72,7 @@ and the design routed.
 | direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
 | gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
 | single-SRAM issue interval | recorded | 3.2 | bench single_sram, da1bea3 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 24,460 + 24,948 = 220,628 placed standard cells, of them 5,680 hold buffers in the top (176,744 at synthesis), 32 SRAMs, COLLECTORS = 8; clock-trunk trial: 1,768 hold buffers at the tree stage | make vt-final-<level>, runs/clean_run.rst, b39e249; runs/clock_trunk.rst |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 24,460 + 24,948 = 220,628 placed standard cells, of them 5,680 hold buffers in the top (176,744 at synthesis), 32 SRAMs, COLLECTORS = 8; clock-trunk trial 5: 1,791 hold buffers at the tree stage | make vt-final-<level>, runs/clean_run.rst, b39e249; runs/clock_trunk.rst |
 | reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, runs/clean_run.rst, b39e249 |
 | scan shift | every chain shifts | 21 of 21 chains on the routed netlists (27,746 scan flops, 1,723 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/clean_run.rst, b39e249 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
@@ -81,12 +83,11 @@ opening of a working session; the top's static drop misses (8.37%) once
 the partitions' power is counted, and its grid into the partitions needs
 rework; the flat clock misses in the clean run, and the fix in
 cts_balance.tcl (01b1870, 52edf73) has only been tried by hand on the
-fourth pass's placed top, where insertion still misses (661.9 ps at SS)
-and flat hold at FF reads -6.7 ps, since the top's hold is repaired on the
-partition's early views, whose clock lag is about 17 ps above the routed
-view's; the root branches of the bare trunk read up to 267 ps of slew at
-TT when routed, which 52edf73's repeaters are meant to cut, measured so far
-on global-route wires only; the clean run's top puts in 5,680 hold buffers,
+fourth pass's placed top, where insertion still misses (667.8 ps at SS)
+and flat hold reads -22.9 ps at SS and -34.6 ps at FF, since the top's register delay is set
+at the tree stage on placement wires and on the partition's early views,
+whose clock lag is about 17 ps above the routed view's; the clean run's
+top puts in 5,680 hold buffers,
 which takes the placed cell count to 220,628 against about 169,000; the
 flat utilization (48.8%) is just under the check's 49%; setup misses at
 both levels need RTL or budget work (runs/second_pass.rst,
