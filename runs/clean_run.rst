@@ -156,4 +156,10 @@ the Vt report passed at both levels)::
     IDLE POWER idle 11.044 mW workload 95.936 mW ratio 11.5% limit 15%
 
 The top's macros check failed only on its pending row, which is removed
-now that the partition's early and routed abstracts agree.
+now that the partition's early and routed abstracts agree. With the
+pending rows of this commit (eu_regfile:macros gone, eu_regfile:ir added),
+``signoff run signoff/eu_regfile.toml`` was run again on the same build
+folder, after the run (37 minutes, drc most of it)::
+
+    SIGNOFF OPEN eu_regfile (not signed off): 26 passed; open: ir, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+

@@ -20,10 +20,11 @@ The design is not signed off. `make signoff` from a clean checkout at
 b39e249 ran to its end in 5 h 28 min (runs/clean_run.rst):
 bank_pair routed clean in eight rounds of detailed route (3 h 20 min) and
 reads SIGNOFF OPEN on slack alone (setup -172.6 ps at SS); the top routed
-clean in 36 minutes and reads SIGNOFF FAIL, on its static drop (8.37%
+clean in 36 minutes and read SIGNOFF FAIL, on its static drop (8.37%
 against 1.8%, now that its sign-off counts the partitions' own power) and
-on a pending row that nothing failed under any more (now removed), with
-slack, slew and the partition's OPEN verdict open. Its flat clock misses
+on a pending row that nothing failed under any more. With both rows set
+right, sign-off of the same database reads SIGNOFF OPEN, with ir, slack,
+slew and the partition's OPEN verdict open. Its flat clock misses
 (skew 215.7 ps, insertion 894.0 ps at SS): the long-wire repair had put
 weak buffers on the top's clock trunks, and a register delay chain was
 shared with the partitions' trunk. The fix in cts_balance.tcl was tried on
