@@ -5,6 +5,7 @@
     "rtl/eu_sram.sv",
     "rtl/eu_clock_gate.sv",
     "rtl/eu_sync.sv",
+    "rtl/eu_reset_gate.sv",
     "rtl/eu_bank.sv",
     "rtl/eu_slots.sv",
     "rtl/bank_pair.sv",

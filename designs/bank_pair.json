@@ -26,6 +26,7 @@
     "instance": "dut.u_pair0",
     "files": [
       "rtl/eu_sync.sv",
+      "rtl/eu_reset_gate.sv",
       "rtl/eu_intake.sv",
       "rtl/eu_addr_table.sv",
       "rtl/eu_pickers.sv",

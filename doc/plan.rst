@@ -79,7 +79,7 @@ idle block with opnd_ready high.
    * - SRAM captures the address
      - 2
      - 4
-   * - bank output register
+   * - bank output register; a lane's two candidates registered from the read stage
      - 3
      - 5
    * - slot captures from the return bus
@@ -219,15 +219,57 @@ cycle. The top counts the same 256 cycles and sets SWEEP_DONE.
 Return bus and collector slots
 ------------------------------
 
-Each bank's output register holds valid, tag, 32 data bits and the 16-bit
-lane mask. The top carries all sixteen to all eight partitions in one cycle,
-and gives partition p bits 2p and 2p+1 of each mask. For each of its two
-lanes a partition finds the lowest and the highest bank whose output is valid
-and has the lane's mask bit, and takes their tags and data as two candidates.
-The slot for collector c, source s and lane l captures a candidate whose tag
-is (c, s). Each slot has its own clock gate, enabled by that capture. A slot
-select over all sixteen banks per slot, as first planned, does the same work
-with 1.9 times the partition's cells.
+A bank's read stage holds valid, tag and the 16-bit lane mask of the read in
+flight, and its output register holds the data one edge later. The top
+carries all sixteen banks to all eight partitions, the read stage's fields
+one cycle ahead of the data, and gives partition p bits 2p and 2p+1 of each
+mask. For each of its two lanes a partition finds the lowest and the highest
+bank whose read is valid and has the lane's mask bit. These two candidates
+carry different sources whenever there are two (see Banks). The slot for
+collector c, source s and lane l takes a candidate whose tag is (c, s). Each
+slot has its own clock gate, enabled by its capture.
+
+The work is split over the two cycles so that neither holds both the strip
+flight and a long decode:
+
+* In the fields' cycle a lane finds its hits (valid and mask bit, one
+  level), the lowest and the highest one-hot over sixteen banks (three
+  levels) and the two candidates' tags through a 16-to-1 AND-OR (three
+  levels), and registers the two one-hot bank selects, the two 6-bit tags
+  and one valid: 16 + 16 + 2 x 6 + 1 = 45 flops per lane, behind one clock
+  gate that opens on a hit, on the cycle after one and in reset. The valid
+  is reset, so no slot takes a candidate in the first cycle after reset.
+* In the data's cycle the registered tags are compared with each slot's
+  (c, s) (two levels) to give each slot's candidate choice and its capture
+  enable, the OR of the two, which goes to the slot's clock gate. Beside
+  this, each candidate's data passes a 16-to-1 AND-OR under its registered
+  one-hot select (three levels), and each slot a two-way select.
+
+Budget, from the clean run's 61 ps per level and about 500 ps left after the
+flight from u_pair7 to u_pair0: the fields' cycle has seven levels, about
+430 ps; the data's cycle has the flight and four levels, about 245 ps of
+logic after the wire, or 500 - 245 = 255 ps to spare. The compare and the
+enable start at a local flop, so they take clock-to-Q and three levels into
+the gate's enable, with no wire. The ret_* input budget and the flat run
+check both paths.
+
+The bank's output stage keeps its own valid, the 34-bit word with its two
+parity bits, the SRAM and the row, so that the parity check is qualified
+by the output stage's valid and reports the read that carried the bad word,
+once. rd_valid, rd_tag and rd_mask leave the read stage; the top keeps a
+registered copy of rd_valid for its drain check, which waits for the output
+stage.
+
+We moved the decode out of the data's cycle because it sat behind the
+longest wire in the block. With the tags travelling beside the data, a
+return from u_pair7 to u_pair0 left about 500 ps for tag compare, bank
+priority and the slot select, eleven levels, and the slot clocks are
+gated, so the path missed by 172 ps in the clean run. The read stage's
+fields are known a full cycle before the data for every read, forwarded or
+not, so the early decode costs no latency, only 45 flops per lane.
+
+A slot select over all sixteen banks per slot, as first planned, does the
+same work with 1.9 times the partition's cells.
 
 Release
 -------
@@ -296,9 +338,18 @@ Resets
 
 rst_n is registered once and the core logic is reset from that copy; the
 partitions receive the copy on their rst_n port. issue_ready, wb_ready and
-opnd_valid are registered from the pin and the copy together. Every clock
-gate is open while the core reset copy is low, so the reset reaches every flop
-behind a closed gate.
+opnd_valid are registered from the pin and the copy together, so that each
+falls at the edge where the pin is first sampled low. The pin reaches each
+of the three flops through one AND gate at its D input, an instance of
+eu_reset_gate that synthesis keeps, placed at its flop. The flops sit by
+their output pins (issue_ready on the west edge, wb_ready and opnd_valid
+on the south edge), and the rst_n pin at the middle of the north edge, so
+the path is the pin's 470 ps input budget, a buffered wire of at most
+about 340 um and one AND, against the 641 ps left after the 35 ps
+uncertainty. Left to synthesis, the pin was folded into the ready logic, and with
+the strip wires behind it the path missed by 190 ps in the clean run. Every
+clock gate is open while the core reset copy is low, so the reset reaches
+every flop behind a closed gate.
 
 Floorplan
 =========
@@ -306,9 +357,11 @@ Floorplan
 The eight partitions stand in one row along the south edge in lane order,
 u_pair0 at the west, with 5.184 um channels between them. A strip along the
 north edge holds the top's logic and every east-west bus. Port buffers sit in
-a 4.32 um south margin directly under their partitions. Sizes are multiples
-of the 0.432 by 4.32 um grid that keeps partition pins and rows on the top's
-tracks.
+a 4.32 um south margin directly under their partitions. Widths are multiples
+of 0.432 um, which keeps the partitions' pins on the top's vertical
+tracks, and heights are multiples of 0.54 um, two standard-cell rows, so
+that every partition starts on a row of the same orientation (bank_pair
+137.70 um is 255 x 0.54 um; the die's 180.9 um is 335 x 0.54 um).
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +538,9 @@ Units and files
    * - eu_clock_gate
      - wrapper
      - ICGx1_ASAP7_75t_R
+   * - eu_reset_gate
+     - wrapper
+     - AND2x2_ASAP7_75t_R, the core reset pin into a ready flop
    * - eu_sync
      - wrapper
      - two-flop synchronizer
@@ -532,14 +588,18 @@ each bus. All outputs come from registers.
      - out
      - 2
      - one pulse per request dequeued by bank j
-   * - rd_valid, rd_tag, rd_mask, rd_data
+   * - rd_valid, rd_tag, rd_mask
      - out
-     - 2, 12, 32, 64
+     - 2, 12, 32
+     - bank j's read stage, to the return bus one cycle ahead of its data
+   * - rd_data
+     - out
+     - 64
      - bank output registers, to the return bus
    * - ret_valid, ret_tag
      - in
      - 16, 96
-     - return bus, every bank
+     - return bus, every bank's read stage
    * - ret_mask
      - in
      - 32

@@ -154,14 +154,6 @@ module bank_pair
   logic [SLOTS-1:0][31:0]    slot_data [2];
   logic [SLOTS-1:0]          slot_filled [2];
   logic [SLOTS-1:0]          slot_capture [2];
-  logic [BANKS-1:0][SLOTS-1:0] ret_slot;
-
-  // return tags decoded once for both lanes
-  for (genvar b = 0; b < BANKS; b++) begin : g_ret_slot
-    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-      assign ret_slot[b][k] = ret_tag[TAG_W*b +: TAG_W] == {COLL_W'(k / SOURCES), SRC_W'(k % SOURCES)};
-    end
-  end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [BANKS-1:0] lane_mask;
@@ -176,7 +168,6 @@ module bank_pair
       .test_enable      (test_enable),
       .ret_valid        (ret_valid),
       .ret_tag          (ret_tag),
-      .ret_slot         (ret_slot),
       .lane_mask        (lane_mask),
       .ret_data         (ret_data),
       .alloc            (alloc_onehot),

@@ -351,8 +351,16 @@ module eu_bank
     read_forward_word <= forward_word;
   end
 
+  // The read stage goes out as the return bus's valid, tag and mask, one
+  // cycle ahead of the data, so that the partitions can decode their slot
+  // selects before the data arrives.
+  assign rd_valid = read_valid;
+  assign rd_tag = read_tag;
+  assign rd_mask = read_mask;
+
   // output register
   logic              output_clk;
+  logic              output_valid;
   logic [WORD_W-1:0] output_word;
   logic              output_sram;
   logic [ROW_W-1:0]  output_row;
@@ -366,15 +374,13 @@ module eu_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else begin
-      rd_valid <= read_valid;
+      output_valid <= read_valid;
     end
   end
 
   always_ff @(posedge output_clk) begin
-    rd_tag <= read_tag;
-    rd_mask <= read_mask;
     output_word <= read_forward ? read_forward_word : sram_read_word[read_sram_sel];
     output_sram <= read_sram_sel;
     output_row <= read_row;
@@ -385,7 +391,7 @@ module eu_bank
   // parity check
   logic parity_bad;
 
-  assign parity_bad = rd_valid && ((^output_word[15:0] ^ output_word[32])
+  assign parity_bad = output_valid && ((^output_word[15:0] ^ output_word[32])
                                 || (^output_word[31:16] ^ output_word[33]));
 
   always_ff @(posedge clk) begin

@@ -62,8 +62,7 @@ module eu_intake
 
   assign collector_ok = accept ? (free_count > COLL_W'(1)) : (free_count != '0);
 
-  assign ready_next = rst_n
-                    & core_rst_n
+  assign ready_next = core_rst_n
                     & ~sweep_hold
                     & ~wb_urgent
                     & collector_ok
@@ -85,8 +84,16 @@ module eu_intake
   end
 
   // issue_ready falls at the edge where the pin is first sampled low
+  logic ready_d;
+
+  eu_reset_gate u_ready_reset (
+    .rst_n       (rst_n),
+    .ready       (ready_next),
+    .gated_ready (ready_d)
+  );
+
   always_ff @(posedge clk) begin
-    issue_ready <= ready_next;
+    issue_ready <= ready_d;
   end
 
   // issue register

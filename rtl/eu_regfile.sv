@@ -185,8 +185,16 @@ module eu_regfile
 
   assign wb_accept = wb_valid & wb_ready;
 
+  logic wb_ready_d;
+
+  eu_reset_gate u_wb_ready_reset (
+    .rst_n       (rst_n),
+    .ready       (core_rst_n & ~sweep_hold & (&wb_room)),
+    .gated_ready (wb_ready_d)
+  );
+
   always_ff @(posedge clk) begin
-    wb_ready <= rst_n & core_rst_n & ~sweep_hold & (&wb_room);
+    wb_ready <= wb_ready_d;
   end
 
   // sweep, parity and counters
@@ -200,9 +208,20 @@ module eu_regfile
   logic [31:0]                   wb_count;
   logic [31:0]                   opnd_count;
   logic [BANKS-1:0]              rd_valid;
+  logic [BANKS-1:0]              output_valid;
   logic [BANKS-1:0]              perr_valid;
   logic [BANKS-1:0]              perr_sram;
   logic [BANKS-1:0][ROW_W-1:0]   perr_row;
+
+  // The return bus's valid comes from the banks' read stage, a cycle ahead
+  // of their output registers, which the drain check waits for.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      output_valid <= '0;
+    end else begin
+      output_valid <= rd_valid;
+    end
+  end
 
   eu_core_ctrl u_core_ctrl (
     .clk          (clk),
@@ -213,7 +232,7 @@ module eu_regfile
     .wb_sweep     (wb_sweep),
     .pickers_idle (pickers_idle),
     .credits_full (credits_full),
-    .rd_valid     (rd_valid),
+    .rd_valid     (output_valid),
     .wb_empty     (wb_empty),
     .perr_clear   (perr_clear),
     .perr_valid   (perr_valid),

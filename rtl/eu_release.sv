@@ -40,14 +40,19 @@ module eu_release
   end
 
   // opnd_valid falls at the edge where the pin is first sampled low
+  logic valid_next;
+  logic valid_d;
+
+  assign valid_next = core_rst_n & (load | (opnd_valid & ~opnd_ready));
+
+  eu_reset_gate u_valid_reset (
+    .rst_n       (rst_n),
+    .ready       (valid_next),
+    .gated_ready (valid_d)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_rst_n) begin
-      opnd_valid <= 1'b0;
-    end else if (load) begin
-      opnd_valid <= 1'b1;
-    end else if (opnd_ready) begin
-      opnd_valid <= 1'b0;
-    end
+    opnd_valid <= valid_d;
   end
 
 endmodule

@@ -6,8 +6,12 @@
 // We select two candidates per lane instead of one bank per slot. The banks
 // work on one source at a time and never fall more than a cycle behind, so one
 // edge brings this lane at most two sources, each from a single bank, and the
-// lowest and highest hitting banks cover both. The capture enables, which are
-// later than the data, come straight from each bank's decoded tag instead.
+// lowest and highest hitting banks cover both. Valid, tag and mask arrive a
+// cycle ahead of the data. In that cycle, which also carries the flight across
+// the strip, we only find the two candidates and their tags and register them
+// (32 + 2 x 6 + 1 = 45 flops per lane). The tag compare, the slot choice and
+// the capture enables are decoded in the data's cycle from those local flops,
+// beside the data's AND-OR and two-way select.
 
 module eu_slots
   import eu_regfile_pkg::*;
@@ -18,7 +22,6 @@ module eu_slots
 
   input  logic [BANKS-1:0]              ret_valid,
   input  logic [BANKS-1:0][TAG_W-1:0]   ret_tag,
-  input  logic [BANKS-1:0][SLOTS-1:0]   ret_slot,
   input  logic [BANKS-1:0]              lane_mask,
   input  logic [BANKS-1:0][31:0]        ret_data,
 
@@ -48,46 +51,75 @@ module eu_slots
     assign last_select[b] = hit[b] && !(|hit[BANKS-1:b+1]);
   end
 
-  // candidate tag and data
-  logic             any_hit;
+  // candidate tags
   logic [TAG_W-1:0] first_tag;
   logic [TAG_W-1:0] last_tag;
-  logic [31:0]      first_data;
-  logic [31:0]      last_data;
-
-  assign any_hit = |hit;
 
   always_comb begin
     first_tag = '0;
     last_tag = '0;
-    first_data = '0;
-    last_data = '0;
     for (int b = 0; b < BANKS; b++) begin
       first_tag = first_tag | (ret_tag[b] & {TAG_W{first_select[b]}});
       last_tag = last_tag | (ret_tag[b] & {TAG_W{last_select[b]}});
-      first_data = first_data | (ret_data[b] & {32{first_select[b]}});
-      last_data = last_data | (ret_data[b] & {32{last_select[b]}});
     end
   end
 
-  // candidate select per slot, from the decoded bank tags
+  // candidates for the data's cycle
+  // The gate also opens for the cycle after a hit, so that the valid returns
+  // to zero, and during reset, so that the valid is zero when the slots load
+  // in reset. With one hit the two candidates are the same bank and tag.
+  logic             select_clk;
+  logic             candidate_valid_q;
+  logic [BANKS-1:0] first_select_q;
+  logic [BANKS-1:0] last_select_q;
+  logic [TAG_W-1:0] first_tag_q;
+  logic [TAG_W-1:0] last_tag_q;
+
+  eu_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      ((|hit) || candidate_valid_q || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+    end else begin
+      candidate_valid_q <= |hit;
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    first_select_q <= first_select;
+    last_select_q <= last_select;
+    first_tag_q <= first_tag;
+    last_tag_q <= last_tag;
+  end
+
+  // slot choice and capture enables, from the registered tags
   logic [SLOTS-1:0] first_source;
   logic [SLOTS-1:0] last_source;
 
-  always_comb begin
-    first_source = '0;
-    last_source = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      first_source = first_source | (ret_slot[b] & {SLOTS{first_select[b]}});
-      last_source = last_source | (ret_slot[b] & {SLOTS{last_select[b]}});
-    end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_source_decode
+    localparam logic [TAG_W-1:0] SLOT_TAG = {COLL_W'(k / SOURCES), SRC_W'(k % SOURCES)};
+
+    assign first_source[k] = candidate_valid_q && first_tag_q == SLOT_TAG;
+    assign last_source[k] = candidate_valid_q && last_tag_q == SLOT_TAG;
   end
 
-  // capture enables from the decoded bank tags
+  assign slot_capture = first_source | last_source;
+
+  // candidate data
+  logic [31:0] first_data;
+  logic [31:0] last_data;
+
   always_comb begin
-    slot_capture = '0;
+    first_data = '0;
+    last_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      slot_capture = slot_capture | (ret_slot[b] & {SLOTS{hit[b]}});
+      first_data = first_data | (ret_data[b] & {32{first_select_q[b]}});
+      last_data = last_data | (ret_data[b] & {32{last_select_q[b]}});
     end
   end
 
