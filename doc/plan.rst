@@ -103,8 +103,9 @@ The issue register sits at the west end of the strip, beside the issue pins.
 It allocates the next collector in ring order. issue_ready is registered and
 is computed from the state after the current edge:
 
-* the core reset copy and the rst_n pin are both high (the pin term makes
-  the ready fall at the edge where rst_n is first sampled low),
+* the core reset copy, at its present value, and the rst_n pin are both
+  high (the pin term makes the ready fall at the edge where rst_n is first
+  sampled low, and the copy keeps it low for one more edge after a pulse),
 * no clear sweep is commanded or running,
 * a collector is free after counting one accepted at this edge,
 * no pick of an earlier source remains after the next edge,
@@ -247,8 +248,14 @@ flight and a long decode:
 
 Budget, from the clean run's 61 ps per level and about 500 ps left after the
 flight from u_pair7 to u_pair0: the fields' cycle has seven levels, about
-430 ps; the data's cycle has the flight and four levels, about 245 ps of
-logic after the wire, or 500 - 245 = 255 ps to spare. The compare and the
+430 ps, so about 70 ps to spare before any fan-out buffering (each hit bit
+feeds both priority chains, and the gate's enable sets up earlier than a
+flop); the data's cycle has the flight and four levels, about 245 ps of
+logic after the wire, or 500 - 245 = 255 ps to spare. The fields' cycle is
+the tighter one, and the flat run lists it as its own path class. Should it
+miss, the fallback is to register the sixteen banks' tags once per
+partition (96 flops shared by both lanes) and move the tag select into the
+data's cycle. The compare and the
 enable start at a local flop, so they take clock-to-Q and three levels into
 the gate's enable, with no wire. The ret_* input budget and the flat run
 check both paths.
@@ -256,7 +263,11 @@ check both paths.
 The bank's output stage keeps its own valid, the 34-bit word with its two
 parity bits, the SRAM and the row, so that the parity check is qualified
 by the output stage's valid and reports the read that carried the bad word,
-once. rd_valid, rd_tag and rd_mask leave the read stage; the top keeps a
+once. The valid is on the ungated clock and falls in the cycle after the
+last read. A forwarded read takes its 34 bits from the write queue, whose
+entries hold the parity as computed (or inverted by wb_inject) when the
+write was queued, so a forwarded read of an injected word reports it as a
+read from the SRAM would. rd_valid, rd_tag and rd_mask leave the read stage; the top keeps a
 registered copy of rd_valid for its drain check, which waits for the output
 stage.
 
@@ -285,7 +296,11 @@ the result as ``coll_all_done``. The output registers load when
 same expression advances the release pointers. opnd_ready is used
 unregistered, by the top and by each partition's output stage, where it drives
 only the output clock gates. A registered ready would let an operand set go
-out twice.
+out twice. opnd_valid is not a partition port. Each partition keeps its own copy,
+set by the load and cleared by opnd_ready, and reset by the core reset
+copy. It differs from the top's flop only in the cycle after rst_n is first
+sampled low, where the top's has already fallen, and both are low from the
+next edge on.
 
 The output register of a none source is loaded with zero.
 
@@ -338,18 +353,31 @@ Resets
 
 rst_n is registered once and the core logic is reset from that copy; the
 partitions receive the copy on their rst_n port. issue_ready, wb_ready and
-opnd_valid are registered from the pin and the copy together, so that each
-falls at the edge where the pin is first sampled low. The pin reaches each
-of the three flops through one AND gate at its D input, an instance of
-eu_reset_gate that synthesis keeps, placed at its flop. The flops sit by
-their output pins (issue_ready on the west edge, wb_ready and opnd_valid
-on the south edge), and the rst_n pin at the middle of the north edge, so
-the path is the pin's 470 ps input budget, a buffered wire of at most
-about 340 um and one AND, against the 641 ps left after the 35 ps
-uncertainty. Left to synthesis, the pin was folded into the ready logic, and with
-the strip wires behind it the path missed by 190 ps in the clean run. Every
-clock gate is open while the core reset copy is low, so the reset reaches
-every flop behind a closed gate.
+opnd_valid are registered from the pin and the copy's present value
+together, so that each falls at the edge where the pin is first sampled
+low and rises no earlier than one edge after the copy has gone high. A
+one-cycle pulse at edge r therefore holds all three low after r and r+1,
+while the partitions' head flags are cleared at r+1, so no stale operand
+set is loaded. The pin reaches each of the three flops through one AND
+gate at its D input, an instance of eu_reset_gate that synthesis keeps.
+
+The rst_n pin and the shared writeback and operand controls (wb_ready,
+opnd_valid and the rest of that row) sit near the middle of the die, the
+former on the north edge and the latter in the south pin row of the middle
+channel between u_pair3 and u_pair4. The wb_ready and opnd_valid flops are
+placed in the strip above that channel and drive their pins down it, so the
+rst_n wire to them is a short vertical run through the strip. The longest
+rst_n path goes to issue_ready at the west end of the strip, about 250 um.
+rst_n shares the 470 ps input budget of the core inputs, which leaves
+671 ps after the 35 ps uncertainty for a buffered wire and one AND. Left to
+synthesis, the pin was folded into the ready logic, and with the strip
+wires behind it the path missed by 190 ps in the clean run. Every clock
+gate is open while the core reset copy is low, so the reset reaches every
+flop behind a closed gate.
+
+A transfer accepted at the edge where rst_n is first sampled low (ready was
+still high) is discarded at the next edge, and so are the queued writes.
+The SRAM contents survive a reset of the core domain.
 
 Floorplan
 =========

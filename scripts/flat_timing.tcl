@@ -327,6 +327,50 @@ if { $stage eq "placement" } {
   exit 0
 }
 
+# Failing setup endpoints
+#
+# One line per failing endpoint with its worst path's logic levels and the
+# part of its data delay spent on wires, for scripts/endpoint_classes.py.
+# Point arrivals are in ps. A point on a load pin ends a wire arc, any
+# other point a cell arc.
+proc load_pin {pin} {
+  if { [get_property $pin is_port] } {
+    return [expr { [get_property $pin direction] eq "output" }]
+  }
+  expr { [get_property $pin direction] eq "input" }
+}
+
+set failing [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack]
+set file [open $flat_dir/failing_setup_$corner.tsv w]
+puts $file "slack_ps\tlevels\twire_ps\tdata_ps\troute\tstartpoint\tendpoint"
+foreach path_end $failing {
+  set levels 0
+  set wire 0.0
+  set previous ""
+  set first ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if { $previous ne "" } {
+      if { [load_pin $pin] } {
+        set wire [expr { $wire + $arrival - $previous }]
+      } else {
+        incr levels
+      }
+    } else {
+      set first $arrival
+    }
+    set previous $arrival
+  }
+  puts $file [format "%.1f\t%d\t%.1f\t%.1f\t%s\t%s\t%s" [get_property $path_end slack] $levels \
+    $wire [expr { $previous - $first }] [route $path_end] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $file
+puts "Failing setup endpoints: [llength $failing], listed in $flat_dir/failing_setup_$corner.tsv"
+puts ""
+
 puts [format "FLAT TIMING corner %s setup_wns_ps %.1f setup_tns_ns %.3f hold_wns_ps %.1f hold_tns_ns %.3f clocks %s" \
   $corner [slack_ps max] [tns_ns max] [slack_ps min] [tns_ns min] $clocks]
 puts ""

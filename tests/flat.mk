@@ -113,6 +113,9 @@ flat-final: flat-final-extract
 	  status=0; $(call flat_clock_check,$$log,$$corner) || status=$$?; \
 	  test $$status -le 1 || exit 1; \
 	  test $$corner != slow || missed=$$status; \
+	  python3 scripts/endpoint_classes.py $(FLAT_FINAL_DIR)/failing_setup_$$corner.tsv 30 \
+	    > $(FLAT_FINAL_DIR)/endpoint_classes_$$corner.rst || exit 1; \
+	  head -n 1 $(FLAT_FINAL_DIR)/endpoint_classes_$$corner.rst; \
 	  echo "$$corner corner took $$(( $$(date +%s) - start )) s, report in $$log"; \
 	done; \
 	test $$missed -eq 0 || { echo "FAIL flat clock skew or insertion delay missed at the slow corner"; exit 1; }
