@@ -148,3 +148,111 @@ run (``+test=NAME``) or flow run that covers it.
      - On a sweep command both readies fall, accepted reads and queued
        writes finish, then the 256 sweep cycles run and SWEEP_DONE is set.
      - sweep
+
+Return bus and reset readies
+----------------------------
+
+The clean run's two worst setup classes led to two changes: the return bus's
+valid, tag and mask now leave the banks' read stage a cycle ahead of the data,
+and rst_n reaches the three readies through one kept AND gate. Each change was
+read against the requirements and the plan by a reviewer who had no part in
+it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A gather source whose lane 0 address is in bank 15: the tags leave
+       u_pair7 and cross the strip to u_pair0, which then needs the hit,
+       the priority, the tag select, the compare and the enable, about ten
+       levels after the flight, in the cycle before the data.
+     - high
+     - In the early cycle each lane registers only its two one-hot bank
+       selects and the two candidates' tags and a valid (45 flops). The
+       compare, the slot choice and the capture enables are decoded in the
+       data's cycle from those flops.
+     - flat run, return-bus classes of the failing-endpoint table; latency
+   * - R3-2
+     - With valid, tag and mask moved to the read stage, the output stage has
+       no qualifier, SRAM or row for the parity check, so a bad word held in
+       the output register is reported every cycle.
+     - medium
+     - The output stage keeps its own valid (on the ungated clock), the
+       34-bit word, SRAM and row. The check is qualified by that valid.
+     - parity
+   * - R3-3
+     - The flop count per lane was given for 12 collectors.
+     - low
+     - The plan gives 16 + 16 + 2 x 6 + 1 = 45 flops per lane.
+     - not a test case
+   * - R3-4
+     - The partition and die heights are not multiples of 4.32 um, as the
+       plan claimed.
+     - low
+     - The plan states the real grid: widths on 0.432 um, heights on
+       0.54 um (two rows).
+     - check_floorplan (pin sides and channels)
+   * - R4-1
+     - A one-cycle rst_n pulse at edge r with a complete head and opnd_ready
+       low: if the readies used the copy's next state, opnd_valid would rise
+       at r+1 with a set that belongs to no instruction.
+     - high
+     - The readies use the core reset copy's present value, as the RTL does,
+       so all three stay low after r and r+1. The plan now says so.
+     - reset_core
+   * - R4-2
+     - wb_ready and opnd_valid placed by their south pins would pull their
+       input logic across the partition row.
+     - medium
+     - The two flops are placed in the strip above the middle channel and
+       drive their pins down it. The plan gives the pin positions.
+     - flat run, rst_n and ready classes
+   * - R4-3
+     - The reset path's arithmetic (641 ps) was wrong and rst_n's budget
+       unstated.
+     - low
+     - 671 ps after the 35 ps uncertainty; rst_n shares the core inputs'
+       470 ps.
+     - constraints (rst_n in the core inputs)
+   * - R4-4
+     - The fields' cycle keeps about 70 ps before fan-out buffering.
+     - low
+     - Stated in the plan with a fallback (tags registered once per
+       partition) and listed as its own class in the flat run.
+     - flat run
+   * - R4-5
+     - A gated output-stage valid would stay high after the last read and
+       repeat a parity error.
+     - low
+     - The valid is on the ungated clock.
+     - parity
+   * - R4-6
+     - The parity of a forwarded word was not defined.
+     - low
+     - Write-queue entries hold the 34-bit word with its parity, inverted
+       by wb_inject when queued.
+     - not covered: no directed case
+   * - R4-7
+     - opnd_valid is not a partition port, yet the partitions' release
+       uses it.
+     - low
+     - Each partition keeps its own copy; the plan states how it differs
+       from the top's after rst_n falls.
+     - reset_core, backpressure
+   * - R4-8
+     - What a core reset does to transfers in flight was not stated.
+     - low
+     - The plan states that a transfer accepted at the reset edge and the
+       queued writes are discarded and the SRAM contents survive.
+     - reset_core
+   * - R4-9
+     - The routed flat utilization (48.9%) is under the check's 49%.
+     - low
+     - Listed as a miss in the README's targets table.
+     - make check-final-eu_regfile

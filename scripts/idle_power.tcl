@@ -1,4 +1,4 @@
-# Idle power ratio of eu_regfile at the typical corner, flat across both levels
+# Idle power ratio of eu_regfile at one corner, flat across both levels
 
 proc fail {message} {
   puts "FAIL $message"
@@ -40,14 +40,19 @@ foreach file $inputs {
   }
 }
 
-# Typical-corner Liberty as the flow reads it
+# Liberty of the corner as the flow reads it. The limit applies at SS; the
+# TT figure is reported beside it. The SRAM has a typical view only.
+set corner $::env(POWER_CORNER)
+if { $corner ni {SS TT} } {
+  fail "unknown corner $corner"
+}
 suppress_msg 1212
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_${release}.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram7_256x34.lib
 
@@ -425,9 +430,9 @@ if { abs([dict get $results idle_window] - [dict get $results workload_window]) 
   fail "windows differ: idle [dict get $results idle_window] ns, workload [dict get $results workload_window] ns"
 }
 set ratio [expr { 100.0 * [dict get $results idle] / [dict get $results workload] }]
-puts [format "IDLE POWER idle %.3f mW workload %.3f mW ratio %.1f%% limit %s%%" \
-  [dict get $results idle] [dict get $results workload] $ratio $limit]
-if { $ratio > $limit } {
+puts [format "IDLE POWER corner %s idle %.3f mW workload %.3f mW ratio %.1f%% limit %s%%" \
+  $corner [dict get $results idle] [dict get $results workload] $ratio $limit]
+if { $limit ne "none" && $ratio > $limit } {
   fail [format "idle power is %.1f%% of the workload's, limit %s%%" $ratio $limit]
 }
 puts "PASS"

@@ -83,20 +83,24 @@ power-extract:
 
 POWER_EXTRACT := $(if $(filter final,$(POWER_NETLISTS)),power-extract)
 
+# The limit is judged at SS, the specified corner; TT is reported only.
 idle-power: power-vcd $(POWER_EXTRACT)
-	@start=$$(date +%s); \
-	$(POWER_ENV) POWER_VCD_IDLE=$(POWER_DIR)/idle.vcd POWER_VCD_WORKLOAD=$(POWER_DIR)/workload.vcd \
-	  sta -no_init -no_splash -exit scripts/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1 \
-	  || { grep -E "^(FAIL|Error)" $(POWER_DIR)/idle_power.log || tail -n 5 $(POWER_DIR)/idle_power.log; \
-	       grep "^IDLE POWER" $(POWER_DIR)/idle_power.log; exit 1; }; \
-	grep -E "^(idle|workload): " $(POWER_DIR)/idle_power.log; \
-	grep "^IDLE POWER" $(POWER_DIR)/idle_power.log; \
-	echo "power took $$(( $$(date +%s) - start )) s, report in $(POWER_DIR)/idle_power.log"
+	@for corner in SS TT; do \
+	  start=$$(date +%s); log=$(POWER_DIR)/idle_power_$$corner.log; \
+	  limit=$$(test $$corner = SS && echo $(POWER_LIMIT) || echo none); \
+	  $(POWER_ENV) POWER_CORNER=$$corner POWER_LIMIT=$$limit \
+	    POWER_VCD_IDLE=$(POWER_DIR)/idle.vcd POWER_VCD_WORKLOAD=$(POWER_DIR)/workload.vcd \
+	    sta -no_init -no_splash -exit scripts/idle_power.tcl > $$log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $$log || tail -n 5 $$log; grep "^IDLE POWER" $$log; exit 1; }; \
+	  grep -E "^(idle|workload): " $$log; \
+	  grep "^IDLE POWER corner $$corner " $$log || { echo "FAIL no result in $$log"; exit 1; }; \
+	  echo "power at $$corner took $$(( $$(date +%s) - start )) s, report in $$log"; \
+	done
 
 # Two bad inputs, each of which must stop the run: the workload's dump
 # given as the idle one, and a dump whose scopes are not the design's.
 power_case = \
-	if $(POWER_ENV) POWER_DIR=$(POWER_DIR)/$(1) $(2) \
+	if $(POWER_ENV) POWER_CORNER=SS POWER_DIR=$(POWER_DIR)/$(1) $(2) \
 	  sta -no_init -no_splash -exit scripts/idle_power.tcl > $(POWER_DIR)/$(1)/idle_power.log 2>&1; then \
 	  echo "idle power passed $(strip $(3))"; exit 1; fi; \
 	grep -q "^FAIL $(4)" $(POWER_DIR)/$(1)/idle_power.log \
