@@ -331,23 +331,36 @@ $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_route_level,$(level))))
 POWER_SOURCES_CONFIG ?= $(CONFIG_eu_regfile)
 power-sources:
 	@test -f $(PNR_BUILD)/eu_regfile/3_pdn.odb || { echo "FAIL $(PNR_BUILD)/eu_regfile/3_pdn.odb is missing"; exit 1; }
+	@mkdir -p $(PNR_BUILD)/eu_regfile/logs
+	@SOURCES_INPUT=$(PNR_BUILD)/eu_regfile/3_pdn.odb SOURCES_CONFIG=$(POWER_SOURCES_CONFIG) $(OPENROAD) -exit -no_init \
+	  scripts/power_sources.tcl > $(PNR_BUILD)/eu_regfile/logs/power_sources_cover.log 2>&1 \
+	  || { grep '^FAIL' $(PNR_BUILD)/eu_regfile/logs/power_sources_cover.log || tail -n 5 $(PNR_BUILD)/eu_regfile/logs/power_sources_cover.log; exit 1; }
+	@grep -c 'feed points reach every point' $(PNR_BUILD)/eu_regfile/logs/power_sources_cover.log | grep -qx 2 \
+	  || { tail -n 5 $(PNR_BUILD)/eu_regfile/logs/power_sources_cover.log; echo "FAIL the coverage of the feed points was not read"; exit 1; }
 	@SOURCES_INPUT=$(PNR_BUILD)/eu_regfile/3_pdn.odb $(OPENROAD) -exit -no_init scripts/power_sources.tcl > $(PNR_BUILD)/eu_regfile/logs/power_sources.log 2>&1 \
 	  || { tail -n 5 $(PNR_BUILD)/eu_regfile/logs/power_sources.log; exit 1; }
 	@sed -n '/^sources\.VDD/,$$p' $(PNR_BUILD)/eu_regfile/logs/power_sources.log > $(PNR_BUILD)/eu_regfile/power_sources.toml
 	@awk '/^sources\.VDD/ { on = 1 } on { print } on && /^\]$$/ && ++closed == 2 { exit }' $(POWER_SOURCES_CONFIG) \
 	  | diff - $(PNR_BUILD)/eu_regfile/power_sources.toml > /dev/null \
 	  || { echo "FAIL power.sources in $(POWER_SOURCES_CONFIG) differ from the grid: see $(PNR_BUILD)/eu_regfile/power_sources.toml"; exit 1; }
-	@echo "power.sources match the top's M9 straps ($$(grep -o M9 $(PNR_BUILD)/eu_regfile/power_sources.toml | wc -l) points)"
+	@echo "power.sources match the top's M8 and M9 straps and reach the whole die ($$(grep -o M9 $(PNR_BUILD)/eu_regfile/power_sources.toml | wc -l) points)"
 
-# a configuration with one VDD point moved off its strap
+# a configuration with one VDD point moved off its strap's centre line, and
+# the clean run's array, which leaves the east end without a point
 power-sources-fails:
-	@sed '0,/\["M9", \([0-9.]*\), 75.000\]/s//["M9", 1.000, 75.000]/' $(CONFIG_eu_regfile) > $(PNR_BUILD)/eu_regfile/moved_source.toml
+	@mkdir -p $(PNR_BUILD)/eu_regfile/logs
+	@sed '0,/\["M9", \([0-9]*\)\.[0-9]*, /s//["M9", \1.500, /' $(CONFIG_eu_regfile) > $(PNR_BUILD)/eu_regfile/moved_source.toml
 	@! cmp -s $(CONFIG_eu_regfile) $(PNR_BUILD)/eu_regfile/moved_source.toml
 	@if $(MAKE) --no-print-directory power-sources POWER_SOURCES_CONFIG=$(PNR_BUILD)/eu_regfile/moved_source.toml \
 	  > $(PNR_BUILD)/eu_regfile/logs/power_sources_bad.log 2>&1; then echo "power-sources passed a moved point"; exit 1; fi
 	@grep -q '^FAIL power.sources in .*moved_source.toml differ' $(PNR_BUILD)/eu_regfile/logs/power_sources_bad.log \
 	  || { cat $(PNR_BUILD)/eu_regfile/logs/power_sources_bad.log; echo "power-sources failed for another reason"; exit 1; }
 	@echo "power-sources fails on a moved feed point, as it should"
+	@if $(MAKE) --no-print-directory power-sources POWER_SOURCES_CONFIG=tests/cases/power_sources_corner.toml \
+	  > $(PNR_BUILD)/eu_regfile/logs/power_sources_gap.log 2>&1; then echo "power-sources passed an array with no point over u_pair7"; exit 1; fi
+	@grep '^FAIL no VDD feed point within .*/power_sources_corner.toml' $(PNR_BUILD)/eu_regfile/logs/power_sources_gap.log \
+	  || { cat $(PNR_BUILD)/eu_regfile/logs/power_sources_gap.log; echo "power-sources failed for another reason"; exit 1; }
+	@echo "power-sources fails on a region without a feed point, as it should"
 
 # Hand-off views of a level: GDS, abstract LEF, Liberty at each corner,
 # netlist, extracted SPEF and the constraints of both modes. The rules are
