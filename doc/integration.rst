@@ -94,8 +94,11 @@ Power
 
 Standard cells and SRAMs share one supply pair. The top's grid is on M8 and
 M9 and expects one bump per rail every 50 um in both directions, as the SoC's
-bump array provides. The static drop budget is 2.5% of the supply, 1.8% in
-the top and 0.7% inside a partition, with 2.5 mW per SRAM.
+bump array provides. The array is centred on the die, ten by four, with the
+south-west bump site at (22.1, 15.45) um, and each bump's pad must cover a
+crossing of its rail's M8 and M9 straps (2.0 um wide, 6.0 um apart for each
+rail). The static drop budget is 2.5% of the supply, 1.8% in the top and 0.7%
+inside a partition, with 2.5 mW per SRAM.
 
 Software
 ========

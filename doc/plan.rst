@@ -468,8 +468,82 @@ partitions, half the rows' 1.08 um cut, so that the strip's first rail and
 the south margin's last reach the M5 straps; at 1.08 um they had no via and
 the strip's first rail drooped by 116 mV. The 2.5% static IR limit is shared as 0.7%
 inside a partition and 1.8% in the top, with 2.5 mW per SRAM, and the top is
-fed as the SoC's bumps feed it: one source point per rail on the M9 straps
-every 50 um in both directions.
+fed as the SoC's bumps feed it: one source point per rail every 50 um in both
+directions, on the M9 straps.
+
+Top supply grid
+---------------
+
+Sign-off judges static drop at the typical corner (TT, 0.70 V), because the
+power table names no other, so the top's 1.8% is 12.6 mV on each rail. Each
+partition draws bank_pair's own sign-off power, 24.9 mW or 35.6 mA, through
+its M6 pins (straps 4.32 um apart), and the top's own cells add about 13 mW,
+most of it in the strip. The partition figure is an estimate, since the SRAM
+model has only a typical view. Over a partition the load is 4.6 uA per um2,
+so the bump above it feeds 11.5 mA into its 50 x 50 um cell, and the path
+from that bump to the farthest partition pin in the cell may have at most
+1.1 ohm.
+
+The bump array is centred on the die, ten columns by four rows, so that
+every point of the die lies within half a pitch of a bump site. A site
+starting half a pitch in from the south-west corner, as first planned, left
+the east 74 um over u_pair7 without a bump. Each feed point is then moved to
+the nearest crossing of its rail's M8 and M9 straps, at most half a strap
+pitch, which keeps it inside the bump's pad. make power-sources checks both
+rules against the grid.
+
+Resistances are sign-off's: 0.40 ohm per square on M7 to M9 and 0.38 on M6,
+8.2 ohm per V6 or V7 cut and 6.3 per V8 cut. The current leaves the bump
+through the M8/M9 mesh, down the M7 straps between two M8 straps, through
+V6 into the partition's M6 pins and along a pin to the next M7 strap. For a
+square mesh of link resistance R (one strap between two crossings) fed at a
+node, the drop to the edge of a cell of radius r is about
+I R / (2 pi) x (ln(r / p) + 1.1), with p the strap pitch and r = 28.2 um for a
+disc of the cell's area. A point midway between crossings adds about I R / 4,
+which is 9.3 mV on the first grid, so every point sits on a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - first grid
+     - this grid
+   * - M8/M9 mesh, R per link
+     - 1.6 um every 12.96 um, 3.25 ohm
+     - 2.0 um every 6.0 um, 1.20 ohm
+   * - mesh spread, 11.5 mA, from a point on a crossing
+     - 11.3 mV
+     - 5.9 mV
+   * - V8 under the point (14 x 14 and 17 x 17 cuts)
+     - 0.4 mV
+     - 0.3 mV
+   * - M7 between M8 straps (0.544 um)
+     - 0.9 mV, every 12.96 um
+     - 0.1 mV, every 6.48 um
+   * - V6 onto the pins (4 x 7 cuts), V7
+     - 0.1 mV
+     - 0.05 mV
+   * - M6 pin between M7 straps (0.288 um)
+     - 0.6 mV
+     - 0.14 mV
+   * - total, against 12.6 mV
+     - 13.3 mV (1.9%)
+     - 6.5 mV (0.93%)
+
+The mesh sets the drop, and the mesh link is what we size. With about 1 mV
+for the rest and a third of the budget kept for the partition's power
+estimate, the spread may take 7.4 mV, so R may be at most 1.5 ohm at a 6 um
+pitch, which is a strap of 1.6 um. M8 and M9 carry no signals, so they take
+the deck's widest strap, 2.0 um, at the 1.0 um spacing that wide metal needs,
+a third of each layer for each rail. M7 straps are held at the width table's
+0.544 um and come every 6.48 um, so that the M6 pins run half as far between
+them. They take 22% of the M7 tracks, up from 11%, and the top's signals used
+4.1% of M7 at global route of main's sign-off run at f1e4905. V8 keeps its
+0.114 um cut pitch and V6 its 0.078 um, as the deck needs. On main's routed
+top at f1e4905, sign-off read 1.97% on VDD with the centred points on the
+first grid, close to the table's 1.9%. With this grid rebuilt on it, it read
+1.20% on VDD and 1.13% on VSS, the worst in the strip's first row and every
+partition between 0.59 and 0.96% (runs/ir_top.rst).
 
 Model checking
 ==============
