@@ -148,11 +148,42 @@ and of main's grid and points::
             fail drop/VDD: 8.306 % (at most 1.8), 58.1 mV at u_pair7 (461.808, 73.212)
             fail drop/VSS: 6.373 % (at most 1.8), 44.6 mV at u_pair7 (461.808, 72.828)
 
+Rules of the kit's deck
+=======================
+
+Sign-off's drc was not run. As a cheaper look, the supply nets' M6 to M9
+shapes and V6 to V8 cuts (DEF of the trial database without signal wires,
+read by KLayout with the partition's LEF pins) were cut into two windows,
+x 180 to 310 um by y 100 um to the top edge, and the east 74 um, and the
+platform's asap7.lydrc was run on them at 2 threads (30 s each). The same
+was done with main's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - main's grid
+     - new grid
+   * - M8.S.8, M9.S.8 (1.0 um beside wide metal)
+     - 20, 15
+     - 0, 0
+   * - V6.M7.AUX.2, V7.M8.AUX.2
+     - on every cut
+     - on every cut
+   * - V8.W.1
+     - 392, all on the window's cut edge
+     - 446, all on the window's cut edge
+
+The AUX.2 markers stand on every V6 and V7 cut of either grid, and the
+clean run's sign-off drc passed with main's grid, so we take them as the
+deck's own. The old straps' 0.4 um spacing broke M8.S.8 and M9.S.8, which
+the new 1.0 um spacing clears.
+
 Not checked
 ===========
 
 The new grid was built on a database routed around the old one, so its
-M7 straps cross some signal wires there. Routing, the grid check, drc and
-lvs with the new grid wait for a full run. Only pdngen's own
+M7 straps cross some signal wires there. Routing, the grid check, sign-off's
+drc and lvs with the new grid wait for a full run. Only pdngen's own
 check_power_grid ran (every shape of both nets connected). The partitions'
 power is the clean run's, not the present partition's.
