@@ -99,7 +99,7 @@ endef
 # corner is written in a session of its own.
 define pnr_views
 $(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3) $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(2)_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
 	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)))
@@ -125,25 +125,25 @@ $(PNR_BUILD)/$(1)/3_pdn.odb: $(PNR_BUILD)/$(1)/stamps/3_pdn.md5
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),4_gpl,$(PNR_BUILD)/$(1)/3_pdn.odb $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/scan_common.tcl $(PNR_SCRIPTS)/libs.tcl \
+  $(PNR_SCRIPTS)/global_place.tcl $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_SCRIPTS)/scan_common.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
   $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/4_gpl.odb: $(PNR_BUILD)/$(1)/stamps/4_gpl.md5
 	$$(call pnr_run,$(1),4_gpl,$(PNR_SCRIPTS)/global_place.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/3_pdn.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),5_dpl,$(PNR_BUILD)/$(1)/4_gpl.odb $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/port_buffers.tcl $(PNR_SCRIPTS)/libs.tcl \
+$(call pnr_stamp,$(1),5_dpl,$(PNR_BUILD)/$(1)/4_gpl.odb $(PNR_SCRIPTS)/detail_place.tcl $(PNR_SCRIPTS)/port_buffers.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
   $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/5_dpl.odb: $(PNR_BUILD)/$(1)/stamps/5_dpl.md5
 	$$(call pnr_run,$(1),5_dpl,$(PNR_SCRIPTS)/detail_place.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/4_gpl.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),report,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/report.tcl $(PNR_SCRIPTS)/libs.tcl \
+$(call pnr_stamp,$(1),report,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/report.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
   $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/reports/5_dpl.rpt: $(PNR_BUILD)/$(1)/stamps/report.md5
 	$$(call pnr_run,$(1),report,$(PNR_SCRIPTS)/report.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),groute,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/global_route_check.tcl $(PNR_SCRIPTS)/libs.tcl \
+$(call pnr_stamp,$(1),groute,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_SCRIPTS)/global_route_check.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
   $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
 	$$(call pnr_run,$(1),groute,$(PNR_SCRIPTS)/global_route_check.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp)
@@ -154,7 +154,7 @@ $(PNR_BUILD)/$(1)/reports/groute.rpt: $(PNR_BUILD)/$(1)/stamps/groute.md5
 # each corner in a session of its own and ends with the Vt report.
 $(call pnr_stamp,$(1),6_cts,$(PNR_BUILD)/$(1)/5_dpl.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/cts.tcl $(PNR_CTS_TRUNK_$(1)) \
   $(PNR_SCRIPTS)/scan_reorder.tcl $(PNR_SCRIPTS)/scan_common.tcl \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_CTS_CELLS) \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_CTS_CELLS) \
   $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/stamps/6_cts.md5
 	$$(call pnr_run,$(1),6_cts,$(PNR_SCRIPTS)/cts.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/5_dpl.odb PNR_OUTPUT=$$@.tmp \
@@ -163,7 +163,7 @@ $(PNR_BUILD)/$(1)/6_cts.odb: $(PNR_BUILD)/$(1)/stamps/6_cts.md5
 	  PNR_INPUT=$$@.tmp PNR_OUTPUT=$$@.tmp PNR_CORNERS="slow fast"))
 	@mv $$@.tmp $$@
 
-$(PNR_BUILD)/$(1)/reports/6_cts.rpt: $(PNR_BUILD)/$(1)/6_cts.odb $(PNR_SCRIPTS)/cts_report.tcl
+$(PNR_BUILD)/$(1)/reports/6_cts.rpt: $(PNR_BUILD)/$(1)/6_cts.odb $(PNR_SCRIPTS)/cts_report.tcl $(PNR_SCRIPTS)/rc.tcl
 	$$(call pnr_run,$(1),6_cts_slow,$(PNR_SCRIPTS)/cts_report.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$$< PNR_CORNER=slow \
 	  PNR_REPORT=$(PNR_BUILD)/$(1)/reports/6_cts_slow.rpt)
 	$$(call pnr_run,$(1),6_cts_fast,$(PNR_SCRIPTS)/cts_report.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$$< PNR_CORNER=fast \
@@ -262,13 +262,13 @@ PNR_ECO_eu_regfile ?= 0
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
   $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl) \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
 	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
 	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast") $(PNR_GRT_ENV_$(1)))
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl \
+$(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
   $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
@@ -280,7 +280,7 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 # its guide (eco.tcl says why).
 $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
   $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl) \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
   $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
 	$$(call pnr_run,$(1),7_3_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp \
@@ -289,7 +289,7 @@ $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/$$(if $$(filter 1,$$(PNR_ECO_$(1))),7_3_eco,7_2_route).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/8_final.odb: $(PNR_BUILD)/$(1)/stamps/8_final.md5
 	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$$(if $$(filter 1,$$(PNR_ECO_$(1))),7_3_eco,7_2_route).odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@

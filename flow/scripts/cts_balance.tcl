@@ -9,7 +9,7 @@ set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
 source $scripts_dir/dont_use.tcl
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -5,7 +5,7 @@ source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
 source $scripts_dir/dont_use.tcl
 read_sdc $::env(PNR_SDC)
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 
 source $scripts_dir/port_buffers.tcl
 

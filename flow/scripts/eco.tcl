@@ -12,7 +12,7 @@ set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
 source $scripts_dir/dont_use.tcl
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 set block [ord::get_db_block]
 

@@ -3,7 +3,7 @@
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 
 # Extraction drops the router's patches from the database, so every view is
 # written ahead of it.

@@ -4,7 +4,7 @@ set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
 read_sdc $::env(PNR_SDC)
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 
 # Ten congestion iterations bound the run on a congested design, and the

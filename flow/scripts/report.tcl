@@ -4,7 +4,7 @@ set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
 read_sdc $::env(PNR_SDC)
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

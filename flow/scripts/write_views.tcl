@@ -26,7 +26,7 @@ close $file
 # From extraction the SPEF is written and read back, since extract_parasitics
 # does not annotate the timer by itself (every wire then counts as zero), and
 # the SDC is read after it. Placement estimates need the clocks first.
-source $platform_dir/setRC.tcl
+source $scripts_dir/rc.tcl
 if { $::env(PNR_VIEWS_TREE) } {
   set ::clock_tree_built 1
 }
