@@ -7,7 +7,8 @@ func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
-register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst.
+register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
+rc_calibration.rst.
 
 .. list-table::
    :header-rows: 1
