@@ -71,12 +71,11 @@ not a sweep.
    own wire delays (0.842 and 0.875).
 
 M1 carries no global-route wire, and bank_pair has no M7, so those layers
-hold the length-weighted mean of the others. The two levels are fitted
-together into ``flow/scripts/rc.tcl``, which says how it was generated::
+hold the length-weighted mean of the others. Both levels were fitted; ``flow/scripts/rc.tcl`` takes the top's fit and
+the platform's values for bank_pair, and says how it was generated::
 
-    python3 scripts/rc_calibrate.py fit --tcl flow/scripts/rc.tcl \
-      --level bank_pair UNITS SPEF CLOCK_NETS PATH_NETS --wires bank_pair GRT PLACE SIGNOFF \
-      --level eu_regfile ...
+    python3 scripts/rc_calibrate.py fit --tcl flow/scripts/rc.tcl --platform bank_pair \
+      --level eu_regfile UNITS SPEF CLOCK_NETS PATH_NETS --wires eu_regfile GRT PLACE SIGNOFF
 
 .. list-table:: Fitted values in rc.tcl (C in fF/um, R in ohm/um)
    :header-rows: 1
@@ -383,8 +382,9 @@ What was not run
   run was available to check it on.
 * bank_pair gains nothing at global route (8.4 ps mean magnitude against
   4.5 ps), and its placement estimate turns pessimistic by 9 to 19 ps on
-  average. It uses the fitted values anyway, so that both levels follow one
-  rule.
+  average, so rc.tcl keeps the platform's values for bank_pair
+  (``rc_calibrate.py fit --platform bank_pair``). Its fitted values are
+  kept in this record only.
 * The top's comparison reads the partition's early views on both sides. Its
   wires do not depend on them.
 * Hold was only compared, not fitted.

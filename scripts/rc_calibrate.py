@@ -200,6 +200,11 @@ def fit(args):
              "# mean of the others.",
              "",
              "switch $::env(LEVEL) {"]
+    for level in args.platform or []:
+        lines += [f"  {level} {{",
+                  "    # the platform's values predict this level within 20 ps at global route",
+                  "    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl",
+                  "  }"]
     for level, units, spef, clock_nets, path_nets in args.level:
         unit_r, unit_c, wires = fit_level(args, level, units, spef, clock_nets, path_nets)
         lines.append(f"  {level} {{")
@@ -295,6 +300,8 @@ def main():
     command.add_argument("--wires", nargs=4, action="append", metavar=("LEVEL", "GRT", "PLACE", "SIGNOFF"),
                          help="wire delays of the global-route and placement estimates made with the"
                          " fitted totals, and of sign-off")
+    command.add_argument("--platform", action="append", metavar="LEVEL",
+                         help="a level that keeps the platform's values")
     command.add_argument("--run", required=True, help="the run that made the SPEF, for the header")
     command.add_argument("--tcl", help="rc.tcl to write")
     command = commands.add_parser("compare")

@@ -5,22 +5,8 @@
 
 switch $::env(LEVEL) {
   bank_pair {
-    set_layer_rc -layer M1 -resistance 3.4537e-02 -capacitance 1.7816e-01
-    set_layer_rc -layer M2 -resistance 5.0179e-02 -capacitance 1.5305e-01
-    set_layer_rc -layer M3 -resistance 4.1555e-02 -capacitance 1.7115e-01
-    set_layer_rc -layer M4 -resistance 2.3582e-02 -capacitance 1.9325e-01
-    set_layer_rc -layer M5 -resistance 1.9642e-02 -capacitance 1.9568e-01
-    set_layer_rc -layer M6 -resistance 1.2431e-02 -capacitance 2.1710e-01
-    set_layer_rc -layer M7 -resistance 3.4537e-02 -capacitance 1.7816e-01
-    set_layer_rc -via V1 -resistance 1.1392e-02
-    set_layer_rc -via V2 -resistance 1.1392e-02
-    set_layer_rc -via V3 -resistance 1.1392e-02
-    set_layer_rc -via V4 -resistance 1.1392e-02
-    set_layer_rc -via V5 -resistance 1.1392e-02
-    set_layer_rc -via V6 -resistance 1.1392e-02
-    set_layer_rc -via V7 -resistance 1.1392e-02
-    set_wire_rc -signal -resistance 4.8411e-02 -capacitance 1.9948e-01
-    set_wire_rc -clock -resistance 4.3173e-02 -capacitance 1.9091e-01
+    # the platform's values predict this level within 20 ps at global route
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   }
   eu_regfile {
     set_layer_rc -layer M1 -resistance 2.5587e-02 -capacitance 1.9231e-01
