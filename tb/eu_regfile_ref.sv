@@ -36,6 +36,12 @@ package eu_regfile_ref_pkg;
   localparam int DIRECT_LIMIT = 8;
   localparam int GATHER_BASE_LIMIT = 11;
 
+  // Edges from acceptance to the load of an operand set when no bank is
+  // behind, for three direct or three gather sources. A gather adds one edge
+  // for each further register in the busiest bank of each source.
+  localparam int DIRECT_UNLOADED = 7;
+  localparam int GATHER_UNLOADED = 9;
+
   // sweep length in cycles
   localparam int SWEEP_ROWS = 256;
 
@@ -61,6 +67,7 @@ package eu_regfile_ref_pkg;
     bit [2:0][15:0] loose;
     bit [2:0][15:0] any;
     int bound;
+    int ready_edge;
     int errors;
   } expected_t;
 
@@ -173,6 +180,28 @@ package eu_regfile_ref_pkg;
       return bound;
     endfunction
 
+    // edges to the load in an unloaded pipeline, or -1 where the table gives none
+    function int unloaded_latency(instruction_t instruction);
+      int direct = 0;
+      int gather = 0;
+      int extra = 0;
+      for (int source = 0; source < 3; source++) begin
+        if (is_gather(instruction.kind[source])) begin
+          gather++;
+          extra += busiest_bank_registers(instruction, source) - 1;
+        end else if (instruction.kind[source] == KIND_DIRECT) begin
+          direct++;
+        end
+      end
+      if (direct == 3) begin
+        return DIRECT_UNLOADED;
+      end
+      if (gather == 3) begin
+        return GATHER_UNLOADED + extra;
+      end
+      return -1;
+    endfunction
+
     function new();
       for (int thread = 0; thread < 8; thread++) begin
         for (int address = 0; address < 1024; address++) begin
@@ -272,6 +301,7 @@ package eu_regfile_ref_pkg;
       entry.instruction = instruction;
       entry.accept_edge = accept_edge;
       entry.bound = latency_bound(instruction);
+      entry.ready_edge = unloaded_latency(instruction) < 0 ? -1 : accept_edge + unloaded_latency(instruction);
       for (int source = 0; source < 3; source++) begin
         for (int lane = 0; lane < 16; lane++) begin
           dword_state_t dword_state = read_state(instruction, source, lane);

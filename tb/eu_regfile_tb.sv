@@ -259,6 +259,12 @@ module eu_regfile_tb;
   int gather_measured = 0;
   int latency_of [int];
 
+  // release edges, predicted where no writeback can have put a bank behind
+  localparam int RELEASE_QUIET = 128;
+  int last_wb_edge = -(1 << 20);
+  int previous_taken_edge = -(1 << 20);
+  int releases_checked = 0;
+
   // core reset tracking
   bit reset_acted = 0;
   bit core_reset_low = 0;
@@ -456,6 +462,20 @@ module eu_regfile_tb;
     end
   endtask
 
+  // The set loads at its ready edge, or at the edge that takes the set before it.
+  task automatic check_release(input expected_t head);
+    int predicted;
+    if (head.ready_edge < 0 || last_wb_edge >= head.accept_edge - RELEASE_QUIET) begin
+      return;
+    end
+    predicted = head.ready_edge > previous_taken_edge ? head.ready_edge : previous_taken_edge;
+    releases_checked++;
+    if (edge_count - 1 != predicted) begin
+      fail($sformatf("operand set of the instruction accepted at edge %0d loaded at edge %0d, expected at edge %0d",
+                     head.accept_edge, edge_count - 1, predicted));
+    end
+  endtask
+
   task automatic monitor_operands();
     if (opnd_valid) begin
       if (!set_visible) begin
@@ -465,6 +485,7 @@ module eu_regfile_tb;
         end
         head = expected_queue[0];
         check_set(head);
+        check_release(head);
         note_latency(head, edge_count);
         held_data = {opnd_data2, opnd_data1, opnd_data0};
         set_visible = 1;
@@ -476,6 +497,7 @@ module eu_regfile_tb;
       end
       if (opnd_ready) begin
         void'(expected_queue.pop_front());
+        previous_taken_edge = edge_count;
         model.opnd_count++;
         sets_delivered++;
         set_visible = 0;
@@ -498,6 +520,7 @@ module eu_regfile_tb;
   task automatic flush_for_reset();
     expected_queue.delete();
     set_visible = 0;
+    previous_taken_edge = -(1 << 20);
     model.uncertain_since(edge_count - UNCERTAIN_WINDOW + 1);
     model.core_reset();
     perr_judged = 0;
@@ -588,6 +611,7 @@ module eu_regfile_tb;
           wb_credit--;
         end
         model.accept_writeback(offered_writeback, edge_count);
+        last_wb_edge = edge_count;
         if (first_wb_after_reset == 0) begin
           first_wb_after_reset = edge_count;
         end
@@ -1061,6 +1085,43 @@ module eu_regfile_tb;
       issue_queue.push_back(stimulus.gather_instruction(3'($urandom), stimulus.lanes_with_extra(15), 10'd0));
       issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom)));
       wait_idle(200);
+    end
+
+    // Eight complete sets behind a set held at the port leave one per edge.
+    // Each round takes nine collectors, so two rounds give every collector a
+    // turn as the complete successor of a leaving head. The port is random
+    // after that. Every release edge here is predicted.
+    begin
+      int checked = releases_checked;
+      for (int round = 0; round < 2; round++) begin
+        opnd_ready_rate = 0;
+        issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom)));
+        wait (opnd_valid);
+        for (int index = 0; index < 8; index++) begin
+          issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom)));
+        end
+        wait (issue_queue.size() == 0 && !issue_offered);
+        clk_cycles(20);
+        opnd_ready_rate = 100;
+        wait_idle(200);
+      end
+      opnd_ready_rate = 50;
+      for (int index = 0; index < 40; index++) begin
+        instruction_t instruction = stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom));
+        if (index % 4 == 3) begin
+          instruction = stimulus.gather_instruction(3'($urandom), stimulus.lanes_with_extra($urandom_range(3)), 10'($urandom));
+          instruction.kind[1] = KIND_GATHER;
+          instruction.index[1] = 10'($urandom);
+          instruction.kind[2] = KIND_GATHER;
+          instruction.index[2] = 10'($urandom);
+        end
+        issue_queue.push_back(instruction);
+      end
+      wait_idle(2000);
+      opnd_ready_rate = 100;
+      if (releases_checked - checked != 58) begin
+        fail($sformatf("bench: %0d of 58 release edges predicted", releases_checked - checked));
+      end
     end
 
     // even writebacks back to back under even reads, then a three-source even read
@@ -1880,6 +1941,7 @@ module eu_regfile_tb;
     $display("longest wb_ready gap outside resets and sweeps: %0d edges", longest_wb_ready_gap);
     $display("FIGURE cycles %0d", edge_count);
     $display("%0d instructions, %0d writebacks, %0d operand sets", issue_accepted, wb_accepted, sets_delivered);
+    $display("%0d release edges checked exactly", releases_checked);
     if (!failed) begin
       $display("BENCH PASS");
     end
