@@ -286,8 +286,6 @@ module eu_regfile_tb;
   int longest_wb_ready_gap = 0;
 
   // parity flag tracking
-  bit perr_judged = 0;
-  int perr_judge_from = 0;
   bit perr_expected = 0;
   int perr_earliest_edge = 0;
   int perr_due_edge = 0;
@@ -523,20 +521,18 @@ module eu_regfile_tb;
     previous_taken_edge = -(1 << 20);
     model.uncertain_since(edge_count - UNCERTAIN_WINDOW + 1);
     model.core_reset();
-    perr_judged = 0;
     perr_expected = 0;
     perr_due_edge = 0;
     perr_seen_high = 0;
     low_run = 0;
   endtask
 
+  // Judged at every edge once reset has acted. The flag may still show its
+  // old value at the first edge after rst_n is sampled low, because the core
+  // is reset from a registered copy of the pin.
   task automatic monitor_parity();
-    if (!perr_judged) begin
-      if (reset_acted && rst_n && edge_count >= perr_judge_from) begin
-        perr_judged = 1;
-      end else begin
-        return;
-      end
+    if (!reset_acted || edge_count == reset_low_edge + 1) begin
+      return;
     end
     if (parity_error) begin
       if (!perr_expected || edge_count < perr_earliest_edge) begin
@@ -577,6 +573,9 @@ module eu_regfile_tb;
         end
         if (wb_ready) begin
           fail("wb_ready high during a core reset or at the first edge after it");
+        end
+        if (opnd_valid) begin
+          fail("opnd_valid high during a core reset or at the first edge after it");
         end
       end
       if (scan_out != 0) begin
@@ -649,11 +648,7 @@ module eu_regfile_tb;
 
     if (!rst_n && edge_count == reset_low_edge) begin
       flush_for_reset();
-      perr_judge_from = 1 << 30;
       reset_acted = 1;
-    end
-    if (rst_n && edge_count == reset_high_edge) begin
-      perr_judge_from = edge_count + 1;
     end
 
     // snapshot history
