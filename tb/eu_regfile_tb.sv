@@ -1438,6 +1438,55 @@ module eu_regfile_tb;
     read_register(3'd5, 6'd40);
     read_register(3'd7, 6'd63);
     check_parity_registers();
+
+    // one bad word per bank, read once and left in the output stage: one report
+    for (int bank = 0; bank < 16; bank += 3) begin
+      bit [2:0] thread = 3'($urandom);
+      bit [5:0] register = {5'($urandom), 1'(bank)};
+      perr_clear();
+      set_inject(16'd1 << bank);
+      write_register(thread, register);
+      set_inject(16'h0000);
+      read_register(thread, register);
+      clk_cycles(60);
+      check_parity_registers();
+      check_equal("PERR_COUNT after one bad read", model.perr_count, 1);
+      check_equal("PERR_LOG of one bad read", model.perr_log, {19'd0, thread, register, 4'(bank)});
+      write_register(thread, register);
+    end
+
+    // one-cycle core resets around a bad read: nothing is reported after them
+    set_inject(16'h0020);
+    write_register(3'd1, 6'd12);
+    set_inject(16'h0000);
+    for (int offset = 0; offset < 10; offset++) begin
+      int started = issue_accepted;
+      issue_queue.push_back(stimulus.direct_instruction(3'd1, 1, 6'd12, 6'd0, 6'd0));
+      wait (issue_accepted > started);
+      clk_cycles(offset);
+      core_reset(1);
+      clk_cycles(40);
+      check_parity_registers();
+    end
+    write_register(3'd1, 6'd12);
+
+    // bad words in the output stages, then the sweep: no report
+    perr_clear();
+    set_inject(16'h0101);
+    write_register(3'd4, 6'd21);
+    write_register(3'd4, 6'd22);
+    set_inject(16'h0000);
+    read_register(3'd4, 6'd21);
+    check_parity_registers();
+    check_equal("PERR_COUNT after two bad banks", model.perr_count, 2);
+    perr_clear();
+    sweep();
+    clk_cycles(50);
+    check_parity_registers();
+    read_register(3'd4, 6'd21);
+    read_register(3'd4, 6'd22);
+    check_parity_registers();
+    check_equal("PERR_COUNT after the sweep", model.perr_count, 0);
   endtask
 
   task automatic test_ahb();
@@ -1668,6 +1717,24 @@ module eu_regfile_tb;
     wait_idle(500);
     read_threads(8'h01);
     wait_idle(1000);
+    check_parity_registers();
+    check_counters_quiet();
+
+    // one-cycle resets in the middle of traffic
+    opnd_ready_rate = 80;
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      for (int index = 0; index < 80; index++) begin
+        issue_queue.push_back(stimulus.random_instruction(20));
+        wb_queue.push_back(stimulus.random_writeback(index % 2 == 0));
+      end
+      clk_cycles(20 + $urandom_range(40));
+      core_reset(1);
+      check_first_transfers();
+      wait_idle(8000);
+    end
+    opnd_ready_rate = 100;
+    read_threads(8'hff);
+    wait_idle(3000);
     check_parity_registers();
     check_counters_quiet();
   endtask
