@@ -1890,6 +1890,54 @@ module eu_regfile_tb;
     bound = model.latency_bound(instruction);
   endtask
 
+  // The same for lanes 0 to 3, which are picked too early in a bank's round
+  // for a write to age there. An even direct stream keeps SRAM 0 of every
+  // bank busy while six writes to the late bank wait. The first is forced
+  // during the stream and the second, aged behind it, when the bank catches
+  // up before the first gather source. That source's lane then meets the
+  // second gather source's lane from the on-time bank. The write timing was
+  // found by simulation and holds for every pair of banks.
+  task automatic late_bank_low(input int lane, input int late, input int ontime, output int stream_latency);
+    bit [15:0][9:0] target;
+    int bank_of [16];
+    int started = issue_accepted;
+    instruction_t instruction;
+
+    // conflict-free gathers, lane to the late bank and then the on-time one
+    for (int index = 0; index < 16; index++) begin
+      bank_of[index] = index;
+    end
+    bank_of[lane] = late;
+    bank_of[late] = lane;
+    for (int index = 0; index < 16; index++) begin
+      target[index] = {5'($urandom), 1'b0, 4'(bank_of[index])};
+    end
+    instruction = stimulus.gather_instruction(3'($urandom), target, 10'd0);
+    instruction.kind[0] = KIND_DIRECT;
+    instruction.index[0] = {4'($urandom), 5'($urandom), 1'b0};
+    instruction.kind[1] = KIND_GATHER;
+    instruction.index[1] = 10'd0;
+    instruction.kind[2] = KIND_GATHER;
+    instruction.index[2] = 10'(ontime - late) & 10'd15 | 10'd32;
+
+    for (int index = 0; index < 6; index++) begin
+      issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}));
+    end
+    issue_queue.push_back(instruction);
+    wait (issue_accepted > started);
+    clk_cycles(3);
+    for (int index = 0; index < 6; index++) begin
+      wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), 1'b0}, 16'd1 << late));
+    end
+    wait_idle(2000);
+    stream_latency = 0;
+    for (int index = started; index < started + 6; index++) begin
+      if (latency_of.exists(accept_edges[index]) && latency_of[accept_edges[index]] > stream_latency) begin
+        stream_latency = latency_of[accept_edges[index]];
+      end
+    end
+  endtask
+
   // Clocks run with no instruction, writeback or AHB transfer for
   // IDLE_EDGES edges after the sweep, then one read shows the block still
   // answers.
@@ -1941,6 +1989,33 @@ module eu_regfile_tb;
     $display("%0d of 180 gathers had a bank one cycle behind", late_count);
     if (late_count < 90) begin
       fail("bench: the forced writes no longer put the bank behind during the gathers");
+    end
+
+    // lanes 0 to 3, every bank once below and once above the other
+    late_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        for (int side = 0; side < 2; side++) begin
+          int other;
+          int latency;
+          if (side == 0 && bank == 15 || side == 1 && bank == 0) begin
+            continue;
+          end
+          other = side == 0 ? $urandom_range(15, bank + 1) : $urandom_range(bank - 1, 0);
+          if ((bank + side) % 2 == 0) begin
+            late_bank_low(lane, bank, other, latency);
+          end else begin
+            late_bank_low(lane, other, bank, latency);
+          end
+          if (latency == DIRECT_UNLOADED + 1) begin
+            late_count++;
+          end
+        end
+      end
+    end
+    $display("%0d of 120 direct streams had a bank one cycle behind", late_count);
+    if (late_count < 108) begin
+      fail("bench: the forced writes no longer put the bank behind during the direct streams");
     end
 
     for (int phase = 0; phase < 3; phase++) begin
