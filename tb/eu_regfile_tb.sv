@@ -1439,7 +1439,7 @@ module eu_regfile_tb;
     read_register(3'd7, 6'd63);
     check_parity_registers();
 
-    // one bad word per bank, read once and left in the output stage: one report
+    // one bad word per bank, read once and left in the output stage
     for (int bank = 0; bank < 16; bank += 3) begin
       bit [2:0] thread = 3'($urandom);
       bit [5:0] register = {5'($urandom), 1'(bank)};
@@ -1455,7 +1455,7 @@ module eu_regfile_tb;
       write_register(thread, register);
     end
 
-    // one-cycle core resets around a bad read: nothing is reported after them
+    // one-cycle core resets around a bad read
     set_inject(16'h0020);
     write_register(3'd1, 6'd12);
     set_inject(16'h0000);
@@ -1470,7 +1470,7 @@ module eu_regfile_tb;
     end
     write_register(3'd1, 6'd12);
 
-    // bad words in the output stages, then the sweep: no report
+    // bad words in the output stages, then the sweep
     perr_clear();
     set_inject(16'h0101);
     write_register(3'd4, 6'd21);
@@ -1991,7 +1991,26 @@ module eu_regfile_tb;
       fail("bench: the forced writes no longer put the bank behind during the gathers");
     end
 
-    // lanes 0 to 3, every bank once below and once above the other
+    for (int phase = 0; phase < 3; phase++) begin
+      issue_rate = 50 + 25 * phase;
+      wb_rate = 50 + 25 * phase;
+      opnd_ready_rate = phase == 1 ? 60 : 100;
+      for (int index = 0; index < 250; index++) begin
+        issue_queue.push_back(stimulus.random_instruction(35));
+        wb_queue.push_back(stimulus.random_writeback(index % 2 == 0));
+      end
+      while (issue_queue.size() > 50) begin
+        read_counters_in_traffic();
+      end
+      wait_idle(6000);
+    end
+    issue_rate = 100;
+    wb_rate = 100;
+    opnd_ready_rate = 100;
+
+    // Lanes 0 to 3 run after the random phases so that their draws do not
+    // shift the random traffic. Every bank is once below and once above the
+    // other bank.
     late_count = 0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int bank = 0; bank < 16; bank++) begin
@@ -2017,23 +2036,6 @@ module eu_regfile_tb;
     if (late_count < 108) begin
       fail("bench: the forced writes no longer put the bank behind during the direct streams");
     end
-
-    for (int phase = 0; phase < 3; phase++) begin
-      issue_rate = 50 + 25 * phase;
-      wb_rate = 50 + 25 * phase;
-      opnd_ready_rate = phase == 1 ? 60 : 100;
-      for (int index = 0; index < 250; index++) begin
-        issue_queue.push_back(stimulus.random_instruction(35));
-        wb_queue.push_back(stimulus.random_writeback(index % 2 == 0));
-      end
-      while (issue_queue.size() > 50) begin
-        read_counters_in_traffic();
-      end
-      wait_idle(6000);
-    end
-    issue_rate = 100;
-    wb_rate = 100;
-    opnd_ready_rate = 100;
     check_counters_quiet();
     check_parity_registers();
   endtask
