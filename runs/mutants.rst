@@ -2,11 +2,94 @@
 Mutant survivors
 ==================
 
-``make test`` runs signoff's mutants check on both levels (CI run on commit
-55105e1). Both pass: bank_pair caught 27 of 30 in the draw over all modules,
-and the top 26 of 30 over all modules and 18 of 20 in control logic. The
-survivors below were each looked at; a better test was tried where one could
-reach the mutant, and those that remain are listed with the reason.
+``make test`` runs signoff's mutants check on both levels. The figures below
+come from ``signoff run signoff/<level>.toml --only
+lock,design,bench,coverage,mutants -j 2`` on commit f738fc5, against the
+``make test`` run on commit f1e4905. Both levels pass, and the draw is the
+same in both runs because the RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - f1e4905
+     - f738fc5
+   * - bank_pair
+     - all modules
+     - 27 of 30
+     - 29 of 30
+   * - bank_pair
+     - control logic
+     - 20 of 20
+     - 20 of 20
+   * - eu_regfile
+     - all modules
+     - 28 of 30
+     - 29 of 30
+   * - eu_regfile
+     - control logic
+     - 18 of 20
+     - 18 of 20
+
+Coverage is unchanged, 100% of lines and branches in bank_pair and 98.7% of
+lines and 97.4% of branches in the top. bench_gather_latency_excess is now -1
+rather than -2, because the new lane 0 to 3 cases hold a bank one cycle
+behind under a gather on purpose. The bench runs take 3.4 s together.
+
+Caught by the new tests
+=======================
+
+The release edge is now checked exactly. The reference model gives every
+instruction with three direct sources, or three gather sources, a ready edge
+from the pipeline table (7 edges, or 9 plus each gather source's further
+registers in its busiest bank), and the bench requires its set to load at that
+edge or at the edge that takes the set before it, whichever is later. The
+check applies wherever no writeback came in the 128 edges before the
+instruction, which was 1,111 sets over the twelve runs. It catches
+rtl/bank_pair.sv:194, where next_onehot[5] is never set and collector 5,
+already complete when collector 4 leaves, is released one edge late. The
+latency run holds eight complete sets behind a stalled port twice, so that
+every collector is once the complete successor of a leaving head.
+
+parity_error is judged at every edge once reset has acted, the edges after
+every reset included. Only the first edge after rst_n is sampled low is left
+out, since the core is reset from a registered copy of the pin. The parity run
+adds ten one-cycle core resets, one to ten edges after a read of a bad dword.
+Without the reset of perr_valid (rtl/eu_bank.sv:399), a bad word in the output
+stage at the reset edge is reported in the cycle after reset and sets the flag
+with no read.
+
+The two-candidate select is now reached on lanes 0 to 3. An even direct
+stream keeps SRAM 0 of every bank busy while six writes to one bank wait, and
+an instruction of a direct source and two conflict-free gathers follows. The
+late bank's lane in the first gather then arrives with the same lane of the
+second gather from another bank. The mixed run does this 120 times, with every
+bank once the lower and once the higher of the two on each lane, which
+catches rtl/eu_slots.sv:51 (last_select of lane 0).
+
+The parity run also reads a bad word in six banks over both SRAMs and leaves
+it in the output stage for 60 idle edges (PERR_COUNT must read 1 and PERR_LOG
+name the bank, thread and register), and clears the flag over two bad words in
+output stages before a sweep (no report). The reset_core run adds six
+one-cycle core resets in random traffic. opnd_valid is checked low with the
+readies after the reset edge. No mutant of this draw needed these cases.
+
+Each new check was seen to fail once on a bad input, a mutant of the draw or a
+broken copy of the RTL that was not kept: the release check on the next-head
+mutant above, the parity judgment on the perr_valid mutant, the lane 0 to 3
+cases on the last_select mutant, the opnd_valid check with the pin term
+removed from the opnd_valid flop, the sweep case with the output stage's valid
+held high during the sweep, and the guard on the lane 0 to 3 cases (at least
+108 of 120 streams with the bank behind) with forced writes removed.
+
+rtl/eu_bank.sv:417 (the room count of a write queue) is caught only by the
+random phases of the mixed run. The lane 0 to 3 cases run after those phases,
+since placed before them they changed the random traffic and the mutant
+survived. No directed case was found for it.
+
+Survivors
+=========
 
 .. list-table::
    :header-rows: 1
@@ -14,19 +97,9 @@ reach the mutant, and those that remain are listed with the reason.
 
    * - mutant
      - why no bench run fails
-   * - rtl/eu_slots.sv:81 and :48, candidate select of lane 0 or 2 (top
-       draw)
-     - The two-candidate case needs one bank a cycle behind while another
-       serves the same lane. A bank picks its lowest pending lane first, so a
-       lane below 4 is only in a late round when that round has at most l+1
-       rows, and no traffic found ages a write to 8 before it. The bench
-       creates the case 180 times for lanes 4 to 15.
-   * - rtl/eu_regfile.sv:111, wb_urgent stuck at 0 (top)
-     - The intake also requires two credits in every bank, which stalls issue
-       every 9 to 12 picks and whenever a bank is behind, so the write
-       queues get free cycles without the throttle. The longest wb_ready gap
-       is 49 edges with and without the mutant. The throttle stays as the
-       plan's guarantee.
+   * - rtl/eu_bank.sv:430, pin writeback term of wb_empty (bank_pair)
+     - The top waits two quiet cycles before the sweep, which covers a
+       writeback still on the pins.
    * - rtl/eu_pickers.sv:162, bank_need inverted (top)
      - Credits never run out (bank queue model), so the hold it selects never
        happens.
@@ -36,14 +109,3 @@ reach the mutant, and those that remain are listed with the reason.
    * - rtl/eu_bank.sv:238, reset term of a write-queue data clock gate (top,
        control)
      - The data behind that gate needs no reset.
-   * - rtl/bank_pair.sv:203, one bit of the next-head decode (bank_pair)
-     - It can only delay a release by one cycle when the next collector
-       completes at the edge where the head leaves; every such case in the
-       bench has that cycle of slack.
-   * - rtl/eu_bank.sv:393, reset of perr_valid (bank_pair)
-     - perr_valid is loaded every cycle from the output register's check;
-       without the reset it differs for one cycle after reset only, when the
-       bench does not judge parity_error.
-   * - rtl/eu_bank.sv:424, pin writeback term of wb_empty (bank_pair)
-     - The top waits two quiet cycles before the sweep, which covers a
-       writeback still on the pins.
