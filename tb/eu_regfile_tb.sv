@@ -259,6 +259,12 @@ module eu_regfile_tb;
   int gather_measured = 0;
   int latency_of [int];
 
+  // release edges, predicted where no writeback can have put a bank behind
+  localparam int RELEASE_QUIET = 128;
+  int last_wb_edge = -(1 << 20);
+  int previous_taken_edge = -(1 << 20);
+  int releases_checked = 0;
+
   // core reset tracking
   bit reset_acted = 0;
   bit core_reset_low = 0;
@@ -280,8 +286,6 @@ module eu_regfile_tb;
   int longest_wb_ready_gap = 0;
 
   // parity flag tracking
-  bit perr_judged = 0;
-  int perr_judge_from = 0;
   bit perr_expected = 0;
   int perr_earliest_edge = 0;
   int perr_due_edge = 0;
@@ -456,6 +460,20 @@ module eu_regfile_tb;
     end
   endtask
 
+  // The set loads at its ready edge, or at the edge that takes the set before it.
+  task automatic check_release(input expected_t head);
+    int predicted;
+    if (head.ready_edge < 0 || last_wb_edge >= head.accept_edge - RELEASE_QUIET) begin
+      return;
+    end
+    predicted = head.ready_edge > previous_taken_edge ? head.ready_edge : previous_taken_edge;
+    releases_checked++;
+    if (edge_count - 1 != predicted) begin
+      fail($sformatf("operand set of the instruction accepted at edge %0d loaded at edge %0d, expected at edge %0d",
+                     head.accept_edge, edge_count - 1, predicted));
+    end
+  endtask
+
   task automatic monitor_operands();
     if (opnd_valid) begin
       if (!set_visible) begin
@@ -465,6 +483,7 @@ module eu_regfile_tb;
         end
         head = expected_queue[0];
         check_set(head);
+        check_release(head);
         note_latency(head, edge_count);
         held_data = {opnd_data2, opnd_data1, opnd_data0};
         set_visible = 1;
@@ -476,6 +495,7 @@ module eu_regfile_tb;
       end
       if (opnd_ready) begin
         void'(expected_queue.pop_front());
+        previous_taken_edge = edge_count;
         model.opnd_count++;
         sets_delivered++;
         set_visible = 0;
@@ -498,22 +518,21 @@ module eu_regfile_tb;
   task automatic flush_for_reset();
     expected_queue.delete();
     set_visible = 0;
+    previous_taken_edge = -(1 << 20);
     model.uncertain_since(edge_count - UNCERTAIN_WINDOW + 1);
     model.core_reset();
-    perr_judged = 0;
     perr_expected = 0;
     perr_due_edge = 0;
     perr_seen_high = 0;
     low_run = 0;
   endtask
 
+  // Judged at every edge once reset has acted. The flag may still show its
+  // old value at the first edge after rst_n is sampled low, because the core
+  // is reset from a registered copy of the pin.
   task automatic monitor_parity();
-    if (!perr_judged) begin
-      if (reset_acted && rst_n && edge_count >= perr_judge_from) begin
-        perr_judged = 1;
-      end else begin
-        return;
-      end
+    if (!reset_acted || edge_count == reset_low_edge + 1) begin
+      return;
     end
     if (parity_error) begin
       if (!perr_expected || edge_count < perr_earliest_edge) begin
@@ -555,6 +574,9 @@ module eu_regfile_tb;
         if (wb_ready) begin
           fail("wb_ready high during a core reset or at the first edge after it");
         end
+        if (opnd_valid) begin
+          fail("opnd_valid high during a core reset or at the first edge after it");
+        end
       end
       if (scan_out != 0) begin
         fail($sformatf("scan_out is 0x%06h in functional mode", scan_out));
@@ -588,6 +610,7 @@ module eu_regfile_tb;
           wb_credit--;
         end
         model.accept_writeback(offered_writeback, edge_count);
+        last_wb_edge = edge_count;
         if (first_wb_after_reset == 0) begin
           first_wb_after_reset = edge_count;
         end
@@ -625,11 +648,7 @@ module eu_regfile_tb;
 
     if (!rst_n && edge_count == reset_low_edge) begin
       flush_for_reset();
-      perr_judge_from = 1 << 30;
       reset_acted = 1;
-    end
-    if (rst_n && edge_count == reset_high_edge) begin
-      perr_judge_from = edge_count + 1;
     end
 
     // snapshot history
@@ -1063,6 +1082,43 @@ module eu_regfile_tb;
       wait_idle(200);
     end
 
+    // Eight complete sets behind a set held at the port leave one per edge.
+    // Each round takes nine collectors, so two rounds give every collector a
+    // turn as the complete successor of a leaving head. The port is random
+    // after that. Every release edge here is predicted.
+    begin
+      int checked = releases_checked;
+      for (int round = 0; round < 2; round++) begin
+        opnd_ready_rate = 0;
+        issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom)));
+        wait (opnd_valid);
+        for (int index = 0; index < 8; index++) begin
+          issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom)));
+        end
+        wait (issue_queue.size() == 0 && !issue_offered);
+        clk_cycles(20);
+        opnd_ready_rate = 100;
+        wait_idle(200);
+      end
+      opnd_ready_rate = 50;
+      for (int index = 0; index < 40; index++) begin
+        instruction_t instruction = stimulus.direct_instruction(3'($urandom), 3, 6'($urandom), 6'($urandom), 6'($urandom));
+        if (index % 4 == 3) begin
+          instruction = stimulus.gather_instruction(3'($urandom), stimulus.lanes_with_extra($urandom_range(3)), 10'($urandom));
+          instruction.kind[1] = KIND_GATHER;
+          instruction.index[1] = 10'($urandom);
+          instruction.kind[2] = KIND_GATHER;
+          instruction.index[2] = 10'($urandom);
+        end
+        issue_queue.push_back(instruction);
+      end
+      wait_idle(2000);
+      opnd_ready_rate = 100;
+      if (releases_checked - checked != 58) begin
+        fail($sformatf("bench: %0d of 58 release edges predicted", releases_checked - checked));
+      end
+    end
+
     // even writebacks back to back under even reads, then a three-source even read
     for (int index = 0; index < 60; index++) begin
       bit [5:0] register = {5'($urandom), 1'b0};
@@ -1382,6 +1438,55 @@ module eu_regfile_tb;
     read_register(3'd5, 6'd40);
     read_register(3'd7, 6'd63);
     check_parity_registers();
+
+    // one bad word per bank, read once and left in the output stage
+    for (int bank = 0; bank < 16; bank += 3) begin
+      bit [2:0] thread = 3'($urandom);
+      bit [5:0] register = {5'($urandom), 1'(bank)};
+      perr_clear();
+      set_inject(16'd1 << bank);
+      write_register(thread, register);
+      set_inject(16'h0000);
+      read_register(thread, register);
+      clk_cycles(60);
+      check_parity_registers();
+      check_equal("PERR_COUNT after one bad read", model.perr_count, 1);
+      check_equal("PERR_LOG of one bad read", model.perr_log, {19'd0, thread, register, 4'(bank)});
+      write_register(thread, register);
+    end
+
+    // one-cycle core resets around a bad read
+    set_inject(16'h0020);
+    write_register(3'd1, 6'd12);
+    set_inject(16'h0000);
+    for (int offset = 0; offset < 10; offset++) begin
+      int started = issue_accepted;
+      issue_queue.push_back(stimulus.direct_instruction(3'd1, 1, 6'd12, 6'd0, 6'd0));
+      wait (issue_accepted > started);
+      clk_cycles(offset);
+      core_reset(1);
+      clk_cycles(40);
+      check_parity_registers();
+    end
+    write_register(3'd1, 6'd12);
+
+    // bad words in the output stages, then the sweep
+    perr_clear();
+    set_inject(16'h0101);
+    write_register(3'd4, 6'd21);
+    write_register(3'd4, 6'd22);
+    set_inject(16'h0000);
+    read_register(3'd4, 6'd21);
+    check_parity_registers();
+    check_equal("PERR_COUNT after two bad banks", model.perr_count, 2);
+    perr_clear();
+    sweep();
+    clk_cycles(50);
+    check_parity_registers();
+    read_register(3'd4, 6'd21);
+    read_register(3'd4, 6'd22);
+    check_parity_registers();
+    check_equal("PERR_COUNT after the sweep", model.perr_count, 0);
   endtask
 
   task automatic test_ahb();
@@ -1614,6 +1719,24 @@ module eu_regfile_tb;
     wait_idle(1000);
     check_parity_registers();
     check_counters_quiet();
+
+    // one-cycle resets in the middle of traffic
+    opnd_ready_rate = 80;
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      for (int index = 0; index < 80; index++) begin
+        issue_queue.push_back(stimulus.random_instruction(20));
+        wb_queue.push_back(stimulus.random_writeback(index % 2 == 0));
+      end
+      clk_cycles(20 + $urandom_range(40));
+      core_reset(1);
+      check_first_transfers();
+      wait_idle(8000);
+    end
+    opnd_ready_rate = 100;
+    read_threads(8'hff);
+    wait_idle(3000);
+    check_parity_registers();
+    check_counters_quiet();
   endtask
 
   // hresetn low for some hclk cycles, then one access at the first edge after it
@@ -1767,6 +1890,54 @@ module eu_regfile_tb;
     bound = model.latency_bound(instruction);
   endtask
 
+  // The same for lanes 0 to 3, which are picked too early in a bank's round
+  // for a write to age there. An even direct stream keeps SRAM 0 of every
+  // bank busy while six writes to the late bank wait. The first is forced
+  // during the stream and the second, aged behind it, when the bank catches
+  // up before the first gather source. That source's lane then meets the
+  // second gather source's lane from the on-time bank. The write timing was
+  // found by simulation and holds for every pair of banks.
+  task automatic late_bank_low(input int lane, input int late, input int ontime, output int stream_latency);
+    bit [15:0][9:0] target;
+    int bank_of [16];
+    int started = issue_accepted;
+    instruction_t instruction;
+
+    // conflict-free gathers, lane to the late bank and then the on-time one
+    for (int index = 0; index < 16; index++) begin
+      bank_of[index] = index;
+    end
+    bank_of[lane] = late;
+    bank_of[late] = lane;
+    for (int index = 0; index < 16; index++) begin
+      target[index] = {5'($urandom), 1'b0, 4'(bank_of[index])};
+    end
+    instruction = stimulus.gather_instruction(3'($urandom), target, 10'd0);
+    instruction.kind[0] = KIND_DIRECT;
+    instruction.index[0] = {4'($urandom), 5'($urandom), 1'b0};
+    instruction.kind[1] = KIND_GATHER;
+    instruction.index[1] = 10'd0;
+    instruction.kind[2] = KIND_GATHER;
+    instruction.index[2] = 10'(ontime - late) & 10'd15 | 10'd32;
+
+    for (int index = 0; index < 6; index++) begin
+      issue_queue.push_back(stimulus.direct_instruction(3'($urandom), 3, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}, {5'($urandom), 1'b0}));
+    end
+    issue_queue.push_back(instruction);
+    wait (issue_accepted > started);
+    clk_cycles(3);
+    for (int index = 0; index < 6; index++) begin
+      wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), 1'b0}, 16'd1 << late));
+    end
+    wait_idle(2000);
+    stream_latency = 0;
+    for (int index = started; index < started + 6; index++) begin
+      if (latency_of.exists(accept_edges[index]) && latency_of[accept_edges[index]] > stream_latency) begin
+        stream_latency = latency_of[accept_edges[index]];
+      end
+    end
+  endtask
+
   // Clocks run with no instruction, writeback or AHB transfer for
   // IDLE_EDGES edges after the sweep, then one read shows the block still
   // answers.
@@ -1836,6 +2007,35 @@ module eu_regfile_tb;
     issue_rate = 100;
     wb_rate = 100;
     opnd_ready_rate = 100;
+
+    // Lanes 0 to 3 run after the random phases so that their draws do not
+    // shift the random traffic. Every bank is once below and once above the
+    // other bank.
+    late_count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        for (int side = 0; side < 2; side++) begin
+          int other;
+          int latency;
+          if (side == 0 && bank == 15 || side == 1 && bank == 0) begin
+            continue;
+          end
+          other = side == 0 ? $urandom_range(15, bank + 1) : $urandom_range(bank - 1, 0);
+          if ((bank + side) % 2 == 0) begin
+            late_bank_low(lane, bank, other, latency);
+          end else begin
+            late_bank_low(lane, other, bank, latency);
+          end
+          if (latency == DIRECT_UNLOADED + 1) begin
+            late_count++;
+          end
+        end
+      end
+    end
+    $display("%0d of 120 direct streams had a bank one cycle behind", late_count);
+    if (late_count < 108) begin
+      fail("bench: the forced writes no longer put the bank behind during the direct streams");
+    end
     check_counters_quiet();
     check_parity_registers();
   endtask
@@ -1880,6 +2080,7 @@ module eu_regfile_tb;
     $display("longest wb_ready gap outside resets and sweeps: %0d edges", longest_wb_ready_gap);
     $display("FIGURE cycles %0d", edge_count);
     $display("%0d instructions, %0d writebacks, %0d operand sets", issue_accepted, wb_accepted, sets_delivered);
+    $display("%0d release edges checked exactly", releases_checked);
     if (!failed) begin
       $display("BENCH PASS");
     end
