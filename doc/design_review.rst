@@ -177,7 +177,10 @@ it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
        selects and the two candidates' tags and a valid (45 flops). The
        compare, the slot choice and the capture enables are decoded in the
        data's cycle from those flops.
-     - flat run, return-bus classes of the failing-endpoint table; latency
+     - flat run, return-bus classes of the failing-endpoint table; latency;
+       mixed (120 directed cases of two banks on one lane of lanes 0 to 3).
+       Removing the reset of the candidates' valid shows nothing at the
+       ports, so that reset is not covered
    * - R3-2
      - With valid, tag and mask moved to the read stage, the output stage has
        no qualifier, SRAM or row for the parity check, so a bad word held in
@@ -185,7 +188,9 @@ it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
      - medium
      - The output stage keeps its own valid (on the ungated clock), the
        34-bit word, SRAM and row. The check is qualified by that valid.
-     - parity
+     - parity (a bad word left in the output stage for 60 idle edges counts
+       once, with the right bank, thread and register; bad words in two
+       output stages followed by the sweep give no report)
    * - R3-3
      - The flop count per lane was given for 12 collectors.
      - low
@@ -205,7 +210,10 @@ it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
      - high
      - The readies use the core reset copy's present value, as the RTL does,
        so all three stay low after r and r+1. The plan now says so.
-     - reset_core
+     - reset_core (six one-cycle resets in random traffic, opnd_valid checked
+       low with the readies); parity (ten one-cycle resets after a bad read).
+       A pulse that lands on a complete head with opnd_ready low is not
+       built on purpose
    * - R4-2
      - wb_ready and opnd_valid placed by their south pins would pull their
        input logic across the partition row.
@@ -231,7 +239,7 @@ it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
        repeat a parity error.
      - low
      - The valid is on the ungated clock.
-     - parity
+     - parity (the same idle case)
    * - R4-6
      - The parity of a forwarded word was not defined.
      - low
