@@ -4,7 +4,8 @@ model_saved_goal := $(.DEFAULT_GOAL)
 
 MODEL_BUILD := build/model
 MODEL_TIME_LIMIT := 300
-RUMUR_FLAGS := --threads 4 --deadlock-detection stuttering --colour off
+MODEL_THREADS ?= 2
+RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering --colour off
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 .PHONY: model model-broken model-tools
@@ -31,6 +32,41 @@ $(MODEL_BUILD)/no_behind_check.m: model/bank_queues.m
 $(MODEL_BUILD)/occupancy_behind.m: model/bank_queues.m
 	mkdir -p $(@D)
 	sed 's/^  BEHIND_LATE: 1;/  BEHIND_LATE: 0;/' $< > $@
+
+$(MODEL_BUILD)/pipeline.m: model/pipeline.m
+	mkdir -p $(@D)
+	cp $< $@
+
+# broken pipelines, each must be caught
+$(MODEL_BUILD)/two_behind.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  BEHIND_LIMIT: 1;/  BEHIND_LIMIT: 2;/' $< > $@
+
+$(MODEL_BUILD)/extra_stage.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  EXTRA_STAGE: 0;/  EXTRA_STAGE: 1;/' $< > $@
+
+$(MODEL_BUILD)/out_of_order.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  IN_ORDER: 1;/  IN_ORDER: 0;/' $< > $@
+
+$(MODEL_BUILD)/registered_ready.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  READY_REGISTERED: 0;/  READY_REGISTERED: 1;/' $< > $@
+
+$(MODEL_BUILD)/one_candidate.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  CANDIDATES: 2;/  CANDIDATES: 1;/' $< > $@
+
+# Limits below the plan's must be exceeded, which shows how close the model
+# comes: the direct limit itself, and one edge short of the gather limit.
+$(MODEL_BUILD)/direct_limit_7.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  DIRECT_LIMIT: 8;/  DIRECT_LIMIT: 7;/' $< > $@
+
+$(MODEL_BUILD)/gather_limit_9.m: model/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  GATHER_LIMIT: 11;/  GATHER_LIMIT: 9;/' $< > $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -59,15 +95,30 @@ define model_fail
 	test $$status -eq 1 && grep -q '$(2)' $(MODEL_BUILD)/$(1).log
 endef
 
-model: $(MODEL_BUILD)/bank_queues.verifier
+model: $(MODEL_BUILD)/bank_queues.verifier $(MODEL_BUILD)/pipeline.verifier
 	$(call model_pass,bank_queues)
+	$(call model_pass,pipeline)
 
 model-broken: $(MODEL_BUILD)/no_forward.verifier \
               $(MODEL_BUILD)/no_behind_check.verifier \
-              $(MODEL_BUILD)/occupancy_behind.verifier
+              $(MODEL_BUILD)/occupancy_behind.verifier \
+              $(MODEL_BUILD)/two_behind.verifier \
+              $(MODEL_BUILD)/extra_stage.verifier \
+              $(MODEL_BUILD)/out_of_order.verifier \
+              $(MODEL_BUILD)/registered_ready.verifier \
+              $(MODEL_BUILD)/one_candidate.verifier \
+              $(MODEL_BUILD)/direct_limit_7.verifier \
+              $(MODEL_BUILD)/gather_limit_9.verifier
 	$(call model_fail,no_forward,read misses an earlier writeback)
 	$(call model_fail,no_behind_check,bank at most one cycle behind)
 	$(call model_fail,occupancy_behind,read delayed by more than one cycle)
+	$(call model_fail,two_behind,direct latency within its limit)
+	$(call model_fail,extra_stage,direct latency within its limit)
+	$(call model_fail,out_of_order,operand sets leave once each in acceptance order)
+	$(call model_fail,registered_ready,operand sets leave once each in acceptance order)
+	$(call model_fail,one_candidate,every return reaches its slot)
+	$(call model_fail,direct_limit_7,direct latency within its limit)
+	$(call model_fail,gather_limit_9,gather latency within its limit)
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c
 
