@@ -483,15 +483,62 @@ lower issue_ready or wb_ready, which covers any number of them. Data is
 tracked for one register. It checks that every read returns every writeback
 accepted before its instruction, that writes land in order and none is lost,
 that no queue overflows and credits never run out, that no read is more than
-one cycle late, and that the queues can always drain. 67,908 states, 23 s
-on four threads. Three broken variants (no forwarding, no behind check,
-behind judged by occupancy) each fail with a counterexample, and each
-counterexample is a directed bench case.
+one cycle late, and that the queues can always drain. Three broken variants
+(no forwarding, no behind check, behind judged by occupancy) each fail with
+a counterexample, and each counterexample is a directed bench case.
 
 The model leaves out the pickers' lane order, the return bus and slots,
-release, the clear sweep, resets and parity. A second model of the whole
-pipeline with its latency bounds has not been written; the bench measures
-those bounds instead.
+release, the clear sweep, resets and parity.
+
+A second model (``model/pipeline.m``) checks the latency limits of the
+Pipeline table. It is the block cut down to two lanes, two banks and three
+collectors, again one rule per edge: the intake with its backlog and credit
+terms, the pickers, each bank's request queue, read stage and output
+register, the two candidates of each lane, the slots, the head record and
+the in-order release, and a port whose opnd_ready is free. An instruction
+has up to three sources, and each source is made direct or gather when it
+reaches the pickers. A gather's layout is chosen one pick at a time, so
+every placement of its two lanes is reached: in two banks, or in one bank on
+one row or on two. A bank may give an edge to a forced write whenever its
+head request has not waited yet, which is how it falls one cycle behind.
+
+Latency is counted for one instruction at a time, from the accepting edge
+to the edge that loads its operand set, and any instruction can be the one
+counted. The model checks that:
+
+* an instruction without gathers loads within 8 edges, and one with gathers
+  within 11 plus one edge for each extra row in a source's busiest bank,
+  while opnd_ready stays high,
+* operand sets leave once each and in acceptance order, whatever opnd_ready
+  does,
+* every return to a lane is one of its two candidates, and every slot
+  captures once,
+* credits match the request queues.
+
+The direct limit is reached. With the limit set to 7 the model finds a
+three-source direct instruction whose first read is delayed by a forced
+write, with the bank one cycle behind until its last read. Instructions
+with gathers reach 10 edges plus their extra rows (a gather limit of 9
+fails, 10 holds), so the in-order release never takes the gather path's
+second cycle of slack here. Broken variants each fail with a
+counterexample: a bank that may fall two cycles behind and one more return
+stage (direct latency), release of the oldest complete collector and a
+registered opnd_ready (order), and one candidate per lane (a return is
+lost). ``make model`` on two threads explored 790,636 states in 25 s for
+the pipeline model and 67,908 states in 24 s for the bank queue model, on
+the shared machine at a load average of about 25, 55 s in all with the
+build.
+
+The pipeline model leaves out the write queues and all data, which the bank
+queue model covers, and also parity, the clear sweep, resets and the
+partitions' own copies of the ring pointers, which it takes to agree with
+the top's. With two lanes a gather source has at most one extra row, and
+with two banks a lane can never see three returns at once, so the claim
+that no more than two banks return to one lane rests on the argument under
+Banks. issue_ready rises as soon as the last picks can end at the next
+edge, which after a gather is one edge sooner than the Intake rule allows,
+so the model covers the real intake as well. The issue interval is measured
+by the bench, not here.
 
 Units and files
 ===============

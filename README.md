@@ -95,11 +95,10 @@ both levels need RTL or budget work (runs/second_pass.rst,
 runs/fourth_pass.rst); the second pass's two LVS shorts (not traced)
 stand, though LVS passes since; the ECO stage is off by default, since
 its route of every net takes as long as the top's route; mutant survivors
-that no test reaches are listed in runs/mutants.rst; the pipeline model
-with latency bounds is not written; the scripts share some code that
-`duplicates` lists (the ECO's register balance with the tree stage's
-balance and trim, the two gate-level benches' port lists, and repeated
-blocks in the frozen RTL), which is not folded yet.
+that no test reaches are listed in runs/mutants.rst; the scripts share
+some code that `duplicates` lists (the ECO's register balance with the tree
+stage's balance and trim, the two gate-level benches' port lists, and
+repeated blocks in the frozen RTL), which is not folded yet.
 signoff/pending lists every failing sign-off check.
 
 ## Layout
@@ -112,7 +111,7 @@ signoff/pending lists every failing sign-off check.
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench, reference model and the SRAM's simulation model |
-| model/ | Murphi model of a bank's queues (`make model`) |
+| model/ | Murphi models of a bank's queues and of the operand pipeline (`make model`) |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis set-up (ORFS) and our own OpenROAD stages |
 | scripts/ | cell list, Vt report, floorplan check, layout picture |
