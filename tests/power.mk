@@ -37,7 +37,7 @@ POWER_ENV = env TMPDIR=/tmp POWER_DIR=$(POWER_DIR) POWER_THREADS=$(POWER_THREADS
 # The bench needs Verilator, as in sign-off; Icarus 13 cannot elaborate its
 # queues of structures.
 POWER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-POWER_BENCH_FILES := tb/models/fakeram7_256x34.v tests/cases/icg_model.v $(POWER_RTL) \
+POWER_BENCH_FILES := tb/models/fakeram7_256x34.v tests/cases/icg_model.v tests/cases/and2_model.v $(POWER_RTL) \
   tb/eu_regfile_ref.sv tb/eu_regfile_tb.sv tests/power_dump.sv
 
 $(POWER_DIR)/bench/bench: $(POWER_BENCH_FILES)
