@@ -8,7 +8,7 @@ marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
-ir_top.rst, rc_calibration.rst.
+ir_top.rst, rc_calibration.rst, return_bus_run.rst.
 
 .. list-table::
    :header-rows: 1
@@ -282,4 +282,31 @@ ir_top.rst, rc_calibration.rst.
      - +28.8 at SS (final stage); flat -6.7 at FF
      - 13 cells
      - 0 router markers
+     - not recorded
+   * - make signoff, return-bus RTL, empty build folder (runs/return_bus_run.rst, f1e4905)
+     - bank_pair
+     - GDS, signed off (OPEN: slack)
+     - -36.4
+     - -0.43
+     - +9.8 at FF
+     - 0
+     - 0 router markers after six rounds; sign-off drc 0
+     - 3,092
+   * - same run, early partition views to detailed route, routed views after
+     - eu_regfile
+     - GDS, signed off (OPEN: ir, slack, electrical, levels, goals)
+     - -154.8
+     - -2.57
+     - +1.9 at FF
+     - 307 edges at global route (M4, M6 over the strip)
+     - 0 router markers; sign-off drc 0
+     - 2,892
+   * - bank_pair alone with the tag tree in eu_slots (trial, not on main)
+     - bank_pair
+     - global route
+     - -32.5
+     - -0.67
+     - +10.2 at SS
+     - 0
+     - not run
      - not recorded

@@ -430,8 +430,9 @@ if { abs([dict get $results idle_window] - [dict get $results workload_window]) 
   fail "windows differ: idle [dict get $results idle_window] ns, workload [dict get $results workload_window] ns"
 }
 set ratio [expr { 100.0 * [dict get $results idle] / [dict get $results workload] }]
-puts [format "IDLE POWER corner %s idle %.3f mW workload %.3f mW ratio %.1f%% limit %s%%" \
-  $corner [dict get $results idle] [dict get $results workload] $ratio $limit]
+puts [format "IDLE POWER corner %s idle %.3f mW workload %.3f mW ratio %.1f%% limit %s" \
+  $corner [dict get $results idle] [dict get $results workload] $ratio \
+  [expr { $limit eq "none" ? "none, reported only" : "$limit%" }]]
 if { $limit ne "none" && $ratio > $limit } {
   fail [format "idle power is %.1f%% of the workload's, limit %s%%" $ratio $limit]
 }

@@ -8,41 +8,45 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, make signoff from a clean checkout at b39e249](runs/eu_regfile_clean_run.png)
+![eu_regfile routed, make signoff at f1e4905](runs/eu_regfile_return_bus_run.png)
 
-![bank_pair routed, same run](runs/bank_pair_clean_run.png)
+![bank_pair routed, same run](runs/bank_pair_return_bus_run.png)
 
-Earlier pictures of the top: runs/eu_regfile.png (second pass),
-runs/eu_regfile_route_third_pass.png (third pass, early partition views)
-and runs/eu_regfile_fourth_pass.png (fourth pass, register taps).
+Earlier pictures: runs/eu_regfile_clean_run.png and
+runs/bank_pair_clean_run.png (clean run at b39e249), runs/eu_regfile.png
+(second pass), runs/eu_regfile_route_third_pass.png and
+runs/eu_regfile_fourth_pass.png.
 
-The design is not signed off. `make signoff` from a clean checkout at
-b39e249 ran to its end in 5 h 28 min (runs/clean_run.rst):
-bank_pair routed clean in eight rounds of detailed route (3 h 20 min) and
-reads SIGNOFF OPEN on slack alone (setup -172.6 ps at SS); the top routed
-clean in 36 minutes and read SIGNOFF FAIL, on its static drop (8.37%
-against 1.8%, now that its sign-off counts the partitions' own power) and
-on a pending row that nothing failed under any more. With both rows set
-right, sign-off of the same database reads SIGNOFF OPEN, with ir, slack,
-slew and the partition's OPEN verdict open. Its flat clock misses
-(skew 215.7 ps, insertion 894.0 ps at SS): the long-wire repair had put
-weak buffers on the top's clock trunks, and a register delay chain was
-shared with the partitions' trunk. The fix in cts_balance.tcl was tried on
-the same placed top through detailed route and a final stage, outside
-make (runs/clock_trunk.rst, trial 5, the code on main): flat skew 81.1 ps
-(met) and insertion 667.8 ps at SS, with 1,791 hold buffers in place of
-5,680, but flat hold -22.9 ps at SS and -34.6 ps at FF, since the top's registers end up
-about 30 ps after the partitions' flops once routed; no clean run has been
-made with it. The figures below are the clean run's unless a row says
-otherwise.
+The design is not signed off. The latest full run is `make signoff` on the
+content of f1e4905 with an empty build folder (runs/return_bus_run.rst),
+which moves the return bus's valid, tag and mask a cycle ahead of the data
+and puts rst_n into the three readies through one kept gate. It ran in
+2 h 43 min. bank_pair routed clean in six rounds (1 h 23 min) and reads
+SIGNOFF OPEN on slack alone (-36.4 ps at SS on 26 endpoints); the top reads
+SIGNOFF OPEN with ir, slack (-154.8 ps), slew, the partition's verdict and
+the outline goal open. Flat, routed and extracted, setup reads -220.6 ps at
+SS (TNS -23.05 ns, against -570.9 ns in the clean run), hold is met at both
+corners, and the flat clock meets its skew limit (95.6 ps) but not its
+insertion limit (655.5 ps against 595). The failing endpoints are grouped
+by class in that record; the worst class is the pickers' req_row into the
+banks' read-forward logic, where 136 ps of the miss is clock skew between
+the top's registers and the partition's flops.
 
-RTL freeze: the RTL is frozen at commit 0f46a54, and the clean run at
-b39e249 was built from it. It gives 8 x 20,499 + 12,752 = 176,744 cells at
-synthesis, 8 x 24,460 + 24,948 = 220,628 placed standard cells after
-routing (5,680 of them hold buffers in the top) and COLLECTORS = 8. The
-die is 494.2 x 180.9 um (doc/plan.rst), and the routed flat utilization is
-48.8%. Later RTL changes need a reason from a report, a review finding or
-a failing test.
+Since that run, main has the top's new supply grid and feed points
+(runs/ir_top.rst: sign-off's ir check on that run's routed top with the
+grid rebuilt reads 1.20% on VDD, against 8.15% on the old grid) and
+calibrated wire values for the top's estimates (runs/rc_calibration.rst).
+Neither has been through a full run yet, so the figures below that name
+f1e4905 come from the old grid and the platform's wire values.
+
+RTL: the RTL was frozen at 0f46a54 and changed since only for the reasons
+given in each commit; f1e4905 (return bus and reset readies) is the latest
+change, asked for by the clean run's two worst setup classes and reviewed
+before it was built (doc/design_review.rst, R3 and R4). It gives
+8 x 19,434 + 12,827 = 168,299 cells at synthesis, 8 x 21,363 + 20,975 =
+191,879 placed standard cells after routing and COLLECTORS = 8. The die
+is 494.2 x 180.9 um (doc/plan.rst), and the routed flat utilization is
+45.1%.
 
 ## Targets and results
 
@@ -54,51 +58,46 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | clean run: sign-off bank_pair -172.6 ps at SS on its own budgets (return bus into the collector slots; rd_* outputs -109.6 ps), top -189.5 ps at SS (rst_n into u_intake.issue_ready), -17.4 ps at TT; flat, routed and extracted, -275.6 ps at SS (TNS -570.9 ns), +12.1 ps at FF. Clock-trunk trial 5: top -182.4 ps, flat -197.9 ps (TNS -369.2 ns) | signoff, make flat-final, runs/clean_run.rst, b39e249; runs/clock_trunk.rst, 52edf73 (by hand) |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -36.4 ps at SS on 26 endpoints (ret_mask into the candidates' tag flops; coll_head_done output -9.5 ps), top -154.8 ps at SS on 101 endpoints (u_pair0 rd_data into u_pair7 ret_data), +92.7 ps at TT; flat, routed and extracted, -220.6 ps at SS (TNS -23.05 ns, 490 endpoints), +255.4 ps at FF (MISS) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
-| SLVT share | at most 25% per level | routed: bank_pair 22.7%, top 4.4% | make vt-final-<level>, runs/clean_run.rst, b39e249 |
-| banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/clean_run.rst, b39e249 |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 215.7 ps and insertion 894.0 ps at SS, skew 141.3 ps and insertion 540.9 ps at FF (MISS); clock-trunk trial 5: skew 81.1 ps (met) and insertion 667.8 ps at SS (trial 3, without the trunk repeaters, 93.1 and 661.9 ps); the top's clock slew and port-register skew pass sign-off; inside bank_pair sign-off reads 41.1 ps of skew and 315.8 ps of latency | make flat-final, signoff, runs/clean_run.rst, b39e249; runs/clock_trunk.rst, 52edf73 (by hand) |
-| hold at FF | met | sign-off bank_pair +5.2 ps (met); top -1.4 ps at FF on one endpoint; flat +11.4 ps at SS and -14.9 ps at FF (TNS -0.058 ns, MISS); clock-trunk trial 5: flat -22.9 ps at SS and -34.6 ps at FF (MISS; trial 3 -6.7 ps at FF) | signoff, make flat-final, runs/clean_run.rst, b39e249; runs/clock_trunk.rst |
-| idle power | at most 15% of sustained | 11.5% (idle 11.04 mW, workload 95.94 mW standard cells, TT, RTL activity on the routed netlists with extracted parasitics) | make idle-power, runs/clean_run.rst, b39e249 |
+| SLVT share | at most 25% per level | routed: bank_pair 0.7%, top 1.3% | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
+| banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 95.6 ps (met) and insertion 655.5 ps (MISS) at SS, 74.1 and 429.6 ps at FF; inside bank_pair sign-off reads 41.8 ps of skew and 303.0 ps of latency | make flat-final, signoff, runs/return_bus_run.rst, f1e4905 |
+| hold at FF | met | sign-off bank_pair +9.8 ps, top +1.9 ps; flat +24.3 ps at SS and +9.8 ps at FF (met) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905 |
+| idle power | at most 15% of sustained, at SS | SS: 13.8% (idle 10.00 mW, workload 72.37 mW standard cells); TT: 11.1% (9.79 and 88.00 mW), reported only; RTL activity on the routed netlists with extracted parasitics, SRAMs left out | make idle-power (run again after ce78df6 on the same databases), runs/return_bus_run.rst, f1e4905 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
-| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 48.8% routed (MISS of the check's 49 to 55%; second pass 55.4% on 459.6 x 170.4 um) | make check-final-eu_regfile, runs/clean_run.rst, b39e249 |
+| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.1% routed (MISS of the check's 49 to 55%); die 89,400 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, runs/return_bus_run.rst, f1e4905 |
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range: bank_pair 0 markers after eight rounds, top 0 markers after seven; sign-off drc 0 at both levels | routing reports, signoff, runs/clean_run.rst, b39e249 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.36% (met); top 8.37% on VDD and 6.42% on VSS (MISS), worst in u_pair7, with each partition's 24.9 mW drawn through the top's grid (the fourth pass's 1.53% counted the partitions at 0 W) | signoff, runs/clean_run.rst, b39e249 |
-| direct issue interval | at most 2.0 | 2.0 | bench workload, da1bea3 |
-| direct latency | at most 8 cycles | 8 | bench latency, da1bea3 |
-| gather latency excess | at most 0 | -2 | bench latency, da1bea3 |
-| single-SRAM issue interval | recorded | 3.2 | bench single_sram, da1bea3 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 24,460 + 24,948 = 220,628 placed standard cells, of them 5,680 hold buffers in the top (176,744 at synthesis), 32 SRAMs, COLLECTORS = 8; clock-trunk trial 5: 1,791 hold buffers at the tree stage | make vt-final-<level>, runs/clean_run.rst, b39e249; runs/clock_trunk.rst |
-| reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, runs/clean_run.rst, b39e249 |
-| scan shift | every chain shifts | 21 of 21 chains on the routed netlists (27,746 scan flops, 1,723 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/clean_run.rst, b39e249 |
-| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 27 of 30, top 26 of 30 and 18 of 20 | CI, f9faeb7 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range: bank_pair 0 markers after six rounds, top 0 markers; sign-off drc 0 at both levels | routing reports, signoff, runs/return_bus_run.rst, f1e4905 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.26% (met); top 8.15% on VDD and 6.25% on VSS on the old grid (MISS, runs/return_bus_run.rst, f1e4905); with main's new grid rebuilt on that routed top, 1.20% and 1.13% (runs/ir_top.rst, not yet from a full run) | signoff, runs/return_bus_run.rst, f1e4905; signoff --only ir, runs/ir_top.rst, 7ba05e0 |
+| direct issue interval | at most 2.0 | 2.0 | bench workload, runs/return_bus_run.rst, f1e4905 |
+| direct latency | at most 8 cycles | 8 | bench latency, runs/return_bus_run.rst, f1e4905; pipeline model, 2c551b3 |
+| gather latency excess | at most 0 | -2 (runs/return_bus_run.rst, f1e4905); -1 with the bench's directed cases of a bank one cycle behind (dde3bb7) | bench latency; pipeline model, 2c551b3 |
+| single-SRAM issue interval | recorded | 3.2 | bench single_sram, runs/return_bus_run.rst, f1e4905 |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,363 + 20,975 = 191,879 placed standard cells (168,299 at synthesis), 32 SRAMs, COLLECTORS = 8 | signoff, runs/return_bus_run.rst, f1e4905 |
+| reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, ce78df6 |
+| scan shift | every chain shifts | 21 of 21 chains on the routed netlists (28,130 scan flops, 1,746 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/return_bus_run.rst, f1e4905 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 | signoff --only bench,coverage,mutants, runs/mutants.rst, f738fc5 |
 
-Known weaknesses: a clean `make signoff` takes 5 h 28 min, of which
-bank_pair's detailed route is 3 h 20 min, so a run has to start at the
-opening of a working session; the top's static drop misses (8.37%) once
-the partitions' power is counted, and its grid into the partitions needs
-rework; the flat clock misses in the clean run, and the fix in
-cts_balance.tcl (01b1870, 52edf73) has only been tried by hand on the
-fourth pass's placed top, where insertion still misses (667.8 ps at SS)
-and flat hold reads -22.9 ps at SS and -34.6 ps at FF, since the top's register delay is set
-at the tree stage on placement wires and on the partition's early views,
-whose clock lag is about 17 ps above the routed view's; the clean run's
-top puts in 5,680 hold buffers,
-which takes the placed cell count to 220,628 against about 169,000; the
-flat utilization (48.8%) is just under the check's 49%; setup misses at
-both levels need RTL or budget work (runs/second_pass.rst,
-runs/fourth_pass.rst); the second pass's two LVS shorts (not traced)
-stand, though LVS passes since; the ECO stage is off by default, since
-its route of every net takes as long as the top's route; mutant survivors
-that no test reaches are listed in runs/mutants.rst; the scripts share
-some code that `duplicates` lists (the ECO's register balance with the tree
-stage's balance and trim, the two gate-level benches' port lists, and
-repeated blocks in the frozen RTL), which is not folded yet.
+Known weaknesses: setup misses at both levels and flat (runs/return_bus_run.rst
+lists the classes), with clock skew between the top's registers and the
+partition flops as the largest single cause; the flat insertion delay
+misses by 61 ps; the top's long strip nets carry placement buffers that
+the routed wires overload (194 pins over 320 ps), and the ECO stage that
+would repair them after routing is off by default, since its route of every
+net takes as long as the top's route; the top's new supply grid has been
+measured on a rebuilt copy of a routed database, not routed with the
+design; the die (89,400 um2) is over its outline goal and the routed flat
+utilization (45.1%) under the check's range, and no smaller partition has
+been tried; the calibrated wire values fit the top only within 20 ps on
+121 of its 200 worst endpoints; the second pass's two LVS shorts were not
+traced, though LVS passes since; the reset of the lane candidates' valid
+is not covered by any test (removing it shows nothing at the ports);
+mutant survivors that no test reaches are listed in runs/mutants.rst; the
+scripts share some code that `duplicates` lists, which is not folded yet.
 signoff/pending lists every failing sign-off check.
 
 ## Layout
