@@ -82,9 +82,9 @@ def read_names(path):
         fail(f"cannot read {path}: {error}")
 
 
-def read_wires(path):
-    """Wire delay (ps) to every load, the larger of rise and fall."""
-    delays = {}
+def read_rows(path, columns, what):
+    """Tab-separated rows of a fixed width; stops on a bad line or an empty file."""
+    rows = []
     try:
         file = open(path)
     except OSError as error:
@@ -92,12 +92,18 @@ def read_wires(path):
     with file:
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
+            if len(fields) != columns:
                 fail(f"{path}:{number}: unparsed line")
-            delays[(fields[0], fields[1])] = max(float(fields[2]), float(fields[3]))
-    if not delays:
-        fail(f"{path}: no wire delays")
-    return delays
+            rows.append(fields)
+    if not rows:
+        fail(f"{path}: no {what}")
+    return rows
+
+
+def read_wires(path):
+    """Wire delay (ps) to every load, the larger of rise and fall."""
+    return {(fields[0], fields[1]): max(float(fields[2]), float(fields[3]))
+            for fields in read_rows(path, 4, "wire delays")}
 
 
 def fit_level(args, level, units, spef, clock_nets, path_nets):
@@ -225,20 +231,7 @@ def fit(args):
 
 
 def read_slacks(path):
-    slacks = {}
-    try:
-        file = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error}")
-    with file:
-        for number, line in enumerate(file, 1):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 2:
-                fail(f"{path}:{number}: unparsed line")
-            slacks[fields[0]] = float(fields[1])
-    if not slacks:
-        fail(f"{path}: no endpoints")
-    return slacks
+    return {fields[0]: float(fields[1]) for fields in read_rows(path, 2, "endpoints")}
 
 
 def compare(args):
