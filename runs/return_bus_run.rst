@@ -225,8 +225,9 @@ What follows from this run:
 * A tree of two-way priority selects for the candidate tags (seven levels
   in place of ten) was tried on bank_pair alone; it read -32.5 ps at global
   route against -14.1 ps for f1e4905, with the capture clock 77 ps ahead
-  of the reference. It is not on main, since the clock, not the logic,
-  decides this path.
+  of the reference. Its detailed route was stopped after the first round
+  (10,576 markers) to free the cores. It is not on main, since the clock,
+  not the logic, decides this path at global route.
 
 Not run or not checked
 ======================

@@ -303,10 +303,10 @@ ir_top.rst, rc_calibration.rst, return_bus_run.rst.
      - 2,892
    * - bank_pair alone with the tag tree in eu_slots (trial, not on main)
      - bank_pair
-     - global route
+     - global route; detailed route stopped after its first round
      - -32.5
      - -0.67
      - +10.2 at SS
      - 0
-     - not run
+     - 10,576 markers after the first round (4 threads)
      - not recorded
