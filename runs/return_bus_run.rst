@@ -190,8 +190,8 @@ The largest classes of this run, at SS:
      - 30%
 
 Levels count every cell on the path, repeaters included. The worst path
-starts at a top register clocked at 636.6 ps and ends at a partition flop
-clocked at 500.3 ps, so 136 ps of the miss is clock, and a placement
+starts at a top register whose late clock arrives at 636.6 ps and ends at a
+partition flop whose early clock arrives at 500.3 ps, and a placement
 buffer (BUFx6f) drives 58.8 fF of strip wire with 424 ps to a hold buffer
 at u_pair6's req_row pin::
 
@@ -213,10 +213,15 @@ reference register (283.6 against 330.4 ps)::
 
 What follows from this run:
 
-* The top's register balance leaves the pickers' registers late against
-  the partitions (136 ps on the worst path); with flat skew within 100 ps
-  overall, the balance must target the partition flops that the registers
-  talk to, and insertion must come down by 61 ps.
+* The top's registers and the partition flops are balanced in their late
+  arrivals (top 560 to 656 ps, partitions 567 to 652 ps at SS, from
+  make flat-final's clock table), but the top's register trunk and the
+  partitions' trunk leave the clock port separately. With no common clock
+  path, no reconvergence pessimism is removed, and the 5% late and early
+  derates on about 600 ps of clock open most of the 136 ps between launch
+  and capture on the worst path. Sharing the trunk as far as it can go,
+  and a shorter one, are the clock work that follows; insertion must also
+  come down by 61 ps.
 * The top's long strip nets are buffered at placement on estimates that
   read the strip wires light; the calibrated wire values (runs/rc_calibration.rst)
   and the repair after routing are the fixes.

@@ -29,8 +29,10 @@ SS (TNS -23.05 ns, against -570.9 ns in the clean run), hold is met at both
 corners, and the flat clock meets its skew limit (95.6 ps) but not its
 insertion limit (655.5 ps against 595). The failing endpoints are grouped
 by class in that record; the worst class is the pickers' req_row into the
-banks' read-forward logic, where 136 ps of the miss is clock skew between
-the top's registers and the partition's flops.
+banks' read-forward logic, where the launch clock (late) and the capture
+clock (early) differ by 136 ps: the top's registers and the partitions
+hang from separate trunks, so the 5% derates apply to the whole of both
+clock paths.
 
 Since that run, main has the top's new supply grid and feed points
 (runs/ir_top.rst: sign-off's ir check on that run's routed top with the
@@ -83,8 +85,9 @@ and the design routed.
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 | signoff --only bench,coverage,mutants, runs/mutants.rst, f738fc5 |
 
 Known weaknesses: setup misses at both levels and flat (runs/return_bus_run.rst
-lists the classes), with clock skew between the top's registers and the
-partition flops as the largest single cause; the flat insertion delay
+lists the classes), with the derated clock paths of the top's registers
+and the partition flops, which share no trunk, as the largest single
+cause; the flat insertion delay
 misses by 61 ps; the top's long strip nets carry placement buffers that
 the routed wires overload (194 pins over 320 ps), and the ECO stage that
 would repair them after routing is off by default, since its route of every
