@@ -1,19 +1,12 @@
 #!/usr/bin/env python3
-"""Map bank_pair's detailed-route markers by type, layer and region.
-
-usage: drc_map.py DEF DRC_REPORT [--guides FILE] [--png FILE]
-
-DEF gives the outline, the SRAMs and the M5 straps. The guides file holds one
-global-route guide a line (layer xmin ymin xmax ymax, in database units), as
-dump_guides.tcl writes it, and adds the global route's track usage by region.
-"""
+"""Map bank_pair's detailed-route markers by type, layer and region."""
 
 import argparse
 import re
 import struct
 import sys
 import zlib
-from collections import Counter, defaultdict
+from collections import Counter
 
 import numpy
 
@@ -130,6 +123,8 @@ def matrix(title, counter, rows, columns):
             print(f"  {row:<16}" + "".join(f"{count:>8}" for count in counts))
 
 
+# Counted from guides, the usage runs above global route's own figures, so
+# the figures only compare regions and runs.
 def guide_usage(path, units, die, srams):
     columns = int(die[2] / GCELL + 0.999)
     rows = int(die[3] / GCELL + 0.999)
@@ -214,7 +209,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("drc_report")
-    parser.add_argument("--guides")
+    parser.add_argument("--guides", help="guides as dump_guides.tcl writes them")
     parser.add_argument("--png")
     args = parser.parse_args()
 
