@@ -7,7 +7,8 @@ func mode, ideal clocks, placement parasitics (global-route parasitics where
 marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
-register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst.
+register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
+bank_pair_route.rst.
 
 .. list-table::
    :header-rows: 1
@@ -281,4 +282,22 @@ register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst.
      - +28.8 at SS (final stage); flat -6.7 at FF
      - 13 cells
      - 0 router markers
+     - not recorded
+   * - route trial A, M5 straps on M3 tracks, global-route parasitics (bank_pair detailed route record, f1e4905 netlist)
+     - bank_pair
+     - detailed route, two rounds
+     - -10.8
+     - -0.1
+     - +10.0 at SS (global route)
+     - 0
+     - 1,708 router markers after two rounds
+     - not recorded
+   * - route trial B, the same at 54.00 x 132.84 um, global-route parasitics (same record)
+     - bank_pair
+     - detailed route, first round
+     - -23.3
+     - -0.2
+     - +9.8 at SS (global route)
+     - 0
+     - 10,077 router markers after the first round
      - not recorded
