@@ -208,11 +208,10 @@ margin we can measure with one sample.
 same colours. It shows where the hard markers are. 404 of the 1,708 lie in
 two windows of 5 x 10 um at the inner top corners of the SRAM stacks (x 12
 to 17 and 37 to 42 um, y 84 to 94 um), and 368 more in the top 15 um. The
-two windows hold 17 and 7
-clock gates (ICGx1, most of them slot gates) among about 170 cells each,
-against none in a window of the same size between them, and 182 of the
-markers there involve a slot clock net (441 of all 1,708 involve a clock
-net). Clock nets are routed on M4 to M6 only, so every clock pin in such a
+two windows hold 17 and 7 clock gates (ICGx1, most of them slot gates)
+among about 170 cells each, against none in a window of the same size
+between them, and 182 of the markers there involve a slot clock net (441 of
+all 1,708 involve a clock net). Clock nets are routed on M4 to M6 only, so every clock pin in such a
 cluster climbs through its own V1 to V3 stack, and those stacks collide on
 M2, M3 and V3.
 
