@@ -8,7 +8,7 @@ marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
-ir_top.rst, rc_calibration.rst, return_bus_run.rst.
+ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst.
 
 .. list-table::
    :header-rows: 1
@@ -309,4 +309,21 @@ ir_top.rst, rc_calibration.rst, return_bus_run.rst.
      - +10.2 at SS
      - 0
      - 10,576 markers after the first round (4 threads)
+   * - route trial A, M5 straps on M3 tracks, global-route parasitics (bank_pair detailed route record, f1e4905 netlist)
+     - bank_pair
+     - detailed route, two rounds
+     - -10.8
+     - -0.1
+     - +10.0 at SS (global route)
+     - 0
+     - 1,708 router markers after two rounds
+     - not recorded
+   * - route trial B, the same at 54.00 x 132.84 um, global-route parasitics (same record)
+     - bank_pair
+     - detailed route, first round
+     - -23.3
+     - -0.2
+     - +9.8 at SS (global route)
+     - 0
+     - 10,077 router markers after the first round
      - not recorded
