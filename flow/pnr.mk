@@ -250,14 +250,14 @@ PNR_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.
 PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
 # The ECO stage balances the top's registers against the routed partition's
-# views and repairs hold on them, then routes every net again on its guide
-# (eco.tcl says why). That second detailed route of the top takes as long as
-# the first (2 h 28 min on the third pass), and a run of make signoff then
-# does not fit one working session, so it is off by default: set
-# PNR_ECO_eu_regfile=1 to run it. Without it the top's final stage reads its
-# routed database, whose hold was repaired on the partition's early views.
+# views and repairs slew, setup and hold on extracted wires, then routes
+# every net again on its guide (eco.tcl says why). It runs on the top by
+# default: its second route takes about 15 minutes, and without it the
+# strip's placement buffers leave about 200 pins over the slew limit. The
+# partition's second route would take as long as its first (1 h 23 min),
+# so it is off there.
 PNR_ECO_bank_pair ?= 0
-PNR_ECO_eu_regfile ?= 0
+PNR_ECO_eu_regfile ?= 1
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \

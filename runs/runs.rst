@@ -8,7 +8,8 @@ marked). Hold, DRC and area after routing are not known until the design is
 routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
-ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst.
+ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
+top_eco_trial.rst.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +328,12 @@ ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst.
      - 0
      - 10,077 router markers after the first round
      - not recorded
+   * - top alone with the new grid, fitted wires and the ECO stage, on the f1e4905 partition (runs/top_eco_trial.rst, ce78df6)
+     - eu_regfile
+     - GDS, signed off (OPEN: slack, electrical, levels, goals; record row stale in the trial's checkout)
+     - -96.0
+     - -0.69
+     - +1.8 at FF
+     - 368 edges at global route
+     - 0 router markers after the ECO stage's route; sign-off drc 0
+     - 2,895

@@ -1,0 +1,101 @@
+==========================================
+Top with the new grid, fitted wires and ECO
+==========================================
+
+After the f1e4905 run (runs/return_bus_run.rst), main gained the top's new
+supply grid and centred feed points (runs/ir_top.rst) and fitted wire
+values for the top's estimates (runs/rc_calibration.rst). To see them in a
+routed top before the next full run, the top alone was built again from
+synthesis at ce78df6, with the ECO stage on (``PNR_ECO_eu_regfile=1``),
+on a copy of the f1e4905 run's bank_pair databases and views. make was
+told with ``-o`` to take those partition files as they were, so bank_pair
+was not rebuilt. The RTL is that of f1e4905. The run took 22:11 to 23:26:
+placement to global route 30 min, detailed route 18 min, the ECO stage
+18 min (of it 15 min of route), views and sign-off 17 min. The routed top
+is drawn in runs/eu_regfile_top_eco_trial.png.
+
+The ECO stage
+=============
+
+The stage reads the routed top, extracts it, rebalances the top's register
+trunk against the routed partition views, repairs slew, setup and hold on
+the extracted wires, and routes every net again on its guides. Its own
+report, on extracted wires before and on estimates for the touched nets
+after the repair::
+
+    before setup_wns_ps -90.2 hold_wns_ps -10.5 slew_violations 209
+    after repair, touched nets estimated setup_wns_ps -58.9 hold_wns_ps 5.1 slew_violations 2
+
+It resized 163 cells, added 49 buffers for slew and 141 for hold, touched
+724 nets, and its route ended with 0 markers after seven rounds (10,892
+after the first). The
+register balance read the partition pins at 386 to 412 ps on routed
+wires, against 286 to 290 ps on placement wires at the tree stage, and
+moved the registers by one delay buffer. The route is of every net, not
+only the touched ones, so the stage costs about as much as the top's own
+route (15 against 18 min); routing only the touched nets is still open.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f1e4905 run
+     - this trial
+   * - top global route, worst setup (estimates)
+     - -200.6 ps, TNS -1.10 ns
+     - -9.8 ps, TNS -0.01 ns
+   * - top sign-off setup at SS
+     - -154.8 ps, 101 endpoints
+     - -96.0 ps, 38 endpoints (u_pickers.req_row into u_pair7)
+   * - top hold at FF
+     - +1.9 ps
+     - +1.8 ps
+   * - slew over 320 ps at SS
+     - 194 pins, worst 631 ps
+     - 2 pins, worst 368 ps
+   * - top static drop
+     - 8.15% VDD, 6.25% VSS
+     - 1.03% VDD, 1.01% VSS (met), partitions at 24.4 mW each
+   * - flat setup at SS
+     - -220.6 ps, TNS -23.05 ns, 490 endpoints
+     - -140.7 ps, TNS -10.53 ns, 227 endpoints
+   * - flat hold
+     - +24.3 ps at SS, +9.8 ps at FF
+     - +23.9 ps at SS, +6.3 ps at FF
+   * - flat clock at SS
+     - skew 95.6 ps, insertion 655.5 ps
+     - skew 122.2 ps (MISS), insertion 672.5 ps
+   * - top placed cells
+     - 20,975
+     - 21,019
+   * - sign-off drc, lvs
+     - pass
+     - pass
+
+The return bus's data class is gone from the flat table. What is left is
+the pickers' req_row into the banks' read-forward logic (182 endpoints,
+-140.7 ps), the read stage's mask into the candidates' tags (12, -68.5 ps)
+and core_rst_n into the partitions' clock gate enables (12, -36.2 ps).
+
+The flat skew now misses. The partition flops arrive at 597 to 672 ps
+(late) and the top's registers at 550 to 673 ps, where the f1e4905 run had
+560 to 656 ps: the top's own registers spread by 122 ps. This trial
+changed the wire values at the tree stage and added the ECO stage at
+once, so which of the two widened the spread is not known.
+
+Not run or not checked
+======================
+
+* bank_pair was not rebuilt, so its M5 strap change (runs/bank_pair_route.rst)
+  is not in this trial.
+* The first sign-off of this trial had no bank_pair report in its build,
+  so it counted the partitions at their Liberty power, about 0 W, and read
+  a static drop of 0.77%. The figure in the table is from a second run of
+  the power and ir checks with bank_pair's report of the f1e4905 run in
+  place.
+* Its sign-off also failed its record row, since the trial's checkout held
+  the clean run's records. The trial was not recorded.
+* idle power, scan shift and the X check were not run on this trial.

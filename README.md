@@ -38,8 +38,16 @@ Since that run, main has the top's new supply grid and feed points
 (runs/ir_top.rst: sign-off's ir check on that run's routed top with the
 grid rebuilt reads 1.20% on VDD, against 8.15% on the old grid) and
 calibrated wire values for the top's estimates (runs/rc_calibration.rst).
-Neither has been through a full run yet, so the figures below that name
-f1e4905 come from the old grid and the platform's wire values.
+The top alone was then rebuilt with both and with the ECO stage on, on
+the f1e4905 run's bank_pair (runs/top_eco_trial.rst): its sign-off reads
+setup -96.0 ps on 38 endpoints, 2 pins over the slew limit, static drop
+1.03% (limit 1.8%), and flat setup -140.7 ps (TNS -10.53 ns), but flat skew
+122.2 ps, over its limit. The ECO stage is now on by default for the top.
+bank_pair's M5 straps moved onto M3 tracks (runs/bank_pair_route.rst),
+which halves one class of route markers but has not been through a full
+route. No full make signoff has run with these changes; the figures
+below that name f1e4905 come from the old grid, the platform's wire values
+and no ECO stage.
 
 RTL: the RTL was frozen at 0f46a54 and changed since only for the reasons
 given in each commit; f1e4905 (return bus and reset readies) is the latest
@@ -60,13 +68,13 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -36.4 ps at SS on 26 endpoints (ret_mask into the candidates' tag flops; coll_head_done output -9.5 ps), top -154.8 ps at SS on 101 endpoints (u_pair0 rd_data into u_pair7 ret_data), +92.7 ps at TT; flat, routed and extracted, -220.6 ps at SS (TNS -23.05 ns, 490 endpoints), +255.4 ps at FF (MISS) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905 |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -36.4 ps at SS on 26 endpoints (ret_mask into the candidates' tag flops; coll_head_done output -9.5 ps), top -154.8 ps at SS on 101 endpoints (u_pair0 rd_data into u_pair7 ret_data), +92.7 ps at TT; flat, routed and extracted, -220.6 ps at SS (TNS -23.05 ns, 490 endpoints), +255.4 ps at FF (MISS); top rebuilt with the new grid, fitted wires and the ECO stage: sign-off -96.0 ps at SS on 38 endpoints, flat -140.7 ps (TNS -10.53 ns) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
 | SLVT share | at most 25% per level | routed: bank_pair 0.7%, top 1.3% | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
 | banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 95.6 ps (met) and insertion 655.5 ps (MISS) at SS, 74.1 and 429.6 ps at FF; inside bank_pair sign-off reads 41.8 ps of skew and 303.0 ps of latency | make flat-final, signoff, runs/return_bus_run.rst, f1e4905 |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 95.6 ps (met) and insertion 655.5 ps (MISS) at SS, 74.1 and 429.6 ps at FF; inside bank_pair sign-off reads 41.8 ps of skew and 303.0 ps of latency; top rebuilt with the ECO stage: skew 122.2 ps and insertion 672.5 ps at SS (MISS) | make flat-final, signoff, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
 | hold at FF | met | sign-off bank_pair +9.8 ps, top +1.9 ps; flat +24.3 ps at SS and +9.8 ps at FF (met) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905 |
 | idle power | at most 15% of sustained, at SS | SS: 13.8% (idle 10.00 mW, workload 72.37 mW standard cells); TT: 11.1% (9.79 and 88.00 mW), reported only; RTL activity on the routed netlists with extracted parasitics, SRAMs left out | make idle-power (run again after ce78df6 on the same databases), runs/return_bus_run.rst, f1e4905 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
@@ -74,7 +82,7 @@ and the design routed.
 | channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
 | routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range: bank_pair 0 markers after six rounds, top 0 markers; sign-off drc 0 at both levels | routing reports, signoff, runs/return_bus_run.rst, f1e4905 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.26% (met); top 8.15% on VDD and 6.25% on VSS on the old grid (MISS, runs/return_bus_run.rst, f1e4905); with main's new grid rebuilt on that routed top, 1.20% and 1.13% (runs/ir_top.rst, not yet from a full run) | signoff, runs/return_bus_run.rst, f1e4905; signoff --only ir, runs/ir_top.rst, 7ba05e0 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.26% (met); top 8.15% on VDD and 6.25% on VSS on the old grid (MISS, runs/return_bus_run.rst, f1e4905); the new grid routed with the top, 1.03% on VDD and 1.01% on VSS (met; runs/top_eco_trial.rst, top rebuilt at ce78df6 on the f1e4905 partition) | signoff, runs/return_bus_run.rst, f1e4905; signoff --only power,ir, runs/top_eco_trial.rst, ce78df6 |
 | direct issue interval | at most 2.0 | 2.0 | bench workload, runs/return_bus_run.rst, f1e4905 |
 | direct latency | at most 8 cycles | 8 | bench latency, runs/return_bus_run.rst, f1e4905; pipeline model, 2c551b3 |
 | gather latency excess | at most 0 | -2 (runs/return_bus_run.rst, f1e4905); -1 with the bench's directed cases of a bank one cycle behind (dde3bb7) | bench latency; pipeline model, 2c551b3 |
@@ -149,14 +157,12 @@ png-<level>`, `make model`. Own checks of the routed levels, each with a
 flat-final`, `make idle-power`, `make power-sources`, `make
 check-final-<level>`, `make scan-sim`, `make xcheck`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
-check. `make eco-<level>` runs the ECO stage on the routed
-database, which rebalances the top's registers against the routed
-partition's views and routes every net again; it is off by default at both
-levels (`PNR_ECO_eu_regfile ?= 0`), since that route takes as long as the
-top's own, and `make signoff PNR_ECO_eu_regfile=1` turns it on. On the
-second pass's routed top its route read 18,075, 2,746, 2,236 and 94
-markers in its first four rounds, and was not run to its end
-(runs/third_pass.rst).
+check. `make eco-<level>` runs the ECO stage on the routed database,
+which rebalances the top's registers against the routed partition's views,
+repairs slew, setup and hold on extracted wires and routes every net
+again. It is the top's last stage by default (`PNR_ECO_eu_regfile ?= 1`,
+about 15 minutes of route, runs/top_eco_trial.rst) and off in bank_pair,
+whose second route would take as long as its first.
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
