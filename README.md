@@ -93,22 +93,23 @@ and the design routed.
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 | signoff --only bench,coverage,mutants, runs/mutants.rst, f738fc5 |
 
 Known weaknesses: setup misses at both levels and flat (runs/return_bus_run.rst
-lists the classes), with the derated clock paths of the top's registers
-and the partition flops, which share no trunk, as the largest single
-cause; the flat insertion delay
-misses by 61 ps; the top's long strip nets carry placement buffers that
-the routed wires overload (194 pins over 320 ps), and the ECO stage that
-would repair them after routing is off by default, since its route of every
-net takes as long as the top's route; the top's new supply grid has been
-measured on a rebuilt copy of a routed database, not routed with the
-design; the die (89,400 um2) is over its outline goal and the routed flat
-utilization (45.1%) under the check's range, and no smaller partition has
-been tried; the calibrated wire values fit the top only within 20 ps on
-121 of its 200 worst endpoints; the second pass's two LVS shorts were not
-traced, though LVS passes since; the reset of the lane candidates' valid
-is not covered by any test (removing it shows nothing at the ports);
-mutant survivors that no test reaches are listed in runs/mutants.rst; the
-scripts share some code that `duplicates` lists, which is not folded yet.
+and runs/top_eco_trial.rst list the classes), with the derated clock paths
+of the top's registers and the partition flops, which share no trunk, as
+the largest single cause; the flat insertion delay misses (655.5 ps in the
+full run, 672.5 ps in the top trial), and in the top trial the flat skew
+misses too (122.2 ps), for a cause not yet split between the fitted wire
+values and the ECO stage; the ECO stage routes every net again rather than
+the ones it touched; the new grid, the fitted wires, the ECO stage and
+bank_pair's moved straps have not been through one full make signoff
+together; the die (89,400 um2) is over its outline goal and the routed
+flat utilization (45.1%) under the check's range, and the smaller
+partition of the route trials has only had its first round of detailed
+route; the fitted wire values match the top within 20 ps on 121 of its 200
+worst endpoints; the second pass's two LVS shorts were not traced, though
+LVS passes since; the reset of the lane candidates' valid is not covered
+by any test (removing it shows nothing at the ports); mutant survivors that
+no test reaches are listed in runs/mutants.rst; the scripts share some
+code that `duplicates` lists, which is not folded yet.
 signoff/pending lists every failing sign-off check.
 
 ## Layout
