@@ -477,6 +477,22 @@ builder ran neighbouring registers through 3 to 12 of the long-wire
 repair's buffers, and their arrivals spread over 276 ps (runs/third_pass.rst). Inside a partition the SRAM clock pins are
 taken off before the tree and hung on the nearest register leaf after it.
 
+Flat insertion is limited to 595 ps at SS. The partition's own tree takes
+303 ps from its clock pin to its mean flop (bank_pair sign-off, f1e4905) and
+spreads its flops over about 45 ps, so the late flops sit about 325 ps
+after the pin. With 30 ps kept for the top's registers and for variation,
+the top's trunk may take at most 595 - 325 - 30 = 240 ps from the clock
+port to the partition pins. At the tree stage, on placement wires, the
+trunk reads 286 to 290 ps, already over that, and on the routed top the
+ECO stage reads 386 to 412 ps (runs/top_eco_trial.rst): the routed trunk
+is about 110 ps slower than its estimate. The trunk therefore needs to be
+about 150 ps faster than it is routed today, which takes wider and spaced
+wires on the upper layers for its long branches and fewer stages, and the
+top's registers need a share of the same trunk, so that their clock paths
+and the partitions' have a common part. Today they leave the port on
+separate trunks, and the 5% derates on both whole paths put 136 ps between
+launch and capture on the worst flat path (runs/return_bus_run.rst).
+
 The flow's SDC is the functional one with scan_en and test_mode free, so
 that the enable net is buffered and the shift paths get hold repair. The
 sign-off modes hold both by case analysis.
