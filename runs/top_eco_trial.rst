@@ -84,7 +84,13 @@ The flat skew now misses. The partition flops arrive at 597 to 672 ps
 (late) and the top's registers at 550 to 673 ps, where the f1e4905 run had
 560 to 656 ps: the top's own registers spread by 122 ps. This trial
 changed the wire values at the tree stage and added the ECO stage at
-once, so which of the two widened the spread is not known.
+once, so which of the two widened the spread is not known. At the tree
+stage, on the fitted wires, the sixteen register taps read 503 to 522 ps
+and the partition pins 349 to 355 ps (286 to 290 ps on the platform's
+values); routed, the registers spread over 122 ps. The tree stage balances
+each tap on estimates, while the ECO stage moves only the register trunk's
+root, so a tap that routes slow stays slow. Balancing each tap again on
+the extracted wires is the next step for the skew.
 
 Not run or not checked
 ======================
