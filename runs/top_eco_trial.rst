@@ -92,6 +92,23 @@ each tap on estimates, while the ECO stage moves only the register trunk's
 root, so a tap that routes slow stays slow. Balancing each tap again on
 the extracted wires is the next step for the skew.
 
+To check this, the trial's final database was read with its SPEF at SS
+(OpenROAD, outside make), and each of the top's 2,250 register clock pins
+was traced up to the tap side it hangs from. The sides' mean arrivals
+spread over 83 ps, against 19 ps on the tree stage's estimates, while each
+side's own registers stay within about 25 ps of each other::
+
+    tap side               registers   min     mean    max (ps)
+    rtap_1_475_r (east)       221      550.3   582.6   585.2
+    rtap_1_447_r               96      600.2   602.4   610.3
+    rtap_1_325_r               43      603.3   604.8   611.3
+    rtap_1_18_g               635      631.3   635.7   644.1
+    rtap_1_107_g               99      653.6   658.5   661.7
+    rtap_1_79_g               288      647.6   665.9   672.5
+
+So the spread is between taps, not inside them, and a delay per tap side
+set on the extracted wires would take it out.
+
 Not run or not checked
 ======================
 
