@@ -40,7 +40,7 @@ PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
 # bank_pair skips setup repair on global-route wires (see global_route_repair.tcl)
 PNR_GRT_ENV_bank_pair := PNR_GRT_SETUP=0
-PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl
+PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl
 # The top is placed, given its tree and routed on the partition's early views
 # (from its tree stage, views_early/), so that it can start while the
 # partition routes; its ECO, final stage, GDS and sign-off read the routed
@@ -279,7 +279,7 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 # wires, the touched nets routed globally again and every net in detail on
 # its guide (eco.tcl says why).
 $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
-  $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl) \
+  $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
   $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5

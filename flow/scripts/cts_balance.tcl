@@ -11,6 +11,7 @@ read_db $::env(PNR_INPUT)
 source $scripts_dir/dont_use.tcl
 source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
+source $scripts_dir/clock_taps.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
@@ -106,21 +107,6 @@ if { $repeaters } {
   estimate_parasitics -placement
 }
 
-# clock pins of the standard-cell registers on a clock, clock gates left out
-proc clock_registers {clock} {
-  set pins {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
-      continue
-    }
-    if { [get_property [get_property $pin clocks] full_name] eq $clock } {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 proc mean_register_arrival {clock} {
   set sum 0.0
   set count 0
@@ -161,54 +147,6 @@ set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
 # tap buffer until it meets the latest side. The gated side lags the
 # registers' side by the gate and the gated tree, and a tap with many
 # registers has a deeper tree.
-# the cell that drives an instance's clock input, or "" at the port
-proc clock_driver {inst} {
-  set cell [[$inst getMaster] getName]
-  set input [expr { [string match ICG* $cell] ? "CLK" : "A" }]
-  if { [regexp {_ASAP7_75t_} $cell] && [regexp {^(SDF|DFF)} $cell] } {
-    set input CLK
-  }
-  set iterm [$inst findITerm $input]
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-    return ""
-  }
-  set driver [[$iterm getNet] getFirstOutput]
-  if { $driver == "NULL" } {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-proc tap_of {inst} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set inst [clock_driver $inst]
-    if { $inst eq "" } {
-      return ""
-    }
-    if { [regexp {^rtap_1_(\d+)_(r|g)\d+$} [$inst getName] -> x side] } {
-      return [list $x $side $inst]
-    }
-  }
-  return ""
-}
-
-proc tap_means {clock} {
-  set block [ord::get_db_block]
-  set sums [dict create]
-  foreach pin [clock_registers $clock] {
-    set tap [tap_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
-    if { $tap eq "" } {
-      continue
-    }
-    lassign $tap x side inst
-    if { ![dict exists $sums $x $side] } {
-      dict set sums $x $side [dict create inst $inst sum 0.0 count 0]
-    }
-    dict set sums $x $side sum [expr { [dict get $sums $x $side sum] + [get_property $pin arrival_max_rise] }]
-    dict set sums $x $side count [expr { [dict get $sums $x $side count] + 1 }]
-  }
-  return $sums
-}
 
 # Each side is a list {arrival buffer}: whole delay buffers go in ahead of
 # the buffer until the side is within 12 ps of the latest side of the first

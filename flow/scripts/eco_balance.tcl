@@ -10,6 +10,59 @@
 # of the partition's slow timing model. The change is read once, from each
 # buffer's own delay, since the nets it joins have no extracted wires yet.
 
+source $scripts_dir/clock_taps.tcl
+
+# Tap sides
+#
+# The tree stage holds every tap side within 12 ps on estimated wires, and
+# routed they spread over 83 ps (runs/top_eco_trial.rst). Each side later
+# than 12 ps before the latest gets whole BUFx2 delays ahead of its tap
+# buffer, counted from the tree stage's own tap delays as extracted here.
+# This runs before the root balance below, which then moves every side
+# together onto the partitions' flops.
+set tap_clock [get_property [get_clocks clk] full_name]
+set tap_sides {}
+dict for {x entries} [tap_means $tap_clock] {
+  dict for {side entry} $entries {
+    lappend tap_sides [list [expr { [dict get $entry sum] / [dict get $entry count] }] [dict get $entry inst] $x$side]
+  }
+}
+if { [llength $tap_sides] < 2 } {
+  error "fewer than two register tap sides found"
+}
+set tap_steps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match tap_delay* [$inst getName]] } {
+    set name [$inst getName]
+    lappend tap_steps [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+  }
+}
+if { ![llength $tap_steps] } {
+  error "no tap delay buffer to measure"
+}
+set tap_step [expr { [tcl::mathop::+ {*}$tap_steps] / [llength $tap_steps] }]
+set tap_latest [tcl::mathfunc::max {*}[lmap side $tap_sides { lindex $side 0 }]]
+set tap_added 0
+set tap_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach side $tap_sides {
+  lassign $side arrival tap label
+  set count [expr { int(round(($tap_latest - $arrival) / $tap_step)) }]
+  if { $tap_latest - $arrival <= 12.0 || $count < 1 } {
+    continue
+  }
+  lassign [$tap getLocation] tx ty
+  for {set index 0} {$index < $count} {incr index} {
+    set load [get_pins [$tap getName]/A]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr { $tx / double($tap_dbu) }] [expr { $ty / double($tap_dbu) }]] \
+      -buffer_name eco_tap_delay -net_name eco_tap_delay_clk
+  }
+  incr tap_added $count
+  utl::report [format "tap %s at %.1f ps: %d delay buffers" $label $arrival $count]
+}
+utl::report [format "tap sides %.1f to %.1f ps, %.1f ps a delay buffer, %d added" \
+  [tcl::mathfunc::min {*}[lmap side $tap_sides { lindex $side 0 }]] $tap_latest $tap_step $tap_added]
+
 proc balance_mean_register_arrival { clock } {
   set sum 0.0
   set count 0
