@@ -337,3 +337,12 @@ top_eco_trial.rst.
      - 368 edges at global route
      - 0 router markers after the ECO stage's route; sign-off drc 0
      - 2,895
+   * - the same top, ECO stage again with the tap balance (runs/top_eco_trial.rst, 40019f1)
+     - eu_regfile
+     - final stage, flat
+     - -76.7
+     - -0.55
+     - flat -2.0 at FF (one path)
+     - 368 edges at global route
+     - 0 router markers after the ECO stage's route
+     - not recorded

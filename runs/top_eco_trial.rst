@@ -109,6 +109,46 @@ side's own registers stay within about 25 ps of each other::
 So the spread is between taps, not inside them, and a delay per tap side
 set on the extracted wires would take it out.
 
+Tap balance in the ECO stage
+============================
+
+The ECO stage now does that before its root balance (40019f1): every tap
+side more than 12 ps before the latest gets whole BUFx2 delays ahead of its
+tap buffer, counted from the tree stage's own tap delays as extracted
+(22.0 ps each). On the same routed top it read the sides at 596.2 to
+681.7 ps, added 53 buffers, and the root balance then took two delay
+buffers out::
+
+    tap sides 596.2 to 681.7 ps, 22.0 ps a delay buffer, 53 added
+    partition flops at 617.5 ps (pins 386.3 to 412.4, lag 218.2), registers at 674.8 ps: 2 delay buffers taken out, 0 added, about -5.4 ps left
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO, root balance only
+     - ECO with the tap balance
+   * - top final stage, setup at SS
+     - -96.0 ps, TNS -0.69 ns
+     - -76.7 ps, TNS -0.55 ns
+   * - flat setup at SS
+     - -140.7 ps, TNS -10.53 ns, 227 endpoints
+     - -103.5 ps, TNS -8.08 ns, 238 endpoints
+   * - flat hold
+     - +23.9 ps at SS, +6.3 ps at FF
+     - +10.5 ps at SS, -2.0 ps at FF (TNS -0.004 ns; u_pair6's
+       perr_sram into u_core_ctrl.perr_sram_q)
+   * - flat clock at SS
+     - skew 122.2 ps, insertion 672.5 ps
+     - skew 82.6 ps (met), insertion 663.8 ps
+   * - the top's registers, late arrival at SS
+     - 550 to 673 ps
+     - 602 to 652 ps
+
+The ECO's route ended with 0 markers. Sign-off was not run on this second
+ECO, and the flat hold miss at FF is on one partition-to-top path that the
+top's own hold repair, on the partition's views, saw as met.
+
 Not run or not checked
 ======================
 

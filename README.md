@@ -42,7 +42,10 @@ The top alone was then rebuilt with both and with the ECO stage on, on
 the f1e4905 run's bank_pair (runs/top_eco_trial.rst): its sign-off reads
 setup -96.0 ps on 38 endpoints, 2 pins over the slew limit, static drop
 1.03% (limit 1.8%), and flat setup -140.7 ps (TNS -10.53 ns), but flat skew
-122.2 ps, over its limit. The ECO stage is now on by default for the top.
+122.2 ps, over its limit. The ECO stage is now on by default for the top,
+and balances each register tap on extracted wires: on the same routed top
+that reads flat skew 82.6 ps (met), flat setup -103.5 ps (TNS -8.08 ns)
+and flat hold -2.0 ps at FF on one path.
 bank_pair's M5 straps moved onto M3 tracks (runs/bank_pair_route.rst),
 which halves one class of route markers but has not been through a full
 route. No full make signoff has run with these changes; the figures
@@ -68,14 +71,14 @@ and the design routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -36.4 ps at SS on 26 endpoints (ret_mask into the candidates' tag flops; coll_head_done output -9.5 ps), top -154.8 ps at SS on 101 endpoints (u_pair0 rd_data into u_pair7 ret_data), +92.7 ps at TT; flat, routed and extracted, -220.6 ps at SS (TNS -23.05 ns, 490 endpoints), +255.4 ps at FF (MISS); top rebuilt with the new grid, fitted wires and the ECO stage: sign-off -96.0 ps at SS on 38 endpoints, flat -140.7 ps (TNS -10.53 ns) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -36.4 ps at SS on 26 endpoints (ret_mask into the candidates' tag flops; coll_head_done output -9.5 ps), top -154.8 ps at SS on 101 endpoints (u_pair0 rd_data into u_pair7 ret_data), +92.7 ps at TT; flat, routed and extracted, -220.6 ps at SS (TNS -23.05 ns, 490 endpoints), +255.4 ps at FF (MISS); top rebuilt with the new grid, fitted wires and the ECO stage: sign-off -96.0 ps at SS on 38 endpoints, flat -140.7 ps (TNS -10.53 ns); with the ECO's tap balance, final stage -76.7 ps and flat -103.5 ps (TNS -8.08 ns) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
 | SLVT share | at most 25% per level | routed: bank_pair 0.7%, top 1.3% | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
 | banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 95.6 ps (met) and insertion 655.5 ps (MISS) at SS, 74.1 and 429.6 ps at FF; inside bank_pair sign-off reads 41.8 ps of skew and 303.0 ps of latency; top rebuilt with the ECO stage: skew 122.2 ps and insertion 672.5 ps at SS (MISS) | make flat-final, signoff, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
-| hold at FF | met | sign-off bank_pair +9.8 ps, top +1.9 ps; flat +24.3 ps at SS and +9.8 ps at FF (met) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905 |
+| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 95.6 ps (met) and insertion 655.5 ps (MISS) at SS, 74.1 and 429.6 ps at FF; inside bank_pair sign-off reads 41.8 ps of skew and 303.0 ps of latency; top rebuilt with the ECO stage: skew 122.2 ps and insertion 672.5 ps at SS (MISS); with the ECO's tap balance skew 82.6 ps (met), insertion 663.8 ps | make flat-final, signoff, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
+| hold at FF | met | sign-off bank_pair +9.8 ps, top +1.9 ps; flat +24.3 ps at SS and +9.8 ps at FF (met); top trial with the ECO's tap balance: flat -2.0 ps at FF on one path (MISS) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, 40019f1 |
 | idle power | at most 15% of sustained, at SS | SS: 13.8% (idle 10.00 mW, workload 72.37 mW standard cells); TT: 11.1% (9.79 and 88.00 mW), reported only; RTL activity on the routed netlists with extracted parasitics, SRAMs left out | make idle-power (run again after ce78df6 on the same databases), runs/return_bus_run.rst, f1e4905 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
 | rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.1% routed (MISS of the check's 49 to 55%); die 89,400 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, runs/return_bus_run.rst, f1e4905 |
@@ -96,9 +99,9 @@ Known weaknesses: setup misses at both levels and flat (runs/return_bus_run.rst
 and runs/top_eco_trial.rst list the classes), with the derated clock paths
 of the top's registers and the partition flops, which share no trunk, as
 the largest single cause; the flat insertion delay misses (655.5 ps in the
-full run, 672.5 ps in the top trial), and in the top trial the flat skew
-misses too (122.2 ps), for a cause not yet split between the fitted wire
-values and the ECO stage; the ECO stage routes every net again rather than
+full run, 663.8 ps in the top trial with the ECO's tap balance), which
+needs a faster trunk; the tap balance leaves flat hold -2.0 ps at FF on one
+path; the ECO stage routes every net again rather than
 the ones it touched; the new grid, the fitted wires, the ECO stage and
 bank_pair's moved straps have not been through one full make signoff
 together; the die (89,400 um2) is over its outline goal and the routed
