@@ -265,36 +265,40 @@ set target [expr { [tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] +
 set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]
 set before [mean_register_arrival $clock]
 
-# Register roots are the clock port's loads other than the trunk.
+# Register roots are the pair buffers (rtap_2_*), one over each partition
+# on the net that drives its clock pin (cts_trunk.tcl). Each gets the same
+# whole BUFx16f delays ahead of it, round by round, so that the tap balance
+# above holds.
 set port_net [[$block findBTerm [get_property [get_property [get_clocks $clock] sources] full_name]] getNet]
 set register_roots {}
-foreach iterm [$port_net getITerms] {
-  set name [[$iterm getInst] getName]
-  if { [string match trunk_* $name] } {
-    continue
+foreach inst [$block getInsts] {
+  if { [string match rtap_2_* [$inst getName]] } {
+    set input [$inst findITerm A]
+    if { [$input getNet] == $port_net } {
+      error "register pair buffer [$inst getName] hangs from the clock port"
+    }
+    lappend register_roots $inst
   }
-  # On the fourth pass a repair buffer on the port net was taken for a
-  # register root, and the partitions' trunk got the registers' delay too.
-  if { ![string match rtap_* $name] } {
-    error "clock port drives $name, neither the partition trunk nor the register taps"
-  }
-  lappend register_roots [get_pins $name/[[$iterm getMTerm] getName]]
 }
-lassign [[lindex [$port_net getITerms] 0] getAvgXY] found root_x root_y
+if { [llength $register_roots] != [llength $partition_pins] } {
+  error "[llength $register_roots] register pair buffers for [llength $partition_pins] partitions"
+}
 
-set register_net [$port_net getName]
+# Each root gets at least one, so that the ECO stage has a delay step to
+# measure and to take out on extracted wires.
 set delays 0
 set mean $before
-while { $mean < $target - 10.0 } {
+while { $delays == 0 || $mean < $target - 10.0 } {
   if { $delays == 40 } {
-    error "register tree still [expr { $target - $mean }] ps early after 40 delay buffers"
+    error "register tree still [expr { $target - $mean }] ps early after 40 delay buffers a root"
   }
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $register_net -load_pins $register_roots \
-    -location [list [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) }]] \
-    -buffer_name trunk_delay -net_name trunk_delay_clk
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $register_roots 0]] \
-    -filter "direction == output"] 0]
-  set register_roots [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  foreach root $register_roots {
+    set load [get_pins [$root getName]/A]
+    lassign [$root getLocation] root_x root_y
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) }]] \
+      -buffer_name trunk_delay -net_name trunk_delay_clk
+  }
   incr delays
   detailed_placement
   read_sdc $::env(PNR_SDC)
@@ -304,7 +308,7 @@ while { $mean < $target - 10.0 } {
 set after $mean
 utl::report [format "partition pins %.1f to %.1f ps, flop lag %.1f ps, target %.1f ps" \
   [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $lag $target]
-utl::report [format "registers at %.1f ps, after %d delay buffers %.1f ps" $before $delays $after]
+utl::report [format "registers at %.1f ps, after %d delay buffers a root %.1f ps" $before $delays $after]
 
 # timing again on the moved clock
 repair_timing -setup -setup_margin 10

@@ -11,11 +11,11 @@
 # Here each clock gate whose registers lie under more than one tap is cloned,
 # one copy a tap, on the same enable, test enable and clock; every register
 # and gate then goes to the tap nearest it in x. Two taps stand over each
-# partition, in the strip's lowest rows where the registers sit,
-# and a binary trunk of BUFx16f feeds them from the clock port, one buffer
-# over the middle of each group of taps. Each tap's net and each gate's net
+# partition, in the strip's lowest rows where the registers sit, and one
+# BUFx16f over the middle of each partition feeds its two taps from the net
+# that drives that partition's clock pin (cts_trunk.tcl). Each tap's net and each gate's net
 # gets a tree of its own (clock_tree_synthesis -clk_nets). cts_balance.tcl
-# then delays the trunk's root to meet the partitions' flops.
+# then delays each pair buffer to meet the partitions' flops.
 #
 # Sourced by cts.tcl with the partitions' clock pins already off the net
 # (partition_clocks, partition_clock_net) and reads tap_clusters, the list of
@@ -189,13 +189,22 @@ proc tap_level {net taps} {
   }
 }
 
+# Each partition's two taps get a pair buffer (rtap_2) of their own on the
+# clock net. cts_trunk.tcl then moves each pair buffer onto the trunk net
+# that drives its partition's clock pin, so that the registers above a
+# partition and the partition's flops share the trunk down to that net.
+# On the f1e4905 run the registers had a trunk of their own from the port,
+# no clock path was common, and the 5% derates on about 600 ps of clock put
+# 136 ps between launch and capture on the worst flat path
+# (runs/return_bus_run.rst).
 set ::root_buffer $root_buffer
 set ::tap_buffer BUFx24_ASAP7_75t_L
-set taps {}
-for {set tap 0} {$tap < [llength $tap_xs]} {incr tap} {
-  lappend taps $tap
+if { [llength $tap_xs] != 2 * [llength $partition_clocks] } {
+  error "[llength $tap_xs] taps for [llength $partition_clocks] partitions"
 }
-tap_level $partition_clock_net $taps
+for {set tap 0} {$tap < [llength $tap_xs]} {incr tap 2} {
+  tap_level $partition_clock_net [list $tap [expr { $tap + 1 }]]
+}
 lappend tap_clusters {*}$gated_nets
 
 # The other clocks (hclk) keep a tree from their ports.

@@ -44,4 +44,43 @@ set trunk_y [expr { [lindex [[lindex $pins 0] getAvgXY] 2] / double($dbu) + 2.0 
 set ::root_buffer $root_buffer
 trunk_level $partition_clock_net $pins $trunk_y
 
+
+# register pair buffers onto the pin nets
+if { [info exists tap_clusters] } {
+  set moved 0
+  foreach pin $pins {
+    set pin_net [$pin getNet]
+    set pin_x [lindex [$pin getAvgXY] 1]
+    set best ""
+    foreach inst [$block getInsts] {
+      if { ![string match rtap_2_* [$inst getName]] } {
+        continue
+      }
+      set input [$inst findITerm A]
+      if { [$input getNet] != $net } {
+        continue
+      }
+      lassign [$input getAvgXY] found x y
+      if { $best eq "" || abs($x - $pin_x) < $best_distance } {
+        set best $input
+        set best_distance [expr { abs($x - $pin_x) }]
+      }
+    }
+    if { $best eq "" } {
+      error "no register pair buffer left on the clock net for [[$pin getInst] getName]"
+    }
+    if { $best_distance > 10 * $dbu } {
+      error "register pair buffer [[$best getInst] getName] stands [expr { $best_distance / double($dbu) }] um from [[$pin getInst] getName]'s clock pin"
+    }
+    $best disconnect
+    $best connect $pin_net
+    incr moved
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match rtap_* [[$iterm getInst] getName]] } {
+      error "register tap buffer [[$iterm getInst] getName] still on the clock port's net"
+    }
+  }
+  utl::report "Register pair buffers moved onto the partition pin nets: $moved"
+}
 detailed_placement

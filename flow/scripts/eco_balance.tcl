@@ -3,8 +3,9 @@
 # The tree stage sets the top's register delay on estimated wires, and those
 # put the trunk to the partition pins about 90 ps slower than extraction
 # finds it (340 ps against 248 ps at SS in the first pass), so the top's
-# registers ended up after the partitions' flops. Here the delay chain at the
-# register root (trunk_delay*) is shortened or lengthened by whole buffers
+# registers ended up after the partitions' flops. Here the delay chains ahead
+# of the register pair buffers (trunk_delay*) are shortened or lengthened by
+# whole buffers, the same count on each,
 # until the registers' mean arrival meets the partitions' mean flop arrival:
 # the pins' mean arrival plus the mean of the early and late clock tree paths
 # of the partition's slow timing model. The change is read once, from each
@@ -107,63 +108,79 @@ set target [expr { [tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] +
 set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]
 set mean [balance_mean_register_arrival $clock]
 
-# the chain, from the clock port down
-set port_net [[$balance_block findBTerm [get_property [get_property [get_clocks $clock] sources] full_name]] getNet]
-set chain {}
-set net $port_net
-while { 1 } {
-  set next ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [string match trunk_delay* [[$iterm getInst] getName]] } {
-      set next [$iterm getInst]
-    }
+# the chains: each register pair buffer (rtap_2_*) hangs from its
+# partition's pin net through a chain of trunk_delay buffers, listed from
+# the pin net down
+set chains {}
+foreach inst [$balance_block getInsts] {
+  if { ![string match rtap_2_* [$inst getName]] } {
+    continue
   }
-  if { $next == "" } {
-    break
+  set chain {}
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while { $driver != "NULL" && [string match trunk_delay* [[$driver getInst] getName]] } {
+    set chain [linsert $chain 0 [$driver getInst]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  lappend chain $next
-  set net [[$next findITerm Y] getNet]
+  lappend chains $chain
 }
-if { ![llength $chain] } {
-  error "no trunk_delay chain at the register root"
+if { [llength $chains] != [llength $partition_pins] } {
+  error "[llength $chains] register pair buffers for [llength $partition_pins] partitions"
 }
-set steps [lmap buffer $chain {
-  expr { [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
-    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }
-}]
+set steps {}
+foreach chain $chains {
+  foreach buffer $chain {
+    lappend steps [expr { [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }]
+  }
+}
+if { ![llength $steps] } {
+  error "no trunk_delay buffer ahead of the register pair buffers to measure"
+}
 set step [expr { [tcl::mathop::+ {*}$steps] / [llength $steps] }]
 set gap [expr { $mean - $target }]
+set shortest [tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]]
 
+# Every chain loses or gains the same count, so that the tap balance holds.
 set removed 0
 set added 0
 set left $gap
-while { $left > $step / 2.0 && $removed < [llength $chain] } {
-  set buffer [lindex $chain $removed]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if { $iterm != [$buffer findITerm Y] } {
-      $iterm disconnect
-      $iterm connect $input
+while { $left > $step / 2.0 && $removed < $shortest } {
+  set next {}
+  foreach chain $chains {
+    set buffer [lindex $chain 0]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { $iterm != [$buffer findITerm Y] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
     }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend next [lrange $chain 1 end]
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  set left [expr { $left - [lindex $steps $removed] }]
+  set chains $next
+  set left [expr { $left - $step }]
   incr removed
 }
+set dbu [$balance_block getDbUnitsPerMicron]
 while { $left < -$step / 2.0 && $added < 20 } {
-  set first [lindex $chain 0]
-  set load [get_pins [$first getName]/A]
-  lassign [$first getLocation] x y
-  set dbu [$balance_block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name trunk_delay -net_name trunk_delay_clk
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
-  set chain [linsert $chain 0 [$balance_block findInst [get_full_name [get_cells -of_objects $driver]]]]
+  set next {}
+  foreach chain $chains {
+    set first [lindex $chain 0]
+    set load [get_pins [$first getName]/A]
+    lassign [$first getLocation] x y
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name trunk_delay -net_name trunk_delay_clk
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+    lappend next [linsert $chain 0 [$balance_block findInst [get_full_name [get_cells -of_objects $driver]]]]
+  }
+  set chains $next
   set left [expr { $left + $step }]
   incr added
 }
-utl::report [format "partition flops at %.1f ps (pins %.1f to %.1f, lag %.1f), registers at %.1f ps: %d delay buffers taken out, %d added, about %.1f ps left" \
+utl::report [format "partition flops at %.1f ps (pins %.1f to %.1f, lag %.1f), registers at %.1f ps: %d delay buffers a chain taken out, %d added, about %.1f ps left" \
   $target [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $lag $mean $removed $added $left]
