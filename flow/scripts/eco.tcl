@@ -92,7 +92,10 @@ repair_design -slew_margin 20 -cap_margin 20
 # routed database every moved or resized cell costs routing, and at global
 # route a full repair of bank_pair's 1,693 endpoints took over half an hour.
 repair_timing -setup -setup_margin 5 -repair_tns 10
-repair_timing -hold -hold_margin 5
+# Flat timing reads hold at the top's registers a few ps worse than the
+# partition's timing view does (-2.0 ps at FF on the top trial against +1.9
+# in the top's own sign-off), so hold gets twice the setup margin here.
+repair_timing -hold -hold_margin 10
 eco_report "after repair, touched nets estimated"
 # resized cells may now overlap their neighbours, so they move with the new ones
 set resized 0
