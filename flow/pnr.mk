@@ -363,17 +363,69 @@ power-sources-fails:
 	@echo "power-sources fails on a region without a feed point, as it should"
 
 # Hand-off views of a level: GDS, abstract LEF, Liberty at each corner,
-# netlist, extracted SPEF and the constraints of both modes. The rules are
-# written out for each level: make skips pattern rules for a phony target,
-# and as a pattern rule this one never ran ("Nothing to be done").
+# netlist, extracted SPEF at each corner and the constraints of both modes,
+# then their check. The top's folder also holds the partition's netlist,
+# which its own instantiates eight times. The rules are written out for each
+# level: make skips pattern rules for a phony target, and as a pattern rule
+# this one never ran ("Nothing to be done").
+HANDOFF_PARTITIONS_eu_regfile := bank_pair
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_LAYER_MAP := $(PNR_PLATFORM)/KLayout/asap7.lyt
+HANDOFF_THREADS := 2
+
 define pnr_handoff
-.PHONY: handoff-$(1)
-handoff-$(1): $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/views/$(1).lef
+.PHONY: handoff-$(1) handoff-check-$(1) handoff-check-fails-$(1)
+handoff-$(1): $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/views/$(1).lef \
+  $(foreach block,$(HANDOFF_PARTITIONS_$(1)),$(PNR_BUILD)/$(block)/views/$(block).lef)
 	@rm -rf $(PNR_BUILD)/$(1)/handoff
 	@mkdir -p $(PNR_BUILD)/$(1)/handoff
 	@cp $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/handoff/$(1).gds
-	@cp $(addprefix $(PNR_BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib .v .spef) $(PNR_BUILD)/$(1)/handoff/
+	@cp $(addprefix $(PNR_BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib .v _slow.spef _fast.spef) \
+	  $(foreach block,$(HANDOFF_PARTITIONS_$(1)),$(PNR_BUILD)/$(block)/views/$(block).v) $(PNR_BUILD)/$(1)/handoff/
 	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_BUILD)/$(1)/handoff/
 	@ls $(PNR_BUILD)/$(1)/handoff
+	@$(MAKE) --no-print-directory handoff-check-$(1)
+
+# The database is read as it stands: a prerequisite would let make rerun
+# the stages behind it.
+handoff-check-$(1):
+	@test -f $(PNR_BUILD)/$(1)/8_final.odb || { echo "FAIL $(PNR_BUILD)/$(1)/8_final.odb is missing"; exit 1; }
+	@mkdir -p $(PNR_BUILD)/$(1)/logs
+	@HANDOFF_DB=$(PNR_BUILD)/$(1)/8_final.odb HANDOFF_DB_OUT=$(PNR_BUILD)/$(1)/handoff_db.txt \
+	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_db.tcl > $(PNR_BUILD)/$(1)/logs/handoff_db.log 2>&1 \
+	  || { tail -n 5 $(PNR_BUILD)/$(1)/logs/handoff_db.log; echo "FAIL the ports of $(PNR_BUILD)/$(1)/8_final.odb were not read"; exit 1; }
+	@$$(call handoff_check,$(1),$(PNR_BUILD)/$(1)/handoff) > $(PNR_BUILD)/$(1)/logs/handoff_check.log 2>&1 \
+	  || { grep '^FAIL' $(PNR_BUILD)/$(1)/logs/handoff_check.log || tail -n 5 $(PNR_BUILD)/$(1)/logs/handoff_check.log; exit 1; }
+	@tail -n 1 $(PNR_BUILD)/$(1)/logs/handoff_check.log
+
+# one broken copy of the views for each fault, each of which the check must fail
+handoff-check-fails-$(1):
+	@test -f $(PNR_BUILD)/$(1)/handoff_db.txt || { echo "FAIL run make handoff-check-$(1) first"; exit 1; }
+	@rm -rf $(PNR_BUILD)/$(1)/handoff_cases
+	@mkdir -p $(PNR_BUILD)/$(1)/handoff_cases
+	@$(HANDOFF_PYTHON) tests/cases/handoff_damage.py $(PNR_BUILD)/$(1)/handoff $(1) $(PNR_BUILD)/$(1)/handoff_cases
+	@$$(call handoff_case,$(1),lef_pin,a LEF pin renamed,LEF pins: .* only in the LEF: clk_renamed)
+	@$$(call handoff_case,$(1),lef_outline,a LEF outline one column wider,LEF outline)
+	@$$(call handoff_case,$(1),lef_layer,a LEF pin on another layer,pin layers differ)
+	@$$(call handoff_case,$(1),lib_pin,a Liberty without one bus bit,slow Liberty pins: .* only in the netlist)
+	@$$(call handoff_case,$(1),lib_bus,a Liberty bus one bit wider,fast Liberty bus ranges differ)
+	@$$(call handoff_case,$(1),lib_corner,the fast Liberty as the slow one,slow Liberty is written at 0.77 V)
+	@$$(call handoff_case,$(1),netlist_direction,a netlist input turned into an output,slow Liberty directions differ)
+	@$$(call handoff_case,$(1),spef_missing,a folder without the fast SPEF,every view of $(1) .*missing or empty: $(1)_fast.spef)
+	@$$(call handoff_case,$(1),gds,a GDS label renamed,pin labels: .* only in the GDS: clk_renamed)
+	@$$(call handoff_case,$(1),gds,a GDS shape past the outline,GDS top cell's bounding box)
 endef
+
+# $(1) level, $(2) hand-off folder
+handoff_check = $(HANDOFF_PYTHON) scripts/handoff_check.py --level $(1) --views $(2) --db $(PNR_BUILD)/$(1)/handoff_db.txt \
+  --layer-map $(HANDOFF_LAYER_MAP) $(addprefix --partition ,$(HANDOFF_PARTITIONS_$(1)))
+
+# $(1) level, $(2) case, $(3) what is broken, $(4) the FAIL line expected
+handoff_case = \
+	log=$(PNR_BUILD)/$(1)/handoff_cases/$(2).log; \
+	if $(call handoff_check,$(1),$(PNR_BUILD)/$(1)/handoff_cases/$(2)) > $$log 2>&1; then \
+	  echo "handoff check passed $(3)"; exit 1; fi; \
+	grep -q "^FAIL $(4)" $$log || { grep '^FAIL' $$log; echo "handoff check failed $(3) for another reason"; exit 1; }; \
+	echo "handoff check fails on $(3), as it should"
+
 $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_handoff,$(level))))
