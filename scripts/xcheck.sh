@@ -9,7 +9,7 @@ export TMPDIR=/tmp
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 models="tb/models/fakeram7_256x34.v tests/cases/icg_model.v tests/cases/and2_model.v"
 
-iverilog -g2012 "$@" -s xcheck_tb -o $out/xcheck.vvp \
+iverilog -g2012 "$@" -I tests -s xcheck_tb -o $out/xcheck.vvp \
   $rtl $models tests/xcheck_tb.sv > $out/iverilog.log 2>&1 \
   || { grep -v 'sorry\|warning' $out/iverilog.log; exit 1; }
 

@@ -21,7 +21,7 @@ $(SCAN_DIR)/scan_chains.svh: $(SCAN_NETLISTS) scripts/scan_sim.py
 
 # the ASAP7 models warn about every ifnone edge path, so only errors are shown
 define scan_run
-	iverilog -g2012 -s scan_tb -I $(SCAN_DIR) -o $(1)/scan.vvp tests/scan_tb.sv $(2) $(SCAN_MODELS) \
+	iverilog -g2012 -s scan_tb -I $(SCAN_DIR) -I tests -o $(1)/scan.vvp tests/scan_tb.sv $(2) $(SCAN_MODELS) \
 	  > $(1)/iverilog.log 2>&1 || { grep -v 'sorry: ifnone' $(1)/iverilog.log; exit 1; }
 	vvp -n $(1)/scan.vvp > $(1)/scan.log 2>&1 || true
 endef

@@ -6,58 +6,15 @@ module scan_tb;
   // chain lengths and polarities traced from the netlists
   `include "scan_chains.svh"
 
-  logic          clk = 1'b0;
-  logic          hclk = 1'b0;
-  logic          rst_n = 1'b1;
-  logic          hresetn = 1'b1;
-
-  logic          issue_valid = 1'b0;
-  logic          issue_ready;
-  logic [2:0]    issue_thread = '0;
-  logic [1:0]    issue_src0_kind = '0;
-  logic [1:0]    issue_src1_kind = '0;
-  logic [1:0]    issue_src2_kind = '0;
-  logic [9:0]    issue_src0_index = '0;
-  logic [9:0]    issue_src1_index = '0;
-  logic [9:0]    issue_src2_index = '0;
-  logic [159:0]  issue_lane_addr = '0;
-
-  logic          opnd_valid;
-  logic          opnd_ready = 1'b0;
-  logic [511:0]  opnd_data0;
-  logic [511:0]  opnd_data1;
-  logic [511:0]  opnd_data2;
-
-  logic          wb_valid = 1'b0;
-  logic          wb_ready;
-  logic [2:0]    wb_thread = '0;
-  logic [5:0]    wb_reg = '0;
-  logic [15:0]   wb_lane_en = '0;
-  logic [511:0]  wb_data = '0;
-
-  logic          parity_error;
-
-  logic          hsel = 1'b0;
-  logic [11:0]   haddr = '0;
-  logic [1:0]    htrans = '0;
-  logic          hwrite = 1'b0;
-  logic [2:0]    hsize = '0;
-  logic [2:0]    hburst = '0;
-  logic [3:0]    hprot = '0;
-  logic          hready = 1'b1;
-  logic [31:0]   hwdata = '0;
-  logic [31:0]   hrdata;
-  logic          hreadyout;
-  logic          hresp;
-
-  // shift mode, both clocks at 100 MHz and in phase
-  logic          scan_en = 1'b1;
-  logic          test_mode = 1'b1;
-  logic [20:0]   scan_out;
+  // shift mode with both resets released, both clocks at 100 MHz and in phase
+  localparam logic RESET_START = 1'b1;
+  localparam logic OPND_READY_START = 1'b0;
+  localparam logic SHIFT_START = 1'b1;
 
   // scan_in starts unknown, so the first known bit at scan_out comes exactly
   // one chain length after the first pattern bit
-  logic [20:0]   scan_in = 'x;
+  localparam logic [20:0] SCAN_IN_START = 'x;
+  `include "eu_regfile_ports.svh"
 
   eu_regfile dut (.*);
 
