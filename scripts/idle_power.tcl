@@ -46,15 +46,8 @@ set corner $::env(POWER_CORNER)
 if { $corner ni {SS TT} } {
   fail "unknown corner $corner"
 }
-suppress_msg 1212
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram7_256x34.lib
+set corner_code $corner
+source [file join [file dirname [file normalize [info script]]] sta_libs.tcl]
 
 read_verilog $::env(POWER_NETLIST_TOP)
 read_verilog $::env(POWER_NETLIST_PARTITION)
