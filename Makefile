@@ -66,6 +66,7 @@ check-gpl-fails-%: build/%/4_gpl.odb
 -include tests/scan.mk
 -include tests/flat.mk
 -include tests/power.mk
+-include tests/handoff.mk
 
 # sign-off groups that need only the sources
 bench-%:
@@ -79,7 +80,7 @@ mutants-%:
 # misses, and the target fails at the end if any did or if a level's verdict
 # (build/signoff/<level>/report.json) is neither PASS nor OPEN.
 OWN_CHECKS := check-final-bank_pair check-final-eu_regfile vt-final-bank_pair vt-final-eu_regfile \
-  power-sources xcheck scan-sim flat-final idle-power
+  power-sources xcheck scan-sim flat-final handoff-arcs idle-power
 
 # The top is placed and routed on the partition's early views while the
 # partition routes and is signed off (two jobs); its final stage and GDS then

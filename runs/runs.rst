@@ -9,7 +9,7 @@ routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
 ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
-top_eco_trial.rst.
+top_eco_trial.rst, handoff_views.rst.
 
 .. list-table::
    :header-rows: 1
