@@ -3,107 +3,336 @@ Integration notes
 =================
 
 eu_regfile sits beside the ALU of one execution unit, and the GPU top level
-places 32 copies. This note lists what the integrator needs beyond the port
-behaviour, which is in the interface document. It is a first version: the
-block is placed at both levels but not yet routed, so the views listed below
-are not released yet.
+places 32 copies. It is delivered as one hard block of 494.208 x 180.9 um
+that carries its eight bank_pair partitions inside, so the integrator sees a
+single macro with its own clock tree and supply grid. The port behaviour is
+in the interface document. This note covers what the integrator needs
+beyond it.
+
+The block is not signed off. Every figure below comes from the views of
+``make signoff`` on main at f1e4905, the latest full run (run record "make
+signoff with the return-bus RTL"), unless another run is named. Main has
+since changed the top's supply grid, its wire values and its last stage
+(ECO), and no full run has built views with those changes yet.
 
 Hand-off views
 ==============
 
-``make views`` builds them from the final databases. The top level carries
-its eight bank_pair instances inside, so the integrator sees one block.
+``make handoff-eu_regfile`` builds whatever is out of date (both levels
+through GDS and views), copies the views into build/eu_regfile/handoff/ and
+checks them. ``make handoff-bank_pair`` does the same for the partition
+alone. ``make gds-<level>`` and ``make views-<level>`` rebuild the GDS
+(build/<level>/8_final.gds) and the LEF, Liberty, netlist and SPEF
+(build/<level>/views/) without the copy.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in build/eu_regfile/handoff/
    * - layout
-     - build/eu_regfile/6_final.gds
+     - eu_regfile.gds
    * - abstract
-     - build/eu_regfile/views/eu_regfile.lef
-   * - timing, slow and fast
-     - build/eu_regfile/views/eu_regfile_slow.lib,
-       build/eu_regfile/views/eu_regfile_fast.lib
+     - eu_regfile.lef
+   * - timing, SS and FF
+     - eu_regfile_slow.lib, eu_regfile_fast.lib
+   * - timing, TT (not a sign-off corner)
+     - eu_regfile_typical.lib
    * - netlist
-     - build/eu_regfile/views/eu_regfile.v (with bank_pair.v)
-   * - parasitics
-     - build/eu_regfile/views/eu_regfile.spef
+     - eu_regfile.v, with bank_pair.v for the eight partition instances
+   * - parasitics, SS and FF
+     - eu_regfile_slow.spef, eu_regfile_fast.spef
    * - constraints
-     - constraints/eu_regfile_func.sdc, constraints/eu_regfile_shift.sdc
-   * - cell list and Vt report
-     - build/celllist/, build/<level>/reports/vt_report.txt
+     - eu_regfile_func.sdc, eu_regfile_shift.sdc
 
-Each timing view is written in an OpenROAD session that has only its own
-corner loaded, from an SDC without set_driving_cell. A session with both
-corners loaded gives the fast view the slow clock-to-output and hides hold
-misses at the next level up.
+Each Liberty model is written in an OpenROAD session that has only its own
+corner loaded, from the flow's SDC without set_driving_cell. With both
+corners loaded the fast model took the slow clock-to-output and hid hold
+misses at the next level up. The two SPEF files hold the same extraction,
+since the platform ships one set of extraction rules, and differ only in
+their date line. The platform has no layout for the SRAM, so
+fakeram7_256x34 is an empty cell in the GDS and must be replaced by the
+memory's own layout before the chip is streamed out.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
 
-clk (850 MHz) enters at the north edge centre, hclk (400 MHz) at the east
-edge. The two are asynchronous; the block synchronizes every crossing itself
-and needs no relation between them. rst_n and hresetn are synchronous to
-their own clock and must come from the SoC's reset controller already
-synchronized. They are timed as inputs with the port budgets below.
+   * - target
+     - what it does
+   * - ``make handoff-<level>``
+     - copies the views, then runs the check below
+   * - ``make handoff-check-<level>``
+     - compares the LEF outline and pins (names, directions, uses and
+       shapes) with the routed database, the GDS top cell's box and pin
+       labels with the LEF, and both Liberty models' pins, directions and
+       bus ranges with the netlist, and reads the corner each model was
+       written at
+   * - ``make handoff-check-fails-<level>``
+     - the same check on ten broken copies of the views, each of which
+       must fail
+   * - ``make handoff-arcs``
+     - the top's Liberty arcs at every port against flat timing of the
+       routed design (needs ``make flat-final-extract``), and
+       ``make handoff-arcs-fails`` on two broken port lists
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port and edge
+     - func
+     - shift
+   * - clk
+     - clk, north edge centre (x = 247.8 um)
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - hclk
+     - hclk, east edge (y = 148.9 um)
+     - 2.5 ns (400 MHz), asynchronous to clk
+     - 10 ns, in phase with clk
+
+In func mode scan_en and test_mode are low. In shift mode both are high,
+which opens every clock gate and puts every flop on its scan input. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps in both modes, with 5%
+on-chip variation on cells and nets. The block synchronizes every crossing
+between the two clocks itself and needs no relation between them.
+
+The block's clock tree is built and must be timed with propagated clocks.
+The Liberty models give the tree's delay from each clock port to the
+registers as clock tree paths, and OpenSTA takes that delay off every
+clock-to-output arc of a block whose clock is ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - Liberty, rise (min, max)
+     - flat, registers behind the ports (early to late)
+   * - clk
+     - SS
+     - 446.4, 555.9 ps
+     - inputs 410 to 576 ps, outputs 494 to 644 ps
+   * - clk
+     - FF
+     - 299.9, 223.5 ps
+     - inputs 250 to 394 ps, outputs 326 to 424 ps
+   * - hclk
+     - SS
+     - 59.8, 70.2 ps
+     - inputs 58 to 74 ps, hrdata 124 to 148 ps
+   * - hclk
+     - FF
+     - 37.4, 45.6 ps
+     - inputs 37 to 48 ps, hrdata 74 to 87 ps
+
+The flat figures are the clock arrivals at the registers on the worst path
+of every port bit of the core ports (issue, writeback and operand ports,
+rst_n and parity_error) and the AHB ports, from ``make handoff-arcs`` on
+the flat netlists and extracted parasitics of the f1e4905 run. The flat
+insertion over all core registers was 655.5 ps against the 595 ps limit, and the flat skew 95.6 ps
+(run record "make signoff with the return-bus RTL", section Results). The
+fast model's clk tree path reads 299.9 ps as its minimum and 223.5 ps as
+its maximum, the wrong way round, which we have not traced. A chip-level
+tree must not be balanced on those two figures.
 
 Port budgets
 ============
 
-The budgets count from the mean clock arrival at the block's registers, with
-a BUFx2_ASAP7_75t_R driving every input and 5 fF on every output.
+Budgets count from the mean clock arrival at the block's registers (the
+SDC refers each one to the register nearest that mean), with a
+BUFx2_ASAP7_75t_R driving every input and 5 fF on every pin.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - direction
-     - budget
-   * - issue_*, wb_* inputs, opnd_ready, rst_n
-     - in
-     - 470 ps
-   * - opnd_valid, opnd_data*, issue_ready, wb_ready
-     - out
-     - 530 ps
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+   * - issue_*, wb_* inputs, opnd_ready, rst_n, scan_in[19:0]
+     - clk
+     - 470 ps, 0
+     -
+   * - issue_ready, opnd_valid, opnd_data*, wb_ready, scan_out[19:0]
+     - clk
+     -
+     - 530 ps, 0
    * - parity_error
-     - out
-     - 600 ps
-   * - h* (AHB-Lite)
-     - both
-     - 1.3 ns of the 2.5 ns hclk period
-   * - scan_in, scan_out, scan_en, test_mode
-     - both
-     - 40% of the 10 ns shift period
+     - clk
+     -
+     - 600 ps, 0
+   * - hsel, haddr, htrans, hwrite, hsize, hburst, hprot, hready, hwdata,
+       hresetn, scan_in[20]
+     - hclk
+     - 1300 ps, 0
+     -
+   * - hrdata, hreadyout, hresp, scan_out[20]
+     - hclk
+     -
+     - 1300 ps, 0
 
-opnd_ready is used without a register inside the block, in the release logic
-and the output clock gates. The ALU must drive it from a register or with a
-short path inside its own budget.
+In shift mode every port has 4 ns of the 10 ns period each way. opnd_ready
+is used without a register inside the block, in the release logic and the
+output clock gates, so the ALU must drive it from a register or with a
+short path inside its own budget. hreadyout and hresp are constant and the
+unused AHB inputs (haddr[1:0], hsize, hburst, hprot, htrans[0] and
+hwdata[31:16]) have no arc in the models.
+
+The Liberty models are optimistic against flat timing of the same routed
+design. At SS their setup times are up to 57 ps short on the functional
+inputs (108 and 132 ps on scan_in and scan_en) and their latest
+clock-to-output up to 33 ps early. At FF their hold times are up to 30 ps
+short and their earliest clock-to-output up to 54 ps late on the core
+outputs, 83 ps on scan_out and 231 ps on hrdata. The hold times differ by
+the 5% derate on the paths inside the block, which the models do not carry,
+and the model has lost hrdata's short path through the read enable. Until
+the views are fixed, the integrator must add these differences to the
+budgets or time the block flat. The comparison, port by port, is in the
+run record "Hand-off views at f1e4905".
 
 Pins
 ====
 
-Operand data and writeback data and lane enables are on the south edge in
-lane order, directly under the partition that holds those lanes. The issue
-interface is on the west edge, AHB-Lite and parity_error on the east edge,
-clk and the scan pins on the north edge.
+Every signal pin reaches 0.192 um in from the edge and is 0.018 um wide on
+M3, 0.024 um on M4 and M5 and 0.032 um on M6. The operand and writeback
+buses lie under the partitions that hold their lanes, lane 0 at the west,
+32 bits a lane in bit order.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
 
-Standard cells and SRAMs share one supply pair. The top's grid is on M8 and
-M9 and expects one bump per rail every 50 um in both directions, as the SoC's
-bump array provides. The array is centred on the die, ten by four, with the
-south-west bump site at (22.1, 15.45) um, and each bump's pad must cover a
-crossing of its rail's M8 and M9 straps (2.0 um wide, 6.0 um apart for each
-rail). The static drop budget is 2.5% of the supply, 1.8% in the top and 0.7%
-inside a partition, with 2.5 mW per SRAM.
+   * - edge
+     - ports
+     - layers
+     - position (um)
+   * - south (y = 0)
+     - opnd_data0, opnd_data1, opnd_data2, wb_data, wb_lane_en
+     - M3 and M5 (wb_lane_en M3)
+     - x = 4.9 to 489.3
+   * - south
+     - opnd_valid, opnd_ready, wb_valid, wb_ready, wb_thread, wb_reg
+     - M5
+     - x = 245.2 to 249.1, the middle channel
+   * - west (x = 0)
+     - issue_valid, issue_thread, issue_src*_kind, issue_src*_index,
+       issue_lane_addr, issue_ready
+     - M4 and M6
+     - y = 143.1 to 179.8
+   * - east (x = 494.208)
+     - hclk, hsel, haddr, htrans, hwrite, hsize, hburst, hprot, hready,
+       hwdata, hrdata, hreadyout, hresp, hresetn, parity_error
+     - M6
+     - y = 143.2 to 179.7
+   * - north (y = 180.9)
+     - clk, rst_n, scan_en, test_mode, scan_in, scan_out
+     - M5
+     - x = 237.3 to 256.9
+   * - top of the block
+     - VDD, VSS
+     - M9
+     - straps over the whole height
 
-Software
-========
+The abstract blocks every layer the block uses, M1 to M9, over the whole
+outline, so no chip-level wire may cross the block.
 
+Resets
+======
+
+rst_n and hresetn are independent, and either may be asserted alone at any
+time. Both are synchronous to their own clock and must come from the
+reset controller already synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - rst_n low
+     - resets the core domain from a registered copy (the partitions
+       receive the copy). issue_ready, wb_ready and opnd_valid fall at the
+       edge where the pin is first sampled low. SRAM contents, CTRL and the
+       AHB registers are kept. Parity flag, log and counters clear, and the
+       AHB side reads STATUS with CORE_RESET set. Every clock gate is open
+       while the reset copy is low.
+   * - hresetn low
+     - resets the AHB registers. hreadyout stays high, hrdata is zero and no
+       transfer is taken. The core keeps running and follows CTRL back to
+       zero within 24 hclk cycles after the reset ends. A command pending
+       when hresetn falls may or may not be performed.
+
+The interface document (section Resets) gives the edge-by-edge outcome.
 After power-on, software must run a clear sweep (write 1 to CMD.SWEEP and
 wait for STATUS.SWEEP_DONE) before the first instruction. The SRAMs are not
 reset, and a register that is only partly written before the sweep may hold
 bad parity. A core reset keeps the SRAM contents and needs no new sweep.
+
+Scan
+====
+
+Full scan, 21 chains, one clock domain a chain. Every chain inverts once
+per flop (the scan flop has only QN), so a chain with an odd number of flops
+delivers its pattern inverted. scan_out is ANDed with scan_en and reads zero
+in func mode. The lengths are those traced from the routed netlists of the
+f1e4905 run, where ``make scan-sim`` shifted every chain correctly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_in / scan_out bits
+     - chain
+     - clock
+     - flops
+   * - 2p (p = 0 to 7)
+     - first chain of partition u_pair p
+     - clk
+     - 1617 (inverted)
+   * - 2p + 1
+     - second chain of partition u_pair p
+     - clk
+     - 1618
+   * - 16
+     - top, core
+     - clk
+     - 512
+   * - 17, 18, 19
+     - top, core
+     - clk
+     - 513 each (inverted)
+   * - 20
+     - top, AHB registers
+     - hclk
+     - 199 (inverted)
+
+Power
+=====
+
+Standard cells and SRAMs share one supply pair, VDD and VSS, taken as M9
+straps that run the full height of the block. In the f1e4905 views each
+rail has 38 straps, 1.6 um wide, every 12.96 um. Main's grid, which no
+full make signoff has built yet, has 2.0 um straps every 6.0 um for each
+rail on M8 and M9, and its views will carry those.
+
+The static drop budget is 2.5% of the supply at TT (0.70 V), 1.8% in the
+top and 0.7% inside a partition, with 2.5 mW per SRAM. The block expects
+one bump per rail every 50 um in both directions, an array of ten by four
+centred on the die with the south-west site at (22.1, 15.45) um. Each bump
+pad must cover a crossing of its rail's M8 and M9 straps, and the feed
+points of sign-off's configuration sit on those crossings
+(``make power-sources`` checks both). The f1e4905 run, on the old grid,
+read 8.15% on VDD and 6.25% on VSS. With main's grid, the top rebuilt and
+routed on the f1e4905 partition read 1.03% on VDD and 1.01% on VSS (run
+record "Top with the new grid, fitted wires and ECO"). bank_pair's own
+sign-off read 0.26% at f1e4905, inside its 0.7%.
+
+SRAM model
+==========
+
+The SRAM (fakeram7_256x34) has a typical timing view only. Both Liberty
+models and every timing figure here use it at SS and FF with twice the
+cells' derate, so every slack of a path through an SRAM, and the
+partition's power, is an estimate until the memory's own corner views
+replace it.

@@ -93,6 +93,7 @@ and the design routed.
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 21,363 + 20,975 = 191,879 placed standard cells (168,299 at synthesis), 32 SRAMs, COLLECTORS = 8 | signoff, runs/return_bus_run.rst, f1e4905 |
 | reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, ce78df6 |
 | scan shift | every chain shifts | 21 of 21 chains on the routed netlists (28,130 scan flops, 1,746 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/return_bus_run.rst, f1e4905 |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | every view check passes at both levels (bank_pair 25, top 26) and each of ten broken copies fails; the top's Liberty is optimistic on 3,179 of 4,774 port arcs: setup up to 57 ps short (132 ps on scan_en), hold up to 30 ps short, earliest clock-to-output up to 231 ps late at FF on hrdata (MISS) | make handoff-check-<level>, make handoff-arcs, runs/handoff_views.rst, f1e4905 views |
 | bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 | signoff --only bench,coverage,mutants, runs/mutants.rst, f738fc5 |
 
 Known weaknesses: setup misses at both levels and flat (runs/return_bus_run.rst
@@ -111,8 +112,11 @@ route; the fitted wire values match the top within 20 ps on 121 of its 200
 worst endpoints; the second pass's two LVS shorts were not traced, though
 LVS passes since; the reset of the lane candidates' valid is not covered
 by any test (removing it shows nothing at the ports); mutant survivors that
-no test reaches are listed in runs/mutants.rst; the scripts share some
-code that `duplicates` lists, which is not folded yet.
+no test reaches are listed in runs/mutants.rst; the top's Liberty models
+do not carry the 5% derates of the paths inside the block and are
+optimistic against flat timing by up to 57 ps at setup and 231 ps on
+hrdata's earliest clock-to-output (runs/handoff_views.rst); the scripts
+share some code that `duplicates` lists, which is not folded yet.
 signoff/pending lists every failing sign-off check.
 
 ## Layout
@@ -156,10 +160,13 @@ Other targets: `make synth`, `make detail-place-<level>`, `make
 report-<level>`, `make groute-<level>`, `make cts-<level>`, `make
 route-<level>`, `make gds-<level>`, `make views-<level>`, `make
 handoff-<level>`, `make vt-report-<level> VT_INPUT=<odb>`, `make
-png-<level>`, `make model`. Own checks of the routed levels, each with a
-`-fails` twin that must fail on a bad input where one is written: `make
+png-<level>`, `make model`. `make handoff-<level>` copies the hand-off
+views and runs `make handoff-check-<level>` on them, and `make
+handoff-arcs` compares the top's Liberty arcs with flat timing of the
+routed design. Own checks of the routed levels, each with a `-fails` twin that must fail on a bad input where one is written: `make
 flat-final`, `make idle-power`, `make power-sources`, `make
-check-final-<level>`, `make scan-sim`, `make xcheck`. `make signoff`
+check-final-<level>`, `make scan-sim`, `make xcheck`, `make
+handoff-check-<level>`, `make handoff-arcs`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
 check. `make eco-<level>` runs the ECO stage on the routed database,
 which rebalances the top's registers against the routed partition's views,
