@@ -461,18 +461,22 @@ over each half and one for each pair of pins. Delay buffers ahead of each
 pin's last trunk buffer hold the eight pins within 12 ps of the latest.
 
 The top's registers hang from register taps: two over each partition, in
-the strip's lowest rows where the registers sit, fed by a second binary
-trunk of BUFx16f from the clock port. Every register and clock gate goes to
-the tap nearest it in x, and a gate whose registers lie under several taps
-is cloned, one copy a tap on the same enable, test enable and clock. Each
-tap is a pair of BUFx24, one for its registers and one for its gates; the
-tree builder builds a tree below each tap's register side and below each
-gate, and nothing else. Delay buffers ahead of the tap buffers then hold
-every side, gated or not, within 12 ps of the latest, and whole BUFx16f
-stages at the register trunk's root move the registers' mean arrival onto
-the partitions' mean flop arrival, which is the pin arrival plus the mean
-of the early and late clock tree paths of the partition's slow timing
-model. Given every register at once, as on the third pass, the tree
+the strip's lowest rows where the registers sit. Each partition's two taps
+are fed by one BUFx16f over the partition's middle, and that buffer hangs
+from the net that drives the partition's clock pin, so a path between a top
+register and a partition has its clock in common down to that net. Every
+register and clock gate goes to the tap nearest it in x, and a gate whose
+registers lie under several taps is cloned, one copy a tap on the same
+enable, test enable and clock. Each tap is a pair of BUFx24, one for its
+registers and one for its gates; the tree builder builds a tree below each
+tap's register side and below each gate, and nothing else. Delay buffers
+ahead of the tap buffers then hold every side, gated or not, within 12 ps of
+the latest, and the same count of whole BUFx16f ahead of each partition's
+tap buffer moves the registers' mean arrival onto the partitions' mean flop
+arrival, which is the pin arrival plus the mean of the early and late clock
+tree paths of the partition's slow timing model. The ECO stage sets that
+count again on extracted wires and the partition's routed view. Given
+every register at once, as on the third pass, the tree
 builder ran neighbouring registers through 3 to 12 of the long-wire
 repair's buffers, and their arrivals spread over 276 ps (runs/third_pass.rst). Inside a partition the SRAM clock pins are
 taken off before the tree and hung on the nearest register leaf after it.
@@ -487,11 +491,18 @@ trunk reads 286 to 290 ps, already over that, and on the routed top the
 ECO stage reads 386 to 412 ps (runs/top_eco_trial.rst): the routed trunk
 is about 110 ps slower than its estimate. The trunk therefore needs to be
 about 150 ps faster than it is routed today, which takes wider and spaced
-wires on the upper layers for its long branches and fewer stages, and the
-top's registers need a share of the same trunk, so that their clock paths
-and the partitions' have a common part. Today they leave the port on
-separate trunks, and the 5% derates on both whole paths put 136 ps between
-launch and capture on the worst flat path (runs/return_bus_run.rst).
+wires on the upper layers for its long branches and fewer stages.
+
+The registers' share of the partition trunk is there for setup. Up to
+f1e4905 the registers had a second trunk of their own from the clock port,
+so no part of a launch and capture clock path was common, and the 5%
+derates on both whole paths (about 600 ps each) put 136 ps between launch
+and capture on the worst flat path (runs/return_bus_run.rst). With the
+common part ending at the pin net, about 360 ps of each path is common and
+only the partition's tree and the register tap's tree (about 250 ps each)
+see the derates, which leaves about 25 ps between them. On the top alone,
+built on the f1e4905 partition's views, global route read setup +9.9 ps
+with the shared trunk against -9.8 ps without (runs/shared_trunk.rst).
 
 The flow's SDC is the functional one with scan_en and test_mode free, so
 that the enable net is buffered and the shift paths get hold repair. The
