@@ -125,6 +125,8 @@ also tried, but that trial was not built correctly and gave no figure.
 Not run
 =======
 
-The shared-trunk trial's ECO stage, views, sign-off and flat timing ran
-after this record's figures. They are reported by the full run of b7220e1's
-successor (runs/release_1.0.rst).
+The shared-trunk trial was stopped in its ECO stage's detailed route, to
+free the cores for the full run, so its sign-off and flat timing were not
+read; the full run of 005e887 (runs/release_1.0.rst) carries the shared
+trunk through every stage. The wide-trunk trial was stopped after its
+detailed route and extraction.
