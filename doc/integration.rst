@@ -9,11 +9,12 @@ single macro with its own clock tree and supply grid. The port behaviour is
 in the interface document. This note covers what the integrator needs
 beyond it.
 
-The block is not signed off. Every figure below comes from the views of
-``make signoff`` on main at f1e4905, the latest full run (run record "make
-signoff with the return-bus RTL"), unless another run is named. Main has
-since changed the top's supply grid, its wire values and its last stage
-(ECO), and no full run has built views with those changes yet.
+The block is not signed off. Release 1.0 (commit 005e887, run record
+"Release 1.0") is the latest full run, and its views are the ones to take.
+The clock, budget and arc figures below were read from the views of the
+earlier full run at f1e4905 (run record "make signoff with the return-bus
+RTL") and have not been read again from the release's views, apart from
+the view checks and the arc comparison in the release record.
 
 Hand-off views
 ==============

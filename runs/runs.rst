@@ -9,7 +9,7 @@ routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
 ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
-top_eco_trial.rst, handoff_views.rst.
+top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +346,39 @@ top_eco_trial.rst, handoff_views.rst.
      - 368 edges at global route
      - 0 router markers after the ECO stage's route
      - not recorded
+   * - top alone with the shared trunk, on the f1e4905 partition (runs/shared_trunk.rst, b7220e1)
+     - eu_regfile
+     - global route, then detailed route; ECO stage stopped
+     - +9.9 (global route)
+     - 0.0
+     - +10.0 at SS (global route)
+     - 28 cells
+     - 0 router markers
+     - not recorded
+   * - the same with wide trunk wires (runs/shared_trunk.rst)
+     - eu_regfile
+     - detailed route, extracted trunk read
+     - not recorded
+     - not recorded
+     - not recorded
+     - 28 cells
+     - 6 RECTONLY markers on the wide wires
+     - not recorded
+   * - release 1.0, make signoff from a clean checkout (runs/release_1.0.rst, 005e887)
+     - bank_pair
+     - GDS, signed off (FAIL: clocks, electrical; OPEN: slack)
+     - -13.6
+     - -0.07
+     - +2.1 at FF
+     - 0
+     - 0 router markers after nine rounds; sign-off drc 0
+     - 3,091.6
+   * - release 1.0 (same run)
+     - eu_regfile
+     - GDS, signed off (OPEN: slack, electrical, levels, goals); flat -157.3 at SS
+     - -73.1
+     - -0.39
+     - +10.2 at FF; flat +5.8 at FF
+     - 21 cells at global route
+     - 0 router markers after the ECO stage's route; sign-off drc 0
+     - 2,940.0
