@@ -8,116 +8,93 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, make signoff at f1e4905](runs/eu_regfile_return_bus_run.png)
+![eu_regfile routed, release 1.0](runs/eu_regfile_release_1.0.png)
 
-![bank_pair routed, same run](runs/bank_pair_return_bus_run.png)
-
-Earlier pictures: runs/eu_regfile_clean_run.png and
-runs/bank_pair_clean_run.png (clean run at b39e249), runs/eu_regfile.png
-(second pass), runs/eu_regfile_route_third_pass.png and
-runs/eu_regfile_fourth_pass.png.
-
-The design is not signed off. The latest full run is `make signoff` on the
-content of f1e4905 with an empty build folder (runs/return_bus_run.rst),
-which moves the return bus's valid, tag and mask a cycle ahead of the data
-and puts rst_n into the three readies through one kept gate. It ran in
-2 h 43 min. bank_pair routed clean in six rounds (1 h 23 min) and reads
-SIGNOFF OPEN on slack alone (-36.4 ps at SS on 26 endpoints); the top reads
-SIGNOFF OPEN with ir, slack (-154.8 ps), slew, the partition's verdict and
-the outline goal open. Flat, routed and extracted, setup reads -220.6 ps at
-SS (TNS -23.05 ns, against -570.9 ns in the clean run), hold is met at both
-corners, and the flat clock meets its skew limit (95.6 ps) but not its
-insertion limit (655.5 ps against 595). The failing endpoints are grouped
-by class in that record; the worst class is the pickers' req_row into the
-banks' read-forward logic, where the launch clock (late) and the capture
-clock (early) differ by 136 ps: the top's registers and the partitions
-hang from separate trunks, so the 5% derates apply to the whole of both
-clock paths.
-
-Since that run, main has the top's new supply grid and feed points
-(runs/ir_top.rst: sign-off's ir check on that run's routed top with the
-grid rebuilt reads 1.20% on VDD, against 8.15% on the old grid) and
-calibrated wire values for the top's estimates (runs/rc_calibration.rst).
-The top alone was then rebuilt with both and with the ECO stage on, on
-the f1e4905 run's bank_pair (runs/top_eco_trial.rst): its sign-off reads
-setup -96.0 ps on 38 endpoints, 2 pins over the slew limit, static drop
-1.03% (limit 1.8%), and flat setup -140.7 ps (TNS -10.53 ns), but flat skew
-122.2 ps, over its limit. The ECO stage is now on by default for the top,
-and balances each register tap on extracted wires: on the same routed top
-that reads flat skew 82.6 ps (met), flat setup -103.5 ps (TNS -8.08 ns)
-and flat hold -2.0 ps at FF on one path.
-bank_pair's M5 straps moved onto M3 tracks (runs/bank_pair_route.rst),
-which halves one class of route markers but has not been through a full
-route. No full make signoff has run with these changes; the figures
-below that name f1e4905 come from the old grid, the platform's wire values
-and no ECO stage.
-
-RTL: the RTL was frozen at 0f46a54 and changed since only for the reasons
-given in each commit; f1e4905 (return bus and reset readies) is the latest
-change, asked for by the clean run's two worst setup classes and reviewed
-before it was built (doc/design_review.rst, R3 and R4). It gives
-8 x 19,434 + 12,827 = 168,299 cells at synthesis, 8 x 21,363 + 20,975 =
-191,879 placed standard cells after routing and COLLECTORS = 8. The die
-is 494.2 x 180.9 um (doc/plan.rst), and the routed flat utilization is
-45.1%.
+Release 1.0 is `make signoff` at commit 005e887 from a clean checkout
+(tag v1.0, runs/release_1.0.rst). It is not signed off. bank_pair reads
+SIGNOFF FAIL: one clock pin over the 60 ps slew limit (72.4 ps) and 25
+scan enable pins over 320 ps, which are not on the pending list, and setup
+-9.5 ps. The top reads SIGNOFF OPEN on setup (-73.1 ps on 24 endpoints),
+slew (42 pins), the partition's verdict and the outline goal (89,402
+against 84,000 um2). Flat, routed and extracted, setup misses by 157.3 ps
+at SS on 195 endpoints and the clock's insertion delay by 76 ps (671.4
+against 595 ps); flat utilization is 45.1% against 49 to 55%. Every
+unmet item has a row in signoff/pending with its figure and cause. Static
+drop, hold, skew, LVS, DRC, scan, the X check, Vt and banned cells, idle
+power and every bench figure pass.
 
 ## Targets and results
 
-Figures are from the runs named; the commit is the one that produced them.
-Timing at placement uses the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-35 ps setup uncertainty and ideal clocks, and the SRAM's typical-only
-timing model, so every timing figure is an estimate until the tree is built
-and the design routed.
+Every figure is from release 1.0 (005e887, runs/release_1.0.rst) unless the
+row names another run. Timing is at SS (0.63 V, 100 C) with 5% derates and
+35 ps setup uncertainty, on routed and extracted layout. Paths through an
+SRAM rest on its typical-only model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -36.4 ps at SS on 26 endpoints (ret_mask into the candidates' tag flops; coll_head_done output -9.5 ps), top -154.8 ps at SS on 101 endpoints (u_pair0 rd_data into u_pair7 ret_data), +92.7 ps at TT; flat, routed and extracted, -220.6 ps at SS (TNS -23.05 ns, 490 endpoints), +255.4 ps at FF (MISS); top rebuilt with the new grid, fitted wires and the ECO stage: sign-off -96.0 ps at SS on 38 endpoints, flat -140.7 ps (TNS -10.53 ns); with the ECO's tap balance, final stage -76.7 ps and flat -103.5 ps (TNS -8.08 ns) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
-| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; `signoff --early` sdc PASS | CI, da1bea3 |
-| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; worst hclk slack +538 ps at placement | 5_dpl report, da1bea3 |
-| modes | func and shift (100 MHz), full scan | both SDCs per level; 2 chains per partition, 4 core and 1 hclk chain in the top, every flop on a chain | check_floorplan, da1bea3 |
-| SLVT share | at most 25% per level | routed: bank_pair 0.7%, top 1.3% | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
-| banned cells | zero at every level | routed: zero at both levels | make vt-final-<level>, runs/return_bus_run.rst, f1e4905 |
-| core skew, insertion delay | 100 ps, 595 ps | flat, routed and extracted: skew 95.6 ps (met) and insertion 655.5 ps (MISS) at SS, 74.1 and 429.6 ps at FF; inside bank_pair sign-off reads 41.8 ps of skew and 303.0 ps of latency; top rebuilt with the ECO stage: skew 122.2 ps and insertion 672.5 ps at SS (MISS); with the ECO's tap balance skew 82.6 ps (met), insertion 663.8 ps | make flat-final, signoff, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, ce78df6 |
-| hold at FF | met | sign-off bank_pair +9.8 ps, top +1.9 ps; flat +24.3 ps at SS and +9.8 ps at FF (met); top trial with the ECO's tap balance: flat -2.0 ps at FF on one path (MISS) | signoff, make flat-final, runs/return_bus_run.rst, f1e4905; runs/top_eco_trial.rst, 40019f1 |
-| idle power | at most 15% of sustained, at SS | SS: 13.8% (idle 10.00 mW, workload 72.37 mW standard cells); TT: 11.1% (9.79 and 88.00 mW), reported only; RTL activity on the routed netlists with extracted parasitics, SRAMs left out | make idle-power (run again after ce78df6 on the same databases), runs/return_bus_run.rst, f1e4905 |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; `signoff --early` sdc and constrained PASS | CI, da1bea3 |
-| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.1% routed (MISS of the check's 49 to 55%); die 89,400 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, runs/return_bus_run.rst, f1e4905 |
-| channels | at most 12 um | 5.18 um | check_floorplan, da1bea3 |
-| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | check_floorplan, da1bea3 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | routed in range: bank_pair 0 markers after six rounds, top 0 markers; sign-off drc 0 at both levels | routing reports, signoff, runs/return_bus_run.rst, f1e4905 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | sign-off: bank_pair 0.26% (met); top 8.15% on VDD and 6.25% on VSS on the old grid (MISS, runs/return_bus_run.rst, f1e4905); the new grid routed with the top, 1.03% on VDD and 1.01% on VSS (met; runs/top_eco_trial.rst, top rebuilt at ce78df6 on the f1e4905 partition) | signoff, runs/return_bus_run.rst, f1e4905; signoff --only power,ir, runs/top_eco_trial.rst, ce78df6 |
-| direct issue interval | at most 2.0 | 2.0 | bench workload, runs/return_bus_run.rst, f1e4905 |
-| direct latency | at most 8 cycles | 8 | bench latency, runs/return_bus_run.rst, f1e4905; pipeline model, 2c551b3 |
-| gather latency excess | at most 0 | -2 (runs/return_bus_run.rst, f1e4905); -1 with the bench's directed cases of a bank one cycle behind (dde3bb7) | bench latency; pipeline model, 2c551b3 |
-| single-SRAM issue interval | recorded | 3.2 | bench single_sram, runs/return_bus_run.rst, f1e4905 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,363 + 20,975 = 191,879 placed standard cells (168,299 at synthesis), 32 SRAMs, COLLECTORS = 8 | signoff, runs/return_bus_run.rst, f1e4905 |
-| reset X check | no control output unknown after reset | PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, ce78df6 |
-| scan shift | every chain shifts | 21 of 21 chains on the routed netlists (28,130 scan flops, 1,746 shift cycles), scan_out at zero with scan_en low; a broken chain fails (first pass) | make scan-sim, runs/return_bus_run.rst, f1e4905 |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | every view check passes at both levels (bank_pair 25, top 26) and each of ten broken copies fails; the top's Liberty is optimistic on 3,179 of 4,774 port arcs: setup up to 57 ps short (132 ps on scan_en), hold up to 30 ps short, earliest clock-to-output up to 231 ps late at FF on hrdata (MISS) | make handoff-check-<level>, make handoff-arcs, runs/handoff_views.rst, f1e4905 views |
-| bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 | signoff --only bench,coverage,mutants, runs/mutants.rst, f738fc5 |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -9.5 ps at SS on 11 endpoints (req_row into the read-forward word), coll_head_done output -13.6 ps; top -73.1 ps on 24 endpoints (pickers' req_row into u_pair6), TNS -0.39 ns; flat -157.3 ps at SS (TNS -11.47 ns, 195 endpoints, 170 of them req_row into read_forward_word), +262.5 ps at FF (MISS) | signoff, make flat-final, 005e887 |
+| hold | met at every corner | sign-off bank_pair +2.1 ps, top +10.2 ps (FF); flat +28.8 ps at SS, +5.8 ps at FF | signoff, make flat-final, 005e887 |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, 005e887 |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, 005e887 |
+| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes signed off; every flop on a chain (3,235 per partition, 2,250 in the top) | signoff, make check-final-<level>, 005e887 |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 87.9 ps (met) and insertion 671.4 ps (MISS) at SS; 78.4 and 448.9 ps at FF; inside bank_pair 303 ps of latency | make flat-final, 005e887; wide trunk wires and partition tree variants, runs/shared_trunk.rst |
+| clock slew | 60 ps at TT | top met; bank_pair 72.4 ps on one pin (MISS) | signoff, 005e887 |
+| slew | 320 ps | bank_pair 25 pins over, worst 337 ps; top 42 pins over, worst 356 ps (MISS) | signoff, 005e887 |
+| SLVT share | at most 25% per level | bank_pair 0.8%, top 1.8% | make vt-final-<level>, 005e887 |
+| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 005e887 |
+| idle power | at most 15% of sustained, at SS | SS 13.9% (idle 10.085 mW, workload 72.454 mW standard cells); TT 11.2%, reported only; SRAMs left out | make idle-power, 005e887 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.26% (VDD), 0.27% (VSS); top 1.01% (VDD), 1.02% (VSS) | signoff, 005e887 |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; clock port skew within limits at both levels | signoff, 005e887 |
+| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.1% (MISS of the check's 49 to 55%); die 89,402 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, 005e887 |
+| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, 005e887 |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, 005e887 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds (2 h 13 min), top 0 markers after its route and its ECO route; sign-off drc, lvs and routing PASS at both levels | signoff, 005e887 |
+| direct issue interval | at most 2.0 | 2.0 | signoff bench, 005e887 |
+| direct latency | at most 8 cycles | 8 | signoff bench, 005e887; pipeline model (make model) |
+| gather latency excess | at most 0 | -1 | signoff bench, 005e887 |
+| single-SRAM issue interval | recorded | 3.2 | signoff bench, 005e887 |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,327 + 21,671 = 192,287 placed standard cells (168,299 at synthesis), 32 SRAMs | make vt-final-<level>, 005e887 |
+| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 005e887 |
+| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, 005e887 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, 005e887 |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26), each of ten broken copies fails; the top's Liberty is optimistic on 3,182 of 4,774 port arcs, by up to 237.9 ps on hrdata's earliest clock-to-output at FF (MISS) | make handoff-check-<level>, make handoff-arcs on the release databases, runs/release_1.0.rst |
 
-Known weaknesses: setup misses at both levels and flat (runs/return_bus_run.rst
-and runs/top_eco_trial.rst list the classes), with the derated clock paths
-of the top's registers and the partition flops, which share no trunk, as
-the largest single cause; the flat insertion delay misses (655.5 ps in the
-full run, 663.8 ps in the top trial with the ECO's tap balance), which
-needs a faster trunk; the tap balance leaves flat hold -2.0 ps at FF on one
-path; the ECO stage routes every net again rather than
-the ones it touched; the new grid, the fitted wires, the ECO stage and
-bank_pair's moved straps have not been through one full make signoff
-together; the die (89,400 um2) is over its outline goal and the routed
-flat utilization (45.1%) under the check's range, and the smaller
-partition of the route trials has only had its first round of detailed
-route; the fitted wire values match the top within 20 ps on 121 of its 200
-worst endpoints; the second pass's two LVS shorts were not traced, though
-LVS passes since; the reset of the lane candidates' valid is not covered
-by any test (removing it shows nothing at the ports); mutant survivors that
-no test reaches are listed in runs/mutants.rst; the top's Liberty models
-do not carry the 5% derates of the paths inside the block and are
-optimistic against flat timing by up to 57 ps at setup and 231 ps on
-hrdata's earliest clock-to-output (runs/handoff_views.rst); the scripts
-share some code that `duplicates` lists, which is not folded yet.
-signoff/pending lists every failing sign-off check.
+What is closed: static drop at both levels, hold at every corner, flat
+skew, LVS and DRC, scan shift, the X check, Vt and banned cells, idle
+power, the bench figures, coverage and mutants, the feed points' coverage
+and the hand-off views' agreement with the layout.
+
+What is open, with its cause (signoff/pending has a row for each):
+
+* Setup. Flat, 170 of the 195 failing endpoints are the pickers' req_row
+  into the banks' read-forward word. The picker registers sit under other
+  partitions' clock taps, so the shared trunk (runs/shared_trunk.rst)
+  leaves only 12.3 ps of clock in common, and the request crosses up to
+  367 ps of strip wire into the partition's input hold buffer. The picker
+  registers' places and repeaters on those wires are the next fixes.
+* Flat insertion delay, 671.4 ps against 595 ps. The trunk takes 352 to
+  395 ps to the partition pins and the partition's own tree about 303 ps.
+  Wide trunk wires and three partition tree variants moved it by a few ps
+  each (runs/shared_trunk.rst); fewer trunk levels are what is left.
+* bank_pair's clock slew on one pin, 25 slew pins and its few ps of setup.
+  bank_pair has no repair after routing, since a second detailed route
+  takes as long as its first; an ECO stage that routes only the nets it
+  touched would close them.
+* The top's 42 slew pins, left by the route after its ECO repair.
+* The outline goal and flat utilization. The 56.16 x 137.70 um partition
+  sets the die; the smaller partition of the route trials has had one
+  round of detailed route only.
+* The Liberty models of the top leave out the 5% derates of the paths
+  inside the block and are optimistic against flat timing
+  (runs/handoff_views.rst).
+
+Other weaknesses: the ECO stage routes every net again, not only the ones
+it touched; the fitted wire values match the top within 20 ps on 121 of
+its 200 worst endpoints; the second pass's two LVS shorts were not traced,
+though LVS has passed in every run since; the reset of the lane
+candidates' valid is not covered by any test; the register balance of the
+tree and ECO stages, the route settings of the route and ECO stages and
+some RTL blocks still share code that `duplicates` lists.
 
 ## Layout
 
