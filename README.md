@@ -13,8 +13,8 @@ and two lanes each.
 Release 1.0 is `make signoff` at commit 005e887 from a clean checkout
 (tag v1.0, runs/release_1.0.rst). It is not signed off. bank_pair reads
 SIGNOFF FAIL: one clock pin over the 60 ps slew limit (72.4 ps) and 25
-scan enable pins over 320 ps, which are not on the pending list, and setup
--9.5 ps. The top reads SIGNOFF OPEN on setup (-73.1 ps on 24 endpoints),
+scan enable pins over 320 ps, which had no pending row at the time of the
+run (the rows are there now), and setup -9.5 ps. The top reads SIGNOFF OPEN on setup (-73.1 ps on 24 endpoints),
 slew (42 pins), the partition's verdict and the outline goal (89,402
 against 84,000 um2). Flat, routed and extracted, setup misses by 157.3 ps
 at SS on 195 endpoints and the clock's insertion delay by 76 ps (671.4
