@@ -488,8 +488,9 @@ after the pin. With 30 ps kept for the top's registers and for variation,
 the top's trunk may take at most 595 - 325 - 30 = 240 ps from the clock
 port to the partition pins. At the tree stage, on placement wires, the
 trunk reads 286 to 290 ps, already over that, and on the routed top the
-ECO stage reads 386 to 412 ps (runs/top_eco_trial.rst): the routed trunk
-is about 110 ps slower than its estimate. The trunk therefore needs to be
+ECO stage reads 386 to 412 ps (runs/top_eco_trial.rst), and 352 to 395 ps
+in release 1.0 with the shared trunk, against 339 to 344 ps at its tree
+stage. The trunk therefore needs to be
 about 150 ps faster than it is routed today, which takes wider and spaced
 wires on the upper layers for its long branches and fewer stages.
 
