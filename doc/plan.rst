@@ -491,8 +491,10 @@ trunk reads 286 to 290 ps, already over that, and on the routed top the
 ECO stage reads 386 to 412 ps (runs/top_eco_trial.rst), and 352 to 395 ps
 in release 1.0 with the shared trunk, against 339 to 344 ps at its tree
 stage. The trunk therefore needs to be
-about 150 ps faster than it is routed today, which takes wider and spaced
-wires on the upper layers for its long branches and fewer stages.
+about 120 to 150 ps faster than it is routed today. Wide wires on its long
+branches moved the pins by a few ps only (runs/shared_trunk.rst), since
+each of its five levels spends about 40 ps in its BUFx16f and only 25 to
+35 ps in wire, so fewer levels are what is left.
 
 The registers' share of the partition trunk is there for setup. Up to
 f1e4905 the registers had a second trunk of their own from the clock port,
