@@ -58,7 +58,7 @@ SYNTH_NETLIST_FIX_eu_regfile = perl -0pe 's/\bbank_pair \#\((?:[^()]|\([^()]*\))
 
 define synth_level
 $(eval $(call content_stamp,$(SYNTH_BUILD)/$(1)/stamps/synth.sha,\
-  flow/synth.mk flow/$(1)/config.mk constraints/$(1)_func.sdc $(CELL_LIST)/dont_use.txt \
+  flow/synth.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) constraints/$(1)_func.sdc $(CELL_LIST)/dont_use.txt \
   $(patsubst rtl/eu_regfile_pkg.sv,$(SYNTH_PACKAGE),$(SYNTH_RTL_$(1))),$(SYNTH_PACKAGE)))
 
 $(SYNTH_BUILD)/$(1)/1_synth.v: $(SYNTH_BUILD)/$(1)/stamps/synth.sha

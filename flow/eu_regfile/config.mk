@@ -14,6 +14,9 @@ export SYNTH_HDL_FRONTEND = slang
 # The partition is hardened on its own and placed eight times.
 export SYNTH_BLACKBOXES = bank_pair
 
+# The pickers' request rows stay one register per bank (synth_keep.tcl says why).
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/eu_regfile/synth_keep.tcl)
+
 # SRAM macro, read for its Liberty only since every SRAM sits in a partition
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x34.lib
