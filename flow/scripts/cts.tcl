@@ -160,6 +160,36 @@ foreach {iterm root_name} $sram_clocks {
   utl::report "[[$iterm getInst] getName] clocked from [$best getName], [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] um away"
 }
 
+# A buffer of its own beside each SRAM clock pin
+#
+# The SRAM's clock pin loads its leaf with 25 fF, as much as about forty
+# flops, at the end of a wire of up to 33 um. In release 1.0 that leaf broke
+# the clock slew limit at TT (72.4 ps against 60 on g_bank[1].u_bank.wb_empty,
+# which sits on the leaf's wire to g_sram[1]). A buffer beside the pin takes
+# the pin's load off the leaf.
+set sram_buffer BUFx8_ASAP7_75t_L
+if { $sram_buffer ni $clock_cells } {
+  error "$sram_buffer is not on the clock tree cell list"
+}
+set sram_master [[ord::get_db] findMaster $sram_buffer]
+set um [$block getDbUnitsPerMicron]
+set sram_index 0
+foreach {iterm root_name} $sram_clocks {
+  set leaf [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $sram_master sram_clkbuf_$sram_index]
+  set net [odb::dbNet_create $block sram_clk_$sram_index]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr { $x - 2 * $um - [$sram_master getWidth] }] [expr { $y - [$sram_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+}
+utl::report "SRAM clock buffers: $sram_index"
+
 # Partition trunk
 if { [llength $partition_clocks] && !$use_taps } {
   source $scripts_dir/cts_trunk.tcl
