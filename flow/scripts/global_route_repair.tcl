@@ -40,22 +40,24 @@ if { !$partitions } {
 #
 # Slew and load are repaired to 80% of their limits: the first pass met the
 # limits on global-route wires and missed them at sign-off by up to 92 ps on
-# the top's scan_en branches.
+# the top's scan_en branches. A level can ask for more slew margin
+# (PNR_GRT_SLEW_MARGIN, percent). bank_pair's scan enable branches read up
+# to 337 ps at sign-off in release 1.0 against 320, about 1.3 times the 256
+# ps that this repair had held them to, so it repairs to 70% (224 ps).
+set slew_margin [expr { [info exists ::env(PNR_GRT_SLEW_MARGIN)] ? $::env(PNR_GRT_SLEW_MARGIN) : 20 }]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# Setup repair on global-route wires is for the top, whose misses here are a
-# few hundred long strip paths. On bank_pair's 1,693 failing endpoints it ran
-# for over an hour without finishing its first pass, and again for half an
-# hour when held to the worst tenth, so bank_pair leaves setup to the tree
-# stage and the ECO stage (PNR_GRT_SETUP = 0).
+# Setup is repaired on global-route wires at both levels. On the first pass
+# bank_pair's 1,693 failing endpoints here ran for over an hour without
+# finishing a pass, so it was left to the tree stage; in release 1.0 the
+# partition reached global route with a few dozen (-10.8 ps, TNS -97.3 ps)
+# and then missed setup by 9.5 ps and an output by 13.6 ps at sign-off.
 estimate_parasitics -global_routing
-if { ![info exists ::env(PNR_GRT_SETUP)] || $::env(PNR_GRT_SETUP) } {
-  repair_timing -setup -setup_margin 10
-}
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
