@@ -38,8 +38,9 @@ eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SO
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
-# bank_pair skips setup repair on global-route wires (see global_route_repair.tcl)
-PNR_GRT_ENV_bank_pair := PNR_GRT_SETUP=0
+# bank_pair repairs slew on global-route wires to 70% of the limit (see
+# global_route_repair.tcl)
+PNR_GRT_ENV_bank_pair := PNR_GRT_SLEW_MARGIN=30
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl
 # The top is placed, given its tree and routed on the partition's early views
 # (from its tree stage, views_early/), so that it can start while the
@@ -234,13 +235,21 @@ $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))
 # ships no layout for the SRAM, which stays an empty cell.
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # Detailed route threads by level: the top's route runs beside the
-# partition's in make signoff (8 and 7 on 15 cores). The router stops after
-# ten rounds: the third pass's top was clean after seven, and bank_pair's
-# rounds five to seven (12 to 96 markers) took 15 to 27 minutes each without
-# a gain. Markers left after the last round are reported and judged by
-# sign-off's routing and drc checks; the stage does not stop on them.
-PNR_ROUTE_THREADS_bank_pair := 8
-PNR_ROUTE_THREADS_eu_regfile := 7
+# partition's in make signoff. The partition's route is the longest stage of
+# the run (2 h 13 min on 8 threads in release 1.0, while the top's route of
+# 28 minutes on 7 threads ran beside it, and 7 cores then stood idle), so it
+# gets 12 threads and the top's 3, which still ends the top's route well
+# ahead of the partition's. The router stops after ten rounds: the third
+# pass's top was clean after seven, and bank_pair's rounds five to seven
+# (12 to 96 markers) took 15 to 27 minutes each without a gain. Markers left
+# after the last round are reported and judged by sign-off's routing and drc
+# checks; the stage does not stop on them.
+PNR_ROUTE_THREADS_bank_pair := 12
+PNR_ROUTE_THREADS_eu_regfile := 3
+# The ECO stages run one at a time (the top's reads the partition's routed
+# views), beside the partition's sign-off only.
+PNR_ECO_THREADS_bank_pair := 12
+PNR_ECO_THREADS_eu_regfile := 8
 PNR_DROUTE_END_ITER := 10
 PNR_APPROVED ?= build/celllist/approved.txt
 PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -249,13 +258,16 @@ PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 PNR_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
-# The ECO stage balances the top's registers against the routed partition's
-# views and repairs slew, setup and hold on extracted wires, then routes
-# every net again on its guide (eco.tcl says why). It runs on the top by
-# default: its second route takes about 15 minutes, and without it the
-# strip's placement buffers leave about 200 pins over the slew limit. The
-# partition's second route would take as long as its first (1 h 23 min),
-# so it is off there.
+# The ECO stage repairs slew, setup and hold on extracted wires (and at the
+# top balances its registers against the routed partition's views first),
+# then routes only the nets that it touched (eco.tcl). It runs on the top by
+# default. On bank_pair it is off: its route of 241 touched nets on release
+# 1.0's routed partition took 13 minutes for its first round (1,223 markers)
+# and about as long for the second, since the router passes over the whole
+# partition in every round however few markers are left, so it would add
+# about an hour to the partition, which is already the longest branch of
+# make signoff. bank_pair repairs on global-route wires with more margin
+# instead (global_route_repair.tcl). PNR_ECO_bank_pair=1 turns it on.
 PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 
@@ -275,16 +287,20 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
-# ECO on the routed database: slew, hold and setup repaired on extracted
-# wires, the touched nets routed globally again and every net in detail on
-# its guide (eco.tcl says why).
+# ECO on the routed database: the wires extracted in a session of their own
+# (extract.tcl says why), slew, hold and setup repaired on them, and the
+# touched nets routed again beside the others.
 $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
+  $(PNR_SCRIPTS)/extract.tcl \
   $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
   $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
+	$$(call pnr_run,$(1),7_3_extract,$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_3_eco_in.spef)
 	$$(call pnr_run,$(1),7_3_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp \
-	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_3_eco_in.spef \
+	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
 	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 

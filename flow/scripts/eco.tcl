@@ -5,8 +5,15 @@
 # that the repair touched are routed again. Cells that were there before stay
 # where they are: they are locked around the detailed placement, so that only
 # new and resized cells move. A net counts as touched when its pins, or the
-# place or cell of any instance on it, differ from before the repair; it is
-# routed globally again, and then every net is routed in detail on its guide.
+# place or cell of any instance on it, differ from before the repair; it
+# loses its wires and is routed globally again, and the detailed router then
+# routes it beside the wires that every other net keeps.
+#
+# The extracted wires come from a session of their own (extract.tcl), since
+# extraction drops the router's patches from the database. Two routes of the
+# touched nets after an extraction in this session met 754,159 markers at
+# the top (second pass) and 962,359 on bank_pair (release 1.0's routed
+# database) in their first round, with pins left unconnected.
 
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
@@ -16,11 +23,9 @@ source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 set block [ord::get_db_block]
 
-# extracted wires, read back for each corner (extract_parasitics alone does
-# not annotate the timer)
-set spef $::env(PNR_DIR)/7_3_eco_in.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# extracted wires, from a session of their own (extract.tcl says why), read
+# for each corner
+set spef $::env(PNR_SPEF)
 foreach corner_name $corners {
   if { [llength $corners] > 1 } {
     read_spef -corner $corner_name $spef
@@ -88,10 +93,11 @@ if { $partitions } {
   source $scripts_dir/eco_balance.tcl
 }
 repair_design -slew_margin 20 -cap_margin 20
-# Setup is repaired on the worst tenth of its failing endpoints only: on the
-# routed database every moved or resized cell costs routing, and at global
-# route a full repair of bank_pair's 1,693 endpoints took over half an hour.
-repair_timing -setup -setup_margin 5 -repair_tns 10
+# Setup is repaired on every failing endpoint: release 1.0 left 21 on
+# bank_pair and 24 on the top after routing. (At global route on the first
+# pass a full repair of bank_pair's 1,693 endpoints took over half an hour,
+# so a level that fails that widely needs its fix before routing.)
+repair_timing -setup -setup_margin 5 -repair_tns 100
 # Flat timing reads hold at the top's registers a few ps worse than the
 # partition's timing view does (-2.0 ps at FF on the top trial against +1.9
 # in the top's own sign-off), so hold gets twice the setup margin here.
@@ -131,22 +137,6 @@ foreach net [$block getNets] {
 utl::report "ECO: $touched nets touched"
 global_route -end_incremental
 
-# Every signal wire comes out, and the detailed router routes the whole level
-# again on the global guides, which the touched nets now have anew and the
-# rest keep from global route. Routing only the touched nets beside the old
-# wires reached 754,159 markers 30% into the first round on the top, twice.
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::report "ECO: wires of $destroyed nets taken out for the route"
-
 # Fill and decap again, as the route stage places them, then route.
 set file [open $::env(PNR_APPROVED) r]
 set approved [split [string trim [read $file]] "\n"]
@@ -163,13 +153,48 @@ set reports $::env(PNR_DIR)/reports
 set drc_report $reports/7_3_eco_drc.rpt
 file delete $drc_report
 set_thread_count $::env(PNR_ROUTE_THREADS)
-detailed_route -output_drc $drc_report -droute_end_iter $::env(PNR_DROUTE_END_ITER) -verbose 1
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(PNR_DROUTE_END_ITER) -verbose 1]
+# A route beside kept wires can stop on a pin of an untouched net that has
+# no access point left (DRT-1231). The level is then routed again whole on
+# its guides, as the stage did before it kept wires.
+if { [catch { detailed_route {*}$route_args } message] } {
+  utl::warn FLW 1 "ECO route of the touched nets stopped ($message); every signal net is routed again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::report "ECO: wires of $destroyed nets taken out for the route"
+  file delete $drc_report
+  detailed_route {*}$route_args
+}
 write_db $::env(PNR_OUTPUT)
 
+# Markers left after the last round are reported here and judged by
+# sign-off's routing and drc checks, as after the route stage.
+if { ![file exists $drc_report] } {
+  error "ECO detailed route wrote no DRC report"
+}
 set file [open $drc_report r]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 utl::report "ECO detailed route DRC markers: $markers"
-if { $markers > 0 } {
-  error "ECO detailed route left $markers DRC markers"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
+    incr unrouted
+  }
+}
+utl::report "ECO unrouted nets: $unrouted"
+if { $unrouted > 0 } {
+  error "ECO detailed route left $unrouted unrouted nets (and $markers DRC markers)"
 }
