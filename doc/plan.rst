@@ -166,6 +166,17 @@ keeps a credit counter per bank, 4 at reset. A pick spends a credit and the
 partition's dequeue pulse (``req_credit``) returns it. A bank without credit
 holds all sixteen pickers, so no request is dropped.
 
+Each bank's request registers stand above that bank's partition. Every
+bank's row carries the same thread in its top three bits, so synthesis
+would merge those sixteen registers into one per bit, and that one
+register then drives all eight partitions from one place in the strip: in
+release 1.0 those registers stood above u_pair1 and u_pair2, and the path into u_pair6's
+read-forward word crossed 367 ps of strip wire, the worst flat class at
+-157.3 ps. The top's synthesis keeps the sixteen request rows as written
+(flow/eu_regfile/synth_keep.tcl), and placement then puts each above its
+partition, so the strip wire lies on the register's input side, where the
+pickers' logic has the rest of the cycle (runs/request_rows_eco.rst).
+
 Banks
 -----
 
@@ -479,7 +490,10 @@ count again on extracted wires and the partition's routed view. Given
 every register at once, as on the third pass, the tree
 builder ran neighbouring registers through 3 to 12 of the long-wire
 repair's buffers, and their arrivals spread over 276 ps (runs/third_pass.rst). Inside a partition the SRAM clock pins are
-taken off before the tree and hung on the nearest register leaf after it.
+taken off before the tree and hung on the nearest register leaf after it,
+each through a BUFx8 of its own beside the pin: an SRAM clock pin loads
+25 fF, as much as about forty flops, and on its leaf's wire it broke the
+60 ps clock slew limit in release 1.0 (72.4 ps at TT).
 
 Flat insertion is limited to 595 ps at SS. The partition's own tree takes
 303 ps from its clock pin to its mean flop (bank_pair sign-off, f1e4905) and
