@@ -9,7 +9,8 @@ routed. Records: dr9_bank_pair_density.rst, placement_timing.rst,
 collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
 ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
-top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst.
+top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
+request_rows_eco.rst.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +383,39 @@ top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst.
      - 21 cells at global route
      - 0 router markers after the ECO stage's route; sign-off drc 0
      - 2,940.0
+   * - top alone with the request rows kept per bank, on release 1.0's partition views, stopped after global route (runs/request_rows_eco.rst, a0685a9)
+     - eu_regfile
+     - global route
+     - -4.6 (global route)
+     - -0.005
+     - +10.1 at SS (global route)
+     - 28 cells
+     - not run
+     - not recorded
+   * - the same top with repeaters on every wire over 80 um, not adopted (runs/request_rows_eco.rst)
+     - eu_regfile
+     - global route, stopped on 684 overflowing cells
+     - not recorded
+     - not recorded
+     - not recorded
+     - 684 cells
+     - not run
+     - not recorded
+   * - release 1.0's routed partition, ECO stage routing only the touched nets, stopped after two rounds (runs/request_rows_eco.rst)
+     - bank_pair
+     - ECO stage's detailed route, two rounds
+     - -8.6 (estimate before the route)
+     - not recorded
+     - +10.0 (estimate before the route)
+     - 0
+     - 1,223 and 690 markers after rounds one and two
+     - not recorded
+   * - release 1.0's placed top, tree stage without the trunk's last level, not adopted (runs/shared_trunk.rst)
+     - eu_regfile
+     - tree stage
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded

@@ -122,6 +122,45 @@ buffers above the gate and two or three below it. A root buffer placed at
 the clock pin in place of the tree's own root, 70 um further south, was
 also tried, but that trial was not built correctly and gave no figure.
 
+Fewer trunk levels
+==================
+
+The third attempt took the trunk's last level out: each trunk_2 buffer, now
+a BUFx24, drives its two partition pins directly, with no trunk_1 buffer
+per pin (cts_trunk.tcl, and the pin balance of cts_balance.tcl reading one
+side per driver). The top's tree stage was run again on release 1.0's
+placed top (005e887's 5_dpl.odb, early partition views) and read on
+placement wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 tree stage
+     - without the trunk_1 level
+   * - partition pins at SS (tree stage's own report)
+     - 338.7 to 343.6 ps
+     - 330.5 to 336.8 ps
+   * - partition pins at TT, arrival
+     - 243.2 to 247.6 ps
+     - 241.9 to 247.7 ps
+   * - partition pins at TT, clock slew
+     - 21.3 to 22.0 ps
+     - 88.9 to 95.7 ps (limit 60 ps)
+
+One buffer level fewer moved the pins by about 8 ps at SS and not at all at
+TT, since the BUFx24 then drives two 20.8 fF pins over about 30 um of wire
+each, and the pins' clock slew went past the limit. The trunk's time is in
+its wires and loads as much as in its buffers, so removing a level gives
+back little of it. The change is not on main.
+
+These are the three attempts on flat insertion delay: wide trunk wires, the
+partition tree variants and fewer trunk levels. Each moved the figure by
+less than 10 ps. What is left is the partition's own tree, about 303 ps
+from its pin to its mean flop, whose depth comes from its clock gates
+(three buffers above each gate and two or three below), and the port net's
+59 ps into the trunk's root.
+
 Not run
 =======
 

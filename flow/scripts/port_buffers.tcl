@@ -26,4 +26,14 @@ foreach bterm [$block getBTerms] {
   set x [expr { max([$core xMin] + $margin, min($x, [$core xMax] - $margin - [[$inst getMaster] getWidth])) }]
   set y [expr { max([$core yMin] + $margin, min($y, [$core yMax] - $margin - [[$inst getMaster] getHeight])) }]
   $inst setLocation $x $y
+  # A tie cell that drives only this buffer (a constant output) goes with it:
+  # left behind, it drove a 250 um wire to hresp's buffer at the east
+  # edge, 379 ps of slew against 320 in release 1.1's sign-off.
+  set input_net [[$inst findITerm A] getNet]
+  if { $input_net != "NULL" && [llength [$input_net getITerms]] == 2 } {
+    set driver [$input_net getFirstOutput]
+    if { $driver != "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      [$driver getInst] setLocation $x $y
+    }
+  }
 }

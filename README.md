@@ -8,79 +8,92 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, release 1.0](runs/eu_regfile_release_1.0.png)
+![eu_regfile routed, release 1.1](runs/eu_regfile_release_1.1.png)
 
-Release 1.0 is `make signoff` at commit 005e887 from a clean checkout
-(tag v1.0, runs/release_1.0.rst). It is not signed off. bank_pair reads
-SIGNOFF FAIL: one clock pin over the 60 ps slew limit (72.4 ps) and 25
-scan enable pins over 320 ps, which had no pending row at the time of the
-run (the rows are there now), and setup -9.5 ps. The top reads SIGNOFF OPEN on setup (-73.1 ps on 24 endpoints),
-slew (42 pins), the partition's verdict and the outline goal (89,402
-against 84,000 um2). Flat, routed and extracted, setup misses by 157.3 ps
-at SS on 195 endpoints and the clock's insertion delay by 76 ps (671.4
-against 595 ps); flat utilization is 45.1% against 49 to 55%. Every
-unmet item has a row in signoff/pending with its figure and cause. Static
-drop, hold, skew, LVS, DRC, scan, the X check, Vt and banned cells, idle
-power and every bench figure pass.
+Release 1.1 is `make signoff` at commit 5989190 from a clean checkout
+(tag v1.1, runs/release_1.1.rst). It is not signed off. Both levels read
+SIGNOFF FAIL in that run, and at both the failing items are pending rows
+that the run itself had made stale (bank_pair's clock slew and slew, the
+top's setup): nothing fails under them any more. What is unmet:
+bank_pair's slack (coll_head_done's output -7.6 ps and one setup endpoint
+-4.2 ps); at the top one slew pin (379 ps on a tie net), the partition's
+verdict and the outline goal (89,402 against 84,000 um2). Flat, routed
+and extracted, setup misses by 67.4 ps at SS on 178 endpoints, hold by
+3.2 ps at FF on one input, the clock's skew by 6.3 ps (106.3 against 100)
+and its insertion delay by 87.5 ps (682.5 against 595); flat utilization
+is 45.2% against 49 to 55%, and the top's Liberty models are optimistic
+against flat timing. Every unmet item has a row in signoff/pending with its
+figure and cause. With the stale rows removed, sign-off on the release's
+databases reads SIGNOFF_AGAIN_SHORT (runs/release_1.1.rst, section Sign-off
+again). The top's setup, static drop, hold in sign-off, LVS, DRC, scan,
+the X check, Vt and banned cells, IDLE_SHORT and every bench figure pass.
 
 ## Targets and results
 
-Every figure is from release 1.0 (005e887, runs/release_1.0.rst) unless the
+Every figure is from release 1.1 (5989190, runs/release_1.1.rst) unless the
 row names another run. Timing is at SS (0.63 V, 100 C) with 5% derates and
 35 ps setup uncertainty, on routed and extracted layout. Paths through an
 SRAM rest on its typical-only model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -9.5 ps at SS on 11 endpoints (req_row into the read-forward word), coll_head_done output -13.6 ps; top -73.1 ps on 24 endpoints (pickers' req_row into u_pair6), TNS -0.39 ns; flat -157.3 ps at SS (TNS -11.47 ns, 195 endpoints, 170 of them req_row into read_forward_word), +262.5 ps at FF (MISS) | signoff, make flat-final, 005e887 |
-| hold | met at every corner | sign-off bank_pair +2.1 ps, top +10.2 ps (FF); flat +28.8 ps at SS, +5.8 ps at FF | signoff, make flat-final, 005e887 |
-| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, 005e887 |
-| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, 005e887 |
-| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes signed off; every flop on a chain (3,235 per partition, 2,250 in the top) | signoff, make check-final-<level>, 005e887 |
-| core skew, insertion delay | 100 ps, 595 ps | flat skew 87.9 ps (met) and insertion 671.4 ps (MISS) at SS; 78.4 and 448.9 ps at FF; inside bank_pair 303 ps of latency | make flat-final, 005e887; wide trunk wires and partition tree variants, runs/shared_trunk.rst |
-| clock slew | 60 ps at TT | top met; bank_pair 72.4 ps on one pin (MISS) | signoff, 005e887 |
-| slew | 320 ps | bank_pair 25 pins over, worst 337 ps; top 42 pins over, worst 356 ps (MISS) | signoff, 005e887 |
-| SLVT share | at most 25% per level | bank_pair 0.8%, top 1.8% | make vt-final-<level>, 005e887 |
-| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 005e887 |
-| idle power | at most 15% of sustained, at SS | SS 13.9% (idle 10.085 mW, workload 72.454 mW standard cells); TT 11.2%, reported only; SRAMs left out | make idle-power, 005e887 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.26% (VDD), 0.27% (VSS); top 1.01% (VDD), 1.02% (VSS) | signoff, 005e887 |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; clock port skew within limits at both levels | signoff, 005e887 |
-| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.1% (MISS of the check's 49 to 55%); die 89,402 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, 005e887 |
-| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, 005e887 |
-| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, 005e887 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds (2 h 13 min), top 0 markers after its route and its ECO route; sign-off drc, lvs and routing PASS at both levels | signoff, 005e887 |
-| direct issue interval | at most 2.0 | 2.0 | signoff bench, 005e887 |
-| direct latency | at most 8 cycles | 8 | signoff bench, 005e887; pipeline model (make model) |
-| gather latency excess | at most 0 | -1 | signoff bench, 005e887 |
-| single-SRAM issue interval | recorded | 3.2 | signoff bench, 005e887 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,327 + 21,671 = 192,287 placed standard cells (168,299 at synthesis), 32 SRAMs | make vt-final-<level>, 005e887 |
-| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 005e887 |
-| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, 005e887 |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, 005e887 |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26), each of ten broken copies fails; the top's Liberty is optimistic on 3,182 of 4,774 port arcs, by up to 237.9 ps on hrdata's earliest clock-to-output at FF (MISS) | make handoff-check-<level>, make handoff-arcs on the release databases, runs/release_1.0.rst |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -4.2 ps at SS on 1 endpoint (ret_valid[10] into lane 1's last_tag_q), coll_head_done output -7.6 ps on 1; top +2.1 ps (met); flat -67.4 ps at SS (TNS -5.51 ns, 178 endpoints, 157 of them req_row into read_forward_word), +267.5 ps at FF (MISS) | signoff, make flat-final, 5989190 |
+| hold | met at every corner | sign-off bank_pair +3.7 ps, top +7.1 ps (FF); flat +29.7 ps at SS, -3.2 ps at FF on one input, wb_lane_en[2] into u_pair1 (MISS) | signoff, make flat-final, 5989190 |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, 5989190 |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, 5989190 |
+| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes signed off; every flop on a chain (3,235 per partition, 2,295 in the top) | signoff, make check-final-<level>, 5989190 |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 106.3 ps and insertion 682.5 ps at SS (MISS); 78.7 and 443.3 ps at FF; inside bank_pair 302.7 ps of mean latency; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, 5989190; runs/shared_trunk.rst |
+| clock slew | 60 ps at TT | bank_pair 44.9 ps, top 44.1 ps (met) | signoff, 5989190 |
+| slew | 320 ps | bank_pair none over (worst 265.7 ps); top 1 pin over, 379 ps on hresp's port buffer, driven by a tie cell 250 um away (MISS) | signoff, 5989190 |
+| SLVT share | at most 25% per level | bank_pair 1.0%, top 1.8% | make vt-final-<level>, 5989190 |
+| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 5989190 |
+| idle power | at most 15% of sustained, at SS | IDLE_ROW | make idle-power, 5989190 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.42% (VDD), 0.37% (VSS); top 1.02% (VDD), 0.97% (VSS) | signoff, 5989190 |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; clock port skew within limits at both levels | signoff, 5989190 |
+| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.2% (MISS of the check's 49 to 55%); die 89,402 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, 5989190 |
+| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, 5989190 |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, 5989190 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after six rounds (56 min), top 0 markers after its route and after its ECO stage's route of the touched nets; sign-off drc, lvs and routing PASS at both levels | signoff, 5989190 |
+| direct issue interval | at most 2.0 | 2.0 | signoff bench, 5989190 |
+| direct latency | at most 8 cycles | 8 | signoff bench, 5989190; pipeline model (make model) |
+| gather latency excess | at most 0 | -1 | signoff bench, 5989190 |
+| single-SRAM issue interval | recorded | 3.2 | signoff bench, 5989190 |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,569 + 20,957 = 193,509 placed standard cells (168,327 at synthesis), 32 SRAMs | make vt-final-<level>, 5989190 |
+| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 5989190 |
+| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, 5989190 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, 5989190 |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26); the top's Liberty is optimistic on 2,931 of 4,774 port arcs, by up to 224.1 ps on hrdata's earliest clock-to-output at FF (MISS) | make handoff-<level>, make handoff-arcs, 5989190 |
 
-What is closed: static drop at both levels, hold at every corner, flat
-skew, LVS and DRC, scan shift, the X check, Vt and banned cells, idle
-power, the bench figures, coverage and mutants, the feed points' coverage
-and the hand-off views' agreement with the layout.
+What is closed: the top's setup in its own sign-off, clock slew and slew
+in bank_pair, static drop at both levels, hold in sign-off, LVS and DRC,
+scan shift, the X check, Vt and banned cells, idle power, the bench
+figures, coverage and mutants, the feed points' coverage and the hand-off
+views' agreement with the layout.
 
 What is open, with its cause (signoff/pending has a row for each):
 
-* Setup. Flat, 170 of the 195 failing endpoints are the pickers' req_row
-  into the banks' read-forward word. The picker registers sit under other
-  partitions' clock taps, so the shared trunk (runs/shared_trunk.rst)
-  leaves only 12.3 ps of clock in common, and the request crosses up to
-  367 ps of strip wire into the partition's input hold buffer. The picker
-  registers' places and repeaters on those wires are the next fixes.
-* Flat insertion delay, 671.4 ps against 595 ps. The trunk takes 352 to
-  395 ps to the partition pins and the partition's own tree about 303 ps.
-  Wide trunk wires and three partition tree variants moved it by a few ps
-  each (runs/shared_trunk.rst); fewer trunk levels are what is left.
-* bank_pair's clock slew on one pin, 25 slew pins and its few ps of setup.
-  bank_pair has no repair after routing, since a second detailed route
-  takes as long as its first; an ECO stage that routes only the nets it
-  touched would close them.
-* The top's 42 slew pins, left by the route after its ECO repair.
+* bank_pair's slack. coll_head_done's output takes 120 ps from its clock
+  (register, inverter, port buffer) against the 112.5 ps that its 1,026 ps
+  output budget leaves, and no sizing moved it; the budget of that round
+  trip is the next thing to derive again. One return-bus endpoint misses by
+  4.2 ps. The ECO stage is off at bank_pair, since its route passes over
+  the whole partition in every round (about 13 minutes a round, markers
+  falling slowly; runs/request_rows_eco.rst).
+* Flat setup. 157 of the 178 failing endpoints are still the pickers'
+  req_row into the read-forward word. Keeping the request rows one register
+  per bank took the class from -157.3 to -67.4 ps; the row bits that were
+  never merged still sit with the pickers' logic for six of the sixteen
+  banks, up to 230 um from their partition. A placement region for each
+  bank's request registers is the next fix. The top's own sign-off passes
+  these paths through the partition's Liberty model, which is optimistic.
+* Flat hold at FF, one top input (wb_lane_en[2], 3.2 ps), and flat skew
+  (106.3 ps).
+* Flat insertion delay, 682.5 ps against 595 ps. Three attempts (wide
+  trunk wires, partition tree variants, fewer trunk levels) each moved it
+  by under 10 ps; the partition's own tree (about 303 ps, deep because of
+  its clock gates) is what is left.
+* The top's one slew pin, a tie net: port_buffers.tcl now moves the tie
+  with its buffer, not yet run through the flow.
 * The outline goal and flat utilization. The 56.16 x 137.70 um partition
   sets the die; the smaller partition of the route trials has had one
   round of detailed route only.
@@ -88,13 +101,14 @@ What is open, with its cause (signoff/pending has a row for each):
   inside the block and are optimistic against flat timing
   (runs/handoff_views.rst).
 
-Other weaknesses: the ECO stage routes every net again, not only the ones
-it touched; the fitted wire values match the top within 20 ps on 121 of
-its 200 worst endpoints; the second pass's two LVS shorts were not traced,
-though LVS has passed in every run since; the reset of the lane
-candidates' valid is not covered by any test; the register balance of the
-tree and ECO stages, the route settings of the route and ECO stages and
-some RTL blocks still share code that `duplicates` lists.
+Other weaknesses: 498 of bank_pair's 1,095 hold buffers (release 1.0) sit
+on input ports, since every input's minimum delay is 0; the fitted wire
+values match the top within 20 ps on 121 of its 200 worst endpoints; the
+second pass's two LVS shorts were not traced, though LVS has passed in
+every run since; the reset of the lane candidates' valid is not covered by
+any test; the register balance of the tree and ECO stages, the fill and
+route steps of the route and ECO stages and some RTL blocks still share
+code that `duplicates` lists.
 
 ## Layout
 
@@ -147,10 +161,10 @@ handoff-check-<level>`, `make handoff-arcs`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
 check. `make eco-<level>` runs the ECO stage on the routed database,
 which rebalances the top's registers against the routed partition's views,
-repairs slew, setup and hold on extracted wires and routes every net
-again. It is the top's last stage by default (`PNR_ECO_eu_regfile ?= 1`,
-about 15 minutes of route, runs/top_eco_trial.rst) and off in bank_pair,
-whose second route would take as long as its first.
+repairs slew, setup and hold on extracted wires and routes only the nets it
+touched. It is the top's last stage by default (`PNR_ECO_eu_regfile ?= 1`,
+16 minutes in release 1.1) and off in bank_pair (`PNR_ECO_bank_pair ?= 0`),
+where its route takes about as long a round as the partition's own route.
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
