@@ -273,14 +273,14 @@ PNR_ECO_eu_regfile ?= 1
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
-  $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl) \
+  $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
 	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
 	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast") $(PNR_GRT_ENV_$(1)))
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
+$(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/route_common.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
   $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
@@ -291,7 +291,7 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 # (extract.tcl says why), slew, hold and setup repaired on them, and the
 # touched nets routed again beside the others.
 $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
-  $(PNR_SCRIPTS)/extract.tcl \
+  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/route_common.tcl \
   $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
   $(PNR_VIEWS_$(1)))

@@ -1,4 +1,5 @@
-# Register taps and the cells that clock them, shared by the tree stage and the ECO stage
+# Register taps, the cells that clock them and the register tree's delay
+# buffers, shared by the tree, global-route and ECO stages
 
 # clock pins of the standard-cell registers on a clock, clock gates left out
 proc clock_registers {clock} {
@@ -62,4 +63,48 @@ proc tap_means {clock} {
     dict set sums $x $side count [expr { [dict get $sums $x $side count] + 1 }]
   }
   return $sums
+}
+
+# mean arrival of a clock's standard-cell registers
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [clock_registers $clock] {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}
+
+# The partitions' flops lag their clock pins by the partition's own tree:
+# the mean of the early and late clock tree paths of its slow timing model
+# (the first of PNR_BLOCK_LIBS).
+proc partition_flop_lag {} {
+  set file [open [string map {CORNER slow} [lindex $::env(PNR_BLOCK_LIBS) 0]] r]
+  set model [read $file]
+  close $file
+  set lag {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
+    if { ![regexp $pattern $model -> value] } {
+      error "no $type clock tree path in the partition model"
+    }
+    lappend lag $value
+  }
+  return [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
+}
+
+# Takes a delay buffer out of a clock path: its loads go back onto its input
+# net, and the buffer and its output net are destroyed.
+proc remove_delay_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { $iterm != [$buffer findITerm Y] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }

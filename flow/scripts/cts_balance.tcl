@@ -107,16 +107,6 @@ if { $repeaters } {
   estimate_parasitics -placement
 }
 
-proc mean_register_arrival {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [clock_registers $clock] {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  return [expr { $sum / $count }]
-}
-
 # partition pins and their lag
 set partition_pins {}
 foreach inst [$block getInsts] {
@@ -129,18 +119,7 @@ if { ![llength $partition_pins] } {
   error "no partition clock pins"
 }
 
-set file [open [string map {CORNER slow} [lindex $::env(PNR_BLOCK_LIBS) 0]] r]
-set model [read $file]
-close $file
-set lag {}
-foreach type {min max} {
-  set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
-  if { ![regexp $pattern $model -> value] } {
-    error "no $type clock tree path in the partition model"
-  }
-  lappend lag $value
-}
-set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
+set lag [partition_flop_lag]
 
 # Register taps (cts_taps.tcl): each side of each tap (its registers, and the
 # registers behind its clock gates) is delayed by whole buffers ahead of its

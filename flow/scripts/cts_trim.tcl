@@ -12,6 +12,8 @@
 # chain one at a time from the root, while the ungated registers' mean arrival
 # stays more than half a buffer's delay after the gated registers' mean.
 
+source $scripts_dir/clock_taps.tcl
+
 proc trim_registers_below { net } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -86,16 +88,7 @@ if { [llength $trim_chain] } {
     if { $left <= $step / 2.0 } {
       break
     }
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if { $iterm != [$buffer findITerm Y] } {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    remove_delay_buffer $buffer
     set left [expr { $left - $step }]
     incr trimmed
   }

@@ -138,16 +138,8 @@ utl::report "ECO: $touched nets touched"
 global_route -end_incremental
 
 # Fill and decap again, as the route stage places them, then route.
-set file [open $::env(PNR_APPROVED) r]
-set approved [split [string trim [read $file]] "\n"]
-close $file
-set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$}]
-if { [llength $fill_cells] != 21 } {
-  error "fill cells missing from the approved list: $fill_cells"
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+source $scripts_dir/route_common.tcl
+place_fill
 
 set reports $::env(PNR_DIR)/reports
 set drc_report $reports/7_3_eco_drc.rpt
@@ -177,23 +169,10 @@ write_db $::env(PNR_OUTPUT)
 
 # Markers left after the last round are reported here and judged by
 # sign-off's routing and drc checks, as after the route stage.
-if { ![file exists $drc_report] } {
-  error "ECO detailed route wrote no DRC report"
-}
-set file [open $drc_report r]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set markers [drc_markers $drc_report]
 utl::report "ECO detailed route DRC markers: $markers"
 
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
-    incr unrouted
-  }
-}
+set unrouted [unrouted_nets]
 utl::report "ECO unrouted nets: $unrouted"
 if { $unrouted > 0 } {
   error "ECO detailed route left $unrouted unrouted nets (and $markers DRC markers)"

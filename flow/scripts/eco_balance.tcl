@@ -64,23 +64,6 @@ foreach side $tap_sides {
 utl::report [format "tap sides %.1f to %.1f ps, %.1f ps a delay buffer, %d added" \
   [tcl::mathfunc::min {*}[lmap side $tap_sides { lindex $side 0 }]] $tap_latest $tap_step $tap_added]
 
-proc balance_mean_register_arrival { clock } {
-  set sum 0.0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if { [string match ICG* $cell] || ![regexp {_ASAP7_75t_} $cell] } {
-      continue
-    }
-    if { [get_property [get_property $pin clocks] full_name] ne $clock } {
-      continue
-    }
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-  return [expr { $sum / $count }]
-}
-
 set balance_block [ord::get_db_block]
 set partition_pins {}
 foreach inst [$balance_block getInsts] {
@@ -90,23 +73,12 @@ foreach inst [$balance_block getInsts] {
   }
 }
 
-set file [open [string map {CORNER slow} [lindex $::env(PNR_BLOCK_LIBS) 0]] r]
-set model [read $file]
-close $file
-set lag {}
-foreach type {min max} {
-  set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
-  if { ![regexp $pattern $model -> value] } {
-    error "no $type clock tree path in the partition model"
-  }
-  lappend lag $value
-}
-set lag [expr { ([lindex $lag 0] + [lindex $lag 1]) / 2.0 }]
+set lag [partition_flop_lag]
 
 set pin_arrivals [lmap pin $partition_pins { get_property $pin arrival_max_rise }]
 set target [expr { [tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $lag }]
 set clock [get_property [get_property [lindex $partition_pins 0] clocks] full_name]
-set mean [balance_mean_register_arrival $clock]
+set mean [mean_register_arrival $clock]
 
 # the chains: each register pair buffer (rtap_2_*) hangs from its
 # partition's pin net through a chain of trunk_delay buffers, listed from
@@ -148,17 +120,7 @@ set left $gap
 while { $left > $step / 2.0 && $removed < $shortest } {
   set next {}
   foreach chain $chains {
-    set buffer [lindex $chain 0]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if { $iterm != [$buffer findITerm Y] } {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    remove_delay_buffer [lindex $chain 0]
     lappend next [lrange $chain 1 end]
   }
   set chains $next

@@ -8,22 +8,9 @@ read_sdc $::env(PNR_SDC)
 source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 
-# Fill
-#
-# Fill goes in ahead of detailed routing. The decap cells carry M1
-# obstructions, and placed after routing they can break spacing to the
-# router's pin access. The placer fills each gap in the flavour of its
-# neighbours, so every flavour in use must be on offer.
-set file [open $::env(PNR_APPROVED) r]
-set approved [split [string trim [read $file]] "\n"]
-close $file
-set fill_cells [lsearch -all -inline -regexp $approved {^(FILLER|FILLERxp5|DECAPx(1|2|4|6|10))_ASAP7_75t_(L|R|SL)$}]
-if { [llength $fill_cells] != 21 } {
-  error "fill cells missing from the approved list: $fill_cells"
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# Fill (route_common.tcl)
+source $scripts_dir/route_common.tcl
+place_fill
 
 # Detailed route
 set reports $::env(PNR_DIR)/reports
@@ -38,23 +25,10 @@ write_db $::env(PNR_OUTPUT)
 # Unrouted nets stop the stage, after the database is written so that it can
 # be inspected. Markers left after the last round (PNR_DROUTE_END_ITER) are
 # reported here and judged by sign-off's routing and drc checks.
-if { ![file exists $drc_report] } {
-  error "detailed route wrote no DRC report"
-}
-set file [open $drc_report r]
-set markers [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set markers [drc_markers $drc_report]
 utl::report "Detailed route DRC markers: $markers"
 
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
-    incr unrouted
-  }
-}
+set unrouted [unrouted_nets]
 utl::report "Unrouted nets: $unrouted"
 
 if { $unrouted > 0 } {
