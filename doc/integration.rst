@@ -9,12 +9,13 @@ single macro with its own clock tree and supply grid. The port behaviour is
 in the interface document. This note covers what the integrator needs
 beyond it.
 
-The block is not signed off. Release 1.0 (commit 005e887, run record
-"Release 1.0") is the latest full run, and its views are the ones to take.
-The clock, budget and arc figures below were read from the views of the
-earlier full run at f1e4905 (run record "make signoff with the return-bus
-RTL") and have not been read again from the release's views, apart from
-the view checks and the arc comparison in the release record.
+The block is not signed off. Release 1.1 (commit 5989190, run record
+"Release 1.1") is the latest full run, and its views are the ones to take.
+The clock table below was read from the release's views and flat timing;
+the port-by-port arc differences, the pin figures and the grid figures were
+read from the views of the earlier full run at f1e4905 (run record "make
+signoff with the return-bus RTL") and have not been read again, apart from
+the view checks and the arc comparison's summary in the release record.
 
 Hand-off views
 ==============
@@ -115,30 +116,32 @@ clock-to-output arc of a block whose clock is ideal.
      - flat, registers behind the ports (early to late)
    * - clk
      - SS
-     - 446.4, 555.9 ps
-     - inputs 410 to 576 ps, outputs 494 to 644 ps
+     - 264.1, 306.7 ps
+     - inputs 380 to 574 ps, outputs 495 to 688 ps
    * - clk
      - FF
-     - 299.9, 223.5 ps
-     - inputs 250 to 394 ps, outputs 326 to 424 ps
+     - 190.9, 225.9 ps
+     - inputs 249 to 388 ps, outputs 326 to 428 ps
    * - hclk
      - SS
-     - 59.8, 70.2 ps
-     - inputs 58 to 74 ps, hrdata 124 to 148 ps
+     - 59.8, 70.8 ps
+     - inputs 57 to 72 ps, hrdata 122 to 146 ps
    * - hclk
      - FF
-     - 37.4, 45.6 ps
-     - inputs 37 to 48 ps, hrdata 74 to 87 ps
+     - 38.1, 45.7 ps
+     - inputs 36 to 46 ps, hrdata 73 to 86 ps
 
 The flat figures are the clock arrivals at the registers on the worst path
 of every port bit of the core ports (issue, writeback and operand ports,
 rst_n and parity_error) and the AHB ports, from ``make handoff-arcs`` on
-the flat netlists and extracted parasitics of the f1e4905 run. The flat
-insertion over all core registers was 655.5 ps against the 595 ps limit, and the flat skew 95.6 ps
-(run record "make signoff with the return-bus RTL", section Results). The
-fast model's clk tree path reads 299.9 ps as its minimum and 223.5 ps as
-its maximum, the wrong way round, which we have not traced. A chip-level
-tree must not be balanced on those two figures.
+the flat netlists and extracted parasitics of release 1.1. The flat
+insertion over all core registers, the partitions' included, was 682.5 ps
+against the 595 ps limit, and the flat skew 106.3 ps against 100 ps (run
+record "Release 1.1", section Own checks). The models' clk tree paths lie
+well inside the flat arrivals; why was not traced. In the
+f1e4905 views the fast model's minimum read above its maximum; in release
+1.1's it does not, and the cause of the old figure was not traced. A
+chip-level tree must not be balanced on the models' figures alone.
 
 Port budgets
 ============
@@ -193,7 +196,10 @@ the 5% derate on the paths inside the block, which the models do not carry,
 and the model has lost hrdata's short path through the read enable. Until
 the views are fixed, the integrator must add these differences to the
 budgets or time the block flat. The comparison, port by port, is in the
-run record "Hand-off views at f1e4905".
+run record "Hand-off views at f1e4905". On release 1.1's views 2,931 of
+4,774 arcs are optimistic by more than 10 ps; the largest are hrdata's
+earliest clock-to-output at FF (224.1 ps), scan_out's (103.7 ps) and the
+core outputs' (up to 64.3 ps, opnd_data2[64]).
 
 Pins
 ====

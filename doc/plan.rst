@@ -504,11 +504,14 @@ port to the partition pins. At the tree stage, on placement wires, the
 trunk reads 286 to 290 ps, already over that, and on the routed top the
 ECO stage reads 386 to 412 ps (runs/top_eco_trial.rst), and 352 to 395 ps
 in release 1.0 with the shared trunk, against 339 to 344 ps at its tree
-stage. The trunk therefore needs to be
+stage, and 355 to 389 ps in release 1.1. The trunk therefore needs to be
 about 120 to 150 ps faster than it is routed today. Wide wires on its long
-branches moved the pins by a few ps only (runs/shared_trunk.rst), since
-each of its five levels spends about 40 ps in its BUFx16f and only 25 to
-35 ps in wire, so fewer levels are what is left.
+branches moved the pins by a few ps only, and a trunk without its last
+level (one BUFx24 for each pair of pins) moved them by about 8 ps at SS and
+broke the 60 ps clock slew limit at the pins (89 to 96 ps at TT): a level
+taken out puts its load and wire on the level above (runs/shared_trunk.rst).
+The trunk as built is kept; what is left is the partition's own tree, whose
+depth comes from its clock gates.
 
 The registers' share of the partition trunk is there for setup. Up to
 f1e4905 the registers had a second trunk of their own from the clock port,

@@ -7,7 +7,11 @@ checkout with an empty build folder::
 
     git clone <repository> && cd eu_regfile && make signoff
 
-It started at 06:12 and ended at END_TIME (RUNTIME), exit status EXIT.
+It started at 06:12 and ended at 08:48 (2 h 35 min), exit status 2, with
+one trial of the partition's ECO stage sharing the cores from 07:30 to
+08:31. make stopped with status 2 because check-final-eu_regfile,
+flat-final and handoff-arcs failed and both verdicts are FAIL; every other
+own check passed.
 Neither level is signed off. bank_pair reads SIGNOFF FAIL and eu_regfile
 SIGNOFF FAIL, and in both the failing items are pending rows that this run
 had made stale: bank_pair's clocks and electrical rows and the top's slack
@@ -67,7 +71,7 @@ Run
      - SIGNOFF FAIL (slack on a stale row; electrical, levels, goals open),
        07:49 to 08:18
    * - own checks
-     - 08:18 to END_TIME
+     - 08:18 to 08:48
      -
 
 bank_pair's detailed route took 56 minutes against 2 h 13 min in release
@@ -191,7 +195,8 @@ Own checks
      - HANDOFF ARCS FAIL: 4,774 arcs, 2,931 optimistic by more than 10 ps,
        largest 224.1 ps (hrdata[2] earliest clock to output at FF)
    * - idle-power
-     - IDLE_POWER
+     - SS 14.1% (idle 10.298 mW, workload 72.968 mW, limit 15%); TT 11.4%
+       (10.063 and 88.631 mW), reported only; SRAMs left out
 
 Flat timing
 ===========
@@ -317,9 +322,20 @@ Placed standard cells: 8 x 21,569 + 20,957 = 193,509 (8 x 19,434 + 12,855
 Not run or not checked
 ======================
 
-* The tie cell's move in port_buffers.tcl, the stale rows' removal and the
-  partition ECO's three rounds came after 5989190 and are not part of its
-  make signoff.
+* The tie cell's move in port_buffers.tcl, the stale rows' removal, the
+  fill and route checks shared by the route and ECO stages
+  (route_common.tcl) and the partition ECO's three rounds came after
+  5989190 and are not part of its make signoff. route_common.tcl's
+  procedures were run on this run's partition databases (0 markers and 0
+  unrouted nets read, 24,788 fill and decap cells placed on the
+  global-route database), on a missing report (an error) and on a made-up
+  report with two markers (2).
+* The partition lag, mean register arrival and delay-buffer removal that
+  the tree, global-route and ECO stages share since (clock_taps.tcl) were
+  run on this run's routed top and extracted wires: the lag read 243.0 ps,
+  as the ECO stage's own log, the mean register arrival 636.0 ps, and one
+  tap delay buffer came out with its load moved onto its input net; with a
+  Liberty file that has no clock tree path the lag stops with an error.
 * The top's TT Liberty model, shift mode and input slew were not compared
   with flat timing.
 * The release is not signed off, so no view of it is final. The SRAM has no

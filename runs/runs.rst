@@ -10,7 +10,7 @@ collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
 ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
 top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
-request_rows_eco.rst.
+request_rows_eco.rst, release_1.1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +419,21 @@ request_rows_eco.rst.
      - not run
      - not run
      - not recorded
+   * - release 1.1, make signoff from a clean checkout (runs/release_1.1.rst, 5989190)
+     - bank_pair
+     - GDS, signed off (FAIL on two stale pending rows; OPEN: slack)
+     - -7.6
+     - -0.01
+     - +3.7 at FF
+     - 0
+     - 0 router markers after six rounds; sign-off drc 0
+     - 3,111.8
+   * - release 1.1 (same run)
+     - eu_regfile
+     - GDS, signed off (FAIL on a stale pending row; OPEN: electrical, levels, goals); flat -67.4 at SS
+     - +2.1
+     - 0.0
+     - +7.1 at FF; flat -3.2 at FF
+     - 28 cells at global route
+     - 0 router markers after the route and after the ECO stage's route; sign-off drc 0
+     - 2,898.9

@@ -26,7 +26,7 @@ against flat timing. Every unmet item has a row in signoff/pending with its
 figure and cause. With the stale rows removed, sign-off on the release's
 databases reads SIGNOFF_AGAIN_SHORT (runs/release_1.1.rst, section Sign-off
 again). The top's setup, static drop, hold in sign-off, LVS, DRC, scan,
-the X check, Vt and banned cells, IDLE_SHORT and every bench figure pass.
+the X check, Vt and banned cells, idle power and every bench figure pass.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ SRAM rest on its typical-only model, so those figures are estimates.
 | slew | 320 ps | bank_pair none over (worst 265.7 ps); top 1 pin over, 379 ps on hresp's port buffer, driven by a tie cell 250 um away (MISS) | signoff, 5989190 |
 | SLVT share | at most 25% per level | bank_pair 1.0%, top 1.8% | make vt-final-<level>, 5989190 |
 | banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 5989190 |
-| idle power | at most 15% of sustained, at SS | IDLE_ROW | make idle-power, 5989190 |
+| idle power | at most 15% of sustained, at SS | SS 14.1% (idle 10.298 mW, workload 72.968 mW standard cells); TT 11.4%, reported only; SRAMs left out | make idle-power, 5989190 |
 | static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.42% (VDD), 0.37% (VSS); top 1.02% (VDD), 0.97% (VSS) | signoff, 5989190 |
 | port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; clock port skew within limits at both levels | signoff, 5989190 |
 | rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.2% (MISS of the check's 49 to 55%); die 89,402 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, 5989190 |
@@ -61,7 +61,7 @@ SRAM rest on its typical-only model, so those figures are estimates.
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 21,569 + 20,957 = 193,509 placed standard cells (168,327 at synthesis), 32 SRAMs | make vt-final-<level>, 5989190 |
 | reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 5989190 |
 | scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, 5989190 |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants; top 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, 5989190 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's pin writeback term stuck at 1); top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, 5989190 |
 | hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26); the top's Liberty is optimistic on 2,931 of 4,774 port arcs, by up to 224.1 ps on hrdata's earliest clock-to-output at FF (MISS) | make handoff-<level>, make handoff-arcs, 5989190 |
 
 What is closed: the top's setup in its own sign-off, clock slew and slew
@@ -106,9 +106,14 @@ on input ports, since every input's minimum delay is 0; the fitted wire
 values match the top within 20 ps on 121 of its 200 worst endpoints; the
 second pass's two LVS shorts were not traced, though LVS has passed in
 every run since; the reset of the lane candidates' valid is not covered by
-any test; the register balance of the tree and ECO stages, the fill and
-route steps of the route and ECO stages and some RTL blocks still share
-code that `duplicates` lists.
+any test; some RTL blocks and the stages' opening lines still share code
+that `duplicates` lists. Three changes came after the release and have not
+been through the flow: port buffers taking their tie cell along
+(port_buffers.tcl); the fill and route checks that the route and ECO stages
+now share (route_common.tcl); and the partition lag, mean register arrival
+and delay-buffer removal that the tree, global-route and ECO stages now
+share (clock_taps.tcl). The shared procedures were run on the release's
+databases (runs/release_1.1.rst, section Not run or not checked).
 
 ## Layout
 
