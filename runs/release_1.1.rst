@@ -158,7 +158,20 @@ markers, 51 minutes on 7 threads beside the top's own checks).
 Sign-off again
 ==============
 
-SIGNOFF_AGAIN
+With the stale rows removed (commit 6d793a9, which changes signoff/pending
+and no flow file), signoff was run again on this run's databases and views,
+bank_pair first and then the top, from a checkout of 6d793a9 whose build
+folder was this run's::
+
+    signoff run signoff/bank_pair.toml --out build/signoff/bank_pair
+    SIGNOFF OPEN bank_pair (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+    signoff run signoff/eu_regfile.toml --out build/signoff/eu_regfile
+    SIGNOFF OPEN eu_regfile (not signed off): 27 passed; open: electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of both runs is the release run's; only the verdicts differ,
+since a pending row under which nothing fails is a failing item. These two
+runs are not a make signoff, and the release's own verdicts stay FAIL.
 
 Own checks
 ==========

@@ -24,8 +24,8 @@ and its insertion delay by 87.5 ps (682.5 against 595); flat utilization
 is 45.2% against 49 to 55%, and the top's Liberty models are optimistic
 against flat timing. Every unmet item has a row in signoff/pending with its
 figure and cause. With the stale rows removed, sign-off on the release's
-databases reads SIGNOFF_AGAIN_SHORT (runs/release_1.1.rst, section Sign-off
-again). The top's setup, static drop, hold in sign-off, LVS, DRC, scan,
+databases reads SIGNOFF OPEN at both levels (runs/release_1.1.rst, section
+Sign-off again). The top's setup, static drop, hold in sign-off, LVS, DRC, scan,
 the X check, Vt and banned cells, idle power and every bench figure pass.
 
 ## Targets and results
