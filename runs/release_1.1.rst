@@ -332,6 +332,28 @@ The Vt reports of the routed levels (make vt-final-<level>)::
 Placed standard cells: 8 x 21,569 + 20,957 = 193,509 (8 x 19,434 + 12,855
 = 168,327 at synthesis), with 32 SRAMs.
 
+Top again after the release
+===========================
+
+The top alone was run again from placement at 85017d0 (the tie cell moved
+with its port buffer, the shared fill, route and balance procedures) on
+this run's routed partition and its views, with the top's route on 8
+threads, then signed off (09:32 to 10:24)::
+
+    ECO: before setup_wns_ps -56.8 hold_wns_ps 1.7 slew_violations 404
+    ECO: after repair, touched nets estimated setup_wns_ps -15.0 hold_wns_ps 10.0 slew_violations 0
+    ECO: 272 cells resized, 888 nets touched; route 0 markers
+    SIGNOFF FAIL eu_regfile: failed: slack, electrical, record; open: levels, goals
+
+The tie cell now stands beside hresp's buffer and no pin is over the slew
+limit (electrical fails only on its now stale pending row). Setup missed by
+48.6 ps on 3 endpoints, the return bus from u_pair0's rd_data to u_pair7's
+ret_data across the whole die, where release 1.1 read +2.1 ps; global
+route had read -3.5 ps. The difference between the two tops was not
+traced: the route's thread count and the moved ties change every later
+step. The procedures shared since the release ran through the flow here
+without an error. No figure of this run is in the README.
+
 Not run or not checked
 ======================
 
