@@ -863,6 +863,79 @@ each bus. All outputs come from registers.
      - 2, 2, 16
      - parity error at bank j's output register, with its SRAM and row
 
+Partition port budgets
+----------------------
+
+The partition's SDC times every port against the mean clock arrival at its
+own registers, with a BUFx2 driving each input and 5 fF on each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (max, min) or output delay (max, min)
+     - from
+   * - req_*
+     - in 300, 15 ps
+     - request registers in the strip
+   * - coll_alloc, coll_used, wb_sweep, wb_inject
+     - in 300, 35 ps
+     - top registers in the strip
+   * - rst_n
+     - in 300, 60 ps
+     - the core reset copy
+   * - ret_*
+     - in 640, 30 ps
+     - other partitions' output registers, across the strip
+   * - wb_valid, wb_thread, wb_reg, opnd_ready
+     - in 700, 0
+     - the top's ports, broadcast
+   * - wb_lane_en, wb_data
+     - in 530, -15 ps
+     - the top's ports under the partition
+   * - coll_all_done
+     - in 660, 60 ps
+     - the top's AND of the eight reports
+   * - coll_head_done
+     - out 1000, 0
+     - into the top's AND
+   * - rd_*
+     - out 991, 0
+     - onto the return bus
+   * - req_credit, wb_room, wb_empty, wb_urgent, perr_*
+     - out 700, 0
+     - to the top's registers
+   * - opnd_data*
+     - out 590, 0
+     - to the top's ports
+
+The release round trip was split again from the flat routed timing of
+release 1.1 at SS. The partition took 124 ps from its clock reference to the
+coll_head_done pin (register, inverter, port buffer), the top 530 ps from
+that pin through its AND to another partition's coll_all_done pin, and the
+loop closed with 29.4 ps to spare. The former split (1026 and 620 ps) left
+the partition's launch 115 ps, which those three cells missed by 7.6 ps in
+the partition's sign-off, while its path from coll_all_done into the output
+clock gates had 87 ps to spare. The output delay of 1000 ps gives the launch
+141 ps, and the input delay of 660 ps leaves the top 519 ps and the
+partition's gate path about 47 ps.
+
+The minimum input delays come from the earliest arrivals that flat timing of
+release 1.1 read at FF on the partition's pins, counted from each copy's mean
+early register clock arrival: 20.8 ps on the request fields, 47.2 ps on the
+return bus, 52.4 ps or more on the collector control, sweep and inject, 90.0
+ps on rst_n and 93.8 ps on coll_all_done. Each budget is about two thirds of
+that figure. With 0 ps on every input, 459 of the partition's 1,288 hold
+buffers stood at its input pins, and those on the return bus's fields and on
+the request rows sat on the setup paths into the slot select and the
+read-forward word. Ports that the top takes from its own ports keep 0, as
+the top's port budgets do, except the writeback lanes: flat timing of
+release 1.1 held wb_lane_en by -3.2 ps and wb_data by +1.0 ps at FF, where
+the partition's own check read about 17 ps, because the top's clock trunk is
+derated late on the capture side and the data from a port shares no clock
+path with it. Their minimum of -15 ps covers that; their setup has 217 ps
+or more to spare.
+
 Clocks and modes
 ================
 
