@@ -38,9 +38,11 @@ eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SO
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
 PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
-# bank_pair repairs slew on global-route wires to 70% of the limit (see
-# global_route_repair.tcl)
-PNR_GRT_ENV_bank_pair := PNR_GRT_SLEW_MARGIN=30
+# bank_pair repairs slew on global-route wires to 70% of the limit, and setup
+# to 25 ps (see global_route_repair.tcl)
+PNR_GRT_ENV_bank_pair := PNR_GRT_SLEW_MARGIN=30 PNR_GRT_SETUP_MARGIN=25
+# the top's global route assigns layers by resistance (see global_route.tcl)
+PNR_GRT_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl
 # The top is placed, given its tree and routed on the partition's early views
 # (from its tree stage, views_early/), so that it can start while the
@@ -115,7 +117,7 @@ endef
 define pnr_level
 $(call pnr_stamp,$(1),2_floorplan,$(PNR_BUILD)/$(1)/1_synth.v $(PNR_BUILD)/$(1)/flow.sdc \
   $(PNR_SCRIPTS)/floorplan_$(1).tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/pin_rows.tcl \
-  $(PNR_SCRIPTS)/scan_swap.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_PLACE_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/scan_swap.tcl $(PNR_SCRIPTS)/port_registers.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_PLACE_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/2_floorplan.odb: $(PNR_BUILD)/$(1)/stamps/2_floorplan.md5
 	$$(call pnr_run,$(1),2_floorplan,$(PNR_SCRIPTS)/floorplan_$(1).tcl,$(PNR_PLACE_ENV_$(1)) PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@

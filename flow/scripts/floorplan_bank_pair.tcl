@@ -143,7 +143,8 @@ if { $::env(PNR_SRAM_END) == "north" } {
   place_pin_row $south south $sram_spans
 }
 
-# Scan
+# Scan, then the output registers in SLVT
 source $scripts_dir/scan_swap.tcl
+source $scripts_dir/port_registers.tcl
 
 write_db $::env(PNR_OUTPUT)
