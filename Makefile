@@ -41,10 +41,11 @@ test-flow:
 	$(SIGNOFF) run $(CONFIG_eu_regfile) --early build/eu_regfile/1_synth.v --out build/signoff/eu_regfile.early
 
 # global placement checks, and the same checks on a constraint file that
-# names a missing port
+# names a missing port. The level's repair Vt list loads the SLVT views,
+# since bank_pair's port registers are SLVT from the floorplan on.
 check-gpl-%: build/%/4_gpl.odb
 	@mkdir -p build/$*/logs
-	env LEVEL=$* PNR_DIR=build/$* PNR_NETLIST=build/$*/1_synth.v PNR_SDC=build/$*/1_synth.sdc \
+	env $(filter PNR_REPAIR_VT=%,$($*_SETTINGS)) LEVEL=$* PNR_DIR=build/$* PNR_NETLIST=build/$*/1_synth.v PNR_SDC=build/$*/1_synth.sdc \
 	  PNR_INPUT=build/$*/4_gpl.odb openroad -exit -no_init -threads 4 flow/scripts/gpl_checks.tcl \
 	  > build/$*/logs/gpl_checks.log 2>&1 || { grep -E 'FAIL|rror' build/$*/logs/gpl_checks.log; exit 1; }
 	@tail -n 1 build/$*/logs/gpl_checks.log
@@ -52,7 +53,7 @@ check-gpl-%: build/%/4_gpl.odb
 check-gpl-fails-%: build/%/4_gpl.odb
 	@mkdir -p build/$*/logs
 	cat build/$*/1_synth.sdc tests/cases/unmatched_port.sdc > build/$*/unmatched.sdc
-	@if env LEVEL=$* PNR_DIR=build/$* PNR_NETLIST=build/$*/1_synth.v PNR_SDC=build/$*/unmatched.sdc \
+	@if env $(filter PNR_REPAIR_VT=%,$($*_SETTINGS)) LEVEL=$* PNR_DIR=build/$* PNR_NETLIST=build/$*/1_synth.v PNR_SDC=build/$*/unmatched.sdc \
 	  PNR_INPUT=build/$*/4_gpl.odb openroad -exit -no_init -threads 4 flow/scripts/gpl_checks.tcl \
 	  > build/$*/logs/gpl_checks_bad.log 2>&1; then echo "gpl_checks passed a missing port"; exit 1; fi
 	@grep -q "^FAIL constraint matches nothing.*no_such_port" build/$*/logs/gpl_checks_bad.log \
