@@ -32,5 +32,12 @@ set data_inputs [get_ports {req_* ret_* wb_* coll_alloc coll_used* coll_all_done
 set data_outputs [all_outputs]
 set_input_delay {*}$core_clock -max 4000 $data_inputs
 set_input_delay {*}$core_clock -min 0 $data_inputs
+# Inputs that a register drives keep the functional mode's minimum delays
+# (bank_pair_func.sdc says where they come from): in shift mode the same
+# registers drive the same wires. The writeback lanes keep 0 here.
+set_input_delay {*}$core_clock -min 15 [get_ports {req_valid* req_sram* req_row* req_tag* req_mask*}]
+set_input_delay {*}$core_clock -min 35 [get_ports {coll_alloc coll_used* wb_sweep wb_inject*}]
+set_input_delay {*}$core_clock -min 60 [get_ports {rst_n coll_all_done}]
+set_input_delay {*}$core_clock -min 30 [get_ports {ret_valid* ret_tag* ret_mask* ret_data*}]
 set_output_delay {*}$core_clock -max 4000 $data_outputs
 set_output_delay {*}$core_clock -min 0 $data_outputs
