@@ -28,6 +28,22 @@ databases reads SIGNOFF OPEN at both levels (runs/release_1.1.rst, section
 Sign-off again). The top's setup, static drop, hold in sign-off, LVS, DRC, scan,
 the X check, Vt and banned cells, idle power and every bench figure pass.
 
+After release 1.1, bank_pair's port budgets were derived again from the
+release's flat routed timing (plan, section Partition port budgets), its
+registers behind the return bus and coll_head_done went to SLVT, and its
+global route repairs setup to 25 ps (runs/port_budgets.rst). make signoff
+at 8c07143 (runs/budgets_run.rst) gave bank_pair setup +17.5 ps at SS and hold +6.3 ps
+at FF in func mode, with one shift-mode hold miss of 1.6 ps that the
+minimum delays caused; shift mode now keeps those minimum delays (5da58d5),
+and sign-off of that run's partition databases with 5da58d5 reads SIGNOFF
+PASS for bank_pair, its first. The top's sign-off in that run meets setup
+(+14.0 ps), hold (+7.2 ps), slew (no pin over), drop, DRC and LVS; with the
+partition's PASS its levels item passes, which leaves the outline goal
+(89,402 against 84,000 um2) as the top's only open item. The run's own
+checks (flat timing, idle power, the hand-off arcs) had not finished when
+this was written, so the table below stays with release 1.1 except where a
+row names that run (runs/budgets_run.rst).
+
 ## Targets and results
 
 Every figure is from release 1.1 (5989190, runs/release_1.1.rst) unless the
@@ -37,14 +53,14 @@ SRAM rest on its typical-only model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair -4.2 ps at SS on 1 endpoint (ret_valid[10] into lane 1's last_tag_q), coll_head_done output -7.6 ps on 1; top +2.1 ps (met); flat -67.4 ps at SS (TNS -5.51 ns, 178 endpoints, 157 of them req_row into read_forward_word), +267.5 ps at FF (MISS) | signoff, make flat-final, 5989190 |
-| hold | met at every corner | sign-off bank_pair +3.7 ps, top +7.1 ps (FF); flat +29.7 ps at SS, -3.2 ps at FF on one input, wb_lane_en[2] into u_pair1 (MISS) | signoff, make flat-final, 5989190 |
+| core clock | 850 MHz (1.176 ns) | bank_pair +17.5 ps at SS, SIGNOFF PASS (run at 8c07143, sign-off with 5da58d5, runs/budgets_run.rst); top +14.0 ps at SS (same run); release 1.1: sign-off bank_pair -4.2 ps at SS on 1 endpoint (ret_valid[10] into lane 1's last_tag_q), coll_head_done output -7.6 ps on 1; top +2.1 ps (met); flat -67.4 ps at SS (TNS -5.51 ns, 178 endpoints, 157 of them req_row into read_forward_word), +267.5 ps at FF (MISS) | signoff, make flat-final, 5989190 |
+| hold | met at every corner | bank_pair +6.3 ps, top +7.2 ps at FF (run at 8c07143, sign-off with 5da58d5); release 1.1: sign-off bank_pair +3.7 ps, top +7.1 ps (FF); flat +29.7 ps at SS, -3.2 ps at FF on one input, wb_lane_en[2] into u_pair1 (MISS) | signoff, make flat-final, 5989190 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, 5989190 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, 5989190 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level, both modes signed off; every flop on a chain (3,235 per partition, 2,295 in the top) | signoff, make check-final-<level>, 5989190 |
 | core skew, insertion delay | 100 ps, 595 ps | flat skew 106.3 ps and insertion 682.5 ps at SS (MISS); 78.7 and 443.3 ps at FF; inside bank_pair 302.7 ps of mean latency; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, 5989190; runs/shared_trunk.rst |
 | clock slew | 60 ps at TT | bank_pair 44.9 ps, top 44.1 ps (met) | signoff, 5989190 |
-| slew | 320 ps | bank_pair none over (worst 265.7 ps); top 1 pin over, 379 ps on hresp's port buffer, driven by a tie cell 250 um away (MISS) | signoff, 5989190 |
+| slew | 320 ps | run at 8c07143: none over at either level (top worst 295.8 ps, bank_pair 272.0 ps at FF); release 1.1: bank_pair none over (worst 265.7 ps); top 1 pin over, 379 ps on hresp's port buffer, driven by a tie cell 250 um away (MISS) | signoff, 5989190 |
 | SLVT share | at most 25% per level | bank_pair 1.0%, top 1.8% | make vt-final-<level>, 5989190 |
 | banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 5989190 |
 | idle power | at most 15% of sustained, at SS | SS 14.1% (idle 10.298 mW, workload 72.968 mW standard cells); TT 11.4%, reported only; SRAMs left out | make idle-power, 5989190 |
@@ -72,13 +88,14 @@ views' agreement with the layout.
 
 What is open, with its cause (signoff/pending has a row for each):
 
-* bank_pair's slack. coll_head_done's output takes 120 ps from its clock
-  (register, inverter, port buffer) against the 112.5 ps that its 1,026 ps
-  output budget leaves, and no sizing moved it; the budget of that round
-  trip is the next thing to derive again. One return-bus endpoint misses by
-  4.2 ps. The ECO stage is off at bank_pair, since its route passes over
-  the whole partition in every round (about 13 minutes a round, markers
-  falling slowly; runs/request_rows_eco.rst).
+* bank_pair's slack in release 1.1. coll_head_done's output took 120 ps
+  from its clock (register, inverter, port buffer) against the 112.5 ps
+  that its 1,026 ps output budget left, and one return-bus endpoint missed
+  by 4.2 ps. The budgets derived again, the SLVT output registers and the
+  25 ps repair margin took the partition to +17.5 ps in the run at 8c07143
+  (runs/budgets_run.rst); that is not yet a release. The ECO stage is off
+  at bank_pair, since its route passes over the whole partition in every
+  round (about 13 minutes a round; runs/request_rows_eco.rst).
 * Flat setup. 157 of the 178 failing endpoints are still the pickers'
   req_row into the read-forward word. Keeping the request rows one register
   per bank took the class from -157.3 to -67.4 ps; the row bits that were
@@ -92,8 +109,10 @@ What is open, with its cause (signoff/pending has a row for each):
   trunk wires, partition tree variants, fewer trunk levels) each moved it
   by under 10 ps; the partition's own tree (about 303 ps, deep because of
   its clock gates) is what is left.
-* The top's one slew pin, a tie net: port_buffers.tcl now moves the tie
-  with its buffer, not yet run through the flow.
+* The top's one slew pin in release 1.1, a tie net: port_buffers.tcl now
+  moves the tie with its buffer, and the top's run from placement after the
+  release had no slew pin over; that run missed setup by 48.6 ps on the
+  return bus, so it is no release figure.
 * The outline goal and flat utilization. The 56.16 x 137.70 um partition
   sets the die; the smaller partition of the route trials has had one
   round of detailed route only.
@@ -101,19 +120,24 @@ What is open, with its cause (signoff/pending has a row for each):
   inside the block and are optimistic against flat timing
   (runs/handoff_views.rst).
 
-Other weaknesses: 498 of bank_pair's 1,095 hold buffers (release 1.0) sit
-on input ports, since every input's minimum delay is 0; the fitted wire
+Other weaknesses: the top's detailed route reads 55 to 80 ps worse than
+its global route on the strip's long nets (two runs, runs/port_budgets.rst
+and runs/budgets_run.rst), and only the ECO stage's repair closes that gap,
+by one run 2.1 ps over and by another 48.6 ps short; the writeback lanes'
+-15 ps minimum input delay holds in func mode only, shift mode keeps 0 on
+them; the fitted wire
 values match the top within 20 ps on 121 of its 200 worst endpoints; the
 second pass's two LVS shorts were not traced, though LVS has passed in
 every run since; the reset of the lane candidates' valid is not covered by
 any test; some RTL blocks and the stages' opening lines still share code
-that `duplicates` lists. Three changes came after the release and have not
-been through the flow: port buffers taking their tie cell along
-(port_buffers.tcl); the fill and route checks that the route and ECO stages
-now share (route_common.tcl); and the partition lag, mean register arrival
-and delay-buffer removal that the tree, global-route and ECO stages now
-share (clock_taps.tcl). The shared procedures were run on the release's
-databases (runs/release_1.1.rst, section Not run or not checked).
+that `duplicates` lists. Three changes came after the release: port buffers
+taking their tie cell along (port_buffers.tcl); the fill and route checks
+that the route and ECO stages now share (route_common.tcl); and the
+partition lag, mean register arrival and delay-buffer removal that the
+tree, global-route and ECO stages now share (clock_taps.tcl). They ran
+through the top's run from placement after the release (runs/release_1.1.rst,
+section Top again after the release) and through the run at 8c07143 up to
+the top's ECO stage.
 
 ## Layout
 
