@@ -25,10 +25,22 @@ set_global_routing_layer_adjustment M5-$top_layer 0.15
 # A few dozen overflowing edges are left to the detailed router, which
 # resolves them locally. More than that stops the stage, since the router
 # then takes hours and rarely converges.
+#
+# A level can ask for resistance-aware layer assignment
+# (PNR_GRT_RESISTANCE_AWARE). The top's return bus runs up to 430 um along
+# the strip to five partitions from one driver, and on M2 to M4 (22 to 34
+# ohm/um, against 12 on M6) such a net read 410 ps of wire and 1.2 ns of
+# slew at u_pair7 in the top's run after release 1.1 (-48.6 ps). On that
+# run's tree the option took global route from -3.5 to +8.4 ps with the same
+# 30 overflowing cells.
 set reports $::env(PNR_DIR)/reports
 file delete $reports/7_1_congestion.rpt
+set grt_args {}
+if { [info exists ::env(PNR_GRT_RESISTANCE_AWARE)] && $::env(PNR_GRT_RESISTANCE_AWARE) } {
+  lappend grt_args -resistance_aware
+}
 pin_access
-global_route -verbose -congestion_iterations 10 -allow_congestion \
+global_route -verbose -congestion_iterations 10 -allow_congestion {*}$grt_args \
   -congestion_report_file $reports/7_1_congestion.rpt
 # The router writes the report only when something overflows.
 set overflow_cells 0

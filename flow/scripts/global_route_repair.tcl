@@ -56,8 +56,15 @@ global_route -end_incremental -allow_congestion
 # finishing a pass, so it was left to the tree stage; in release 1.0 the
 # partition reached global route with a few dozen (-10.8 ps, TNS -97.3 ps)
 # and then missed setup by 9.5 ps and an output by 13.6 ps at sign-off.
+#
+# A level can ask for more setup margin (PNR_GRT_SETUP_MARGIN, ps). In
+# release 1.1 bank_pair left this repair with every endpoint but
+# coll_head_done at 10 ps or more, and read -4.2 ps on one of them
+# (ret_valid into lane 1's last_tag_q) at sign-off: routing took up to 14 ps
+# from these paths, so the partition repairs to 25 ps.
+set setup_margin [expr { [info exists ::env(PNR_GRT_SETUP_MARGIN)] ? $::env(PNR_GRT_SETUP_MARGIN) : 10 }]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
