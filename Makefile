@@ -32,13 +32,42 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call test_rtl,$(level))))
 
 test-flow:
-	$(MAKE) --no-print-directory selftest-cells
+	$(MAKE) --no-print-directory selftest-cells selftest-model-checks
 	$(MAKE) --no-print-directory xcheck xcheck-fails
 	$(MAKE) --no-print-directory check-gpl-bank_pair check-gpl-fails-bank_pair
 	$(MAKE) --no-print-directory check-floorplan-bank_pair check-floorplan-fails-bank_pair
 	$(SIGNOFF) run $(CONFIG_bank_pair) --early build/bank_pair/4_gpl.odb --out build/signoff/bank_pair.early
 	$(MAKE) --no-print-directory synth-eu_regfile
 	$(SIGNOFF) run $(CONFIG_eu_regfile) --early build/eu_regfile/1_synth.v --out build/signoff/eu_regfile.early
+
+# The model's derated checks (flow/scripts/model_checks.py) on a two-pin
+# model: the figures land in the right tables, and each broken input fails
+# for its own reason.
+MODEL_CASE := tests/cases/model_checks
+selftest-model-checks:
+	@mkdir -p build/selftest
+	@python3 flow/scripts/model_checks.py $(MODEL_CASE).lib $(MODEL_CASE).csv --out build/selftest/model.lib \
+	  > build/selftest/model.log || { cat build/selftest/model.log; exit 1; }
+	@grep -q 'values("105.50000, 115.50000"' build/selftest/model.lib && grep -q 'values("13.00000")' build/selftest/model.lib \
+	  || { echo "FAIL model_checks.py: figures not in their tables"; exit 1; }
+	@echo "PASS model_checks.py adds the figures to their tables"
+	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\ne[0],1,1,1,1\n' > build/selftest/model_other_pin.csv
+	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],,1,1,1\n' > build/selftest/model_no_figure.csv
+	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],inf,1,1,1\n' > build/selftest/model_inf.csv
+	@sed 's/hold_rising/recovery_rising/' $(MODEL_CASE).lib > build/selftest/model_recovery.lib
+	@sed 's/values("90.00000")/values(90.0 ps)/' $(MODEL_CASE).lib > build/selftest/model_unread.lib
+	@for case in 'other_pin.csv:d\[0\] has a hold_rising arc and no derate figure' \
+	  'no_figure.csv:no setup_rise figure' 'inf.csv:not finite' \
+	  'recovery.lib:recovery_rising is not handled' 'unread.lib:values statement'; do \
+	  file=$${case%%:*}; reason=$${case#*:}; \
+	  case $$file in *.csv) lib=$(MODEL_CASE).lib; csv=build/selftest/model_$$file;; \
+	    *) lib=build/selftest/model_$$file; csv=$(MODEL_CASE).csv;; esac; \
+	  if python3 flow/scripts/model_checks.py $$lib $$csv --out build/selftest/model_bad.lib \
+	    > build/selftest/model_bad.log; then echo "FAIL model_checks.py passes model_$$file"; exit 1; fi; \
+	  grep -Eq "MODEL CHECKS FAIL: .*$$reason" build/selftest/model_bad.log \
+	    || { echo "FAIL model_checks.py stopped on model_$$file for another reason"; cat build/selftest/model_bad.log; exit 1; }; \
+	  echo "PASS model_checks.py fails model_$$file"; \
+	done
 
 # global placement checks, and the same checks on a constraint file that
 # names a missing port. The level's repair Vt list loads the SLVT views,

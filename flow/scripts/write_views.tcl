@@ -4,6 +4,8 @@
 # propagated, so the model carries the tree's insertion delay; from a routed
 # one (PNR_VIEWS_WIRES = extract) the wires are extracted, else estimated
 # from placement.
+# The model's setup and hold times get the in-block derates afterwards (see
+# the end of this script and model_checks.py).
 # One session per corner, because with several corners loaded the fast model
 # takes the slow clock-to-output and hides hold misses at the top. The SDC is
 # read without set_driving_cell, which the model would otherwise count into
@@ -100,3 +102,54 @@ if { $corner == "slow" } {
     file copy -force $views/$::env(LEVEL)_$corner.spef $views/$::env(LEVEL).spef
   }
 }
+
+# In-block derates of the model's checks. write_timing_model leaves the SDC's
+# derates out, and the top derates the model's delay arcs but never a check
+# arc, so the model's setup and hold times are short by 5% of the data path
+# and the clock inside the level: in release 1.1 flat timing missed setup by
+# 67.4 ps on partition inputs that the top's own timing passed through the
+# model (runs/model_checks.rst). Each input is timed with the derates and
+# without them, and the slack lost to them is added to its constraint tables.
+set rows [list "pin,setup_rise,setup_fall,hold_rise,hold_fall"]
+set kinds {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+proc input_slacks { kinds } {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set figures {}
+    foreach kind $kinds {
+      lappend figures [get_property $port $kind]
+    }
+    dict set slacks [get_full_name $port] $figures
+  }
+  return $slacks
+}
+# Inputs that the SDC leaves free (scan_en, test_mode) have check arcs in
+# the model but no slack: they are timed here from an input delay of 0 on the
+# first clock, which the difference does not depend on.
+foreach port [all_inputs -no_clocks] {
+  if { abs([get_property $port slack_max]) > 1e20 && abs([get_property $port slack_min]) > 1e20 } {
+    set_input_delay 0 -clock [lindex [all_clocks] 0] $port
+  }
+}
+set derated [input_slacks $kinds]
+unset_timing_derate
+set nominal [input_slacks $kinds]
+dict for {port figures} $derated {
+  set row [list $port]
+  foreach with $figures without [dict get $nominal $port] {
+    # an input without a path of that kind gets no figure
+    if { abs($with) > 1e20 || abs($without) > 1e20 } {
+      lappend row ""
+    } else {
+      lappend row [format %.3f [expr { $without - $with }]]
+    }
+  }
+  if { [llength [lsearch -all -exact $row ""]] < 4 } {
+    lappend rows [join $row ","]
+  }
+}
+set deltas $views/$::env(LEVEL)_${corner}_derates.csv
+set file [open $deltas w]
+puts $file [join $rows "\n"]
+close $file
+puts [exec python3 $scripts_dir/model_checks.py $views/$::env(LEVEL)_$corner.lib $deltas]

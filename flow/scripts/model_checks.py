@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+"""Add the in-block derates to the setup and hold times of a timing model.
+
+OpenSTA's write_timing_model takes no derate into the model: a model's setup
+time is the nominal data path less the nominal clock path, where sign-off
+derates the one late and the other early by 5%. The top's SDC derates the
+model's delay arcs as those of any cell, but no derate touches a check arc,
+so the model's setup and hold times are optimistic by 5% of the path and
+clock inside the block. The views stage therefore times each input twice,
+with the SDC's derates and without them, and writes the slack lost to them
+for each input and edge (setup and hold, rising and falling data) into a
+table; this script adds each figure to the matching constraint tables of the
+Liberty model.
+
+Usage: model_checks.py LIBERTY DELTAS [--out FILE]
+
+DELTAS is a CSV file with the header pin,setup_rise,setup_fall,hold_rise,
+hold_fall, in the Liberty's time unit. The script fails, and writes nothing,
+when a pin with a check arc has no row, a row names a pin without one, a
+needed figure is missing, a check type other than setup and hold appears,
+or a constraint table cannot be read.
+"""
+
+import argparse
+import csv
+import math
+import re
+import sys
+
+CHECK_TYPES = {"setup_rising": "setup", "setup_falling": "setup",
+               "hold_rising": "hold", "hold_falling": "hold"}
+OTHER_CHECKS = {"recovery_rising", "recovery_falling", "removal_rising",
+                "removal_falling", "skew_rising", "skew_falling",
+                "non_seq_setup_rising", "non_seq_setup_falling",
+                "non_seq_hold_rising", "non_seq_hold_falling",
+                "nochange_high_high", "nochange_high_low",
+                "nochange_low_high", "nochange_low_low",
+                "min_pulse_width", "minimum_period"}
+
+
+class ModelError(Exception):
+    pass
+
+
+def read_deltas(path):
+    deltas = {}
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        wanted = ["pin", "setup_rise", "setup_fall", "hold_rise", "hold_fall"]
+        if reader.fieldnames != wanted:
+            raise ModelError(f"{path}: header {reader.fieldnames}, expected {wanted}")
+        for line, row in enumerate(reader, start=2):
+            pin = row["pin"]
+            if pin in deltas:
+                raise ModelError(f"{path}:{line}: pin {pin} twice")
+            figures = {}
+            for key in wanted[1:]:
+                text = row[key].strip()
+                if text == "":
+                    figures[key] = None
+                    continue
+                try:
+                    value = float(text)
+                except ValueError:
+                    raise ModelError(f"{path}:{line}: {key} '{text}' is not a number")
+                if not math.isfinite(value):
+                    raise ModelError(f"{path}:{line}: {key} of {pin} is not finite")
+                figures[key] = value
+            deltas[pin] = figures
+    if not deltas:
+        raise ModelError(f"{path}: no rows")
+    return deltas
+
+
+def shift_values(text, delta, where):
+    """Add delta to every number of a values(...) statement."""
+    match = re.fullmatch(r'(\s*values\s*\()(.*)(\)\s*;\s*)', text, re.S)
+    if not match:
+        raise ModelError(f"{where}: values statement not read: {text.strip()[:60]}")
+
+    def shift_string(string_match):
+        numbers = string_match.group(1).split(",")
+        try:
+            shifted = [f"{float(number) + delta:.5f}" for number in numbers]
+        except ValueError:
+            raise ModelError(f"{where}: table entry not a number: {string_match.group(1)[:60]}")
+        return '"' + ", ".join(shifted) + '"'
+
+    body, count = re.subn(r'"([^"]*)"', shift_string, match.group(2))
+    if count == 0:
+        raise ModelError(f"{where}: values statement without a string")
+    return match.group(1) + body + match.group(3)
+
+
+def adjust(lines, deltas):
+    out = []
+    pin = None
+    pin_depth = None
+    timing_type = None
+    timing_start = None
+    constraint = None
+    depth = 0
+    seen = {}
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        where = f"line {index + 1}"
+        pin_match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+        if pin_match:
+            pin = pin_match.group(1)
+            pin_depth = depth
+        if re.match(r'\s*timing\s*\(\s*\)\s*\{', line):
+            if pin is None:
+                raise ModelError(f"{where}: timing group outside a pin")
+            timing_type = None
+            timing_start = len(out)
+        type_match = re.match(r'\s*timing_type\s*:\s*"?(\w+)"?\s*;', line)
+        if type_match:
+            timing_type = type_match.group(1)
+            if timing_type in OTHER_CHECKS:
+                raise ModelError(f"{where}: pin {pin}: check type {timing_type} is not handled")
+            if timing_type in CHECK_TYPES:
+                seen.setdefault(pin, set()).add(CHECK_TYPES[timing_type])
+        constraint_match = re.match(r'\s*(rise|fall)_constraint\s*\(', line)
+        if constraint_match:
+            if timing_type is None:
+                raise ModelError(f"{where}: pin {pin}: constraint before its timing_type")
+            constraint = constraint_match.group(1)
+        if re.match(r'\s*values\s*\(', line) and constraint is not None and timing_type in CHECK_TYPES:
+            statement = line
+            while not re.search(r'\)\s*;\s*$', statement):
+                index += 1
+                if index >= len(lines):
+                    raise ModelError(f"{where}: values statement not closed")
+                statement += lines[index]
+            if pin not in deltas:
+                raise ModelError(f"{where}: pin {pin} has a {timing_type} arc and no derate figure")
+            key = f"{CHECK_TYPES[timing_type]}_{constraint}"
+            delta = deltas[pin][key]
+            if delta is None:
+                raise ModelError(f"{where}: pin {pin} has no {key} figure for its {timing_type} arc")
+            out.append(shift_values(statement, delta, where))
+            index += 1
+            continue
+        out.append(line)
+        depth += line.count("{") - line.count("}")
+        if constraint is not None and line.strip() == "}" and timing_type is not None:
+            # the constraint group closes at the first brace after its values
+            constraint = None
+        if pin is not None and depth <= pin_depth:
+            pin = None
+            pin_depth = None
+        index += 1
+    if not seen:
+        raise ModelError("no setup or hold arc in the model")
+    unused = sorted(set(deltas) - set(seen))
+    if unused:
+        raise ModelError(f"{len(unused)} rows name a pin without a check arc, first {unused[0]}")
+    return out, seen
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("liberty")
+    parser.add_argument("deltas")
+    parser.add_argument("--out", help="write here instead of over LIBERTY")
+    args = parser.parse_args()
+    try:
+        deltas = read_deltas(args.deltas)
+        with open(args.liberty) as file:
+            lines = file.read().splitlines(keepends=True)
+        out, seen = adjust(lines, deltas)
+    except (ModelError, OSError) as error:
+        print(f"MODEL CHECKS FAIL: {error}")
+        return 1
+    with open(args.out or args.liberty, "w") as file:
+        file.writelines(out)
+    for kind in ("setup", "hold"):
+        figures = [deltas[pin][f"{kind}_{edge}"] for pin in seen if kind in seen[pin]
+                   for edge in ("rise", "fall") if deltas[pin][f"{kind}_{edge}"] is not None]
+        if figures:
+            print(f"{kind}: {sum(kind in s for s in seen.values())} pins, "
+                  f"added {min(figures):.1f} to {max(figures):.1f}, mean {sum(figures) / len(figures):.1f}")
+    print(f"MODEL CHECKS PASS: {len(seen)} pins")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
