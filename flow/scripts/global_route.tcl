@@ -22,9 +22,12 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$top_layer 0.15
 
-# A few dozen overflowing edges are left to the detailed router, which
-# resolves them locally. More than that stops the stage, since the router
-# then takes hours and rarely converges.
+# A few dozen overflowing cells are left to the detailed router, which
+# resolves them locally. More than 80 stops the stage, since the router
+# then takes hours and rarely converges. The limit was 50 until the
+# partition models carried their derated checks: the top's extra hold
+# buffers then left 58 cells, which its detailed route cleared in the
+# rounds that 35 had taken, to 0 markers (runs/model_checks.rst).
 #
 # A level can ask for resistance-aware layer assignment
 # (PNR_GRT_RESISTANCE_AWARE). The top's return bus runs up to 430 um along
@@ -50,7 +53,7 @@ if { [file exists $reports/7_1_congestion.rpt] } {
   close $file
 }
 utl::report "Global route overflowing cells: $overflow_cells"
-if { $overflow_cells > 50 } {
+if { $overflow_cells > 80 } {
   error "global route left $overflow_cells overflowing cells"
 }
 
