@@ -9,9 +9,12 @@ single macro with its own clock tree and supply grid. The port behaviour is
 in the interface document. This note covers what the integrator needs
 beyond it.
 
-The block is not signed off. Release 1.1 (commit 5989190, run record
-"Release 1.1") is the latest full run, and its views are the ones to take.
-The clock table below was read from the release's views and flat timing;
+The block is not signed off: the partition is (SIGNOFF PASS), the top is
+open on its outline goal, and flat timing misses setup by 31.4 ps. Release
+1.2 (commit ca32abe, run record "Release 1.2") is the latest full run, and
+its views are the ones to take. The clock table below was read from
+release 1.1's views and flat timing and was not read again from release
+1.2's;
 the port-by-port arc differences, the pin figures and the grid figures were
 read from the views of the earlier full run at f1e4905 (run record "make
 signoff with the return-bus RTL") and have not been read again, apart from
@@ -50,7 +53,12 @@ alone. ``make gds-<level>`` and ``make views-<level>`` rebuild the GDS
 Each Liberty model is written in an OpenROAD session that has only its own
 corner loaded, from the flow's SDC without set_driving_cell. With both
 corners loaded the fast model took the slow clock-to-output and hid hold
-misses at the next level up. The two SPEF files hold the same extraction,
+misses at the next level up. OpenSTA's model writer takes no derate into a
+model, so the views stage then times each input with the SDC's 5% derates
+and without them, and adds the slack lost to them to the input's setup and
+hold tables (flow/scripts/model_checks.py; the figures are written beside
+each model as LEVEL_CORNER_derates.csv). The delay arcs stay nominal: the
+integrator's own derate on the cell covers them. The two SPEF files hold the same extraction,
 since the platform ships one set of extraction rules, and differ only in
 their date line. The platform has no layout for the SRAM, so
 fakeram7_256x34 is an empty cell in the GDS and must be replaced by the
@@ -137,7 +145,8 @@ rst_n and parity_error) and the AHB ports, from ``make handoff-arcs`` on
 the flat netlists and extracted parasitics of release 1.1. The flat
 insertion over all core registers, the partitions' included, was 682.5 ps
 against the 595 ps limit, and the flat skew 106.3 ps against 100 ps (run
-record "Release 1.1", section Own checks). The models' clk tree paths lie
+record "Release 1.1", section Own checks); in release 1.2 they were 666.1
+and 121.9 ps. The models' clk tree paths lie
 well inside the flat arrivals; why was not traced. In the
 f1e4905 views the fast model's minimum read above its maximum; in release
 1.1's it does not, and the cause of the old figure was not traced. A
@@ -192,14 +201,18 @@ inputs (108 and 132 ps on scan_in and scan_en) and their latest
 clock-to-output up to 33 ps early. At FF their hold times are up to 30 ps
 short and their earliest clock-to-output up to 54 ps late on the core
 outputs, 83 ps on scan_out and 231 ps on hrdata. The hold times differ by
-the 5% derate on the paths inside the block, which the models do not carry,
+the 5% derate on the paths inside the block, which those models did not carry,
 and the model has lost hrdata's short path through the read enable. Until
 the views are fixed, the integrator must add these differences to the
 budgets or time the block flat. The comparison, port by port, is in the
-run record "Hand-off views at f1e4905". On release 1.1's views 2,931 of
-4,774 arcs are optimistic by more than 10 ps; the largest are hrdata's
-earliest clock-to-output at FF (224.1 ps), scan_out's (103.7 ps) and the
-core outputs' (up to 64.3 ps, opnd_data2[64]).
+run record "Hand-off views at f1e4905". On release 1.2's views 2,912 of
+4,774 arcs are optimistic by more than 10 ps, the largest hrdata's earliest
+clock-to-output at FF (215.1 ps). Those views were written before the
+models' setup and hold times carried the derates (da28181); views written
+since carry them, and the comparison has not yet been run on such views of
+the top. On bank_pair's routed model the derates add 20 to 72 ps to the
+setup times at SS (mean 34 ps) and 6 to 22 ps to the hold times at FF
+(mean 18 ps) (runs/model_checks.rst).
 
 Pins
 ====
