@@ -162,6 +162,12 @@ Not run or not checked
   its own checkout; main has that limit since 24008d4. No make signoff has
   run with it.
 * Of the top's own sign-off of the trial only the slack item was run.
+* A second round of the ECO stage on the trial's ECO database stopped at
+  once: the stage's tree balance looks for the trunk delay buffers that its
+  first round takes out (eco.tcl: no trunk_delay buffer ahead of the
+  register pair buffers to measure). The worst path after the first round
+  runs through a wire repair buffer (BUFx4f, fanout 15, 123 ps of slew)
+  into an INVx1 that takes 142 ps; the stage's estimate had not seen it.
 * The top's own hand-off models (eu_regfile_*.lib) with derated checks and
   the hand-off arc comparison against them were not run.
 * How much of the hold-buffer growth flat timing needs was not traced
