@@ -51,12 +51,19 @@ selftest-model-checks:
 	@grep -q 'values("105.50000, 115.50000"' build/selftest/model.lib && grep -q 'values("13.00000")' build/selftest/model.lib \
 	  || { echo "FAIL model_checks.py: figures not in their tables"; exit 1; }
 	@echo "PASS model_checks.py adds the figures to their tables"
+	@{ cat $(MODEL_CASE).csv; echo 'q,1,1,1,1'; } > build/selftest/model_no_arc.csv
+	@python3 flow/scripts/model_checks.py $(MODEL_CASE).lib build/selftest/model_no_arc.csv --out build/selftest/model.lib \
+	  > build/selftest/model_no_arc.log && grep -q '^note: 1 timed inputs have no check arc.*: q$$' build/selftest/model_no_arc.log \
+	  || { echo "FAIL model_checks.py on a row for a pin without a check arc"; cat build/selftest/model_no_arc.log; exit 1; }
+	@echo "PASS model_checks.py notes a row for a pin without a check arc"
 	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\ne[0],1,1,1,1\n' > build/selftest/model_other_pin.csv
 	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],,1,1,1\n' > build/selftest/model_no_figure.csv
 	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],inf,1,1,1\n' > build/selftest/model_inf.csv
 	@sed 's/hold_rising/recovery_rising/' $(MODEL_CASE).lib > build/selftest/model_recovery.lib
 	@sed 's/values("90.00000")/values(90.0 ps)/' $(MODEL_CASE).lib > build/selftest/model_unread.lib
+	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],1,1,1,1\ne[0],1,1,1,1\n' > build/selftest/model_unknown_pin.csv
 	@for case in 'other_pin.csv:d\[0\] has a hold_rising arc and no derate figure' \
+	  'unknown_pin.csv:1 rows name no pin of the model, first e\[0\]' \
 	  'no_figure.csv:no setup_rise figure' 'inf.csv:not finite' \
 	  'recovery.lib:recovery_rising is not handled' 'unread.lib:values statement'; do \
 	  file=$${case%%:*}; reason=$${case#*:}; \

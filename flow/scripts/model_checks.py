@@ -16,9 +16,11 @@ Usage: model_checks.py LIBERTY DELTAS [--out FILE]
 
 DELTAS is a CSV file with the header pin,setup_rise,setup_fall,hold_rise,
 hold_fall, in the Liberty's time unit. The script fails, and writes nothing,
-when a pin with a check arc has no row, a row names a pin without one, a
+when a pin with a check arc has no row, a row names no pin of the model, a
 needed figure is missing, a check type other than setup and hold appears,
-or a constraint table cannot be read.
+or a constraint table cannot be read. A row for a pin that the model gives
+no check arc (the top's unused AHB inputs, which the session still times)
+is listed in a note and left out.
 """
 
 import argparse
@@ -101,6 +103,7 @@ def adjust(lines, deltas):
     constraint = None
     depth = 0
     seen = {}
+    pins = set()
     index = 0
     while index < len(lines):
         line = lines[index]
@@ -109,6 +112,7 @@ def adjust(lines, deltas):
         if pin_match:
             pin = pin_match.group(1)
             pin_depth = depth
+            pins.add(pin)
         if re.match(r'\s*timing\s*\(\s*\)\s*\{', line):
             if pin is None:
                 raise ModelError(f"{where}: timing group outside a pin")
@@ -153,10 +157,11 @@ def adjust(lines, deltas):
         index += 1
     if not seen:
         raise ModelError("no setup or hold arc in the model")
+    unknown = sorted(set(deltas) - pins)
+    if unknown:
+        raise ModelError(f"{len(unknown)} rows name no pin of the model, first {unknown[0]}")
     unused = sorted(set(deltas) - set(seen))
-    if unused:
-        raise ModelError(f"{len(unused)} rows name a pin without a check arc, first {unused[0]}")
-    return out, seen
+    return out, seen, unused
 
 
 def main():
@@ -169,7 +174,7 @@ def main():
         deltas = read_deltas(args.deltas)
         with open(args.liberty) as file:
             lines = file.read().splitlines(keepends=True)
-        out, seen = adjust(lines, deltas)
+        out, seen, unused = adjust(lines, deltas)
     except (ModelError, OSError) as error:
         print(f"MODEL CHECKS FAIL: {error}")
         return 1
@@ -181,6 +186,9 @@ def main():
         if figures:
             print(f"{kind}: {sum(kind in s for s in seen.values())} pins, "
                   f"added {min(figures):.1f} to {max(figures):.1f}, mean {sum(figures) / len(figures):.1f}")
+    if unused:
+        print(f"note: {len(unused)} timed inputs have no check arc in the model and are left out: "
+              f"{', '.join(unused[:5])}{' and more' if len(unused) > 5 else ''}")
     print(f"MODEL CHECKS PASS: {len(seen)} pins")
     return 0
 
