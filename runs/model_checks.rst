@@ -155,6 +155,34 @@ estimated +4.1 ps for the trial against +3.1 for the release. The gap
 between the ECO stage's estimate and sign-off on the top is known from
 earlier runs and was not traced further here.
 
+The top's own views
+===================
+
+The trial's top views were then written with the derated checks (make
+handoff-eu_regfile) and compared with flat timing (make handoff-arcs) on
+the trial's routed databases. The first attempt stopped in the views
+stage: 29 of the top's inputs (haddr[1:0], hburst, hprot, hsize, htrans[0],
+hwdata[31:16] and the like) are timed in the session but have no check arc
+in the model, and model_checks.py failed on their rows. It now lists them
+in a note and leaves them out (dcfe102); a row that names no pin of the
+model still fails. Figures added to the top's models: setup 9.0 to 88.7 ps
+at SS (mean 44.2), hold 5.5 to 37.5 ps at FF (mean 28.1), on 794 pins.
+
+::
+
+    HANDOFF CHECK eu_regfile PASS: 26 passed, 0 failed
+    HANDOFF ARCS FAIL: 4774 arcs, 1613 optimistic by more than 10 ps, 1364 pessimistic by more, 0 on one side only, largest difference 231.6 ps (hrdata[2] clock to output, earliest at fast)
+
+Release 1.2's views, without the derated checks, had 2,912 arcs optimistic
+by more than 10 ps (a different layout of the top, so the counts compare
+two designs). What is left: the earliest clock-to-output at FF on hrdata
+(up to 231.6 ps, the short path through the read enable that the model
+loses), scan_out (110.8 ps) and the core outputs (up to 63.9 ps), which
+the change does not touch; and inputs still optimistic by up to 42.4 ps of
+setup at SS (issue and writeback inputs) and 49.1 ps of hold at FF
+(scan_in). Why those inputs still differ after the derated checks was not
+traced.
+
 Not run or not checked
 ======================
 
@@ -168,7 +196,5 @@ Not run or not checked
   register pair buffers to measure). The worst path after the first round
   runs through a wire repair buffer (BUFx4f, fanout 15, 123 ps of slew)
   into an INVx1 that takes 142 ps; the stage's estimate had not seen it.
-* The top's own hand-off models (eu_regfile_*.lib) with derated checks and
-  the hand-off arc comparison against them were not run.
 * How much of the hold-buffer growth flat timing needs was not traced
   endpoint by endpoint.

@@ -68,7 +68,7 @@ SRAM rest on its typical-only model, so those figures are estimates.
 | reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, ca32abe |
 | scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, ca32abe |
 | bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's pin writeback term stuck at 1); top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, ca32abe |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26); the top's Liberty is optimistic on 2,912 of 4,774 port arcs, by up to 215.1 ps on hrdata's earliest clock-to-output at FF (MISS); the derated checks of da28181 were not yet run on the top's models | make handoff-<level>, make handoff-arcs, ca32abe |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26); the top's Liberty is optimistic on 2,912 of 4,774 port arcs, by up to 215.1 ps on hrdata's earliest clock-to-output at FF (MISS); with the derated checks of da28181, on the trial's top, 1,613 arcs (runs/model_checks.rst) | make handoff-<level>, make handoff-arcs, ca32abe |
 
 What is closed: bank_pair's sign-off (SIGNOFF PASS); at the top every
 sign-off item but the outline goal, setup and hold in its own sign-off,
@@ -98,9 +98,12 @@ What is open, with its cause (signoff/pending has a row for each):
   sets the die. A route of the partition at 54.00 x 132.84 um, the size the
   goal needs, ran beside the release (runs/outline_trial.rst).
 * The top's Liberty models are optimistic against flat timing (2,912 of
-  4,774 arcs): their checks now carry the derates (da28181), not yet run
-  through the top's views, and the earliest clock-to-output of hrdata
-  has lost its short path through the read enable (runs/handoff_views.rst).
+  4,774 arcs). With the derated checks (da28181) the trial's top had
+  1,613: the earliest clock-to-output at FF, which the change does not
+  touch (hrdata's short path through the read enable is lost, up to 231.6
+  ps), and inputs still up to 42.4 ps optimistic in setup and 49.1 ps in
+  hold for a reason not yet traced (runs/model_checks.rst,
+  runs/handoff_views.rst).
 
 Other weaknesses: the top's detailed route reads 55 to 80 ps worse than
 its global route on the strip's long nets (three runs), and only the ECO
