@@ -10,7 +10,8 @@ collectors.rst, first_pass.rst, second_pass.rst, third_pass.rst,
 register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
 ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
 top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
-request_rows_eco.rst, release_1.1.rst.
+request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
+release_1.2.rst, model_checks.rst, outline_trial.rst.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +438,57 @@ request_rows_eco.rst, release_1.1.rst.
      - 28 cells at global route
      - 0 router markers after the route and after the ECO stage's route; sign-off drc 0
      - 2,898.9
+   * - make signoff with the partition budgets (runs/budgets_run.rst, 8c07143)
+     - bank_pair
+     - GDS, SIGNOFF PASS after the shift-mode minimum delays
+     - +17.5
+     - 0.0
+     - +6.3 at FF
+     - 0
+     - 0 router markers after eight rounds; sign-off drc 0
+     - 3,111.4
+   * - same run
+     - eu_regfile
+     - GDS, signed off (FAIL: levels on the partition's first report; OPEN: goals)
+     - +14.0
+     - 0.0
+     - +7.2 at FF
+     - 35 cells at global route
+     - 0 router markers after the route and after the ECO stage's route; sign-off drc 0
+     - 2,856.5
+   * - release 1.2, make signoff from a clean checkout (runs/release_1.2.rst, ca32abe)
+     - bank_pair
+     - GDS, SIGNOFF PASS
+     - +17.5
+     - 0.0
+     - +6.3 at FF
+     - 0
+     - 0 router markers after eight rounds; sign-off drc 0
+     - 3,111.4
+   * - release 1.2 (same run)
+     - eu_regfile
+     - GDS, SIGNOFF OPEN (goals); flat -31.4 at SS
+     - +14.0
+     - 0.0
+     - +7.2 at FF; flat -1.1 at FF
+     - 35 cells at global route
+     - 0 router markers after the route and after the ECO stage's route; sign-off drc 0
+     - 2,856.5
+   * - top on the derated partition models (da28181) with release 1.2's partition, overflow limit 80 (runs/model_checks.rst)
+     - eu_regfile
+     - ECO stage, final stage; sign-off slack only; flat -28.1 at SS
+     - -28.7 (sign-off)
+     - not recorded
+     - +10.3 (sign-off); flat +7.5 at FF
+     - 58 cells at global route
+     - 0 router markers after the route and after the ECO stage's route
+     - not recorded
+   * - bank_pair at 54.00 x 132.84 um, density 0.80, on ca32abe (runs/outline_trial.rst)
+     - bank_pair
+     - detailed route, final stage; sign-off slack item only
+     - +9.1 (sign-off; +10.8 at global route)
+     - 0.0
+     - +4.2 at FF (sign-off)
+     - 0
+     - 0 router markers after nine rounds (3 h 17 min on 4 threads, shared)
+     - not recorded

@@ -95,8 +95,10 @@ What is open, with its cause (signoff/pending has a row for each):
   trunk levels) each moved insertion by under 10 ps; the partition's own
   tree (about 296 ps, deep because of its clock gates) is what is left.
 * The outline goal and flat utilization. The 56.16 x 137.70 um partition
-  sets the die. A route of the partition at 54.00 x 132.84 um, the size the
-  goal needs, ran beside the release (runs/outline_trial.rst).
+  sets the die. At 54.00 x 132.84 um, the size the goal needs (a die of
+  83,958 um2), the partition routed to 0 markers in a trial beside the
+  release and met setup (+9.1 ps) and hold (+4.2 ps) in sign-off's slack
+  item; no top has been built on it yet (runs/outline_trial.rst).
 * The top's Liberty models are optimistic against flat timing (2,912 of
   4,774 arcs). With the derated checks (da28181) the trial's top had
   1,613: the earliest clock-to-output at FF, which the change does not
