@@ -19,13 +19,17 @@ PNR_CTS_CELLS ?= build/celllist/cts_buffers.txt
 # the SRAM data up the tall outline, and M6 stood at 9.5%), and detailed
 # route took 3 h 40 min for seven rounds and stalled at 12 markers
 # (runs/third_pass.rst); the second pass's routed flat utilization was 55.4%, over
-# the plan's 49 to 55%. 56.16 x 137.70 um gives the partition 8% more area
-# for the same wires and keeps the top at 2.73 to 1; it routed clean in
-# eight rounds, and the routed flat utilization came out at 48.9%, just
-# under the check's 49% (runs/fourth_pass.rst). Placement density 0.75
-# spreads the cells closer to the core's mean density (about 64%).
-bank_pair_SETTINGS := PNR_DIE_WIDTH=56.16 PNR_DIE_HEIGHT=137.70 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
-  PNR_DENSITY=0.75 PNR_REPAIR_VT=SL
+# the plan's 49 to 55%. 56.16 x 137.70 um gave the partition 8% more area
+# for the same wires; it routed clean in eight rounds, and the routed flat
+# utilization came out at 48.9% (runs/fourth_pass.rst), but the top's die of
+# 89,402 um2 missed the outline goal of 84,000 um2. 54.00 x 132.84 um (125
+# columns, 246 rows) is the partition that the goal allows with the strip,
+# channels and margins unchanged: a die of 476.9 x 176.0 um, 83,958 um2. At
+# placement density 0.80 (the cells fill 74.4% of its rows) and with the
+# flow of release 1.2 it routed to 0 markers in nine rounds and met setup
+# (+9.1 ps) and hold (+4.2 ps) in a trial (runs/outline_trial.rst).
+bank_pair_SETTINGS := PNR_DIE_WIDTH=54.00 PNR_DIE_HEIGHT=132.84 PNR_SRAM_END=south PNR_TOP_LAYER=M6 \
+  PNR_DENSITY=0.80 PNR_REPAIR_VT=SL
 bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 
 # eu_regfile: eight partitions in a row with 5.184 um channels, a 38.88 um
