@@ -400,7 +400,7 @@ a 4.32 um south margin directly under their partitions. Widths are multiples
 of 0.432 um, which keeps the partitions' pins on the top's vertical
 tracks, and heights are multiples of 0.54 um, two standard-cell rows, so
 that every partition starts on a row of the same orientation (bank_pair
-137.70 um is 255 x 0.54 um; the die's 180.9 um is 335 x 0.54 um).
+132.84 um is 246 x 0.54 um; the die's 176.04 um is 326 x 0.54 um).
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +409,17 @@ that every partition starts on a row of the same orientation (bank_pair
      - size
      - from
    * - bank_pair
-     - 56.16 x 137.70 um
-     - the density run's 51.84 x 127.17 um (runs/dr9_bank_pair_density.rst)
-       placed but did not route once the tree and repair had filled it to
-       77.4% (runs/second_pass.rst); at 54.00 x 132.57 um global route
-       filled M3 to 74.6% and detailed route stalled at 12 markers after
-       3 h 40 min (runs/third_pass.rst); 8% more area for the same wires
+     - 54.00 x 132.84 um
+     - the largest partition that the outline goal (die at most 84,000 um2)
+       allows with the strip, channels and margins below. The density run's
+       51.84 x 127.17 um (runs/dr9_bank_pair_density.rst) placed but did not
+       route once the tree and repair had filled it to 77.4%
+       (runs/second_pass.rst); at 54.00 x 132.57 um and placement density
+       0.75 detailed route stalled at 12 markers after 3 h 40 min
+       (runs/third_pass.rst); 56.16 x 137.70 um routed clean but gave a die
+       of 89,402 um2 (runs/release_1.2.rst); at 54.00 x 132.84 um and
+       placement density 0.80 it routed to 0 markers in nine rounds and met
+       setup and hold (runs/outline_trial.rst)
    * - strip
      - 38.88 um
      - 1,371 wires at the worst cut over 37.7 usable tracks per um
@@ -425,7 +430,7 @@ that every partition starts on a row of the same orientation (bank_pair
      - 4.32 um
      - port buffers and the pin rows
    * - die
-     - 494.2 x 180.9 um (2.73 to 1)
+     - 476.9 x 176.0 um (2.71 to 1), 83,958 um2
      - 8 partitions, 7 channels, margins and strip
 
 Inside a partition the four SRAMs form two stacks of two at the south end,

@@ -23,8 +23,16 @@ source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 set block [ord::get_db_block]
 
-# extracted wires, from a session of their own (extract.tcl says why), read
-# for each corner
+# Extracted wires, from a session of their own (extract.tcl says why), read
+# for each corner over placement estimates. A net that the repair creates or
+# whose pins it changes loses its extracted wires; without an estimate made
+# first the timer then gives it no wire at all, so the stage repaired against
+# zero-wire nets: its estimate read +4.1 ps on the model-checks trial's top
+# and sign-off -28.7 ps, the worst path through a buffer that this stage had
+# added (runs/model_checks.rst). With the estimate made first, the nets that
+# keep their pins read the same capacitance as from the extraction alone, and
+# new and changed nets get the level's calibrated estimate (runs/eco_estimates.rst).
+estimate_parasitics -placement
 set spef $::env(PNR_SPEF)
 foreach corner_name $corners {
   if { [llength $corners] > 1 } {
