@@ -32,7 +32,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call test_rtl,$(level))))
 
 test-flow:
-	$(MAKE) --no-print-directory selftest-cells selftest-model-checks
+	$(MAKE) --no-print-directory selftest-cells selftest-model-checks selftest-model-min
 	$(MAKE) --no-print-directory xcheck xcheck-fails
 	$(MAKE) --no-print-directory check-gpl-bank_pair check-gpl-fails-bank_pair
 	$(MAKE) --no-print-directory check-floorplan-bank_pair check-floorplan-fails-bank_pair
@@ -74,6 +74,34 @@ selftest-model-checks:
 	  grep -Eq "MODEL CHECKS FAIL: .*$$reason" build/selftest/model_bad.log \
 	    || { echo "FAIL model_checks.py stopped on model_$$file for another reason"; cat build/selftest/model_bad.log; exit 1; }; \
 	  echo "PASS model_checks.py fails model_$$file"; \
+	done
+
+# The early-path companion of a model (flow/scripts/model_min.py) on the same
+# two-pin model: q's clock-to-output table is lowered by its figure, and each
+# broken input fails for its own reason.
+selftest-model-min:
+	@mkdir -p build/selftest
+	@printf 'pin,early_rise,early_fall\nq,50,\n' > build/selftest/min_ok.csv
+	@python3 flow/scripts/model_min.py $(MODEL_CASE).lib build/selftest/min_ok.csv --out build/selftest/min.lib \
+	  > build/selftest/min.log || { cat build/selftest/min.log; exit 1; }
+	@grep -q 'values("150.00000")' build/selftest/min.lib && grep -q 'library (case_slow_min)' build/selftest/min.lib \
+	  && grep -q 'values("10.00000")' build/selftest/min.lib \
+	  || { echo "FAIL model_min.py: clock-to-output not lowered, or a check table changed"; exit 1; }
+	@echo "PASS model_min.py lowers the clock-to-output table and leaves the checks"
+	@printf 'pin,early_rise,early_fall\nd[0],1,1\n' > build/selftest/min_other_pin.csv
+	@printf 'pin,early_rise,early_fall\nq,50,\nr,1,1\n' > build/selftest/min_unknown_pin.csv
+	@printf 'pin,early_rise,early_fall\nq,,50\n' > build/selftest/min_no_figure.csv
+	@printf 'pin,early_rise,early_fall\nq,-5,\n' > build/selftest/min_negative.csv
+	@printf 'pin,early_rise,early_fall\nq,250,\n' > build/selftest/min_too_early.csv
+	@for case in 'other_pin:q has a rising_edge arc and no earliest figure' \
+	  'unknown_pin:1 rows name no pin of the model, first r' 'no_figure:no early_rise figure' \
+	  'negative:not 0 or more' 'too_early:holds a negative delay'; do \
+	  file=$${case%%:*}; reason=$${case#*:}; \
+	  if python3 flow/scripts/model_min.py $(MODEL_CASE).lib build/selftest/min_$$file.csv --out build/selftest/min_bad.lib \
+	    > build/selftest/min_bad.log; then echo "FAIL model_min.py passes min_$$file.csv"; exit 1; fi; \
+	  grep -Eq "MODEL MIN FAIL: .*$$reason" build/selftest/min_bad.log \
+	    || { echo "FAIL model_min.py stopped on min_$$file.csv for another reason"; cat build/selftest/min_bad.log; exit 1; }; \
+	  echo "PASS model_min.py fails min_$$file.csv"; \
 	done
 
 # global placement checks, and the same checks on a constraint file that

@@ -106,7 +106,7 @@ endef
 # corner is written in a session of its own.
 define pnr_views
 $(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3) $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(2)_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
 	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)))
@@ -384,7 +384,8 @@ power-sources-fails:
 	  || { cat $(PNR_BUILD)/eu_regfile/logs/power_sources_gap.log; echo "power-sources failed for another reason"; exit 1; }
 	@echo "power-sources fails on a region without a feed point, as it should"
 
-# Hand-off views of a level: GDS, abstract LEF, Liberty at each corner,
+# Hand-off views of a level: GDS, abstract LEF, Liberty at each corner (and
+# the early-path companion at SS and FF, model_min.py),
 # netlist, extracted SPEF at each corner and the constraints of both modes,
 # then their check. The top's folder also holds the partition's netlist,
 # which its own instantiates eight times. The rules are written out for each
@@ -402,7 +403,7 @@ handoff-$(1): $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/views/$(1).lef \
 	@rm -rf $(PNR_BUILD)/$(1)/handoff
 	@mkdir -p $(PNR_BUILD)/$(1)/handoff
 	@cp $(PNR_BUILD)/$(1)/8_final.gds $(PNR_BUILD)/$(1)/handoff/$(1).gds
-	@cp $(addprefix $(PNR_BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib .v _slow.spef _fast.spef) \
+	@cp $(addprefix $(PNR_BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typical.lib _slow_min.lib _fast_min.lib .v _slow.spef _fast.spef) \
 	  $(foreach block,$(HANDOFF_PARTITIONS_$(1)),$(PNR_BUILD)/$(block)/views/$(block).v) $(PNR_BUILD)/$(1)/handoff/
 	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_BUILD)/$(1)/handoff/
 	@ls $(PNR_BUILD)/$(1)/handoff

@@ -24,7 +24,10 @@ if { $view eq "flat" } {
     read_spef -path $partition $flat_dir/bank_pair.spef
   }
 } else {
-  read_liberty $::env(HANDOFF_LIBERTY)
+  # the model for the late paths and its companion for the early ones
+  # (flow/scripts/model_min.py), as an integrator reads them
+  read_liberty -max $::env(HANDOFF_LIBERTY)
+  read_liberty -min $::env(HANDOFF_LIBERTY_MIN)
   read_verilog $::env(HANDOFF_WRAPPER)
   if { ![link_design eu_regfile_model] } {
     puts "FAIL the model wrapper does not link"

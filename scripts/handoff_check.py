@@ -350,6 +350,7 @@ def main():
     views = args.views
 
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_slow.lib", f"{level}_fast.lib",
+             f"{level}_slow_min.lib", f"{level}_fast_min.lib",
              f"{level}_slow.spef", f"{level}_fast.spef", f"{level}_func.sdc", f"{level}_shift.sdc"]
     names += [f"{block}.v" for block in args.partition]
     missing = [name for name in names if not os.path.isfile(os.path.join(views, name))
@@ -369,6 +370,8 @@ def main():
             result(True, f"{block}.v holds module {block} with {len(port_bits(ports))} port bits")
         for corner, expected in (("slow", (0.63, 100.0)), ("fast", (0.77, 0.0))):
             check_liberty(corner, read_liberty(os.path.join(views, f"{level}_{corner}.lib"), level),
+                          netlist, lef, expected)
+            check_liberty(f"{corner} early-path", read_liberty(os.path.join(views, f"{level}_{corner}_min.lib"), level),
                           netlist, lef, expected)
             check_spef(os.path.join(views, f"{level}_{corner}.spef"), level)
     except (ImportError, OSError, ValueError, KeyError, IndexError) as error:

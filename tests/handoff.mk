@@ -16,6 +16,7 @@ HANDOFF_TOLERANCE ?= 10
 # $(1) view, $(2) corner
 handoff_arcs_time = \
 	$(HANDOFF_ARCS_ENV) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(HANDOFF_ARCS_VIEWS)/eu_regfile_$(2).lib \
+	  HANDOFF_LIBERTY_MIN=$(HANDOFF_ARCS_VIEWS)/eu_regfile_$(2)_min.lib \
 	  HANDOFF_OUT=$(HANDOFF_ARCS_DIR)/$(1)_$(2).txt HANDOFF_LATENCY_OUT=$(HANDOFF_ARCS_DIR)/latency_$(2).txt \
 	  sta -no_init -exit scripts/handoff_arcs.tcl > $(HANDOFF_ARCS_DIR)/$(1)_$(2).log 2>&1 \
 	  || { grep -E "^(FAIL|Error)" $(HANDOFF_ARCS_DIR)/$(1)_$(2).log || tail -n 5 $(HANDOFF_ARCS_DIR)/$(1)_$(2).log; \
@@ -27,7 +28,7 @@ handoff_arcs_time = \
 # are read as they stand, so that make never reruns a flow stage for them.
 handoff-arcs:
 	@for file in $(addprefix $(HANDOFF_FLAT_DIR)/,eu_regfile.v bank_pair.v eu_regfile.spef bank_pair.spef) \
-	  $(addprefix $(HANDOFF_ARCS_VIEWS)/eu_regfile,.v _slow.lib _fast.lib); do \
+	  $(addprefix $(HANDOFF_ARCS_VIEWS)/eu_regfile,.v _slow.lib _fast.lib _slow_min.lib _fast_min.lib); do \
 	  test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_ARCS_DIR)

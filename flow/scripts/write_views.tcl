@@ -153,3 +153,45 @@ set file [open $deltas w]
 puts $file [join $rows "\n"]
 close $file
 puts [exec python3 $scripts_dir/model_checks.py $views/$::env(LEVEL)_$corner.lib $deltas]
+
+# Earliest clock-to-output. write_timing_model gives each output one arc a
+# clock edge, with the latest path's delay, so a timer that reads the model
+# takes that delay for hold too (runs/handoff_views.rst: hrdata's earliest
+# path left out by up to 230 ps at FF). Each output's driver is timed here
+# without derates, like the model, and a companion model with each
+# clock-to-output table lowered by the gap between its latest and earliest
+# arrival is written beside it (<level>_<corner>_min.lib), for a timer to
+# read as the library of the early paths (model_min.py). An output without
+# a timed driver (a tie cell) gets no row.
+set rows [list "pin,early_rise,early_fall"]
+set block [ord::get_db_block]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    error "output $name has no net in the database"
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction==output"]
+  if { [llength $drivers] != 1 } {
+    error "output $name has [llength $drivers] drivers"
+  }
+  set row [list $name]
+  foreach edge {rise fall} {
+    set latest [get_property $drivers arrival_max_$edge]
+    set earliest [get_property $drivers arrival_min_$edge]
+    if { abs($latest) > 1e20 || abs($earliest) > 1e20 } {
+      lappend row ""
+    } else {
+      lappend row [format %.3f [expr { max(0.0, $latest - $earliest) }]]
+    }
+  }
+  if { [lindex $row 1] ne "" || [lindex $row 2] ne "" } {
+    lappend rows [join $row ","]
+  }
+}
+set early $views/$::env(LEVEL)_${corner}_early.csv
+set file [open $early w]
+puts $file [join $rows "\n"]
+close $file
+puts [exec python3 $scripts_dir/model_min.py $views/$::env(LEVEL)_$corner.lib $early \
+  --out $views/$::env(LEVEL)_${corner}_min.lib]
