@@ -95,7 +95,7 @@ selftest-model-min:
 	@printf 'pin,early_rise,early_fall\nq,250,\n' > build/selftest/min_too_early.csv
 	@for case in 'other_pin:q has a rising_edge arc and no earliest figure' \
 	  'unknown_pin:1 rows name no pin of the model, first r' 'no_figure:no early_rise figure' \
-	  'negative:not 0 or more' 'too_early:holds a negative delay'; do \
+	  'negative:below 0' 'too_early:holds a negative delay'; do \
 	  file=$${case%%:*}; reason=$${case#*:}; \
 	  if python3 flow/scripts/model_min.py $(MODEL_CASE).lib build/selftest/min_$$file.csv --out build/selftest/min_bad.lib \
 	    > build/selftest/min_bad.log; then echo "FAIL model_min.py passes min_$$file.csv"; exit 1; fi; \

@@ -44,16 +44,19 @@ class ModelError(Exception):
     pass
 
 
-def read_deltas(path):
-    deltas = {}
+def read_figures(path, wanted, minimum=None):
+    """Rows of a CSV file whose header is wanted: a pin, then its figures.
+
+    An empty field gives None. A field that is not a finite number, or is
+    below minimum, stops the run, as does a pin named twice or no row."""
+    figures_of = {}
     with open(path, newline="") as file:
         reader = csv.DictReader(file)
-        wanted = ["pin", "setup_rise", "setup_fall", "hold_rise", "hold_fall"]
         if reader.fieldnames != wanted:
             raise ModelError(f"{path}: header {reader.fieldnames}, expected {wanted}")
         for line, row in enumerate(reader, start=2):
-            pin = row["pin"]
-            if pin in deltas:
+            pin = row[wanted[0]]
+            if pin in figures_of:
                 raise ModelError(f"{path}:{line}: pin {pin} twice")
             figures = {}
             for key in wanted[1:]:
@@ -67,11 +70,13 @@ def read_deltas(path):
                     raise ModelError(f"{path}:{line}: {key} '{text}' is not a number")
                 if not math.isfinite(value):
                     raise ModelError(f"{path}:{line}: {key} of {pin} is not finite")
+                if minimum is not None and value < minimum:
+                    raise ModelError(f"{path}:{line}: {key} of {pin} is {text}, below {minimum:g}")
                 figures[key] = value
-            deltas[pin] = figures
-    if not deltas:
+            figures_of[pin] = figures
+    if not figures_of:
         raise ModelError(f"{path}: no rows")
-    return deltas
+    return figures_of
 
 
 def shift_values(text, delta, where):
@@ -94,15 +99,20 @@ def shift_values(text, delta, where):
     return match.group(1) + body + match.group(3)
 
 
-def adjust(lines, deltas):
+def shift_tables(lines, on_type, delta_for, on_shifted=None):
+    """Walk a model written by write_timing_model and shift its tables.
+
+    on_type(pin, timing_type, where) sees each timing_type of a pin's
+    timing group; delta_for(pin, timing_type, table, where) gives the figure
+    to add to one table (cell_rise, rise_constraint, ...) or None to keep it;
+    on_shifted(pin, table, numbers, where), if given, sees each shifted
+    table's numbers. Returns the lines written and the set of pin names."""
     out = []
     pin = None
     pin_depth = None
     timing_type = None
-    timing_start = None
-    constraint = None
+    table = None
     depth = 0
-    seen = {}
     pins = set()
     index = 0
     while index < len(lines):
@@ -117,51 +127,89 @@ def adjust(lines, deltas):
             if pin is None:
                 raise ModelError(f"{where}: timing group outside a pin")
             timing_type = None
-            timing_start = len(out)
         type_match = re.match(r'\s*timing_type\s*:\s*"?(\w+)"?\s*;', line)
         if type_match:
             timing_type = type_match.group(1)
-            if timing_type in OTHER_CHECKS:
-                raise ModelError(f"{where}: pin {pin}: check type {timing_type} is not handled")
-            if timing_type in CHECK_TYPES:
-                seen.setdefault(pin, set()).add(CHECK_TYPES[timing_type])
-        constraint_match = re.match(r'\s*(rise|fall)_constraint\s*\(', line)
-        if constraint_match:
-            if timing_type is None:
-                raise ModelError(f"{where}: pin {pin}: constraint before its timing_type")
-            constraint = constraint_match.group(1)
-        if re.match(r'\s*values\s*\(', line) and constraint is not None and timing_type in CHECK_TYPES:
+            on_type(pin, timing_type, where)
+        table_match = re.match(r'\s*(\w+)\s*\([^)]*\)\s*\{', line)
+        if table_match and table_match.group(1) not in ("pin", "timing", "bus", "cell", "library"):
+            if timing_type is None and pin is not None and depth > pin_depth + 1:
+                raise ModelError(f"{where}: pin {pin}: table {table_match.group(1)} before its timing_type")
+            table = table_match.group(1)
+        if re.match(r'\s*values\s*\(', line) and table is not None and timing_type is not None:
             statement = line
             while not re.search(r'\)\s*;\s*$', statement):
                 index += 1
                 if index >= len(lines):
                     raise ModelError(f"{where}: values statement not closed")
                 statement += lines[index]
-            if pin not in deltas:
-                raise ModelError(f"{where}: pin {pin} has a {timing_type} arc and no derate figure")
-            key = f"{CHECK_TYPES[timing_type]}_{constraint}"
-            delta = deltas[pin][key]
+            delta = delta_for(pin, timing_type, table, where)
             if delta is None:
-                raise ModelError(f"{where}: pin {pin} has no {key} figure for its {timing_type} arc")
-            out.append(shift_values(statement, delta, where))
+                out.append(statement)
+            else:
+                shifted = shift_values(statement, delta, where)
+                if on_shifted is not None:
+                    numbers = [float(number) for text in re.findall(r'"([^"]*)"', shifted)
+                               for number in text.split(",")]
+                    on_shifted(pin, table, numbers, where)
+                out.append(shifted)
             index += 1
             continue
         out.append(line)
         depth += line.count("{") - line.count("}")
-        if constraint is not None and line.strip() == "}" and timing_type is not None:
-            # the constraint group closes at the first brace after its values
-            constraint = None
+        if table is not None and line.strip() == "}":
+            # the table's group closes at the first brace after its values
+            table = None
         if pin is not None and depth <= pin_depth:
             pin = None
             pin_depth = None
         index += 1
-    if not seen:
-        raise ModelError("no setup or hold arc in the model")
-    unknown = sorted(set(deltas) - pins)
+    return out, pins
+
+
+def adjust(lines, deltas):
+    seen = {}
+
+    def on_type(pin, timing_type, where):
+        if timing_type in OTHER_CHECKS:
+            raise ModelError(f"{where}: pin {pin}: check type {timing_type} is not handled")
+        if timing_type in CHECK_TYPES:
+            seen.setdefault(pin, set()).add(CHECK_TYPES[timing_type])
+
+    def delta_for(pin, timing_type, table, where):
+        if timing_type not in CHECK_TYPES or table not in ("rise_constraint", "fall_constraint"):
+            return None
+        if pin not in deltas:
+            raise ModelError(f"{where}: pin {pin} has a {timing_type} arc and no derate figure")
+        key = f"{CHECK_TYPES[timing_type]}_{table.split('_')[0]}"
+        delta = deltas[pin][key]
+        if delta is None:
+            raise ModelError(f"{where}: pin {pin} has no {key} figure for its {timing_type} arc")
+        return delta
+
+    out, pins = shift_tables(lines, on_type, delta_for)
+    return out, seen, rows_left_out(deltas, pins, seen, "setup or hold arc")
+
+
+def rows_left_out(figures, pins, used, what):
+    """Rows for pins of the model that had no table to shift; a model
+    without any such table, or a row that names no pin, stops the run."""
+    if not used:
+        raise ModelError(f"no {what} in the model")
+    unknown = sorted(set(figures) - pins)
     if unknown:
         raise ModelError(f"{len(unknown)} rows name no pin of the model, first {unknown[0]}")
-    unused = sorted(set(deltas) - set(seen))
-    return out, seen, unused
+    return sorted(set(figures) - set(used))
+
+
+def figure_range(figures):
+    return f"{min(figures):.1f} to {max(figures):.1f}, mean {sum(figures) / len(figures):.1f}"
+
+
+def note_left_out(unused, pins, arc):
+    if unused:
+        print(f"note: {len(unused)} timed {pins} have no {arc} in the model and are left out: "
+              f"{', '.join(unused[:5])}{' and more' if len(unused) > 5 else ''}")
 
 
 def main():
@@ -171,7 +219,7 @@ def main():
     parser.add_argument("--out", help="write here instead of over LIBERTY")
     args = parser.parse_args()
     try:
-        deltas = read_deltas(args.deltas)
+        deltas = read_figures(args.deltas, ["pin", "setup_rise", "setup_fall", "hold_rise", "hold_fall"])
         with open(args.liberty) as file:
             lines = file.read().splitlines(keepends=True)
         out, seen, unused = adjust(lines, deltas)
@@ -184,11 +232,8 @@ def main():
         figures = [deltas[pin][f"{kind}_{edge}"] for pin in seen if kind in seen[pin]
                    for edge in ("rise", "fall") if deltas[pin][f"{kind}_{edge}"] is not None]
         if figures:
-            print(f"{kind}: {sum(kind in s for s in seen.values())} pins, "
-                  f"added {min(figures):.1f} to {max(figures):.1f}, mean {sum(figures) / len(figures):.1f}")
-    if unused:
-        print(f"note: {len(unused)} timed inputs have no check arc in the model and are left out: "
-              f"{', '.join(unused[:5])}{' and more' if len(unused) > 5 else ''}")
+            print(f"{kind}: {sum(kind in s for s in seen.values())} pins, added {figure_range(figures)}")
+    note_left_out(unused, "inputs", "check arc")
     print(f"MODEL CHECKS PASS: {len(seen)} pins")
     return 0
 

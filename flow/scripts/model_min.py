@@ -22,115 +22,51 @@ a lowered table would hold a negative delay, or a table cannot be read.
 """
 
 import argparse
-import csv
-import math
 import re
 import sys
 
-from model_checks import ModelError, shift_values
+from model_checks import ModelError, figure_range, note_left_out, read_figures, rows_left_out, shift_tables
 
 EDGE_TYPES = {"rising_edge", "falling_edge"}
-
-
-def read_early(path):
-    early = {}
-    with open(path, newline="") as file:
-        reader = csv.DictReader(file)
-        wanted = ["pin", "early_rise", "early_fall"]
-        if reader.fieldnames != wanted:
-            raise ModelError(f"{path}: header {reader.fieldnames}, expected {wanted}")
-        for line, row in enumerate(reader, start=2):
-            pin = row["pin"]
-            if pin in early:
-                raise ModelError(f"{path}:{line}: pin {pin} twice")
-            figures = {}
-            for key in wanted[1:]:
-                text = row[key].strip()
-                if text == "":
-                    figures[key] = None
-                    continue
-                try:
-                    value = float(text)
-                except ValueError:
-                    raise ModelError(f"{path}:{line}: {key} '{text}' is not a number")
-                if not math.isfinite(value) or value < 0:
-                    raise ModelError(f"{path}:{line}: {key} of {pin} is {text}, not 0 or more")
-                figures[key] = value
-            early[pin] = figures
-    if not early:
-        raise ModelError(f"{path}: no rows")
-    return early
+TABLE_KEYS = {"cell_rise": "early_rise", "cell_fall": "early_fall"}
 
 
 def lower(lines, early, library_suffix):
-    out = []
-    pin = None
-    pin_depth = None
-    timing_type = None
-    table = None
-    depth = 0
-    pins = set()
     lowered = {}
-    index = 0
-    while index < len(lines):
-        line = lines[index]
-        where = f"line {index + 1}"
-        if depth == 0:
-            library_match = re.match(r'(\s*library\s*\(\s*"?)([^")]+)("?\s*\).*)', line, re.S)
-            if library_match:
-                line = library_match.group(1) + library_match.group(2) + library_suffix + library_match.group(3)
-        pin_match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
-        if pin_match:
-            pin = pin_match.group(1)
-            pin_depth = depth
-            pins.add(pin)
-        if re.match(r'\s*timing\s*\(\s*\)\s*\{', line):
-            if pin is None:
-                raise ModelError(f"{where}: timing group outside a pin")
-            timing_type = None
-        type_match = re.match(r'\s*timing_type\s*:\s*"?(\w+)"?\s*;', line)
-        if type_match:
-            timing_type = type_match.group(1)
-        table_match = re.match(r'\s*(cell|rise_transition|fall_transition|rise_constraint|fall_constraint)(_rise|_fall)?\s*\(', line)
-        if table_match:
-            table = (table_match.group(1) + (table_match.group(2) or "")) if table_match.group(1) == "cell" else None
-        if re.match(r'\s*values\s*\(', line) and table is not None and timing_type in EDGE_TYPES:
-            statement = line
-            while not re.search(r'\)\s*;\s*$', statement):
-                index += 1
-                if index >= len(lines):
-                    raise ModelError(f"{where}: values statement not closed")
-                statement += lines[index]
-            if pin not in early:
-                raise ModelError(f"{where}: pin {pin} has a {timing_type} arc and no earliest figure")
-            key = "early_rise" if table == "cell_rise" else "early_fall"
-            delta = early[pin][key]
-            if delta is None:
-                raise ModelError(f"{where}: pin {pin} has no {key} figure for its {table} table")
-            shifted = shift_values(statement, -delta, where)
-            numbers = [float(number) for number in re.findall(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?',
-                                                               "".join(re.findall(r'"([^"]*)"', shifted)))]
-            if any(number < 0 for number in numbers):
-                raise ModelError(f"{where}: pin {pin}: {table} lowered by {delta} holds a negative delay")
-            out.append(shifted)
-            lowered.setdefault(pin, set()).add(table)
-            index += 1
-            continue
-        out.append(line)
-        depth += line.count("{") - line.count("}")
-        if table is not None and line.strip() == "}":
-            table = None
-        if pin is not None and depth <= pin_depth:
-            pin = None
-            pin_depth = None
-        index += 1
-    if not lowered:
-        raise ModelError("no clock-to-output table in the model")
-    unknown = sorted(set(early) - pins)
-    if unknown:
-        raise ModelError(f"{len(unknown)} rows name no pin of the model, first {unknown[0]}")
-    unused = sorted(set(early) - set(lowered))
-    return out, lowered, unused
+
+    def delta_for(pin, timing_type, table, where):
+        if timing_type not in EDGE_TYPES or table not in TABLE_KEYS:
+            return None
+        if pin not in early:
+            raise ModelError(f"{where}: pin {pin} has a {timing_type} arc and no earliest figure")
+        delta = early[pin][TABLE_KEYS[table]]
+        if delta is None:
+            raise ModelError(f"{where}: pin {pin} has no {TABLE_KEYS[table]} figure for its {table} table")
+        lowered.setdefault(pin, set()).add(table)
+        return -delta
+
+    def on_shifted(pin, table, numbers, where):
+        if min(numbers) < 0:
+            raise ModelError(f"{where}: pin {pin}: {table} lowered by {-delta_of[pin, table]:g} "
+                             f"holds a negative delay")
+
+    delta_of = {}
+
+    def delta_kept(pin, timing_type, table, where):
+        delta = delta_for(pin, timing_type, table, where)
+        if delta is not None:
+            delta_of[pin, table] = delta
+        return delta
+
+    out, pins = shift_tables(lines, lambda pin, timing_type, where: None, delta_kept, on_shifted)
+    for number, line in enumerate(out):
+        library_match = re.match(r'(\s*library\s*\(\s*"?)([^")]+)("?\s*\).*)', line, re.S)
+        if library_match:
+            out[number] = library_match.group(1) + library_match.group(2) + library_suffix + library_match.group(3)
+            break
+    else:
+        raise ModelError("no library group in the model")
+    return out, lowered, rows_left_out(early, pins, lowered, "clock-to-output table")
 
 
 def main():
@@ -141,7 +77,7 @@ def main():
     parser.add_argument("--suffix", default="_min", help="appended to the library's name")
     args = parser.parse_args()
     try:
-        early = read_early(args.early)
+        early = read_figures(args.early, ["pin", "early_rise", "early_fall"], minimum=0)
         with open(args.liberty) as file:
             lines = file.read().splitlines(keepends=True)
         out, lowered, unused = lower(lines, early, args.suffix)
@@ -152,11 +88,8 @@ def main():
         file.writelines(out)
     figures = [early[pin][key] for pin in lowered for key in ("early_rise", "early_fall")
                if early[pin][key] is not None]
-    print(f"earliest clock-to-output: {len(lowered)} pins, lowered by {min(figures):.1f} to "
-          f"{max(figures):.1f}, mean {sum(figures) / len(figures):.1f}")
-    if unused:
-        print(f"note: {len(unused)} timed outputs have no clock-to-output arc in the model and are left out: "
-              f"{', '.join(unused[:5])}{' and more' if len(unused) > 5 else ''}")
+    print(f"earliest clock-to-output: {len(lowered)} pins, lowered by {figure_range(figures)}")
+    note_left_out(unused, "outputs", "clock-to-output arc")
     print(f"MODEL MIN PASS: {len(lowered)} pins")
     return 0
 
