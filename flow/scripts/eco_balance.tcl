@@ -106,18 +106,28 @@ foreach chain $chains {
       - [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }]
   }
 }
-if { ![llength $steps] } {
-  error "no trunk_delay buffer ahead of the register pair buffers to measure"
-}
-set step [expr { [tcl::mathop::+ {*}$steps] / [llength $steps] }]
 set gap [expr { $mean - $target }]
-set shortest [tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]]
+# A round on a database that an earlier round balanced may find every chain
+# taken out (the registers were late): with nothing to measure or take out,
+# the balance is left as it stands and the gap reported. Registers early by
+# such a database still stop the stage, since a delay can't be measured.
+if { ![llength $steps] } {
+  if { $gap < 0 } {
+    error [format "no trunk_delay buffer ahead of the register pair buffers to measure, registers %.1f ps early" [expr { -$gap }]]
+  }
+  utl::warn FLW 2 [format "no trunk_delay buffer left ahead of the register pair buffers: registers %.1f ps after the partition flops, left so" $gap]
+  set step 0.0
+  set shortest 0
+} else {
+  set step [expr { [tcl::mathop::+ {*}$steps] / [llength $steps] }]
+  set shortest [tcl::mathfunc::min {*}[lmap chain $chains { llength $chain }]]
+}
 
 # Every chain loses or gains the same count, so that the tap balance holds.
 set removed 0
 set added 0
 set left $gap
-while { $left > $step / 2.0 && $removed < $shortest } {
+while { $step > 0 && $left > $step / 2.0 && $removed < $shortest } {
   set next {}
   foreach chain $chains {
     remove_delay_buffer [lindex $chain 0]
@@ -128,7 +138,7 @@ while { $left > $step / 2.0 && $removed < $shortest } {
   incr removed
 }
 set dbu [$balance_block getDbUnitsPerMicron]
-while { $left < -$step / 2.0 && $added < 20 } {
+while { $step > 0 && $left < -$step / 2.0 && $added < 20 } {
   set next {}
   foreach chain $chains {
     set first [lindex $chain 0]
