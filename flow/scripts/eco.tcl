@@ -24,23 +24,17 @@ source $scripts_dir/routing.tcl
 set block [ord::get_db_block]
 
 # Extracted wires, from a session of their own (extract.tcl says why), read
-# for each corner over placement estimates. A net that the repair creates or
-# whose pins it changes loses its extracted wires; without an estimate made
-# first the timer then gives it no wire at all, so the stage repaired against
-# zero-wire nets: its estimate read +4.1 ps on the model-checks trial's top
-# and sign-off -28.7 ps, the worst path through a buffer that this stage had
-# added (runs/model_checks.rst). With the estimate made first, the nets that
-# keep their pins read the same capacitance as from the extraction alone, and
-# new and changed nets get the level's calibrated estimate (runs/eco_estimates.rst).
-estimate_parasitics -placement
-set spef $::env(PNR_SPEF)
-foreach corner_name $corners {
-  if { [llength $corners] > 1 } {
-    read_spef -corner $corner_name $spef
-  } else {
-    read_spef $spef
+# for each corner.
+proc read_extracted { corners } {
+  foreach corner_name $corners {
+    if { [llength $corners] > 1 } {
+      read_spef -corner $corner_name $::env(PNR_SPEF)
+    } else {
+      read_spef $::env(PNR_SPEF)
+    }
   }
 }
+read_extracted $corners
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 
@@ -100,6 +94,20 @@ foreach inst [$block getInsts] {
 if { $partitions } {
   source $scripts_dir/eco_balance.tcl
 }
+# Placement estimates under the extracted wires for the repair. A net that
+# the repair creates or whose pins it changes loses its extracted wires;
+# without an estimate the timer gives it no wire at all, so the stage
+# repaired against zero-wire nets: its estimate read +4.1 ps on the
+# model-checks trial's top and sign-off -28.7 ps, the worst path through a
+# buffer that this stage had added (runs/model_checks.rst). With the
+# estimate made first and the extraction read over it, nets that keep their
+# pins read the extracted figures and new and changed nets the level's
+# calibrated estimate (runs/eco_estimates.rst). It comes after the register
+# balance, whose buffers are taken out by database edits: with the estimate
+# made before them, repair_design stopped (EST-0104, inconsistent
+# parasitics state) in the first make signoff that had it.
+estimate_parasitics -placement
+read_extracted $corners
 repair_design -slew_margin 20 -cap_margin 20
 # Setup is repaired on every failing endpoint: release 1.0 left 21 on
 # bank_pair and 24 on the top after routing. (At global route on the first
