@@ -106,7 +106,7 @@ endef
 # corner is written in a session of its own.
 define pnr_views
 $(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3) $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(2)_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
 	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)))
@@ -276,6 +276,10 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 # instead (global_route_repair.tcl). PNR_ECO_bank_pair=1 turns it on.
 PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
+PNR_ECO_ROUNDS_bank_pair ?= 1
+PNR_ECO_ROUNDS_eu_regfile ?= 2
+# the database the final stage reads: the routed one, or the last ECO round's
+pnr_final_input = $(if $(filter 1,$(PNR_ECO_$(1))),$(if $(filter 2,$(PNR_ECO_ROUNDS_$(1))),7_4_eco,7_3_eco),7_2_route)
 
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
@@ -297,7 +301,7 @@ $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 # (extract.tcl says why), slew, hold and setup repaired on them, and the
 # touched nets routed again beside the others.
 $(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
-  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/route_common.tcl \
+  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/route_common.tcl \
   $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
   $(PNR_VIEWS_$(1)))
@@ -310,10 +314,28 @@ $(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
 	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
-$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/$$(if $$(filter 1,$$(PNR_ECO_$(1))),7_3_eco,7_2_route).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl \
+# A second ECO round (PNR_ECO_ROUNDS_<level> = 2) runs the same stage on the
+# first round's routed database, extracted again: the first round times the
+# nets it changes on estimates, and the second repairs what they missed
+# (runs/eco_estimates.rst).
+$(call pnr_stamp,$(1),7_4_eco,$(PNR_BUILD)/$(1)/7_3_eco.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
+  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/route_common.tcl \
+  $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
+  $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/7_4_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_4_eco.md5
+	$$(call pnr_run,$(1),7_4_extract,$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_3_eco.odb \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_4_eco_in.spef)
+	$$(call pnr_run,$(1),7_4_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_3_eco.odb PNR_OUTPUT=$$@.tmp \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_4_eco_in.spef PNR_ECO_NAME=7_4_eco \
+	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
+	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
+	@mv $$@.tmp $$@
+
+$(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/$$(call pnr_final_input,$(1)).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl $(PNR_SCRIPTS)/kit_cuts.tcl \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
 $(PNR_BUILD)/$(1)/8_final.odb: $(PNR_BUILD)/$(1)/stamps/8_final.md5
-	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$$(if $$(filter 1,$$(PNR_ECO_$(1))),7_3_eco,7_2_route).odb PNR_OUTPUT=$$@.tmp)
+	$$(call pnr_run,$(1),8_final,$(PNR_SCRIPTS)/final.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$$(call pnr_final_input,$(1)).odb PNR_OUTPUT=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),8_gds,$(PNR_BUILD)/$(1)/8_final.odb $(PNR_PLATFORM)/KLayout/asap7.lyt $(PNR_LEFS) $(PNR_GDS) \

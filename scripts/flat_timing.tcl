@@ -66,6 +66,8 @@ if { $::env(FLAT_STEP) eq "extract" } {
     estimate_parasitics -placement -spef_file $spef
   } elseif { $routed > 0 } {
     set method extracted
+    source [file join [file dirname $scripts_dir] flow scripts kit_cuts.tcl]
+    set_kit_cut_resistances
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
   } else {

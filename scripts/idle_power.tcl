@@ -15,6 +15,8 @@ if { [info exists ::env(POWER_STEP)] && $::env(POWER_STEP) eq "extract" } {
   source $flow_scripts/libs.tcl
   read_db $::env(POWER_INPUT)
   read_sdc $::env(POWER_SDC)
+  source $flow_scripts/kit_cuts.tcl
+  set_kit_cut_resistances
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(POWER_SPEF)
   if { ![file exists $::env(POWER_SPEF)] || [file size $::env(POWER_SPEF)] == 0 } {

@@ -50,15 +50,18 @@ proc eco_signature { net } {
   return [lsort $pins]
 }
 
+# A second round (7_4_eco) writes its reports under its own name.
+set ::eco_name [expr { [info exists ::env(PNR_ECO_NAME)] ? $::env(PNR_ECO_NAME) : "7_3_eco" }]
+
 proc eco_report { label } {
-  set file [open $::env(PNR_DIR)/reports/7_3_eco.rpt a]
+  set file [open $::env(PNR_DIR)/reports/$::eco_name.rpt a]
   puts $file [format "%s setup_wns_ps %.1f hold_wns_ps %.1f slew_violations %d" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
   close $file
 }
 
-file delete $::env(PNR_DIR)/reports/7_3_eco.rpt
+file delete $::env(PNR_DIR)/reports/$::eco_name.rpt
 eco_report before
 
 array set before {}
@@ -158,7 +161,7 @@ source $scripts_dir/route_common.tcl
 place_fill
 
 set reports $::env(PNR_DIR)/reports
-set drc_report $reports/7_3_eco_drc.rpt
+set drc_report $reports/${::eco_name}_drc.rpt
 file delete $drc_report
 set_thread_count $::env(PNR_ROUTE_THREADS)
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(PNR_DROUTE_END_ITER) -verbose 1]

@@ -9,5 +9,7 @@
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
 read_db $::env(PNR_INPUT)
+source $scripts_dir/kit_cuts.tcl
+set_kit_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(PNR_SPEF)

@@ -30,6 +30,8 @@ close $file
 # the timer: without the SPEF read back, every wire counted as zero here (a
 # routed bank_pair read -8.6 ps where sign-off read -156.1 ps on the same
 # wires). The SDC is read once the parasitics are in.
+source $scripts_dir/kit_cuts.tcl
+set_kit_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(PNR_DIR)/8_final.spef
 read_spef $::env(PNR_DIR)/8_final.spef

@@ -34,6 +34,8 @@ if { $::env(PNR_VIEWS_TREE) } {
 }
 switch $::env(PNR_VIEWS_WIRES) {
   extract {
+    source $scripts_dir/kit_cuts.tcl
+    set_kit_cut_resistances
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $views/$::env(LEVEL)_$corner.spef
     read_spef $views/$::env(LEVEL)_$corner.spef
