@@ -59,9 +59,43 @@ each corner, with the level's calibrated wire RC (flow/scripts/rc.tcl). The
 nets that the repair touches are estimated again as it changes them; the
 others keep their extracted networks.
 
+In the run
+==========
+
+The first make signoff with the change stopped in the top's ECO stage:
+repair_design ended on EST-0104 (inconsistent parasitics state). The
+stage's register balance (eco_balance.tcl) takes delay buffers out by
+database edits, and with the estimate already made those edits left the
+estimator's state behind. bab8ad2 makes the estimate, and reads the
+extraction over it again, after the balance; the stage then ran through
+(runs/outline_run.rst)::
+
+    before setup_wns_ps -75.4 hold_wns_ps -6.6 slew_violations 289
+    after repair, touched nets estimated setup_wns_ps 5.1 hold_wns_ps 10.0 slew_violations 0
+
+Sign-off then read -17.2 ps on 5 endpoints of the return bus from u_pair0
+to u_pair7. Timed again on the same routed top, the worst path read -47.0
+ps on the flow's extraction and -17.2 ps on sign-off's: the top's
+extraction used the fitted estimate's 22.8 ohm on every via, which
+set_layer_rc -via writes into the database's cut layers, where sign-off
+uses the kit's figures (runs/outline_run.rst). So the stage started about
+30 ps pessimistic on long paths, and its figure after repair still ended
+22 ps above sign-off's on a path whose nets it had changed.
+
+A second round was tried by hand on the first round's routed database,
+with the extraction as it then was: it read -47.0 ps before repair and
+-72.3 ps after (36 cells resized, 122 nets touched), that is, its
+estimates of the nets it changed on the strip were worse than their
+extracted wires. It was stopped before its route, once the extraction
+itself was found to differ from sign-off's. fc0ae51 extracts with the
+kit's via resistances everywhere and runs a second round by default at
+the top; its figures are in runs/outline_run.rst.
+
 Not run or not checked
 ======================
 
-* The probe ran on the platform's example block, not on this design; the
-  change's effect on the top's estimate against sign-off is measured in the
-  section below once a routed top is at hand.
+* The probe ran on the platform's example block, not on this design.
+* The estimates of the nets the stage changes were not compared with
+  their extracted wires net by net; on the second round's trial they
+  were pessimistic on the strip, and on the first round the stage's
+  result stood 22 ps above sign-off's on the worst path.

@@ -1,0 +1,145 @@
+====================================================
+make signoff on the 54.00 x 132.84 um partition
+====================================================
+
+The first full flow with the partition at the size that the outline goal
+allows (1d9a7c4), the top's feed points for the smaller die (b574762), the
+ECO stage's wire estimates (4a9c0ad) and the early-path companion models
+(2a35205). It ran once from a clean checkout at 2a35205, stopped in the
+top's ECO stage, and was resumed twice in the same checkout and build
+folder after fixes, each time with ``git pull`` and ``make signoff``: make's
+stamps hold the checksums of every stage's inputs, so only the stages
+whose inputs had changed ran again. It is therefore not a release from a
+clean checkout; the stages that ran at each commit are listed below.
+Paths through an SRAM rest on the typical-only SRAM model, so their
+figures are estimates.
+
+Run at 2a35205, from a clean checkout
+======================================
+
+Started at 00:00:39 (``make signoff``, 15 cores, nothing else running
+until 01:40).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - bank_pair
+     - eu_regfile
+   * - synthesis to the tree stage
+     - to 00:14
+     - to 00:20, 1,742 hold buffers at the tree stage
+   * - global route with repair
+     - setup +10.8 ps, hold +10.1 ps, no overflow (the repair to 25 ps
+       stopped short, as in the outline trial)
+     - 50 overflowing cells (limit 80); setup -7.5 ps (core_rst_n into
+       the AHB reset synchronizer, a 1.176 ns maximum delay), hold
+       +10.1 ps
+   * - detailed route
+     - 00:16 to 01:18 (62 min on 12 threads): 9,862, 2,219, 1,579, 177,
+       38, 10, 10, 0 markers over eight rounds
+     - 25 min on 3 threads: 13,651, 2,506, 2,088, 112, 3, 3, 0 markers
+       over seven rounds
+   * - sign-off
+     - SIGNOFF PASS
+     - not reached: the ECO stage stopped at 01:22
+
+The partition routed in 62 minutes on 12 threads, against 1 h 42 min for
+release 1.2's larger partition on a shared machine and 3 h 17 min for the
+outline trial on 4 threads. Its sign-off::
+
+    SIGNOFF PASS bank_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: die_area_um2=7173.4 setup_slack_ns=0.008146 hold_slack_ns=0.005075 ...
+
+Setup +8.1 ps at SS, hold +5.1 ps at FF, static drop 0.32%, clock slew
+42.9 ps at TT, 21,453 placed cells, 24.45 mW on the workload (19.73 mW of
+it the SRAMs' model).
+
+The top's ECO stage stopped in repair_design with EST-0104 (inconsistent
+parasitics state): the stage now made a placement estimate before reading
+the extracted wires (4a9c0ad), and its register balance then took delay
+buffers out by database edits. bab8ad2 makes the estimate after the
+balance.
+
+Resumed at bab8ad2
+==================
+
+From 01:42: bank_pair's views were written again (the model scripts had
+changed, 5bfb680) with the same content, so nothing of the top before its
+ECO stage ran again; bank_pair's sign-off ran again with the same figures.
+The top's ECO stage, final stage, views, GDS and sign-off ran, then every
+own check (to 02:45).
+
+The ECO stage, on the top's extraction::
+
+    before setup_wns_ps -75.4 hold_wns_ps -6.6 slew_violations 289
+    after repair, touched nets estimated setup_wns_ps 5.1 hold_wns_ps 10.0 slew_violations 0
+    ECO: 159 cells resized
+    ECO: 730 nets touched
+    ECO detailed route DRC markers: 0
+
+The top's sign-off::
+
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.017155 ns (at least 0), u_pair0/rd_data[25] to u_pair7/ret_data[25]; 5 of 11082 endpoints miss, by 0.04773 ns in all
+    FAIL  goals        4 of 5 items passed
+            fail pending/*: nothing fails under the pending row eu_regfile:goals: remove the row
+    SIGNOFF FAIL eu_regfile (not signed off): 27 passed; failed: slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The die is 476.928 x 176.04 um, 83,958 um2: the outline goal (at most
+84,000 um2) is met, and the goals item failed only on the pending row that
+said it was not. Setup misses by 17.2 ps at SS on 5 endpoints, all on the
+return bus from u_pair0 to u_pair7 across the whole row (rd_data[25] into
+ret_data[25]: five BUFx6f over the strip, the last one driving 65.6 fF with
+406 ps of slew at the partition pin). Hold +8.9 ps at FF, static drop
+1.14%, clock slew 33.5 ps at TT, 21,264 placed cells in the top (149,710
+logic cells over both levels), no DRC violation.
+
+.. list-table:: Own checks at bab8ad2
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check-final-eu_regfile
+     - CHECK FLOORPLAN FAIL: flat utilization 48.2% (check 49 to 55%);
+       every scan chain and every other item passes
+   * - check-final-bank_pair, vt-final at both levels, power-sources,
+       xcheck, scan-sim
+     - PASS (80 feed points reach the whole 476.9 x 176.0 um die)
+   * - flat-final, SS
+     - setup -11.4 ps, TNS -0.022 ns, 3 endpoints, all inside the top
+       (pickers' pending into the matrix clock gate, req_row and another
+       gate); hold +26.7 ps; clk insertion 656.1 ps and skew 112.7 ps
+       (MISS)
+   * - flat-final, FF
+     - setup +263.3 ps, hold +6.7 ps; insertion 415.9 ps, skew 82.2 ps
+   * - handoff-arcs
+     - FAIL: 4,774 arcs, 1,626 optimistic by more than 10 ps (2,912 in
+       release 1.2); hrdata is no longer among them; the largest optimism
+       is the earliest clock-to-output at FF of scan_out (73.1 ps) and the
+       operand outputs (up to 58.6 ps)
+   * - idle-power
+     - SS 14.4% (idle 10.602 mW, workload 73.673 mW, limit 15%); TT 11.5%
+
+Flat timing here and the ECO stage read the top on the flow's own
+extraction, which differs from sign-off's (next section), so the flat
+figures of the top's paths are pessimistic.
+
+Why the ECO stage and sign-off disagreed
+========================================
+
+The worst path was timed again on the routed top in OpenSTA with the same
+netlist, Liberty, SDC and derates, once with the flow's extraction and once
+with sign-off's SPEF: -47.0 ps and -17.2 ps. Sign-off extracts with the
+kit's via resistances on the cut layers (17.2 ohm on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7, 6.3 above, as in the platform's setRC.tcl). The
+top's wire estimate (rc.tcl, fitted to global route) sets 22.8 ohm on
+every via with set_layer_rc -via, which writes it into the database's cut
+layers, and every later extraction of the top took that figure. An
+extraction of the same database with the kit's figures gave -17.2 ps,
+sign-off's figure. The ECO stage's "before" of -75.4 ps was therefore
+about 30 ps pessimistic, and so are the top's paths in flat timing.
+
+fc0ae51 sets the kit's via resistances before every extraction in the
+flow and the own checks (kit_cuts.tcl), and adds a second round of the ECO
+stage at the top on the first round's routed and extracted database.
