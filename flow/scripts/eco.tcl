@@ -116,7 +116,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # bank_pair and 24 on the top after routing. (At global route on the first
 # pass a full repair of bank_pair's 1,693 endpoints took over half an hour,
 # so a level that fails that widely needs its fix before routing.)
-repair_timing -setup -setup_margin 5 -repair_tns 100
+set setup_margin [expr { [info exists ::env(PNR_ECO_SETUP_MARGIN)] ? $::env(PNR_ECO_SETUP_MARGIN) : 5 }]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Flat timing reads hold at the top's registers a few ps worse than the
 # partition's timing view does (-2.0 ps at FF on the top trial against +1.9
 # in the top's own sign-off), so hold gets twice the setup margin here.
