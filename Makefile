@@ -56,6 +56,17 @@ selftest-model-checks:
 	  > build/selftest/model_no_arc.log && grep -q '^note: 1 timed inputs have no check arc.*: q$$' build/selftest/model_no_arc.log \
 	  || { echo "FAIL model_checks.py on a row for a pin without a check arc"; cat build/selftest/model_no_arc.log; exit 1; }
 	@echo "PASS model_checks.py notes a row for a pin without a check arc"
+	@python3 flow/scripts/model_checks.py $(MODEL_CASE).lib $(MODEL_CASE).csv --max-transition 320 --out build/selftest/model_mt.lib \
+	  > build/selftest/model_mt.log || { cat build/selftest/model_mt.log; exit 1; }
+	@test "$$(grep -c 'max_transition : 320;' build/selftest/model_mt.lib)" = 1 \
+	  && grep -A2 'pin("d\[0\]")' build/selftest/model_mt.lib | grep -q 'max_transition : 320;' \
+	  || { echo "FAIL model_checks.py: max_transition not on the data input alone"; exit 1; }
+	@echo "PASS model_checks.py gives the data input, not the clock, a max_transition"
+	@if python3 flow/scripts/model_checks.py build/selftest/model_mt.lib $(MODEL_CASE).csv --max-transition 320 \
+	  --out build/selftest/model_bad.lib > build/selftest/model_bad.log; then echo "FAIL model_checks.py gives a pin a second max_transition"; exit 1; fi
+	@grep -q 'MODEL CHECKS FAIL: .*already has a max_transition' build/selftest/model_bad.log \
+	  || { echo "FAIL model_checks.py stopped on a second max_transition for another reason"; cat build/selftest/model_bad.log; exit 1; }
+	@echo "PASS model_checks.py fails on a pin that has a max_transition already"
 	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\ne[0],1,1,1,1\n' > build/selftest/model_other_pin.csv
 	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],,1,1,1\n' > build/selftest/model_no_figure.csv
 	@printf 'pin,setup_rise,setup_fall,hold_rise,hold_fall\nd[0],inf,1,1,1\n' > build/selftest/model_inf.csv

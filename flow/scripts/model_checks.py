@@ -202,6 +202,44 @@ def rows_left_out(figures, pins, used, what):
     return sorted(set(figures) - set(used))
 
 
+def add_max_transition(lines, limit):
+    """Give every data input pin of the model a max_transition of limit.
+
+    write_timing_model gives the inputs none, so neither the top's repair
+    nor its slew check saw a slow edge into a partition: the routed top of
+    runs/outline_run.rst drove ret_data[53] of u_pair7 with 464 ps over a
+    60 fF wire. The limit is the cells' own (320 ps in the kit's Liberty).
+    Clock pins keep none. Returns the lines and the count of pins given one."""
+    out = []
+    count = 0
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        out.append(line)
+        if re.match(r'\s*pin\s*\(\s*"?[^")]+"?\s*\)\s*\{', line) and index + 1 < len(lines) \
+                and re.match(r'\s*direction\s*:\s*input\s*;', lines[index + 1]):
+            group = []
+            depth = 0
+            for ahead in lines[index:]:
+                group.append(ahead)
+                depth += ahead.count("{") - ahead.count("}")
+                if depth <= 0:
+                    break
+            if any(re.match(r'\s*max_transition\s*:', ahead) for ahead in group):
+                raise ModelError(f"line {index + 1}: pin already has a max_transition")
+            if not any(re.match(r'\s*clock\s*:\s*true\s*;', ahead) for ahead in group):
+                indent = re.match(r'(\s*)', lines[index + 1]).group(1)
+                out.append(lines[index + 1])
+                out.append(f"{indent}max_transition : {limit:g};\n")
+                count += 1
+                index += 2
+                continue
+        index += 1
+    if count == 0:
+        raise ModelError("no data input pin to give a max_transition")
+    return out, count
+
+
 def figure_range(figures):
     return f"{min(figures):.1f} to {max(figures):.1f}, mean {sum(figures) / len(figures):.1f}"
 
@@ -217,12 +255,16 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("deltas")
     parser.add_argument("--out", help="write here instead of over LIBERTY")
+    parser.add_argument("--max-transition", type=float,
+                        help="give every data input this max_transition (the Liberty's time unit)")
     args = parser.parse_args()
     try:
         deltas = read_figures(args.deltas, ["pin", "setup_rise", "setup_fall", "hold_rise", "hold_fall"])
         with open(args.liberty) as file:
             lines = file.read().splitlines(keepends=True)
         out, seen, unused = adjust(lines, deltas)
+        if args.max_transition is not None:
+            out, limited = add_max_transition(out, args.max_transition)
     except (ModelError, OSError) as error:
         print(f"MODEL CHECKS FAIL: {error}")
         return 1
@@ -234,6 +276,8 @@ def main():
         if figures:
             print(f"{kind}: {sum(kind in s for s in seen.values())} pins, added {figure_range(figures)}")
     note_left_out(unused, "inputs", "check arc")
+    if args.max_transition is not None:
+        print(f"max_transition {args.max_transition:g} on {limited} input pins")
     print(f"MODEL CHECKS PASS: {len(seen)} pins")
     return 0
 

@@ -154,7 +154,9 @@ set deltas $views/$::env(LEVEL)_${corner}_derates.csv
 set file [open $deltas w]
 puts $file [join $rows "\n"]
 close $file
-puts [exec python3 $scripts_dir/model_checks.py $views/$::env(LEVEL)_$corner.lib $deltas]
+# Every data input also gets the cells' max_transition (320 ps in the kit's
+# Liberty), which write_timing_model leaves out (model_checks.py says why).
+puts [exec python3 $scripts_dir/model_checks.py $views/$::env(LEVEL)_$corner.lib $deltas --max-transition 320]
 
 # Earliest clock-to-output. write_timing_model gives each output one arc a
 # clock edge, with the latest path's delay, so a timer that reads the model
