@@ -3,22 +3,21 @@ Integration notes
 =================
 
 eu_regfile sits beside the ALU of one execution unit, and the GPU top level
-places 32 copies. It is delivered as one hard block of 494.208 x 180.9 um
+places 32 copies. It is delivered as one hard block of 476.928 x 176.04 um
 that carries its eight bank_pair partitions inside, so the integrator sees a
 single macro with its own clock tree and supply grid. The port behaviour is
 in the interface document. This note covers what the integrator needs
 beyond it.
 
-The block is not signed off: the partition is (SIGNOFF PASS), the top is
-open on its outline goal, and flat timing misses setup by 31.4 ps. Release
-1.2 (commit ca32abe, run record "Release 1.2") is the latest full run, and
-its views are the ones to take. The clock table below was read from
-release 1.1's views and flat timing and was not read again from release
-1.2's;
-the port-by-port arc differences, the pin figures and the grid figures were
-read from the views of the earlier full run at f1e4905 (run record "make
-signoff with the return-bus RTL") and have not been read again, apart from
-the view checks and the arc comparison's summary in the release record.
+The block is not signed off. Release 1.2 (commit ca32abe, run record
+"Release 1.2") is the latest release, on a 494.208 x 180.9 um die. The
+figures below are from the later run at fc0ae51 (run record "make signoff
+on the 54.00 x 132.84 um partition"), on the 476.928 x 176.04 um die that
+this note describes: the partition is signed off, and the top misses setup
+in its own sign-off by 26.6 ps on three return-bus endpoints through the
+partition's model, while flat timing of the same layout passes at both
+corners. That run was resumed twice in its build folder, so its views are
+not those of a release.
 
 Hand-off views
 ==============
@@ -41,6 +40,8 @@ alone. ``make gds-<level>`` and ``make views-<level>`` rebuild the GDS
      - eu_regfile.lef
    * - timing, SS and FF
      - eu_regfile_slow.lib, eu_regfile_fast.lib
+   * - timing of the early paths, SS and FF
+     - eu_regfile_slow_min.lib, eu_regfile_fast_min.lib
    * - timing, TT (not a sign-off corner)
      - eu_regfile_typical.lib
    * - netlist
@@ -58,7 +59,16 @@ model, so the views stage then times each input with the SDC's 5% derates
 and without them, and adds the slack lost to them to the input's setup and
 hold tables (flow/scripts/model_checks.py; the figures are written beside
 each model as LEVEL_CORNER_derates.csv). The delay arcs stay nominal: the
-integrator's own derate on the cell covers them. The two SPEF files hold the same extraction,
+integrator's own derate on the cell covers them. The model writer also
+gives each output one clock-to-output arc an edge, with the latest path's
+delay, so a hold check on the model alone takes the latest path; each
+model therefore comes with an early-path companion, LEVEL_CORNER_min.lib,
+whose clock-to-output tables are lowered by each output's gap between its
+latest and earliest arrival (flow/scripts/model_min.py). Read it as the
+library of the early paths, in OpenSTA ``read_liberty -min``, beside the
+model read with ``-max``. Since a8b1ab7 every data input of the models
+carries the cells' max_transition of 320 ps, which the model writer leaves
+out; the views of the fc0ae51 run have none. The two SPEF files hold the same extraction,
 since the platform ships one set of extraction rules, and differ only in
 their date line. The platform has no layout for the SRAM, so
 fakeram7_256x34 is an empty cell in the GDS and must be replaced by the
@@ -96,11 +106,11 @@ Clocks and modes
      - func
      - shift
    * - clk
-     - clk, north edge centre (x = 247.8 um)
+     - clk, north edge centre (x = 239.1 um)
      - 1.176 ns (850 MHz)
      - 10 ns
    * - hclk
-     - hclk, east edge (y = 148.9 um)
+     - hclk, east edge (y = 144.1 um)
      - 2.5 ns (400 MHz), asynchronous to clk
      - 10 ns, in phase with clk
 
@@ -146,7 +156,8 @@ the flat netlists and extracted parasitics of release 1.1. The flat
 insertion over all core registers, the partitions' included, was 682.5 ps
 against the 595 ps limit, and the flat skew 106.3 ps against 100 ps (run
 record "Release 1.1", section Own checks); in release 1.2 they were 666.1
-and 121.9 ps. The models' clk tree paths lie
+and 121.9 ps, and 655.9 and 112.6 ps in the run at fc0ae51. The clock
+table above was not read again from the later views. The models' clk tree paths lie
 well inside the flat arrivals; why was not traced. In the
 f1e4905 views the fast model's minimum read above its maximum; in release
 1.1's it does not, and the cause of the old figure was not traced. A
@@ -196,23 +207,20 @@ unused AHB inputs (haddr[1:0], hsize, hburst, hprot, htrans[0] and
 hwdata[31:16]) have no arc in the models.
 
 The Liberty models are optimistic against flat timing of the same routed
-design. At SS their setup times are up to 57 ps short on the functional
-inputs (108 and 132 ps on scan_in and scan_en) and their latest
-clock-to-output up to 33 ps early. At FF their hold times are up to 30 ps
-short and their earliest clock-to-output up to 54 ps late on the core
-outputs, 83 ps on scan_out and 231 ps on hrdata. The hold times differ by
-the 5% derate on the paths inside the block, which those models did not carry,
-and the model has lost hrdata's short path through the read enable. Until
-the views are fixed, the integrator must add these differences to the
-budgets or time the block flat. The comparison, port by port, is in the
-run record "Hand-off views at f1e4905". On release 1.2's views 2,912 of
-4,774 arcs are optimistic by more than 10 ps, the largest hrdata's earliest
-clock-to-output at FF (215.1 ps). Those views were written before the
-models' setup and hold times carried the derates (da28181); views written
-since carry them, and the comparison has not yet been run on such views of
-the top. On bank_pair's routed model the derates add 20 to 72 ps to the
-setup times at SS (mean 34 ps) and 6 to 22 ps to the hold times at FF
-(mean 18 ps) (runs/model_checks.rst).
+design. On the f1e4905 views (run record "Hand-off views at f1e4905", port
+by port) the setup and hold times were short by the 5% derate on the paths
+inside the block, and the earliest clock-to-output at FF was late by up to
+231 ps on hrdata, whose short path through the read enable the model
+writer drops. The models' setup and hold times carry the derates since
+da28181 and the early-path companions exist since 2a35205. On the views of
+the run at fc0ae51, read with their companions, 1,645 of 4,774 arcs are
+still optimistic by more than 10 ps: the earliest clock-to-output at FF by
+up to 54.0 ps on scan_out and 44.6 ps on the operand outputs, and hrdata
+no longer among them; why the core outputs still differ was not traced.
+Until it is, the integrator must add these differences to the budgets or
+time the block flat. On bank_pair's routed model the derates add 20 to 72
+ps to the setup times at SS (mean 34 ps) and 6 to 22 ps to the hold times
+at FF (mean 18 ps) (runs/model_checks.rst).
 
 Pins
 ====
@@ -232,25 +240,25 @@ buses lie under the partitions that hold their lanes, lane 0 at the west,
    * - south (y = 0)
      - opnd_data0, opnd_data1, opnd_data2, wb_data, wb_lane_en
      - M3 and M5 (wb_lane_en M3)
-     - x = 4.9 to 489.3
+     - x = 4.9 to 472.0
    * - south
      - opnd_valid, opnd_ready, wb_valid, wb_ready, wb_thread, wb_reg
      - M5
-     - x = 245.2 to 249.1, the middle channel
+     - x = 236.5 to 240.4, the middle channel
    * - west (x = 0)
      - issue_valid, issue_thread, issue_src*_kind, issue_src*_index,
        issue_lane_addr, issue_ready
      - M4 and M6
-     - y = 143.1 to 179.8
-   * - east (x = 494.208)
+     - y = 138.2 to 174.9
+   * - east (x = 476.928)
      - hclk, hsel, haddr, htrans, hwrite, hsize, hburst, hprot, hready,
        hwdata, hrdata, hreadyout, hresp, hresetn, parity_error
      - M6
-     - y = 143.2 to 179.7
-   * - north (y = 180.9)
+     - y = 138.3 to 174.8
+   * - north (y = 176.04)
      - clk, rst_n, scan_en, test_mode, scan_in, scan_out
      - M5
-     - x = 237.3 to 256.9
+     - x = 228.7 to 248.3
    * - top of the block
      - VDD, VSS
      - M9
@@ -331,22 +339,18 @@ Power
 =====
 
 Standard cells and SRAMs share one supply pair, VDD and VSS, taken as M9
-straps that run the full height of the block. In the f1e4905 views each
-rail has 38 straps, 1.6 um wide, every 12.96 um. Main's grid, which no
-full make signoff has built yet, has 2.0 um straps every 6.0 um for each
-rail on M8 and M9, and its views will carry those.
+straps that run the full height of the block: 2.0 um straps every 6.0 um
+for each rail on M8 and M9.
 
 The static drop budget is 2.5% of the supply at TT (0.70 V), 1.8% in the
 top and 0.7% inside a partition, with 2.5 mW per SRAM. The block expects
 one bump per rail every 50 um in both directions, an array of ten by four
-centred on the die with the south-west site at (22.1, 15.45) um. Each bump
+centred on the die, its south-west site near (13.5, 13.0) um. Each bump
 pad must cover a crossing of its rail's M8 and M9 straps, and the feed
 points of sign-off's configuration sit on those crossings
-(``make power-sources`` checks both). The f1e4905 run, on the old grid,
-read 8.15% on VDD and 6.25% on VSS. With main's grid, the top rebuilt and
-routed on the f1e4905 partition read 1.03% on VDD and 1.01% on VSS (run
-record "Top with the new grid, fitted wires and ECO"). bank_pair's own
-sign-off read 0.26% at f1e4905, inside its 0.7%.
+(``make power-sources`` checks both). With those feed points the run at
+fc0ae51 read 1.14% on VDD and 1.07% on VSS in the top and 0.31% and 0.32%
+in bank_pair's own sign-off.
 
 SRAM model
 ==========

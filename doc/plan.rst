@@ -451,11 +451,14 @@ Flat utilization, the standard cells of both levels and the 32 SRAMs over
 the top's core, was 51.5% at placement and 55.4% after routing on the
 second pass's 459.6 x 170.4 um die, against the requirement's 52%. The
 third pass's 476.9 x 175.8 um die stopped in detailed route
-(runs/third_pass.rst). On the fourth pass's 494.2 x 180.9 um die the
-routed figure is 48.9%, with about 5,700 hold buffers in the top
-(runs/fourth_pass.rst): the partition's 8% more area for routing took the
-die 14% past the second pass's, and the figure just under the check's 49%. The partitions carry nearly all the cell area; the
-implied 45.8 x 109.4 um partition does not place at all (116%).
+(runs/third_pass.rst). On the
+fourth pass's 494.2 x 180.9 um die the routed figure was 48.9%
+(runs/fourth_pass.rst), and 45.2% in release 1.2. On the 476.9 x 176.0 um
+die of the 54.00 x 132.84 um partition, the largest the outline goal
+allows, it is 48.2% routed (runs/outline_run.rst): the goal and the
+partition's routability leave the design just under the check's 49%. The
+partitions carry nearly all the cell area; the implied 45.8 x 109.4 um
+partition does not place at all (116%).
 
 Clock tree and power
 ====================

@@ -143,3 +143,129 @@ about 30 ps pessimistic, and so are the top's paths in flat timing.
 fc0ae51 sets the kit's via resistances before every extraction in the
 flow and the own checks (kit_cuts.tcl), and adds a second round of the ECO
 stage at the top on the first round's routed and extracted database.
+
+Resumed at fc0ae51
+==================
+
+From 02:45. The bank_pair views and final stage ran again (the scripts had
+changed) with the same sign-off figures; the top's ECO stage ran again
+from its routed database with the kit's via resistances, then the new
+second round, the final stage, views, GDS, sign-off and every own check
+(to 04:00).
+
+::
+
+    7_3_eco  before setup_wns_ps -48.0 hold_wns_ps -1.8 slew_violations 39
+             after repair, touched nets estimated setup_wns_ps 5.1 hold_wns_ps 10.1 slew_violations 0
+             129 cells resized, 560 nets touched, route 0 markers (02:55 to 03:06)
+    7_4_eco  before setup_wns_ps -33.4 hold_wns_ps 6.8 slew_violations 0
+             after repair, touched nets estimated setup_wns_ps 5.6 hold_wns_ps 10.0 slew_violations 0
+             23 cells resized, 147 nets touched, route 0 markers (03:07 to 03:14)
+
+The first round now starts at -48.0 ps where it read -75.4 ps on the old
+extraction. Its result, extracted again, reads -33.4 ps against its own
+estimate of +5.1 ps, and the second round's result reads -26.6 ps in
+sign-off against +5.6 ps estimated: each round's estimate of the nets it
+changes is 32 to 38 ps optimistic on the strip.
+
+::
+
+    SIGNOFF PASS bank_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.026553 ns (at least 0), u_pair0/rd_data[53] to u_pair7/ret_data[53]; 3 of 11082 endpoints miss, by 0.0342 ns in all
+    FAIL  goals        4 of 5 items passed
+            fail pending/*: nothing fails under the pending row eu_regfile:goals: remove the row
+    SIGNOFF FAIL eu_regfile (not signed off): 27 passed; failed: slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures at fc0ae51
+   :header-rows: 1
+
+   * - figure
+     - bank_pair
+     - eu_regfile
+   * - setup at SS
+     - +8.1 ps
+     - -26.6 ps, 3 endpoints (u_pair0 rd_data[53] into u_pair7
+       ret_data[53]; last wire 60.0 fF, 464 ps edge at the pin, 154.5 ps
+       of wire delay, model setup time 138.4 ps)
+   * - hold at FF
+     - +5.1 ps
+     - +9.1 ps
+   * - clock
+     - latency 307.9 ps, skew 49.2 ps, port skew 29.2 ps at SS; slew
+       42.9 ps at TT
+     - port skew 32.3 ps at SS; slew 33.6 ps at TT
+   * - slew and capacitance
+     - none over
+     - none over (worst place16839/Y 295 ps at SS); partition pins carry no
+       limit
+   * - static drop
+     - 0.31% (VDD), 0.32% (VSS) at sram_clkbuf_0 (limit 0.7%)
+     - 1.14% (VDD), 1.07% (VSS) at place17554 (limit 1.8%)
+   * - cells, power at TT
+     - 21,453 placed, 24.45 mW (19.73 mW of it the SRAMs' model)
+     - 21,251 placed (149,710 logic cells over both levels), 208.3 mW
+   * - die
+     - 54.00 x 132.84 um
+     - 476.928 x 176.04 um = 83,958 um2 (goal at most 84,000, met)
+
+.. list-table:: Own checks at fc0ae51
+   :header-rows: 1
+
+   * - check
+     - result
+   * - check-final-bank_pair
+     - CHECK FLOORPLAN PASS
+   * - check-final-eu_regfile
+     - CHECK FLOORPLAN FAIL: flat utilization 48.2% (check 49 to 55%);
+       every scan chain and every other item passes
+   * - vt-final-bank_pair
+     - VT REPORT PASS: RVT 12,553, LVT 8,508, SLVT 392 (1.8%), no banned
+       instance
+   * - vt-final-eu_regfile
+     - VT REPORT PASS: RVT 10,231, LVT 10,690, SLVT 330 (1.6%), no banned
+       instance
+   * - power-sources
+     - the 80 feed points match the top's M8 and M9 straps and reach the
+       whole die
+   * - xcheck, scan-sim
+     - XCHECK PASS at 371.616 ns; SCAN PASS, 21 chains, 1,746 shift cycles
+   * - flat-final, SS
+     - setup +4.2 ps, hold +26.7 ps (met); clk insertion 655.9 ps, skew
+       112.6 ps (MISS)
+   * - flat-final, FF
+     - setup +263.8 ps, hold +6.7 ps (met); insertion 415.8 ps, skew 82.0
+       ps
+   * - handoff-bank_pair, handoff-eu_regfile
+     - HANDOFF CHECK PASS (35 and 36 items, the early-path models included)
+   * - handoff-arcs
+     - FAIL: 1,645 of 4,774 arcs optimistic by more than 10 ps, largest
+       54.0 ps (scan_out[1]) and 44.6 ps (operand outputs), earliest
+       clock-to-output at FF
+   * - idle-power
+     - SS 14.4% (idle 10.606 mW, workload 73.626 mW, limit 15%)
+
+Flat timing now passes setup and hold at both corners: with the kit's via
+resistances the top's flat figure went from -11.4 ps (bab8ad2) to +4.2
+ps. The top's own sign-off path from u_pair0 to u_pair7 reads +15.2 ps
+flat (an OpenSTA session on make flat-final's netlists and SPEF, func SDC,
+propagated clocks), where the partition's model gives -26.6 ps. In the
+top's own timing the last strip wire ends at the model's pin with a
+464 ps edge, and the model's ret_data setup table at that edge reads 138
+ps. The model's inputs had no max_transition, so neither the ECO stage's
+repair nor sign-off's slew item judged that edge. a8b1ab7 gives every
+data input of the models the cells' 320 ps limit.
+
+Not run or not checked
+======================
+
+* No make signoff has run from a clean checkout to its end with this
+  partition: the run at 2a35205 stopped in the top's ECO stage and was
+  resumed twice in its build folder.
+* Why the top's own timing and flat timing give the same wire so
+  different edges (464 ps at the model's pin, the partition's own input
+  network fast in flat timing) was not traced.
+* A second-round trial with a 40 ps setup margin (PNR_ECO_SETUP_MARGIN,
+  a89303a) on this run's first-round database estimated -31.9 ps after
+  its repair, worse than the 5 ps margin's +5.6 ps, and was stopped before
+  its route.

@@ -492,3 +492,30 @@ release_1.2.rst, model_checks.rst, outline_trial.rst.
      - 0
      - 0 router markers after nine rounds (3 h 17 min on 4 threads, shared)
      - not recorded
+   * - make signoff at 2a35205, resumed at bab8ad2 (runs/outline_run.rst)
+     - bank_pair
+     - GDS, SIGNOFF PASS
+     - +8.1 (+10.8 at global route)
+     - 0.0
+     - +5.1 at FF
+     - 0
+     - 0 router markers after eight rounds (62 min on 12 threads)
+     - 3,098.9
+   * - same run, resumed at bab8ad2 (runs/outline_run.rst)
+     - eu_regfile
+     - GDS, SIGNOFF FAIL (slack; goals on a stale pending row); flat -11.4 at SS on the old extraction
+     - -17.2 (sign-off)
+     - -0.048
+     - +8.9 at FF
+     - 50 cells at global route
+     - 0 router markers after the route and after the ECO stage's route
+     - 2,960.3
+   * - same run, resumed at fc0ae51, two ECO rounds (runs/outline_run.rst)
+     - eu_regfile
+     - GDS, SIGNOFF FAIL (slack; goals on a stale pending row); flat +4.2 at SS
+     - -26.6 (sign-off)
+     - -0.034
+     - +9.1 at FF; flat +6.7 at FF
+     - 50 cells at global route
+     - 0 router markers after each ECO round's route
+     - 2,958.0

@@ -8,117 +8,122 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, release 1.2](runs/eu_regfile_release_1.2.png)
+![eu_regfile routed, run at fc0ae51](runs/eu_regfile_outline_run.png)
 
-Release 1.2 is `make signoff` at commit ca32abe from a clean checkout
-(tag v1.2, runs/release_1.2.rst). bank_pair is signed off: SIGNOFF PASS,
-setup +17.5 ps at SS, hold +6.3 ps at FF. The top reads SIGNOFF OPEN: it
-passes every item (setup +14.0 ps, hold +7.2 ps, slew, drop, DRC, LVS, its
-partition's verdict) but the outline goal, a die of 89,402 against 84,000
-um2 (pending row eu_regfile:goals). The own checks miss flat timing, routed
-and extracted: setup by 31.4 ps at SS on 41 endpoints (the pickers'
-request registers into the partitions), hold by 1.1 ps at FF on one input,
-the clock's skew by 21.9 ps (121.9 against 100) and its insertion delay by
-71.1 ps (666.1 against 595); flat utilization is 45.2% against 49 to 55%,
-and the top's Liberty models are optimistic against flat timing. Every
-unmet item has a row in signoff/pending with its figure and cause. Scan,
-the X check, Vt and banned cells, idle power at SS, the feed points and
-every bench figure pass.
+Release 1.2 is the latest release: `make signoff` at commit ca32abe from a
+clean checkout (tag v1.2, runs/release_1.2.rst), bank_pair SIGNOFF PASS and
+the top SIGNOFF OPEN on the outline goal alone. Since then the partition is
+54.00 x 132.84 um, and the latest full flow (runs/outline_run.rst) ran
+from a clean checkout at 2a35205 and was resumed in the same build folder
+at bab8ad2 and fc0ae51 after fixes to the top's ECO stage; it is not a
+release. At fc0ae51 bank_pair is signed off (SIGNOFF PASS, setup +8.1 ps
+at SS, hold +5.1 ps at FF) and the top's die is 476.9 x 176.0 um, 83,958
+um2, inside the outline goal of 84,000 um2. The top is **not signed off**:
+sign-off reads setup -26.6 ps at SS on 3 return-bus endpoints from u_pair0
+into u_pair7 (pending row eu_regfile:slack), where the last strip wire
+reaches the partition pin with a 464 ps edge that bank_pair's Liberty model
+gave no limit; flat timing of the same routed design, partition netlists
+included, passes that path (+15.2 ps) and every other at SS (+4.2 ps) and
+FF (hold +6.7 ps). The own checks still miss the clock's flat insertion
+delay (655.9 against 595 ps) and skew (112.6 against 100 ps), flat
+utilization (48.2% against 49 to 55%) and the top's Liberty models'
+agreement with flat timing. Every unmet item has a row in signoff/pending
+with its figure and cause. Scan, the X check, Vt and banned cells, idle
+power at SS, the feed points and every bench figure pass.
 
-After the release, the partition's Liberty models carry the derates inside
-the partition in their setup and hold times (da28181), which the timing
-model writer leaves out and which the flat misses above come from. A trial
-of the top on those models, with the release's partition, ended with 3 flat
-setup endpoints at -28.1 ps, all between top registers, and flat hold +7.5
-ps at FF, at the cost of about 1,100 more hold buffers at the top
-(runs/model_checks.rst). It is not a release: no full make signoff has run
-that change.
+After that run, a8b1ab7 gives every data input of the partition's timing
+model the cells' 320 ps max_transition, so that the top repairs those
+edges; it has not run through make signoff.
 
 ## Targets and results
 
-Every figure is from release 1.2 (ca32abe, runs/release_1.2.rst) unless the
-row names another run. Timing is at SS (0.63 V, 100 C) with 5% derates and
-35 ps setup uncertainty, on routed and extracted layout. Paths through an
-SRAM rest on its typical-only model, so those figures are estimates.
+Every figure is from the run at fc0ae51 (runs/outline_run.rst: started
+clean at 2a35205, resumed at bab8ad2 and fc0ae51) unless the row names
+another run. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
+setup uncertainty, on routed and extracted layout. Paths through an SRAM
+rest on its typical-only model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +17.5 ps at SS (req_row[8] into the read-forward word), top +14.0 ps (met); flat -31.4 ps at SS (TNS -0.423 ns, 41 endpoints, request registers into the partitions), +243.3 ps at FF (MISS); trial on the derated partition models: flat -28.1 ps on 3 endpoints inside the top, top sign-off -28.7 ps (runs/model_checks.rst, da28181) | signoff, make flat-final, ca32abe |
-| hold | met at every corner | sign-off bank_pair +6.3 ps, top +7.2 ps (FF); flat +26.5 ps at SS, -1.1 ps at FF on one input, wb_lane_en[1] into u_pair0 (MISS); trial on the derated models: flat +7.5 ps at FF | signoff, make flat-final, ca32abe |
-| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, ca32abe |
-| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, ca32abe |
-| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes signed off; every flop on a chain (3,235 per partition, 2,295 in the top) | signoff, make check-final-<level>, ca32abe |
-| core skew, insertion delay | 100 ps, 595 ps | flat skew 121.9 ps and insertion 666.1 ps at SS (MISS); 88.1 and 426.9 ps at FF; bank_pair 296.4 ps of latency and 41.6 ps of skew inside; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, ca32abe; runs/shared_trunk.rst |
-| clock slew | 60 ps at TT | bank_pair 54.3 ps, top 28.2 ps (met) | signoff, ca32abe |
-| slew | 320 ps | none over at either level (top worst 295.8 ps at SS, bank_pair 272.0 ps at FF) | signoff, ca32abe |
-| SLVT share | at most 25% per level | bank_pair 1.7%, top 1.5% | make vt-final-<level>, ca32abe |
-| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, ca32abe |
-| idle power | at most 15% of sustained, at SS | SS 14.1% (idle 10.324 mW, workload 73.399 mW standard cells); TT 11.2%, reported only; SRAMs left out | make idle-power, ca32abe |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.36% (VDD), 0.34% (VSS); top 1.04% (VDD), 0.97% (VSS) | signoff, ca32abe |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 23.9 ps (bank_pair) and 12.0 ps (top) at SS | signoff, ca32abe |
-| rectangle | about 2.7:1 at 52% | 494.2 x 180.9 um, core 2.75:1; flat utilization 45.2% (MISS of the check's 49 to 55%); die 89,402 um2 against the outline goal of 84,000 um2 (MISS) | make check-final-eu_regfile, signoff goals, ca32abe |
-| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, ca32abe |
-| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, ca32abe |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after eight rounds (1 h 42 min on a shared machine), top 0 markers after its route and after its ECO stage's route of the touched nets; sign-off drc, lvs and routing PASS at both levels | signoff, ca32abe |
-| direct issue interval | at most 2.0 | 2.0 | signoff bench, ca32abe |
-| direct latency | at most 8 cycles | 8 | signoff bench, ca32abe; pipeline model (make model) |
-| gather latency excess | at most 0 | -1 | signoff bench, ca32abe |
-| single-SRAM issue interval | recorded | 3.2 | signoff bench, ca32abe |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,547 + 20,383 = 192,759 placed standard cells (168,327 at synthesis), 32 SRAMs | signoff, ca32abe |
-| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, ca32abe |
-| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, ca32abe |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's pin writeback term stuck at 1); top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, ca32abe |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 25, top 26); the top's Liberty is optimistic on 2,912 of 4,774 port arcs, by up to 215.1 ps on hrdata's earliest clock-to-output at FF (MISS); with the derated checks of da28181, on the trial's top, 1,613 arcs (runs/model_checks.rst) | make handoff-<level>, make handoff-arcs, ca32abe |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +8.1 ps at SS (met), top -26.6 ps on 3 endpoints, u_pair0 rd_data into u_pair7 ret_data through the partition model (MISS); flat +4.2 ps at SS, +263.8 ps at FF (met), the same path +15.2 ps flat | signoff, make flat-final, fc0ae51 |
+| hold | met at every corner | sign-off bank_pair +5.1 ps, top +9.1 ps (FF); flat +26.7 ps at SS, +6.7 ps at FF (met) | signoff, make flat-final, fc0ae51 |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, fc0ae51 |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, fc0ae51 |
+| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 2,295 in the top) | signoff, make check-final-<level>, fc0ae51 |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 112.6 ps and insertion 655.9 ps at SS (MISS); 82.0 and 415.8 ps at FF; bank_pair 307.9 ps of latency and 49.2 ps of skew inside; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, fc0ae51; runs/shared_trunk.rst |
+| clock slew | 60 ps at TT | bank_pair 42.9 ps, top 33.6 ps (met) | signoff, fc0ae51 |
+| slew | 320 ps | none over at either level by sign-off (top worst 295 ps at SS); sign-off judges no limit on partition pins, and u_pair7 ret_data[53] takes a 464 ps edge (see core clock) | signoff, fc0ae51 |
+| SLVT share | at most 25% per level | bank_pair 1.8%, top 1.6% | make vt-final-<level>, fc0ae51 |
+| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, fc0ae51 |
+| idle power | at most 15% of sustained, at SS | SS 14.4% (idle 10.606 mW, workload 73.626 mW standard cells); TT 11.5% (bab8ad2), reported only; SRAMs left out | make idle-power, fc0ae51 |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.31% (VDD), 0.32% (VSS); top 1.14% (VDD), 1.07% (VSS) | signoff, fc0ae51 |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 29.2 ps (bank_pair) and 32.3 ps (top) at SS | signoff, fc0ae51 |
+| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 48.2% (MISS of the check's 49 to 55%) | make check-final-eu_regfile, signoff goals, fc0ae51 |
+| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, fc0ae51 |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, fc0ae51 |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after eight rounds (62 min on 12 threads), top 0 markers after its route (seven rounds) and after each ECO round's route of the touched nets; sign-off drc, lvs and routing PASS at both levels | signoff, 2a35205 and fc0ae51 |
+| direct issue interval | at most 2.0 | 2.0 | signoff bench, fc0ae51 |
+| direct latency | at most 8 cycles | 8 | signoff bench, fc0ae51; pipeline model (make model) |
+| gather latency excess | at most 0 | -1 | signoff bench, fc0ae51 |
+| single-SRAM issue interval | recorded | 3.2 | signoff bench, fc0ae51 |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 21,251 = 192,875 placed standard cells (168,327 at synthesis), 32 SRAMs | signoff, fc0ae51 |
+| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, fc0ae51 |
+| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, fc0ae51 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's pin writeback term stuck at 1); top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, fc0ae51 |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,645 of 4,774 port arcs, by up to 54.0 ps (scan_out[1]) and 44.6 ps (operand outputs) on the earliest clock-to-output at FF (MISS); hrdata's 215 ps of release 1.2 is gone with the early-path companion models | make handoff-<level>, make handoff-arcs, fc0ae51 |
 
-What is closed: bank_pair's sign-off (SIGNOFF PASS); at the top every
-sign-off item but the outline goal, setup and hold in its own sign-off,
-clock slew and slew, static drop, LVS and DRC among them; scan shift, the X
-check, Vt and banned cells, idle power at SS, the bench figures, coverage
-and mutants, the feed points' coverage and the hand-off views' agreement
-with the layout.
+What is closed: bank_pair's sign-off (SIGNOFF PASS); the outline goal
+(die 83,958 um2); flat setup and hold at SS and FF; at the top every
+sign-off item but setup, hold, clock slew and slew, static drop, LVS and
+DRC among them; scan shift, the X check, Vt and banned cells, idle power
+at SS, the bench figures, coverage and mutants, the feed points' coverage
+and the hand-off views' agreement with the layout.
 
 What is open, with its cause (signoff/pending has a row for each):
 
-* Flat setup, -31.4 ps at SS on 41 endpoints: the pickers' req_row,
-  req_sram and req_valid registers into the partitions' read-forward word,
-  wb_urgent and wb_room. The top's own sign-off passes them through
-  bank_pair's Liberty model, whose setup and hold times leave out the 5%
-  derates inside the partition (30 to 55 ps on these inputs at SS). The
-  models carry them since da28181; on those models the top's flow repairs
-  these paths itself, and the trial's flat timing kept only 3 endpoints
-  inside the top at -28.1 ps, which the top's own sign-off then also reads
-  (-28.7 ps), so that is where closure goes on (runs/model_checks.rst).
-* Flat hold at FF, one top input (wb_lane_en[1], 1.1 ps): the same model
-  cause; +7.5 ps in the trial.
-* Flat insertion delay, 666.1 ps against 595 ps, and skew, 121.9 against
+* The top's own setup, -26.6 ps at SS on 3 endpoints from u_pair0's
+  rd_data into u_pair7's ret_data, the return bus across the whole row.
+  The last strip wire reaches the partition pin with a 464 ps edge, which
+  the partition's Liberty model gave no limit, and the model's setup time
+  at that edge is 138 ps; flat timing with the partition's own netlist and
+  parasitics passes the same path with +15.2 ps. Two ECO rounds on
+  extracted wires (the second since fc0ae51) estimated +5.1 and +5.6 ps
+  after repair and the sign-off figure after each was 38 and 32 ps below
+  that: the estimates of the strip nets the stage changes are optimistic
+  (runs/eco_estimates.rst). The models' data inputs carry the cells' 320
+  ps max_transition since a8b1ab7, so that the top repairs those edges;
+  that change has not run through make signoff.
+* Flat insertion delay, 655.9 ps against 595 ps, and skew, 112.6 against
   100 ps. Three attempts (wide trunk wires, partition tree variants, fewer
   trunk levels) each moved insertion by under 10 ps; the partition's own
-  tree (about 296 ps, deep because of its clock gates) is what is left.
-* The outline goal and flat utilization. The 56.16 x 137.70 um partition
-  sets the die. At 54.00 x 132.84 um, the size the goal needs (a die of
-  83,958 um2), the partition routed to 0 markers in a trial beside the
-  release and met setup (+9.1 ps) and hold (+4.2 ps) in sign-off's slack
-  item; no top has been built on it yet (runs/outline_trial.rst).
-* The top's Liberty models are optimistic against flat timing (2,912 of
-  4,774 arcs). With the derated checks (da28181) the trial's top had
-  1,613: the earliest clock-to-output at FF, which the change does not
-  touch (hrdata's short path through the read enable is lost, up to 231.6
-  ps), and inputs still up to 42.4 ps optimistic in setup and 49.1 ps in
-  hold for a reason not yet traced (runs/model_checks.rst,
+  tree (308 ps, deep because of its clock gates) is what is left.
+* Flat utilization, 48.2% against 49 to 55%, on the largest die that the
+  outline goal allows; a smaller die needs a smaller partition, and the
+  51.84 x 127.17 um partition did not route (runs/second_pass.rst).
+* The top's Liberty models are optimistic against flat timing on 1,645 of
+  4,774 arcs: the earliest clock-to-output at FF of scan_out (54.0 ps) and
+  the operand outputs (44.6 ps). The early-path companion models
+  (<level>_<corner>_min.lib, 2a35205) took hrdata's 215 ps out; why the
+  core outputs still differ was not traced (runs/outline_run.rst,
   runs/handoff_views.rst).
 
-Other weaknesses: the top's detailed route reads 55 to 80 ps worse than
-its global route on the strip's long nets (three runs), and only the ECO
-stage's repair closes that gap; its estimate and the sign-off figure were
-not compared path by path. The derated models double the top's hold
-buffers (956 to 2,045 at the tree stage) and raised global route's
-overflow to 58 cells, for which the stage's limit went from 50 to 80. The
-writeback lanes' -15 ps minimum input delay holds in func mode only, shift
-mode keeps 0 on them; the fitted wire values match the top within 20 ps on
-121 of its 200 worst endpoints; the second pass's two LVS shorts were not
-traced, though LVS has passed in every run since; the reset of the lane
-candidates' valid is not covered by any test; some RTL blocks and the
-stages' opening lines still share code that `duplicates` lists.
+Other weaknesses: until fc0ae51 every extraction of the top used the
+fitted estimate's 22.8 ohm on every via where sign-off uses the kit's
+figures, so the flow's extracted timing of the top, flat timing included,
+was about 30 ps pessimistic on long paths in every run before it; the
+figures of earlier run records carry that. The run at fc0ae51 was resumed
+twice in one build folder, so no clean make signoff has run at a commit
+with the 54.00 x 132.84 um partition to its end. The partition's timing
+model gives a 464 ps edge at a pin that flat timing sees far faster, and
+how the top's sign-off and flat timing reach such different edges on the
+same wire was not traced. The top's hold buffers (1,742 at the tree
+stage) and global route's overflow (50 cells, limit 80) stay high with the
+derated models. The writeback lanes' -15 ps minimum input delay holds in
+func mode only, shift mode keeps 0 on them; the second pass's two LVS
+shorts were not traced, though LVS has passed in every run since; the
+reset of the lane candidates' valid is not covered by any test; some RTL
+blocks and the stages' opening lines still share code that `duplicates`
+lists.
 
 ## Layout
 
@@ -172,9 +177,13 @@ rebuilds both levels to GDS, runs `signoff` on each and then every own
 check. `make eco-<level>` runs the ECO stage on the routed database,
 which rebalances the top's registers against the routed partition's views,
 repairs slew, setup and hold on extracted wires and routes only the nets it
-touched. It is the top's last stage by default (`PNR_ECO_eu_regfile ?= 1`,
-16 minutes in release 1.1, 27 in release 1.2 on a shared machine) and off in bank_pair (`PNR_ECO_bank_pair ?= 0`),
-where its route takes about as long a round as the partition's own route.
+touched. It is the top's last stage by default (`PNR_ECO_eu_regfile ?= 1`),
+in two rounds (`PNR_ECO_ROUNDS_eu_regfile ?= 2`: 11 and 7 minutes at
+fc0ae51), each on the previous database extracted again with the kit's via
+resistances; it is off in bank_pair (`PNR_ECO_bank_pair ?= 0`), where its
+route takes about as long a round as the partition's own route. The views
+stage writes beside each Liberty model an early-path companion,
+`<level>_<corner>_min.lib`, for a timer to read with `read_liberty -min`.
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
