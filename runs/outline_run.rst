@@ -269,3 +269,7 @@ Not run or not checked
   a89303a) on this run's first-round database estimated -31.9 ps after
   its repair, worse than the 5 ps margin's +5.6 ps, and was stopped before
   its route.
+
+runs/signoff.csv holds the figures of both levels as sign-off recorded
+them in the fc0ae51 part of this run (make signoff writes it with
+--record).

@@ -4,33 +4,33 @@ bank_pair,bench_direct_issue_interval,2
 bank_pair,bench_direct_latency,8
 bank_pair,bench_gather_latency_excess,-1
 bank_pair,bench_single_sram_issue_interval,3.2
-bank_pair,cell_area_um2,3111.42
-bank_pair,core_area_um2,7554.54
-bank_pair,die_area_um2,7733.23
+bank_pair,cell_area_um2,3098.94
+bank_pair,core_area_um2,7001.2
+bank_pair,die_area_um2,7173.36
 bank_pair,excepted_endpoints,0
 bank_pair,exceptions,4
-bank_pair,hold_slack_ns,0.00627
+bank_pair,hold_slack_ns,0.005075
 bank_pair,period_ns,1.176
-bank_pair,power_mw,24.4446
-bank_pair,setup_slack_ns,0.017526
+bank_pair,power_mw,24.4474
+bank_pair,setup_slack_ns,0.008146
 bank_pair,synth_cells,19434
 bank_pair,timed_endpoints,14122
-bank_pair,wire_length_um,186362
+bank_pair,wire_length_um,181386
 eu_regfile,bench_cycles,2781
 eu_regfile,bench_direct_issue_interval,2
 eu_regfile,bench_direct_latency,8
 eu_regfile,bench_gather_latency_excess,-1
 eu_regfile,bench_single_sram_issue_interval,3.2
-eu_regfile,cell_area_um2,2856.5
-eu_regfile,core_area_um2,87948.7
-eu_regfile,die_area_um2,89402.2
+eu_regfile,cell_area_um2,2958
+eu_regfile,core_area_um2,82552.7
+eu_regfile,die_area_um2,83958.4
 eu_regfile,excepted_endpoints,612
 eu_regfile,exceptions,12
-eu_regfile,hold_slack_ns,0.007231
+eu_regfile,hold_slack_ns,0.009066
 eu_regfile,max_delays_ns,1.176
 eu_regfile,period_ns,1.176
-eu_regfile,power_mw,207.933
-eu_regfile,setup_slack_ns,0.013959
+eu_regfile,power_mw,208.333
+eu_regfile,setup_slack_ns,-0.026553
 eu_regfile,synth_cells,12855
 eu_regfile,timed_endpoints,25345
-eu_regfile,wire_length_um,743652
+eu_regfile,wire_length_um,722141
