@@ -281,6 +281,30 @@ PNR_ECO_ROUNDS_eu_regfile ?= 2
 # the database the final stage reads: the routed one, or the last ECO round's
 pnr_final_input = $(if $(filter 1,$(PNR_ECO_$(1))),$(if $(filter 2,$(PNR_ECO_ROUNDS_$(1))),7_4_eco,7_3_eco),7_2_route)
 
+# ECO on the routed database: the wires extracted in a session of their own
+# (extract.tcl says why), slew, hold and setup repaired on them, and the
+# touched nets routed again beside the others. A second round
+# (PNR_ECO_ROUNDS_<level> = 2) runs the same stage on the first round's
+# routed database, extracted again: the first round times the nets it
+# changes on estimates, and the second repairs what they missed
+# (runs/eco_estimates.rst). $(1) level, $(2) round's stage, $(3) the
+# database it starts from.
+define pnr_eco_round
+$(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
+  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/route_common.tcl \
+  $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
+  $(PNR_VIEWS_$(1)))
+$(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/stamps/$(2).md5
+	$$(call pnr_run,$(1),$(subst _eco,_extract,$(2)),$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3).odb \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef)
+	$$(call pnr_run,$(1),$(2),$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3).odb PNR_OUTPUT=$$@.tmp \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef PNR_ECO_NAME=$(2) \
+	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
+	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
+	@mv $$@.tmp $$@
+endef
+
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
   $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
@@ -295,41 +319,6 @@ $(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/rou
 $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
 	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
-	@mv $$@.tmp $$@
-
-# ECO on the routed database: the wires extracted in a session of their own
-# (extract.tcl says why), slew, hold and setup repaired on them, and the
-# touched nets routed again beside the others.
-$(call pnr_stamp,$(1),7_3_eco,$(PNR_BUILD)/$(1)/7_2_route.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
-  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/route_common.tcl \
-  $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
-  $(PNR_VIEWS_$(1)))
-$(PNR_BUILD)/$(1)/7_3_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_3_eco.md5
-	$$(call pnr_run,$(1),7_3_extract,$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb \
-	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_3_eco_in.spef)
-	$$(call pnr_run,$(1),7_3_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_2_route.odb PNR_OUTPUT=$$@.tmp \
-	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_3_eco_in.spef \
-	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
-	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
-	@mv $$@.tmp $$@
-
-# A second ECO round (PNR_ECO_ROUNDS_<level> = 2) runs the same stage on the
-# first round's routed database, extracted again: the first round times the
-# nets it changes on estimates, and the second repairs what they missed
-# (runs/eco_estimates.rst).
-$(call pnr_stamp,$(1),7_4_eco,$(PNR_BUILD)/$(1)/7_3_eco.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/eco.tcl \
-  $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/route_common.tcl \
-  $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
-  $(PNR_VIEWS_$(1)))
-$(PNR_BUILD)/$(1)/7_4_eco.odb: $(PNR_BUILD)/$(1)/stamps/7_4_eco.md5
-	$$(call pnr_run,$(1),7_4_extract,$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_3_eco.odb \
-	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_4_eco_in.spef)
-	$$(call pnr_run,$(1),7_4_eco,$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/7_3_eco.odb PNR_OUTPUT=$$@.tmp \
-	  PNR_SPEF=$(PNR_BUILD)/$(1)/7_4_eco_in.spef PNR_ECO_NAME=7_4_eco \
-	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
-	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),8_final,$(PNR_BUILD)/$(1)/$$(call pnr_final_input,$(1)).odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/final.tcl $(PNR_SCRIPTS)/kit_cuts.tcl \
@@ -367,6 +356,7 @@ gds-$(1): $(PNR_BUILD)/$(1)/8_final.gds
 endef
 
 $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_route_level,$(level))))
+$(foreach level,bank_pair eu_regfile,$(eval $(call pnr_eco_round,$(level),7_3_eco,7_2_route))$(eval $(call pnr_eco_round,$(level),7_4_eco,7_3_eco)))
 
 # Bump feed points in the top's sign-off configuration, checked against the
 # top's grid. The grid is read as it stands, since a prerequisite would let
