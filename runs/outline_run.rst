@@ -151,7 +151,7 @@ From 02:45. The bank_pair views and final stage ran again (the scripts had
 changed) with the same sign-off figures; the top's ECO stage ran again
 from its routed database with the kit's via resistances, then the new
 second round, the final stage, views, GDS, sign-off and every own check
-(to 04:00).
+(to 03:55).
 
 ::
 

@@ -18,7 +18,7 @@ from a clean checkout at 2a35205 and was resumed in the same build folder
 at bab8ad2 and fc0ae51 after fixes to the top's ECO stage; it is not a
 release. At fc0ae51 bank_pair is signed off (SIGNOFF PASS, setup +8.1 ps
 at SS, hold +5.1 ps at FF) and the top's die is 476.9 x 176.0 um, 83,958
-um2, inside the outline goal of 84,000 um2. The top is **not signed off**:
+um2, inside the outline goal of 84,000 um2. The top is not signed off:
 sign-off reads setup -26.6 ps at SS on 3 return-bus endpoints from u_pair0
 into u_pair7 (pending row eu_regfile:slack), where the last strip wire
 reaches the partition pin with a 464 ps edge that bank_pair's Liberty model
