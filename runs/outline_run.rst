@@ -270,6 +270,26 @@ Not run or not checked
   its repair, worse than the 5 ps margin's +5.6 ps, and was stopped before
   its route.
 
+Trial of the input limit on the routed top
+==========================================
+
+The bank_pair views were written again with a8b1ab7 (812 inputs given the
+320 ps max_transition) and the top's first ECO round was run by hand on
+this run's routed top (7_2_route) with them::
+
+    [INFO RSZ-0034] Found 1238 slew violations.
+    [INFO RSZ-0038] Inserted 2285 buffers in 1238 nets.
+    before setup_wns_ps -48.0 hold_wns_ps -1.8 slew_violations 1952
+    after repair, touched nets estimated setup_wns_ps 5.1 hold_wns_ps 10.1 slew_violations 1
+    ECO: 3898 nets touched
+
+1,238 strip nets into partition pins break the limit on the routed top,
+and the 2,285 buffers that the round put in kept the incremental global
+route of the touched nets busy on one thread for over 40 minutes. With the
+limit in the early views too, the top's placement and global-route repair
+see it from the start, so the trial says little about a full run, which
+has not been made. The trial was stopped there.
+
 runs/signoff.csv holds the figures of both levels as sign-off recorded
 them in the fc0ae51 part of this run (make signoff writes it with
 --record).

@@ -91,8 +91,12 @@ What is open, with its cause (signoff/pending has a row for each):
   after repair and the sign-off figure after each was 38 and 32 ps below
   that: the estimates of the strip nets the stage changes are optimistic
   (runs/eco_estimates.rst). The models' data inputs carry the cells' 320
-  ps max_transition since a8b1ab7, so that the top repairs those edges;
-  that change has not run through make signoff.
+  ps max_transition since a8b1ab7, so that the top repairs those edges.
+  That change has not run through make signoff. On the routed top by
+  hand, 1,238 strip nets into partition pins broke the limit, and the
+  ECO round's 2,285 buffers were still in incremental global route after
+  40 minutes when the trial was stopped; in a full run the top's
+  placement sees the limit from the start.
 * Flat insertion delay, 655.9 ps against 595 ps, and skew, 112.6 against
   100 ps. Three attempts (wide trunk wires, partition tree variants, fewer
   trunk levels) each moved insertion by under 10 ps; the partition's own
