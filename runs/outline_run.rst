@@ -285,7 +285,7 @@ this run's routed top (7_2_route) with them::
 
 1,238 strip nets into partition pins break the limit on the routed top,
 and the 2,285 buffers that the round put in kept the incremental global
-route of the touched nets busy on one thread for over 40 minutes. With the
+route of the touched nets busy on one thread for 37 minutes (03:41 to 04:18). With the
 limit in the early views too, the top's placement and global-route repair
 see it from the start, so the trial says little about a full run, which
 has not been made. The trial was stopped there.

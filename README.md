@@ -95,7 +95,7 @@ What is open, with its cause (signoff/pending has a row for each):
   That change has not run through make signoff. On the routed top by
   hand, 1,238 strip nets into partition pins broke the limit, and the
   ECO round's 2,285 buffers were still in incremental global route after
-  40 minutes when the trial was stopped; in a full run the top's
+  37 minutes when the trial was stopped; in a full run the top's
   placement sees the limit from the start.
 * Flat insertion delay, 655.9 ps against 595 ps, and skew, 112.6 against
   100 ps. Three attempts (wide trunk wires, partition tree variants, fewer
