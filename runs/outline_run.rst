@@ -64,9 +64,10 @@ balance.
 Resumed at bab8ad2
 ==================
 
-From 01:42: bank_pair's views were written again (the model scripts had
-changed, 5bfb680) with the same content, so nothing of the top before its
-ECO stage ran again; bank_pair's sign-off ran again with the same figures.
+From 01:42. bank_pair's views were written again, since the model scripts
+had changed (5bfb680). The early views came out the same, so none of the
+top's stages before its ECO stage ran again, and bank_pair's sign-off ran
+again with the same figures.
 The top's ECO stage, final stage, views, GDS and sign-off ran, then every
 own check (to 02:45).
 
@@ -147,8 +148,9 @@ stage at the top on the first round's routed and extracted database.
 Resumed at fc0ae51
 ==================
 
-From 02:45. The bank_pair views and final stage ran again (the scripts had
-changed) with the same sign-off figures; the top's ECO stage ran again
+From 02:45. bank_pair's final stage and views ran again, since their
+scripts had changed, and its sign-off gave the same figures. The top's ECO
+stage ran again
 from its routed database with the kit's via resistances, then the new
 second round, the final stage, views, GDS, sign-off and every own check
 (to 03:55).
