@@ -53,6 +53,9 @@ PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk
 # partition routes; its ECO, final stage, GDS and sign-off read the routed
 # partition's views (views/).
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
+# The top's own views also read the partition's early-path models
+# (write_views.tcl).
+PNR_VIEWS_MIN_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,_slow_min.lib _fast_min.lib _typical_min.lib)
 PNR_PLACE_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views_early/bank_pair,.lef _slow.lib _fast.lib)
 PNR_PLACE_ENV_eu_regfile := PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views_early/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views_early/bank_pair_CORNER.lib
@@ -106,7 +109,7 @@ endef
 # corner is written in a session of its own.
 define pnr_views
 $(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3) $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)) $(PNR_VIEWS_MIN_$(1)))
 $(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(2)_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
 	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)))
@@ -114,7 +117,7 @@ $(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=fast $(PNR_VIEWS_SETTINGS_$(3)))
 	$$(call pnr_run,$(1),$(2)_typical,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
 	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=typical $(PNR_VIEWS_SETTINGS_$(3)))
-$(PNR_BUILD)/$(1)/$(2)/$(1)_slow.lib $(PNR_BUILD)/$(1)/$(2)/$(1)_fast.lib $(PNR_BUILD)/$(1)/$(2)/$(1)_typical.lib: \
+$(addprefix $(PNR_BUILD)/$(1)/$(2)/$(1)_,slow.lib fast.lib typical.lib slow_min.lib fast_min.lib typical_min.lib): \
   $(PNR_BUILD)/$(1)/$(2)/$(1).lef ;
 endef
 

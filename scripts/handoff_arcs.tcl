@@ -38,15 +38,19 @@ if { $view eq "flat" } {
 # Constraints as the model was written: the functional clocks, loads and
 # derates, scan_en and test_mode free, no driving cell. Port delays are 0 at
 # the clock port, so a slack reads as period minus the port's setup or
-# clock-to-output time. The model carries the derates and the tree's delay
-# in its arcs, so it gets neither again.
+# clock-to-output time. The model carries the tree's delay in its arcs. Its
+# delay arcs are nominal, since write_timing_model leaves the SDC's derates
+# out (flow/scripts/write_views.tcl), and a timer that reads the model
+# derates them as those of any cell, so the model gets the cells' derates
+# here too; its check arcs carry the in-block derates already
+# (model_checks.py), and no timer derates a check arc.
 create_clock -name clk -period 1176 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_load 5 [all_outputs]
 set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
 if { $view eq "flat" } {
-  set_timing_derate -early -cell_delay 0.95
-  set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x34]

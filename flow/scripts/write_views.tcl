@@ -13,6 +13,21 @@
 
 set scripts_dir [file dirname [info script]]
 source $scripts_dir/libs.tcl
+# A hardened partition's model gives each output the latest path's
+# clock-to-output, so its early-path companion (<level>_<corner>_min.lib,
+# written at the end of this script for the partition) is read for the early
+# paths. Without it the top's model took the partition's latest
+# clock-to-output into its own earliest one, 10 ps late on the operand
+# outputs at FF (runs/handoff_arcs.rst).
+if { [info exists ::env(PNR_BLOCK_LIBS)] } {
+  foreach lib $::env(PNR_BLOCK_LIBS) {
+    set min_lib [regsub {\.lib$} [string map [list CORNER $corner] $lib] _min.lib]
+    if { ![file exists $min_lib] } {
+      error "no early-path model $min_lib"
+    }
+    read_liberty -min $min_lib
+  }
+}
 read_db $::env(PNR_INPUT)
 
 set views $::env(PNR_VIEWS_DIR)

@@ -1,0 +1,107 @@
+=======================================================
+Top Liberty against flat timing: the operand outputs
+=======================================================
+
+make handoff-arcs at fc0ae51 (runs/outline_run.rst) found the top's
+Liberty model optimistic on 1,645 of 4,774 port arcs by more than 10 ps,
+the worst on the earliest clock-to-output at FF: scan_out[1] by 54.0 ps and
+every operand output by about 44 ps. This record traces one of them,
+opnd_data0[6], on the databases of that run, and measures the two fixes.
+
+Trace
+=====
+
+Each figure is the arrival at the port in OpenSTA at FF with the port
+loaded by 5 fF, from the clock port with no source latency. The model
+session reads the routed top's netlist and its extracted SPEF with each
+partition as bank_pair's Liberty model, as the top's views session does;
+the flat session reads both routed netlists and their SPEF, as make
+flat-final does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - derates
+     - latest
+     - earliest
+   * - model, partition's model alone
+     - 5% (as the SDC)
+     - 429.7
+     - 383.3
+   * - model, partition's model alone
+     - none
+     - 409.3
+     - 403.5
+   * - model, partition's early-path model for the early paths
+     - none
+     -
+     - 393.2
+   * - flat
+     - 5% (as the SDC)
+     - 421.9
+     - 365.7
+   * - flat
+     - none
+     - 401.8
+     - 385.0
+
+The top's Liberty arc of opnd_data0[6] reads 410.5 ps at 1.44 fF and its
+early-path companion 405.3 ps: they follow the session without derates,
+which confirms that write_timing_model leaves the SDC's derates out. Two
+causes add up to the 44.4 ps:
+
+1. The comparison derated the flat run by 5% and took the model's arcs as
+   they stand, on the belief that the model carried the derates. A timer
+   that reads the model derates its delay arcs as those of any cell, so
+   the check now gives the model the cells' derates as well (its check
+   arcs carry the in-block derates already, model_checks.py). At 400 ps
+   this was about 20 ps of the difference.
+2. The top's views session read only bank_pair's model, whose output arcs
+   are the latest paths', so the top's earliest clock-to-output took the
+   partition's latest: 10.3 ps on opnd_data0[6]. The top's views session
+   now reads the partition's early-path model (<level>_<corner>_min.lib)
+   for the early paths (flow/scripts/write_views.tcl).
+
+What remains at opnd_data0[6] is 8.2 ps without derates (393.2 against
+385.0 ps). The model session reaches u_pair0/clk at 184.7 ps, where the
+flat run's trunk output is at 180.4 ps: the trunk's last buffer drives
+22.4 fF there against 16.1 fF in the flat run. The partition's earliest arc
+takes 191.5 ps from the pin, where the flat run takes 187.5 ps from the
+trunk's last buffer to the partition's output buffer. Neither part was
+traced further.
+
+After the fixes
+===============
+
+The top's views were written again at the fix's commit from the routed
+top of the run at fc0ae51 (8_final.odb, one session a corner, slow and
+fast), and make handoff-arcs compared them with that run's flat netlists
+and parasitics:
+
+::
+
+    HANDOFF ARCS FAIL: 4774 arcs, 1538 optimistic by more than 10 ps, 3119 pessimistic by more,
+      0 on one side only, largest difference -179.2 ps (scan_out[0] clock to output, earliest at fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs over 10 ps optimistic
+     - count
+     - worst
+   * - operand outputs, earliest clock-to-output at FF
+     - 1,536 of 1,536
+     - 14.4 ps (opnd_data1[9])
+   * - scan_in, setup at SS
+     - 1 of 21
+     - 13.1 ps
+   * - scan_out, earliest clock-to-output at FF
+     - 1 of 21
+     - 10.2 ps
+
+Every other arc is within 10 ps or pessimistic. The latest clock-to-output
+at SS is now pessimistic (operand outputs by about 30 ps), and so are the
+setup and hold times of the inputs (19 to 48 ps). scan_out's earliest
+arcs at FF are up to 179 ps pessimistic, which was not traced. The check
+still fails.
