@@ -269,7 +269,7 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 
 # The ECO stage repairs slew, setup and hold on extracted wires (and at the
 # top balances its registers against the routed partition's views first),
-# then routes the nets that it touched, or every signal net (eco.tcl). It runs on the top by
+# then routes only the nets that it touched (eco.tcl). It runs on the top by
 # default. On bank_pair it is off: its route of 241 touched nets on release
 # 1.0's routed partition took 13 minutes for its first round (1,223 markers)
 # and about as long for the second, since the router passes over the whole
@@ -281,11 +281,6 @@ PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 PNR_ECO_ROUNDS_bank_pair ?= 1
 PNR_ECO_ROUNDS_eu_regfile ?= 2
-# What each round routes again (eco.tcl): the touched nets alone, or at the
-# top every signal net on its guides, since the route of the touched nets
-# beside kept wires stopped converging there (runs/release_1.3.rst).
-PNR_ECO_ROUTE_bank_pair ?= touched
-PNR_ECO_ROUTE_eu_regfile ?= all
 # the database the final stage reads: the routed one, or the last ECO round's
 pnr_final_input = $(if $(filter 1,$(PNR_ECO_$(1))),$(if $(filter 2,$(PNR_ECO_ROUNDS_$(1))),7_4_eco,7_3_eco),7_2_route)
 
@@ -307,7 +302,7 @@ $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(subst _eco,_extract,$(2)),$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3).odb \
 	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef)
 	$$(call pnr_run,$(1),$(2),$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3).odb PNR_OUTPUT=$$@.tmp \
-	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef PNR_ECO_NAME=$(2) PNR_ECO_ROUTE=$(PNR_ECO_ROUTE_$(1)) \
+	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef PNR_ECO_NAME=$(2) \
 	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
 	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@

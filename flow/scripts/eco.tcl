@@ -7,8 +7,7 @@
 # new and resized cells move. A net counts as touched when its pins, or the
 # place or cell of any instance on it, differ from before the repair; it
 # loses its wires and is routed globally again, and the detailed router then
-# routes it beside the wires that every other net keeps, or, with
-# PNR_ECO_ROUTE = all, routes every signal net again on its guides.
+# routes it beside the wires that every other net keeps.
 #
 # The extracted wires come from a session of their own (extract.tcl), since
 # extraction drops the router's patches from the database. Two routes of the
@@ -167,9 +166,11 @@ set drc_report $reports/${::eco_name}_drc.rpt
 file delete $drc_report
 set_thread_count $::env(PNR_ROUTE_THREADS)
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(PNR_DROUTE_END_ITER) -verbose 1]
-
-# Every signal net loses its wires and is routed again on its guides
-proc destroy_signal_wires { block } {
+# A route beside kept wires can stop on a pin of an untouched net that has
+# no access point left (DRT-1231). The level is then routed again whole on
+# its guides, as the stage did before it kept wires.
+if { [catch { detailed_route {*}$route_args } message] } {
+  utl::warn FLW 1 "ECO route of the touched nets stopped ($message); every signal net is routed again"
   set destroyed 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
@@ -181,29 +182,6 @@ proc destroy_signal_wires { block } {
     }
   }
   utl::report "ECO: wires of $destroyed nets taken out for the route"
-}
-
-# PNR_ECO_ROUTE = all routes every signal net again on its guides, touched
-# routes the touched nets beside the wires that the others keep. At the top
-# the route of the touched nets did not converge once the placement had
-# buffered the strip to the partitions' input limit (release 1.3's first
-# run, runs/release_1.3.rst): 293 new cells, 822 touched nets, 20,334
-# markers after the first round and 14,276 after the eighth, about 70 for
-# each new cell, where the route stage had routed the same placement to 0
-# markers in eight rounds. Why the kept wires around the new cells held the
-# router up was not traced.
-set eco_route [expr { [info exists ::env(PNR_ECO_ROUTE)] ? $::env(PNR_ECO_ROUTE) : "touched" }]
-if { $eco_route eq "all" } {
-  destroy_signal_wires $block
-} elseif { $eco_route ne "touched" } {
-  error "PNR_ECO_ROUTE must be all or touched, not $eco_route"
-}
-# A route beside kept wires can stop on a pin of an untouched net that has
-# no access point left (DRT-1231). The level is then routed again whole on
-# its guides, as the stage did before it kept wires.
-if { [catch { detailed_route {*}$route_args } message] } {
-  utl::warn FLW 1 "ECO route of the touched nets stopped ($message); every signal net is routed again"
-  destroy_signal_wires $block
   file delete $drc_report
   detailed_route {*}$route_args
 }
