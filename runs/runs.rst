@@ -11,7 +11,8 @@ register_taps.rst, fourth_pass.rst, clean_run.rst, clock_trunk.rst,
 ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
 top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
 request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
-release_1.2.rst, model_checks.rst, outline_trial.rst.
+release_1.2.rst, model_checks.rst, outline_trial.rst, outline_run.rst,
+eco_estimates.rst, handoff_arcs.rst, release_1.3.rst.
 
 .. list-table::
    :header-rows: 1
@@ -519,3 +520,30 @@ release_1.2.rst, model_checks.rst, outline_trial.rst.
      - 50 cells at global route
      - 0 router markers after each ECO round's route
      - 2,958.0
+   * - make signoff from a clean checkout at 75b33bd, meant as release 1.3 (runs/release_1.3.rst)
+     - bank_pair
+     - GDS, SIGNOFF PASS
+     - +9.1 (+10.8 at global route)
+     - 0.0
+     - +4.2 at FF
+     - 0
+     - 0 router markers after nine rounds (1 h 19 min on 12 threads)
+     - 3,098.9
+   * - same run
+     - eu_regfile
+     - first ECO round's route stopped after eight rounds; no sign-off
+     - -57.1 at global route; -76.5 on extracted wires before the ECO, -50.3 estimated after its repair
+     - -0.585 at global route
+     - +10.2 at global route
+     - 40 cells at global route, all over u_pair1 and u_pair2
+     - 0 router markers after the route; the ECO round's route 20,334 markers after its first round, 14,276 after its eighth
+     - not recorded
+   * - same run, resumed at 0c9b0e1, every signal net routed again in the ECO round (runs/release_1.3.rst)
+     - eu_regfile
+     - ECO round's route stopped after three rounds; reverted
+     - as above
+     - as above
+     - as above
+     - as above
+     - 35,062, 22,357, 22,335 markers after three rounds
+     - not recorded

@@ -33,7 +33,13 @@ power at SS, the feed points and every bench figure pass.
 
 After that run, a8b1ab7 gives every data input of the partition's timing
 model the cells' 320 ps max_transition, so that the top repairs those
-edges; it has not run through make signoff.
+edges. make signoff from a clean checkout at 75b33bd, meant as release
+1.3, signed off bank_pair again (SIGNOFF PASS, setup +9.1 ps at SS, hold
++4.2 ps at FF), but the top's first ECO round did not route: the strip
+over u_pair1 and u_pair2, where all of global route's 40 overflowing cells
+lie, took a third of the round's new cells, and its route still had
+14,276 markers after eight rounds (runs/release_1.3.rst). That run was
+stopped; it is not a release, and the top has no sign-off from it.
 
 ## Targets and results
 
@@ -70,7 +76,7 @@ rest on its typical-only model, so those figures are estimates.
 | reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, fc0ae51 |
 | scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, fc0ae51 |
 | bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's pin writeback term stuck at 1); top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, fc0ae51 |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,645 of 4,774 port arcs, by up to 54.0 ps (scan_out[1]) and 44.6 ps (operand outputs) on the earliest clock-to-output at FF (MISS); hrdata's 215 ps of release 1.2 is gone with the early-path companion models | make handoff-<level>, make handoff-arcs, fc0ae51 |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,645 of 4,774 port arcs, by up to 54.0 ps (scan_out[1]) and 44.6 ps (operand outputs) on the earliest clock-to-output at FF (MISS); with 75b33bd's fixes, on the same databases, 1,538 arcs and up to 14.4 ps (operand outputs at FF, MISS; runs/handoff_arcs.rst); hrdata's 215 ps of release 1.2 is gone with the early-path companion models | make handoff-<level>, make handoff-arcs, fc0ae51; 75b33bd |
 
 What is closed: bank_pair's sign-off (SIGNOFF PASS); the outline goal
 (die 83,958 um2); flat setup and hold at SS and FF; at the top every
@@ -92,11 +98,13 @@ What is open, with its cause (signoff/pending has a row for each):
   that: the estimates of the strip nets the stage changes are optimistic
   (runs/eco_estimates.rst). The models' data inputs carry the cells' 320
   ps max_transition since a8b1ab7, so that the top repairs those edges.
-  That change has not run through make signoff. On the routed top by
-  hand, 1,238 strip nets into partition pins broke the limit, and the
-  ECO round's 2,285 buffers were still in incremental global route after
-  37 minutes when the trial was stopped; in a full run the top's
-  placement sees the limit from the start.
+  In the run at 75b33bd the top's placement buffered 1,033 such nets
+  (2,081 buffers); global route read -57.1 ps with 40 overflowing cells,
+  all in the strip over u_pair1 and u_pair2, and the first ECO round's
+  route of the 822 nets it touched did not converge there (14,276
+  markers after eight rounds; routing every net again, tried at 0c9b0e1
+  and reverted, was worse). The top was not signed off in that run
+  (runs/release_1.3.rst).
 * Flat insertion delay, 655.9 ps against 595 ps, and skew, 112.6 against
   100 ps. Three attempts (wide trunk wires, partition tree variants, fewer
   trunk levels) each moved insertion by under 10 ps; the partition's own
@@ -105,11 +113,14 @@ What is open, with its cause (signoff/pending has a row for each):
   outline goal allows; a smaller die needs a smaller partition, and the
   51.84 x 127.17 um partition did not route (runs/second_pass.rst).
 * The top's Liberty models are optimistic against flat timing on 1,645 of
-  4,774 arcs: the earliest clock-to-output at FF of scan_out (54.0 ps) and
-  the operand outputs (44.6 ps). The early-path companion models
-  (<level>_<corner>_min.lib, 2a35205) took hrdata's 215 ps out; why the
-  core outputs still differ was not traced (runs/outline_run.rst,
-  runs/handoff_views.rst).
+  4,774 arcs at fc0ae51: the earliest clock-to-output at FF of scan_out
+  (54.0 ps) and the operand outputs (44.6 ps). Traced on opnd_data0[6]
+  (runs/handoff_arcs.rst): the check derated the flat run but not the
+  model, whose arcs are nominal, and the top's views took the partition's
+  latest clock-to-output for their early paths. With both fixed (75b33bd)
+  and measured on the same databases, 1,538 arcs remain over 10 ps, the
+  operand outputs by up to 14.4 ps; the rest (the partition's clock pin
+  and its earliest arc, about 8 ps without derates) was not traced.
 
 Other weaknesses: until fc0ae51 every extraction of the top used the
 fitted estimate's 22.8 ohm on every via where sign-off uses the kit's
