@@ -26,7 +26,7 @@ Levels
      - contents
    * - eu_regfile (top)
      - 1
-     - intake, address add, lane address table, 16 row pickers with credits,
+     - intake, lane matrices, address add, 16 row pickers with credits,
        return bus, in-order release, AHB-Lite registers and crossings, port
        buffers
    * - bank_pair (partition)
@@ -64,92 +64,92 @@ idle block with opnd_ready high.
    * - step
      - direct, 3 sources
      - gather, 3 sources, conflict-free
-   * - accepted into the issue register
+   * - accepted into the issue register, lane matrices loaded
      - 0
      - 0
-   * - address add (48 adders), table write
-     - none
-     - 1
-   * - same-register matrix loaded into the pickers
-     - none
-     - 2
    * - first request registered
      - 1
-     - 3
+     - 1
    * - SRAM captures the address
      - 2
-     - 4
+     - 2
    * - bank output register; a lane's two candidates registered from the read stage
      - 3
-     - 5
+     - 3
    * - slot captures from the return bus
      - 4
-     - 6
+     - 4
    * - last source's slot
      - 6
-     - 8
+     - 6
    * - operand set loaded (opnd_valid seen high one edge later)
      - 7 (limit 8)
-     - 9 (limit 11)
+     - 7 (limit 11)
 
-The one cycle of slack on the direct path and the two on the gather path are
-used by two rules below: a bank may fall one cycle behind, and the release is
-in order. Neither is allowed to use more.
+The one cycle of slack on the direct path and the first of the four on the
+gather path are used by two rules below: a bank may fall one cycle behind,
+and the release is in order. Neither is allowed to use more.
 
 Intake
 ------
 
 The issue register sits at the west end of the strip, beside the issue pins.
-It allocates the next collector in ring order. issue_ready is registered and
-is computed from the state after the current edge:
+It allocates the next collector in ring order and holds the instruction until
+its last row pick. issue_ready is registered and is computed from the state
+after the current edge:
 
 * the core reset copy, at its present value, and the rst_n pin are both
   high (the pin term makes the ready fall at the edge where rst_n is first
   sampled low, and the copy keeps it low for one more edge after a pulse),
 * no clear sweep is commanded or running,
 * a collector is free after counting one accepted at this edge,
-* no pick of an earlier source remains after the next edge,
+* no pick of an earlier instruction remains after the next edge,
 * no bank reports write pressure (``wb_urgent``),
 * every bank holds at least two credits, so that the last pick of an earlier
-  source cannot be held and "no pick remains" is exact.
+  instruction cannot be held and "no pick remains" is exact.
 
-The fourth term is the backlog rule. A direct instruction accepted at edge a
-makes its first pick in the cycle after a, so it must find the pickers free.
-The intake keeps a count of the direct sources still to pick. A gather's pick
-count is not known until its matrix is built, so after a gather is accepted
-issue_ready stays low until the pickers hold the last source and report that
-every bank has one register left to serve. That costs one idle picker cycle
-after each gather and keeps every instruction within its limit, because no
-instruction waits for earlier picks. Counting only waiting sources would let a
-direct instruction accepted behind a 16-row gather wait 16 cycles.
+The fourth term is the backlog rule. Every instruction, direct or gather,
+makes its first pick in the cycle after the edge that accepts it, so it must
+find the pickers free then, and no instruction waits for earlier picks. An
+instruction makes one pick for each direct source and, for each gather
+source, one for each distinct register in that source's busiest bank. Which
+lanes share a bank, and which share a register, depends on issue_lane_addr
+alone, since the immediate moves every lane by the same amount. The intake
+therefore compares the sixteen lane addresses on the pins in the accepting
+cycle and loads the two lane matrices with the instruction, so at acceptance
+it knows whether its gathers have a conflict (two lanes in one bank on
+different registers).
 
-A sustained two-source direct stream still runs at one instruction every two
-cycles: the instruction accepted at edge a picks at a+1 and a+2, and the next
-is accepted at a+2.
-
-Address add and lane address table
-----------------------------------
-
-48 ten-bit adders (16 lanes, 3 sources) add the immediate to each lane
-address for gather sources, and write the table entry of that source at
-edge 1. The backlog rule accepts an instruction only when every earlier
-source has been picked, so the table needs one entry per source of the
-current instruction, not one per collector source as first planned. Each
-entry is 16 lanes of 10 bits behind its own clock gate, which opens only when
-the entry is written.
+At the accepting edge the rule holds when the new instruction makes at most
+one pick: it has no source, one direct source, or one gather source without
+a conflict. Otherwise the pickers report it once the pick of the current
+cycle leaves at most one: the sources after the current one make at most one
+pick, and a gather's current round is its last, or is followed by exactly one
+more (no conflict among the lanes still pending after this round). So every
+gather source costs as many picker cycles as its busiest bank has registers,
+every direct source one, and no cycle is lost between instructions.
+Conflict-free one-source gathers issue every cycle, a gather and a two-source
+direct instruction every three cycles, and a sustained two-source direct
+stream every two: the instruction accepted at edge a picks at a+1 and a+2,
+and the next is accepted at a+2.
 
 Row pickers
 -----------
 
 The sixteen pickers, one per bank, all work on the same source: the oldest
-source not yet picked. For a gather the state is the source's lane addresses,
-the same-register matrix ``M[i][j]`` (lanes i and j have the same full 10-bit
-dword address, so the same bank, SRAM and row) and a 16-bit pending mask.
-Each cycle the picker of bank b takes the lowest pending lane in bank b,
-requests its SRAM and row with the lane mask of every pending lane that has
-the same address, and clears those lanes from the pending mask. The matrix is
-built the cycle before the source enters the pickers, from the table, so the
-one-cycle loop is only pending mask, first-lane select, matrix row and clear.
+source not yet picked. For a gather the state is the same-register matrix
+``M[i][j]`` (lanes i and j have the same full 10-bit dword address, so the
+same bank, SRAM and row), the same-bank matrix, and a 16-bit pending mask
+that is all ones when a source starts. Each cycle the picker of bank b takes
+the lowest pending lane in bank b, requests its SRAM and row with the lane
+mask of every pending lane that has the same address, and clears those lanes
+from the pending mask. The one-cycle loop is only pending mask, first-lane
+select, matrix row and clear.
+
+A gather source's lane addresses are the issue register's lane addresses plus
+the source's immediate, added in the pick cycle by sixteen 10-bit adders.
+Only the low four bits (the bank) are on the loop's side paths, to the credit
+hold and the lane masks. The sum's upper bits only form the row.
 
 Comparing the full address matters. With lane addresses ``16*l``, every lane
 is in bank 0, and lanes 0 and 1 read registers 0 and 1, which sit on row 0 of
@@ -158,7 +158,7 @@ two different SRAMs. They need two reads.
 A direct source needs no matrix. It is picked straight from the issue
 register in one cycle, lane b from bank b. The backlog rule means the issue
 register is never overwritten while one of its sources waits, so no separate
-source queue is needed.
+source queue or address table is needed.
 
 Each pick is registered and sent to the bank's request queue in the
 partition with SRAM, row, tag (collector and source) and lane mask. The top
@@ -469,7 +469,7 @@ partition flops included, is at most 100 ps and insertion delay at most
 595 ps. No SLVT cell is used in any clock tree; the cell list gives the tree
 its own cell list. Every data register bank sits behind a fine clock gate:
 each collector slot, write queue entry and output register in the
-partitions, and each table entry, the matrix and the picker state in the
+partitions, and the matrices and the picker state in the
 top. The gates open on their write enables, on the core reset and on scan.
 
 The partition pins get a trunk of their own rather than a place in the tree
@@ -712,12 +712,9 @@ Units and files
    * - eu_intake
      - top
      - issue register, allocation, backlog rule
-   * - eu_addr_table
-     - top
-     - address add and lane address table
    * - eu_pickers
      - top
-     - matrix, sixteen row pickers, credits, request registers
+     - lane matrices, address add, sixteen row pickers, credits, request registers
    * - eu_release
      - top
      - head record, release, opnd_valid
