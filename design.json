@@ -10,7 +10,6 @@
     "rtl/eu_slots.sv",
     "rtl/bank_pair.sv",
     "rtl/eu_intake.sv",
-    "rtl/eu_addr_table.sv",
     "rtl/eu_pickers.sv",
     "rtl/eu_release.sv",
     "rtl/eu_core_ctrl.sv",

@@ -28,7 +28,6 @@
       "rtl/eu_sync.sv",
       "rtl/eu_reset_gate.sv",
       "rtl/eu_intake.sv",
-      "rtl/eu_addr_table.sv",
       "rtl/eu_pickers.sv",
       "rtl/eu_release.sv",
       "rtl/eu_core_ctrl.sv",

@@ -112,9 +112,10 @@ The fourth term is the backlog rule. Every instruction, direct or gather,
 makes its first pick in the cycle after the edge that accepts it, so it must
 find the pickers free then, and no instruction waits for earlier picks. An
 instruction makes one pick for each direct source and, for each gather
-source, one for each distinct register in that source's busiest bank. Which
-lanes share a bank, and which share a register, depends on issue_lane_addr
-alone, since the immediate moves every lane by the same amount. The intake
+source, one for each distinct register (one SRAM row) in that source's
+busiest bank. Which lanes share a bank, and which share a dword address,
+depends on issue_lane_addr alone, since the immediate moves every lane by the
+same amount. The intake
 therefore compares the sixteen lane addresses on the pins in the accepting
 cycle and loads the two lane matrices with the instruction, so at acceptance
 it knows whether its gathers have a conflict (two lanes in one bank on
@@ -123,9 +124,11 @@ different registers).
 At the accepting edge the rule holds when the new instruction makes at most
 one pick: it has no source, one direct source, or one gather source without
 a conflict. Otherwise the pickers report it once the pick of the current
-cycle leaves at most one: the sources after the current one make at most one
-pick, and a gather's current round is its last, or is followed by exactly one
-more (no conflict among the lanes still pending after this round). So every
+cycle leaves at most one. That is the case when the current source ends in
+this cycle (a direct source, or a gather's last round) and the sources after
+it make at most one pick, or when the current round is a gather's last but
+one (no conflict among the lanes still pending after it) and no source
+follows. So every
 gather source costs as many picker cycles as its busiest bank has registers,
 every direct source one, and no cycle is lost between instructions.
 Conflict-free one-source gathers issue every cycle, a gather and a two-source

@@ -1,11 +1,11 @@
 // Issue register and collector allocation at the west end of the strip. The
-// issue register holds an instruction until the next acceptance and feeds its
-// direct picks and the address add. issue_ready is set for edge a only when
-// every earlier pick is made by edge a, which after a gather means its last
-// round and one idle picker cycle, so the new instruction picks from a+1
-// (direct) or a+3 (gather) as in an idle block and keeps its slack for a bank
-// running behind. Every bank must also hold two credits, so that the last
-// earlier pick cannot be held.
+// issue register holds an instruction until the next acceptance and feeds all
+// of its picks. issue_ready is set for edge a only when every earlier pick is
+// made by edge a, so the new instruction picks from a+1 as in an idle block
+// and keeps its slack for a bank running behind. An instruction accepted now
+// allows the next edge only if it makes at most one pick, which for a gather
+// the pickers tell from the lane addresses on the pins. Every bank must also
+// hold two credits, so that the last earlier pick cannot be held.
 
 module eu_intake
   import eu_regfile_pkg::*;
@@ -32,6 +32,7 @@ module eu_intake
   output logic [LANES-1:0][9:0]         lane_addr,
 
   input  logic [COLL_W-1:0]             free_count,
+  input  logic                          new_conflict,
   input  logic                          backlog_ok,
   input  logic                          credits_ok,
   input  logic                          sweep_hold,
@@ -54,10 +55,14 @@ module eu_intake
   logic collector_ok;
   logic ready_next;
 
-  assign new_ok = ~|new_gather
-                & ~(new_direct[0] & new_direct[1])
-                & ~(new_direct[0] & new_direct[2])
-                & ~(new_direct[1] & new_direct[2])
+  logic [SOURCES-1:0] new_source;
+
+  assign new_source = new_direct | new_gather;
+
+  assign new_ok = ~(new_source[0] & new_source[1])
+                & ~(new_source[0] & new_source[2])
+                & ~(new_source[1] & new_source[2])
+                & ~(|new_gather & new_conflict)
                 & credits_ok;
 
   assign collector_ok = accept ? (free_count > COLL_W'(1)) : (free_count != '0);

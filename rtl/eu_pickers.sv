@@ -1,10 +1,12 @@
 // The sixteen row pickers work on one source at a time, in source order, and
-// sources of kind none take no cycle. A direct source is picked straight from
-// the issue register in one cycle, lane b from bank b. A gather source enters
-// with its lane addresses and its same-register and same-bank matrices, built
-// the cycle before from its table entry, and each cycle the picker of bank b
-// takes the first pending lane in bank b and every pending lane with the same
-// address. Any bank without a credit holds all pickers for that cycle.
+// sources of kind none take no cycle. Every source is picked from the issue
+// register from the cycle after acceptance. A direct source takes one cycle,
+// lane b from bank b. A gather source adds its immediate to the lane
+// addresses and uses the instruction's same-register and same-bank matrices,
+// which depend on the lane addresses alone and are built from the pins in the
+// accepting cycle. Each cycle the picker of bank b takes the first pending
+// lane in bank b and every pending lane with the same address. Any bank
+// without a credit holds all pickers for that cycle.
 
 module eu_pickers
   import eu_regfile_pkg::*;
@@ -13,15 +15,18 @@ module eu_pickers
   input  logic                          core_rst_n,
   input  logic                          test_enable,
 
-  input  logic                          fresh,
+  input  logic                          accept,
+  input  logic [SOURCES-1:0][1:0]       issue_kind,
+  input  logic [SOURCES-1:0][9:0]       issue_index,
+  input  logic [LANES-1:0][9:0]         issue_lane_addr,
+  output logic                          new_conflict,
+
   input  logic [COLL_W-1:0]             collector,
   input  logic [2:0]                    thread,
   input  logic [SOURCES-1:0]            direct,
   input  logic [SOURCES-1:0]            gather,
   input  logic [SOURCES-1:0][9:0]       index,
-
-  output logic [SRC_W-1:0]              table_source,
-  input  logic [LANES-1:0][9:0]         table_entry,
+  input  logic [LANES-1:0][9:0]         lane_addr,
 
   output logic [BANKS-1:0]              req_valid,
   output logic [BANKS-1:0]              req_sram,
@@ -44,38 +49,84 @@ module eu_pickers
     return low * (2 * LANES - low - 1) / 2 + high - low - 1;
   endfunction
 
-  // source order
-  logic [SOURCES-1:0] todo_q;
+  // lane matrices from the pins
+  logic [LANE_PAIRS-1:0] pin_same_reg;
+  logic [LANE_PAIRS-1:0] pin_same_bank;
+  logic [9:0]            pin_word [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pin_word[l] = issue_lane_addr[l];
+    end
+    new_conflict = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        pin_same_reg[pair_index(i, j)] = pin_word[i] == pin_word[j];
+        pin_same_bank[pair_index(i, j)] = pin_word[i][3:0] == pin_word[j][3:0];
+        new_conflict = new_conflict | (pin_same_bank[pair_index(i, j)] & ~pin_same_reg[pair_index(i, j)]);
+      end
+    end
+  end
+
+  logic [LANE_PAIRS-1:0] same_reg_q;
+  logic [LANE_PAIRS-1:0] same_bank_q;
+  logic                  conflict_q;
+  logic                  matrix_clk;
+
+  eu_clock_gate u_matrix_gate (
+    .clk         (clk),
+    .enable      (accept | ~core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (matrix_clk)
+  );
+
+  always_ff @(posedge matrix_clk) begin
+    same_reg_q <= pin_same_reg;
+    same_bank_q <= pin_same_bank;
+    conflict_q <= new_conflict;
+  end
+
+  // source order, loaded from the pins at acceptance
   logic [SOURCES-1:0] todo;
-  logic [SOURCES-1:0] todo_gather;
   logic [SOURCES-1:0] next_source;
-  logic [SOURCES-1:0] next_gather;
-  logic [SOURCES-1:0] before_gather;
-  logic [SOURCES-1:0] started;
+  logic [SOURCES-1:0] rest;
+  logic [SOURCES-1:0] rest_next;
+  logic [SRC_W-1:0]   source;
+  logic               current_direct;
+  logic               current_gather;
+  logic [SOURCES-1:0] pin_todo;
+  logic [SOURCES-1:0] pin_first;
 
-  assign todo = fresh ? (direct | gather) : todo_q;
-  assign todo_gather = todo & gather;
+  for (genvar s = 0; s < SOURCES; s++) begin : g_pin_kind
+    assign pin_todo[s] = issue_kind[s] == KIND_DIRECT || issue_kind[s] == KIND_GATHER;
+  end
+
+  assign pin_first = pin_todo & ~(pin_todo - 1'b1);
   assign next_source = todo & ~(todo - 1'b1);
-  assign next_gather = todo_gather & ~(todo_gather - 1'b1);
-  assign before_gather = todo & (next_gather - 1'b1);
-  assign table_source = next_gather[2:1];
+  assign rest = todo & ~next_source;
+  assign rest_next = rest & ~(rest - 1'b1);
+  assign source = next_source[2:1];
+  assign current_direct = |(next_source & direct);
+  assign current_gather = |(next_source & gather);
 
-  // gather state
-  logic [LANES-1:0]           pending;
-  logic [LANES-1:0][9:0]      lane_addr_q;
-  logic [9:0]                 lane_word [LANES];
-  logic [LANE_PAIRS-1:0]      same_reg_q;
-  logic [LANE_PAIRS-1:0]      same_bank_q;
-  logic [2:0]                 gather_thread;
-  logic [TAG_W-1:0]           gather_tag;
-  logic                       gather_busy;
+  // The current source's index is a register of its own, so that the
+  // address add and the direct row start at a flop.
+  logic [9:0] source_index;
+  logic [9:0] pin_first_index;
+  logic [9:0] rest_first_index;
 
-  assign gather_busy = |pending;
+  always_comb begin
+    pin_first_index = '0;
+    rest_first_index = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      pin_first_index = pin_first_index | (issue_index[s] & {10{pin_first[s]}});
+      rest_first_index = rest_first_index | (index[s] & {10{rest_next[s]}});
+    end
+  end
 
   // full matrices from the stored triangles
   logic [LANES-1:0] same_reg [LANES];
   logic [LANES-1:0] same_bank [LANES];
-  logic [LANES-1:0] in_bank [BANKS];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -94,18 +145,22 @@ module eu_pickers
     end
   end
 
+  // lane banks after the add: lane l is in bank b when its own low bits
+  // equal b less the immediate
+  logic [3:0]       bank_base [BANKS];
+  logic [LANES-1:0] in_bank [BANKS];
+
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_word[l] = lane_addr_q[l];
-    end
     for (int b = 0; b < BANKS; b++) begin
+      bank_base[b] = 4'(b) - source_index[3:0];
       for (int l = 0; l < LANES; l++) begin
-        in_bank[b][l] = lane_word[l][3:0] == 4'(b);
+        in_bank[b][l] = lane_addr[l][3:0] == bank_base[b];
       end
     end
   end
 
   // picker loop
+  logic [LANES-1:0] pending;
   logic [LANES-1:0] earlier;
   logic [LANES-1:0] first;
   logic [LANES-1:0] clear;
@@ -132,15 +187,18 @@ module eu_pickers
 
   assign pending_next = pending & ~clear;
 
-  // Last round of a gather, found from the pairs rather than from the loop
-  // so that the load of the next source does not wait for pending_next.
+  // Last round and last but one, found from the pairs rather than from the
+  // loop so that the source step does not wait for pending_next.
   logic conflict;
+  logic conflict_next;
 
   always_comb begin
     conflict = 1'b0;
+    conflict_next = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       for (int j = i + 1; j < LANES; j++) begin
         conflict = conflict | (same_bank[i][j] & ~same_reg[i][j] & pending[i] & pending[j]);
+        conflict_next = conflict_next | (same_bank[i][j] & ~same_reg[i][j] & pending_next[i] & pending_next[j]);
       end
     end
   end
@@ -150,47 +208,35 @@ module eu_pickers
   logic [BANKS-1:0]               credit_empty;
   logic [BANKS-1:0]               bank_pending;
   logic [BANKS-1:0]               bank_need;
-  logic                           direct_now;
   logic                           hold;
-
-  assign direct_now = ~gather_busy & |(next_source & direct);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       credit_empty[b] = credit[b] == '0;
       bank_pending[b] = |(pending & in_bank[b]);
-      bank_need[b] = gather_busy ? bank_pending[b] : direct_now;
+      bank_need[b] = current_gather ? bank_pending[b] : current_direct;
     end
   end
 
   assign hold = |(bank_need & credit_empty);
 
   // source steps
-  logic gather_done;
-  logic load;
+  logic source_done;
 
-  assign gather_done = gather_busy & ~conflict & ~hold;
-
-  always_comb begin
-    load = 1'b0;
-    if (|next_gather && !fresh) begin
-      if (gather_busy) begin
-        load = gather_done & ~|before_gather;
-      end else begin
-        load = ~|before_gather | ((before_gather == next_source) & direct_now & ~hold);
-      end
-    end
-  end
-
-  assign started = ((direct_now & ~hold) ? next_source : '0) | (load ? next_gather : '0);
+  assign source_done = ~hold & (current_direct | (current_gather & ~conflict));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      todo_q <= '0;
-      pending <= '0;
+      todo <= '0;
+      pending <= '1;
+    end else if (accept) begin
+      todo <= pin_todo;
+      pending <= '1;
     end else begin
-      todo_q <= todo & ~started;
-      if (load) begin
+      if (source_done) begin
+        todo <= rest;
+      end
+      if (source_done || !current_gather) begin
         pending <= '1;
       end else if (!hold) begin
         pending <= pending_next;
@@ -198,76 +244,42 @@ module eu_pickers
     end
   end
 
-  // matrix build from the next gather's table entry
-  logic [LANE_PAIRS-1:0] same_reg_next;
-  logic [LANE_PAIRS-1:0] same_bank_next;
-  logic [9:0]            entry_word [LANES];
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      entry_word[l] = table_entry[l];
-    end
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
-        same_reg_next[pair_index(i, j)] = entry_word[i] == entry_word[j];
-        same_bank_next[pair_index(i, j)] = entry_word[i][3:0] == entry_word[j][3:0];
-      end
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      source_index <= pin_first_index;
+    end else if (source_done) begin
+      source_index <= rest_first_index;
     end
   end
 
-  logic matrix_clk;
-
-  eu_clock_gate u_matrix_gate (
-    .clk         (clk),
-    .enable      (load | ~core_rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (matrix_clk)
-  );
-
-  always_ff @(posedge matrix_clk) begin
-    lane_addr_q <= table_entry;
-    same_reg_q <= same_reg_next;
-    same_bank_q <= same_bank_next;
-    gather_thread <= thread;
-    gather_tag <= {collector, next_gather[2:1]};
-  end
-
-  // next requests
-  logic [SRC_W-1:0]                 direct_source;
-  logic [5:0]                       direct_reg;
+  // next requests: the lead lane's address is selected first and the
+  // immediate added after, one adder per bank
   logic [BANKS-1:0]                 valid_next;
   logic [BANKS-1:0]                 sram_next;
   logic [BANKS-1:0][ROW_W-1:0]      row_next;
   logic [BANKS-1:0][TAG_W-1:0]      tag_next;
   logic [BANKS-1:0][LANES-1:0]      mask_next;
-  logic [5:0]                       source_reg [SOURCES];
   logic [9:0]                       lead_addr [BANKS];
-
-  for (genvar s = 0; s < SOURCES; s++) begin : g_source_reg
-    assign source_reg[s] = index[s][5:0];
-  end
-
-  assign direct_source = next_source[2:1];
-  assign direct_reg = source_reg[direct_source];
+  logic [9:0]                       lead_word [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       lead_addr[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        lead_addr[b] = lead_addr[b] | (lane_word[l] & {10{first[l] & in_bank[b][l]}});
+        lead_addr[b] = lead_addr[b] | (lane_addr[l] & {10{first[l] & in_bank[b][l]}});
       end
+      lead_word[b] = lead_addr[b] + source_index;
 
-      if (gather_busy) begin
+      tag_next[b] = {collector, source};
+      if (current_gather) begin
         valid_next[b] = bank_pending[b] & ~hold;
-        sram_next[b] = lead_addr[b][4];
-        row_next[b] = {gather_thread, lead_addr[b][9:5]};
-        tag_next[b] = gather_tag;
+        sram_next[b] = lead_word[b][4];
+        row_next[b] = {thread, lead_word[b][9:5]};
         mask_next[b] = clear & pending & in_bank[b];
       end else begin
-        valid_next[b] = direct_now & ~hold;
-        sram_next[b] = direct_reg[0];
-        row_next[b] = {thread, direct_reg[5:1]};
-        tag_next[b] = {collector, direct_source};
+        valid_next[b] = current_direct & ~hold;
+        sram_next[b] = source_index[0];
+        row_next[b] = {thread, source_index[5:1]};
         mask_next[b] = LANES'(1) << b;
       end
     end
@@ -277,7 +289,7 @@ module eu_pickers
   logic busy;
   logic request_clk;
 
-  assign busy = gather_busy | |todo;
+  assign busy = |todo;
 
   eu_clock_gate u_request_gate (
     .clk         (clk),
@@ -320,15 +332,13 @@ module eu_pickers
   end
 
   // status for the intake and the sweep
-  logic [SOURCES-1:0] todo_direct;
-  logic               direct_two;
-  logic               direct_three;
+  logic [SOURCES-1:0] rest_direct;
+  logic               rest_many;
+  logic               rest_one_pick;
 
-  assign todo_direct = todo & direct;
-  assign direct_two = (todo_direct[0] & todo_direct[1])
-                    | (todo_direct[0] & todo_direct[2])
-                    | (todo_direct[1] & todo_direct[2]);
-  assign direct_three = &todo_direct;
+  assign rest_direct = rest & direct;
+  assign rest_many = (rest[0] & rest[1]) | (rest[0] & rest[2]) | (rest[1] & rest[2]);
+  assign rest_one_pick = ~rest_many & (|rest_direct | ~conflict_q | ~|rest);
 
   always_comb begin
     credits_ok = 1'b1;
@@ -340,11 +350,10 @@ module eu_pickers
   end
 
   // An instruction accepted at the next edge picks one edge after it, so at
-  // most one direct pick may be left after this edge and a gather must be in
-  // its last round now.
+  // most one pick may be left after this edge. With credits_ok no bank is
+  // held in this cycle.
   assign backlog_ok = credits_ok
-                    & ~|todo_gather
-                    & (gather_busy ? (~conflict & ~direct_two) : ~direct_three);
+                    & (~current_gather | ~conflict ? rest_one_pick : (~|rest & ~conflict_next));
 
   assign idle = ~busy;
 

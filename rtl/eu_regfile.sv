@@ -76,6 +76,7 @@ module eu_regfile
   logic [SOURCES-1:0][9:0]       index;
   logic [LANES-1:0][9:0]         lane_addr;
   logic [COLL_W-1:0]             free_count;
+  logic                          new_conflict;
   logic                          backlog_ok;
   logic                          credits_ok;
   logic                          sweep_start;
@@ -105,26 +106,11 @@ module eu_regfile
     .index           (index),
     .lane_addr       (lane_addr),
     .free_count      (free_count),
+    .new_conflict    (new_conflict),
     .backlog_ok      (backlog_ok),
     .credits_ok      (credits_ok),
     .sweep_hold      (sweep_hold),
     .wb_urgent       (|wb_urgent)
-  );
-
-  // address add and lane address table
-  logic [SRC_W-1:0]      table_source;
-  logic [LANES-1:0][9:0] table_entry;
-
-  eu_addr_table u_addr_table (
-    .clk         (clk),
-    .core_rst_n  (core_rst_n),
-    .test_enable (test_enable),
-    .fresh       (fresh),
-    .gather      (gather),
-    .index       (index),
-    .lane_addr   (lane_addr),
-    .read_source (table_source),
-    .read_entry  (table_entry)
   );
 
   // row pickers
@@ -138,27 +124,30 @@ module eu_regfile
   logic                          pickers_idle;
 
   eu_pickers u_pickers (
-    .clk          (clk),
-    .core_rst_n   (core_rst_n),
-    .test_enable  (test_enable),
-    .fresh        (fresh),
-    .collector    (collector),
-    .thread       (thread),
-    .direct       (direct),
-    .gather       (gather),
-    .index        (index),
-    .table_source (table_source),
-    .table_entry  (table_entry),
-    .req_valid    (req_valid),
-    .req_sram     (req_sram),
-    .req_row      (req_row),
-    .req_tag      (req_tag),
-    .req_mask     (req_mask),
-    .req_credit   (req_credit),
-    .backlog_ok   (backlog_ok),
-    .credits_ok   (credits_ok),
-    .credits_full (credits_full),
-    .idle         (pickers_idle)
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .test_enable     (test_enable),
+    .accept          (issue_accept),
+    .issue_kind      ({issue_src2_kind, issue_src1_kind, issue_src0_kind}),
+    .issue_index     ({issue_src2_index, issue_src1_index, issue_src0_index}),
+    .issue_lane_addr (issue_lane_addr),
+    .new_conflict    (new_conflict),
+    .collector       (collector),
+    .thread          (thread),
+    .direct          (direct),
+    .gather          (gather),
+    .index           (index),
+    .lane_addr       (lane_addr),
+    .req_valid       (req_valid),
+    .req_sram        (req_sram),
+    .req_row         (req_row),
+    .req_tag         (req_tag),
+    .req_mask        (req_mask),
+    .req_credit      (req_credit),
+    .backlog_ok      (backlog_ok),
+    .credits_ok      (credits_ok),
+    .credits_full    (credits_full),
+    .idle            (pickers_idle)
   );
 
   // release
