@@ -97,19 +97,38 @@ flat_clock_check = awk -v corner=$(2) ' \
       print "FAIL clock summary of corner " corner " is incomplete"; exit 2 } \
     exit (missed ? 1 : 0) }' $(1)
 
+# Reads the FLAT TIMING line of one log. Exit 0 when setup and hold slack
+# are both at least zero, 1 on a miss, 2 when the line is missing or does
+# not parse. A slack printed with a minus sign is a miss, -0.0 included.
+flat_timing_check = awk -v corner=$(2) ' \
+  BEGIN { number = "^-?[0-9]+\\.[0-9]+$$" } \
+  !/^FLAT TIMING / { next } \
+  { lines++ } \
+  $$3 == "corner" && $$4 == corner && $$5 == "setup_wns_ps" && $$6 ~ number && $$9 == "hold_wns_ps" && $$10 ~ number { \
+    parsed++; \
+    print "FLAT TIMING corner " corner " setup " ($$6 ~ /^-/ ? "MISS" : "PASS") " " $$6 " ps"; \
+    print "FLAT TIMING corner " corner " hold " ($$10 ~ /^-/ ? "MISS" : "PASS") " " $$10 " ps"; \
+    missed = $$6 ~ /^-/ || $$10 ~ /^-/; next } \
+  { print "FAIL unparsed line: " $$0 } \
+  END { if (lines != 1 || parsed != 1) { print "FAIL timing summary of corner " corner " is incomplete"; exit 2 } \
+    exit (missed ? 1 : 0) }' $(1)
+
 flat_final_time = \
 	$(FLAT_ENV) FLAT_STAGE=final FLAT_STEP=time FLAT_CORNER=$(2) FLAT_DIR=$(1) FLAT_SDC=$(FLAT_SDC) \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(1)/flat_$(2).log 2>&1
 
 flat-final: flat-final-extract
 	@case " $(FLAT_CORNERS) " in *" slow "*) ;; *) echo "FAIL FLAT_CORNERS leaves out the slow corner"; exit 1;; esac; \
-	missed=0; \
+	missed=0; slack_missed=; \
 	for corner in $(FLAT_CORNERS); do \
 	  start=$$(date +%s); log=$(FLAT_FINAL_DIR)/flat_$$corner.log; \
 	  $(call flat_final_time,$(FLAT_FINAL_DIR),$$corner) \
 	    || { grep -E "^(FAIL|Error)" $$log || true; echo "FAIL flat timing at the $$corner corner stopped"; exit 1; }; \
 	  grep -E "^(NOTE|FLAT TIMING)" $$log || true; \
 	  grep -q "^FLAT TIMING corner $$corner " $$log || { echo "FAIL no timing summary in $$log"; exit 1; }; \
+	  status=0; $(call flat_timing_check,$$log,$$corner) || status=$$?; \
+	  test $$status -le 1 || exit 1; \
+	  test $$status -eq 0 || slack_missed="$$slack_missed $$corner"; \
 	  status=0; $(call flat_clock_check,$$log,$$corner) || status=$$?; \
 	  test $$status -le 1 || exit 1; \
 	  test $$corner != slow || missed=$$status; \
@@ -118,10 +137,13 @@ flat-final: flat-final-extract
 	  head -n 1 $(FLAT_FINAL_DIR)/endpoint_classes_$$corner.rst; \
 	  echo "$$corner corner took $$(( $$(date +%s) - start )) s, report in $$log"; \
 	done; \
-	test $$missed -eq 0 || { echo "FAIL flat clock skew or insertion delay missed at the slow corner"; exit 1; }
+	test -z "$$slack_missed" || echo "FAIL flat setup or hold slack below zero at:$$slack_missed"; \
+	test $$missed -eq 0 || echo "FAIL flat clock skew or insertion delay missed at the slow corner"; \
+	test -z "$$slack_missed" && test $$missed -eq 0
 
 # Broken inputs at the slow corner: the two above, a partition SPEF without
-# its clock nets, and a partition whose clock arrives a nanosecond late.
+# its clock nets, a partition whose clock arrives a nanosecond late, and
+# clk's setup and hold windows widened until paths fail.
 flat_final_case = \
 	if $(call flat_final_time,$(FLAT_FINAL_DIR)/$(1),slow); then \
 	  echo "flat timing passed $(2)"; exit 1; fi; \
@@ -130,12 +152,23 @@ flat_final_case = \
 	echo "flat timing fails on $(2), as it should"
 
 flat_final_inputs = eu_regfile.v bank_pair.v eu_regfile.spef bank_pair.spef eu_regfile.tree bank_pair.tree
+flat_final_cases = missing_partition wrong_spef clock_parasitics late_partition setup_short hold_late
+
+# $(1) case, $(2) what it is, $(3) Tcl case file, $(4) check that must miss
+flat_slack_case = \
+	log=$(FLAT_FINAL_DIR)/$(1)/flat_slow.log; \
+	FLAT_CASE=$(3) $(call flat_final_time,$(FLAT_FINAL_DIR)/$(1),slow) \
+	  || { grep -E "^(FAIL|Error)" $$log || true; echo "flat timing stopped on $(2)"; exit 1; }; \
+	status=0; $(call flat_timing_check,$$log,slow) > $(FLAT_FINAL_DIR)/$(1)/check.log || status=$$?; \
+	test $$status -eq 1 || { cat $(FLAT_FINAL_DIR)/$(1)/check.log; echo "flat timing check gave $$status on $(2), not a miss"; exit 1; }; \
+	grep -q "^FLAT TIMING corner slow $(4) MISS" $(FLAT_FINAL_DIR)/$(1)/check.log \
+	  || { cat $(FLAT_FINAL_DIR)/$(1)/check.log; echo "flat timing check missed $(2) for another reason"; exit 1; }; \
+	echo "flat timing check fails on $(2), as it should"
 
 flat-final-fails: flat-final-extract
-	@cd $(FLAT_FINAL_DIR) && rm -rf missing_partition wrong_spef clock_parasitics late_partition \
-	  && mkdir missing_partition wrong_spef clock_parasitics late_partition
+	@cd $(FLAT_FINAL_DIR) && rm -rf $(flat_final_cases) && mkdir $(flat_final_cases)
 	@for name in $(flat_final_inputs); do \
-	  for case in missing_partition wrong_spef clock_parasitics late_partition; do \
+	  for case in $(flat_final_cases); do \
 	    cp $(FLAT_FINAL_DIR)/$$name $(FLAT_FINAL_DIR)/$$case/; \
 	  done; \
 	done
@@ -156,3 +189,5 @@ flat-final-fails: flat-final-extract
 	  && grep -q "latest late arrival .* u_pair5/" $$log \
 	  || { echo "flat clock check missed a late partition clock for another reason"; exit 1; }; \
 	echo "flat clock check fails on a late partition clock, as it should"
+	@$(call flat_slack_case,setup_short,a setup window 700 ps short,tests/cases/flat_setup_short.tcl,setup)
+	@$(call flat_slack_case,hold_late,a hold window 500 ps long,tests/cases/flat_hold_late.tcl,hold)
