@@ -45,8 +45,12 @@ PNR_GRT_REPAIR_bank_pair := $(PNR_SCRIPTS)/global_route_repair.tcl
 # bank_pair repairs slew on global-route wires to 70% of the limit, and setup
 # to 25 ps (see global_route_repair.tcl)
 PNR_GRT_ENV_bank_pair := PNR_GRT_SLEW_MARGIN=30 PNR_GRT_SETUP_MARGIN=25
-# the top's global route assigns layers by resistance (see global_route.tcl)
-PNR_GRT_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1
+# The top's global route assigns layers by resistance (see global_route.tcl).
+# Its repair holds slew to 70% of the limit too: with 80% the run at 75b33bd
+# read 307 slew violations on extracted wires, and the first ECO round's 215
+# slew buffers, a third of them in the strip's fullest window, left a route
+# that did not converge (runs/release_1.3.rst).
+PNR_GRT_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1 PNR_GRT_SLEW_MARGIN=30
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl
 # The top is placed, given its tree and routed on the partition's early views
 # (from its tree stage, views_early/), so that it can start while the

@@ -133,7 +133,39 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "ECO: $resized cells resized"
+
+# New and resized cells stay out of the cells where global route overflowed
+# (7_1_congestion.rpt), each widened by 5 um. In the run for release 1.3 the
+# top's first round put a third of its new cells into the strip window that
+# held all 40 overflowing cells, and the route of its touched nets did not
+# converge there (runs/release_1.3.rst). The blockages hold only for this
+# detailed placement, which moves every unlocked cell out of them.
+set keepouts {}
+set congestion $::env(PNR_DIR)/reports/7_1_congestion.rpt
+if { [file exists $congestion] } {
+  set file [open $congestion r]
+  set text [read $file]
+  close $file
+  set number {(-?[0-9.]+)}
+  set boxes [regexp -all -inline "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $text]
+  set violations [regexp -all -line {^violation type:} $text]
+  if { [llength $boxes] != 5 * $violations } {
+    error "ECO: $congestion has $violations violations and [expr { [llength $boxes] / 5 }] boxes"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr { round(5.0 * $dbu) }]
+  set die [$block getDieArea]
+  foreach {all x1 y1 x2 y2} $boxes {
+    lappend keepouts [odb::dbBlockage_create $block \
+      [expr { max([$die xMin], round($x1 * $dbu) - $margin) }] [expr { max([$die yMin], round($y1 * $dbu) - $margin) }] \
+      [expr { min([$die xMax], round($x2 * $dbu) + $margin) }] [expr { min([$die yMax], round($y2 * $dbu) + $margin) }]]
+  }
+}
+utl::report "ECO: [llength $keepouts] placement keep-outs from global-route overflow"
 detailed_placement
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if { [info exists locked([$inst getName])] } {
     $inst setPlacementStatus PLACED
