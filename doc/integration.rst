@@ -293,6 +293,10 @@ reset controller already synchronized.
        when hresetn falls may or may not be performed.
 
 The interface document (section Resets) gives the edge-by-edge outcome.
+The clk halves of the two AHB crossings take no core reset and start from
+the AHB side's cleared requests. At power-on, rst_n must therefore stay low
+for at least three clk edges after hresetn is first sampled low, with both
+clocks running.
 After power-on, software must run a clear sweep (write 1 to CMD.SWEEP and
 wait for STATUS.SWEEP_DONE) before the first instruction. The SRAMs are not
 reset, and a register that is only partly written before the sweep may hold

@@ -356,6 +356,11 @@ neither handshake starts until 7 hclk cycles after hresetn, so that a late
 answer to a request from before the reset is not taken for a new one (this
 holds for clk down to about 270 MHz).
 
+The core halves of both handshakes take no core reset. A reset that dropped
+an acknowledge would let the core half take a new word while the hclk half
+still acts on the old acknowledge. Each held word therefore changes only while
+its request or acknowledge is low, a core reset included. hresetn holds both
+requests low for 7 hclk cycles, which also brings the core halves to idle.
 While the core is in reset the hclk side shows reset values for the snapshot,
 from a synchronized copy of the core reset.
 

@@ -372,6 +372,11 @@ module eu_ahb_regs (
   assign hrdata = ahb_read ? read_data : '0;
 
   // control handshake, core half
+  //
+  // The core halves of both handshakes take no core reset. A core reset that
+  // dropped an acknowledge would let this half take a new word while the hclk
+  // half still acts on the old acknowledge. hresetn clears both requests and
+  // holds them low for 7 hclk cycles, which sets these flops to idle.
   logic              ctrl_req_sync;
   logic              ctrl_capture;
   logic              ctrl_taken;
@@ -379,7 +384,7 @@ module eu_ahb_regs (
 
   eu_sync u_ctrl_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (ctrl_req),
     .q     (ctrl_req_sync)
   );
@@ -387,12 +392,15 @@ module eu_ahb_regs (
   assign ctrl_capture = ctrl_req_sync & ~ctrl_ack;
 
   always_ff @(posedge clk) begin
+    ctrl_ack <= ctrl_req_sync;
+  end
+
+  // A word taken during a core reset is dropped. The next round sends it again.
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ctrl_ack <= 1'b0;
       ctrl_taken <= 1'b0;
       ctrl_word_core <= '0;
     end else begin
-      ctrl_ack <= ctrl_req_sync;
       ctrl_taken <= ctrl_capture;
       if (ctrl_capture) begin
         ctrl_word_core <= ctrl_word;
@@ -420,12 +428,16 @@ module eu_ahb_regs (
   end
 
   // snapshot handshake, core half
+  //
+  // The snapshot has no reset. It changes only at a capture, while the
+  // acknowledge is low, and a capture during a core reset takes the reset
+  // values, which the hclk half shows as such.
   logic snap_req_sync;
   logic snap_capture;
 
   eu_sync u_snap_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (snap_req),
     .q     (snap_req_sync)
   );
@@ -433,22 +445,17 @@ module eu_ahb_regs (
   assign snap_capture = snap_req_sync & ~snap_ack;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      snap_ack <= 1'b0;
-      snapshot_core <= '0;
-    end else begin
-      snap_ack <= snap_req_sync;
-      if (snap_capture) begin
-        snapshot_core.command_ack <= command_ack;
-        snapshot_core.sweep_done <= sweep_done;
-        snapshot_core.sweep_busy <= sweep_busy;
-        snapshot_core.perr_flag <= perr_flag;
-        snapshot_core.perr_log <= perr_log;
-        snapshot_core.perr_count <= perr_count;
-        snapshot_core.issue_count <= issue_count;
-        snapshot_core.wb_count <= wb_count;
-        snapshot_core.opnd_count <= opnd_count;
-      end
+    snap_ack <= snap_req_sync;
+    if (snap_capture) begin
+      snapshot_core.command_ack <= command_ack;
+      snapshot_core.sweep_done <= sweep_done;
+      snapshot_core.sweep_busy <= sweep_busy;
+      snapshot_core.perr_flag <= perr_flag;
+      snapshot_core.perr_log <= perr_log;
+      snapshot_core.perr_count <= perr_count;
+      snapshot_core.issue_count <= issue_count;
+      snapshot_core.wb_count <= wb_count;
+      snapshot_core.opnd_count <= opnd_count;
     end
   end
 
