@@ -296,8 +296,8 @@ ignored, and unmapped words read as zero.
      - CMD
      - RW
      - bit 0 SWEEP, bit 1 PERR_CLEAR. Writing 1 requests the command; the bit
-       reads 1 until the core has taken it (see Commands). Writing 0 has no
-       effect.
+       reads 1 until the core has performed it (see Commands). Writing 0 has
+       no effect.
    * - 0x0C
      - STATUS
      - RO
@@ -342,12 +342,14 @@ the core, which performs it once and acknowledges it. The bit then reads 1
 until the acknowledge has come back and been withdrawn, and a new write of 1
 is possible only after the bit reads 0; a write of 1 while the bit reads 1 is
 ignored. PERR_CLEAR clears the flag, PERR_LOG and PERR_COUNT. SWEEP starts a
-clear sweep, and the core acknowledges it when the sweep starts, so the bit
-can read 0 while the sweep still runs. STATUS.SWEEP_DONE tells when it ends.
+clear sweep, and the core acknowledges it when the sweep ends, so the bit
+reads 1 while the sweep runs and reads 0 soon after STATUS.SWEEP_DONE is set.
+A SWEEP command that reaches the core while a sweep runs is answered by the
+end of that sweep.
 
 A completed command is never performed again. A core reset after the core has
-acted on a command, but before the bit reads 0, can make the core perform it a
-second time after the reset. A command written during a core reset is
+performed a command, but before the bit reads 0, can make the core perform it
+a second time after the reset. A command written during a core reset is
 performed after it.
 
 Control crossing
@@ -375,12 +377,15 @@ rst_n and hresetn are independent. Either can be asserted at any time.
        have not been transferred by edge e deliver none. A writeback accepted
        in the 64 edges up to edge e may or may not be written; earlier ones
        are written. SRAM contents are kept. The parity error flag, its log and
-       the counters are cleared.
+       the counters are cleared. A clear sweep commanded or running at edge e
+       is performed in full after the reset, and SWEEP_DONE is set at its end.
    * - rst_n sampled high again at edge r
      - issue_ready and wb_ready are high from edge r+1 unless another rule
        holds them low, so the first transfer is at edge r+2. The first issue or writeback
        accepted then behaves as in a block just out of power-on, with the
-       SRAM contents kept.
+       SRAM contents kept. A sweep carried over the reset reaches the core
+       again within 24 hclk cycles of edge r, and transfers accepted before
+       then are finished before it, as for any sweep.
    * - hresetn low
      - hreadyout stays high, hrdata is zero and no transfer is taken. CTRL and
        the CMD bits return to zero, and the core follows CTRL within 24 hclk

@@ -340,10 +340,12 @@ Each command is a request bit in the word. The AHB side keeps a command in
 three states: idle (bit 0), requested (bit 1, until the snapshot shows the
 core's acknowledge) and finishing (bit 0, until the snapshot shows the
 acknowledge withdrawn). The core performs a command when a captured word has
-its bit set and its acknowledge is clear, sets the acknowledge, and clears it
-when a word arrives with the bit clear. A held level cannot therefore start a
-second sweep after a core reset, and a short request cannot be lost behind a
-running handshake.
+its bit set and its acknowledge is clear, and clears the acknowledge when a
+word arrives with the bit clear. It sets the acknowledge of PERR_CLEAR when it
+takes the word and that of SWEEP when the sweep ends. A sweep that a core
+reset cuts short is therefore requested again by the next word and starts
+over from row 0, and a short request cannot be lost behind a running
+handshake.
 
 A command changes state on the AHB side only after a whole round since its
 last change: a word loaded after that change has been taken by the core, and

@@ -411,18 +411,42 @@ module eu_ahb_regs (
   assign inject_banks = ctrl_word_core[WORD_W-1:COMMANDS];
 
   // command pulses and acknowledges
+  //
+  // SWEEP is acknowledged when the sweep ends, so the AHB side keeps the
+  // request in its word while the sweep runs. A core reset stops the sweep
+  // and clears the acknowledge, and the next word after the reset starts a
+  // whole new sweep. A word with the bit set that arrives while a sweep runs
+  // is answered by that sweep.
   logic [COMMANDS-1:0] command_ack;
+  logic                sweep_running;
+  logic                sweep_end;
+
+  assign sweep_end = sweep_running & ~sweep_busy;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       command_ack <= '0;
+      sweep_running <= 1'b0;
       sweep_start <= 1'b0;
       perr_clear <= 1'b0;
     end else begin
-      sweep_start <= ctrl_taken & ctrl_word_core[0] & ~command_ack[0];
+      sweep_start <= ctrl_taken & ctrl_word_core[0] & ~command_ack[0] & ~sweep_running & ~sweep_start;
       perr_clear <= ctrl_taken & ctrl_word_core[1] & ~command_ack[1];
+
+      if (sweep_start) begin
+        sweep_running <= 1'b1;
+      end else if (sweep_end) begin
+        sweep_running <= 1'b0;
+      end
+
+      if (ctrl_taken && !ctrl_word_core[0]) begin
+        command_ack[0] <= 1'b0;
+      end else if (sweep_end) begin
+        command_ack[0] <= ctrl_word_core[0];
+      end
+
       if (ctrl_taken) begin
-        command_ack <= ctrl_word_core[COMMANDS-1:0];
+        command_ack[1] <= ctrl_word_core[1];
       end
     end
   end

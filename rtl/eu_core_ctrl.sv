@@ -46,7 +46,6 @@ module eu_core_ctrl
   } sweep_state_t;
 
   sweep_state_t             sweep_state;
-  logic                     sweep_again;
   logic [SWEEP_COUNT_W-1:0] sweep_count;
   logic                     quiet;
   logic                     quiet_q;
@@ -69,7 +68,6 @@ module eu_core_ctrl
       sweep_state <= SWEEP_IDLE;
       sweep_busy <= 1'b0;
       sweep_done <= 1'b0;
-      sweep_again <= 1'b0;
       sweep_count <= '0;
       wb_sweep <= 1'b0;
     end else begin
@@ -86,7 +84,6 @@ module eu_core_ctrl
         end
 
         SWEEP_DRAIN: begin
-          sweep_again <= 1'b0;
           if (!quiet_q) begin
             sweep_count <= '0;
           end else if (sweep_count == SWEEP_COUNT_W'(QUIET_CYCLES - 1)) begin
@@ -100,18 +97,11 @@ module eu_core_ctrl
 
         SWEEP_CLEAR: begin
           sweep_count <= sweep_count + 1'b1;
-          if (sweep_start) begin
-            sweep_again <= 1'b1;
-          end
           if (sweep_count == SWEEP_COUNT_W'(ROWS)) begin
+            sweep_state <= SWEEP_IDLE;
             sweep_count <= '0;
-            if (sweep_again || sweep_start) begin
-              sweep_state <= SWEEP_DRAIN;
-            end else begin
-              sweep_state <= SWEEP_IDLE;
-              sweep_busy <= 1'b0;
-              sweep_done <= 1'b1;
-            end
+            sweep_busy <= 1'b0;
+            sweep_done <= 1'b1;
           end
         end
 
