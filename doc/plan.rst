@@ -343,10 +343,12 @@ Each command is a request bit in the word. The AHB side keeps a command in
 three states: idle (bit 0), requested (bit 1, until the snapshot shows the
 core's acknowledge) and finishing (bit 0, until the snapshot shows the
 acknowledge withdrawn). The core performs a command when a captured word has
-its bit set and its acknowledge is clear, sets the acknowledge, and clears it
-when a word arrives with the bit clear. A held level cannot therefore start a
-second sweep after a core reset, and a short request cannot be lost behind a
-running handshake.
+its bit set and its acknowledge is clear, and clears the acknowledge when a
+word arrives with the bit clear. It sets the acknowledge of PERR_CLEAR when it
+takes the word and that of SWEEP when the sweep ends. A sweep that a core
+reset cuts short is therefore requested again by the next word and starts
+over from row 0, and a short request cannot be lost behind a running
+handshake.
 
 A command changes state on the AHB side only after a whole round since its
 last change: a word loaded after that change has been taken by the core, and
@@ -359,6 +361,11 @@ neither handshake starts until 7 hclk cycles after hresetn, so that a late
 answer to a request from before the reset is not taken for a new one (this
 holds for clk down to about 270 MHz).
 
+The core halves of both handshakes take no core reset. A reset that dropped
+an acknowledge would let the core half take a new word while the hclk half
+still acts on the old acknowledge. Each held word therefore changes only while
+its request or acknowledge is low, a core reset included. hresetn holds both
+requests low for 7 hclk cycles, which also brings the core halves to idle.
 While the core is in reset the hclk side shows reset values for the snapshot,
 from a synchronized copy of the core reset.
 

@@ -372,6 +372,11 @@ module eu_ahb_regs (
   assign hrdata = ahb_read ? read_data : '0;
 
   // control handshake, core half
+  //
+  // The core halves of both handshakes take no core reset. A core reset that
+  // dropped an acknowledge would let this half take a new word while the hclk
+  // half still acts on the old acknowledge. hresetn clears both requests and
+  // holds them low for 7 hclk cycles, which sets these flops to idle.
   logic              ctrl_req_sync;
   logic              ctrl_capture;
   logic              ctrl_taken;
@@ -379,7 +384,7 @@ module eu_ahb_regs (
 
   eu_sync u_ctrl_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (ctrl_req),
     .q     (ctrl_req_sync)
   );
@@ -387,12 +392,15 @@ module eu_ahb_regs (
   assign ctrl_capture = ctrl_req_sync & ~ctrl_ack;
 
   always_ff @(posedge clk) begin
+    ctrl_ack <= ctrl_req_sync;
+  end
+
+  // A word taken during a core reset is dropped. The next round sends it again.
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ctrl_ack <= 1'b0;
       ctrl_taken <= 1'b0;
       ctrl_word_core <= '0;
     end else begin
-      ctrl_ack <= ctrl_req_sync;
       ctrl_taken <= ctrl_capture;
       if (ctrl_capture) begin
         ctrl_word_core <= ctrl_word;
@@ -403,29 +411,57 @@ module eu_ahb_regs (
   assign inject_banks = ctrl_word_core[WORD_W-1:COMMANDS];
 
   // command pulses and acknowledges
+  //
+  // SWEEP is acknowledged when the sweep ends, so the AHB side keeps the
+  // request in its word while the sweep runs. A core reset stops the sweep
+  // and clears the acknowledge, and the next word after the reset starts a
+  // whole new sweep. A word with the bit set that arrives while a sweep runs
+  // is answered by that sweep.
   logic [COMMANDS-1:0] command_ack;
+  logic                sweep_running;
+  logic                sweep_end;
+
+  assign sweep_end = sweep_running & ~sweep_busy;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       command_ack <= '0;
+      sweep_running <= 1'b0;
       sweep_start <= 1'b0;
       perr_clear <= 1'b0;
     end else begin
-      sweep_start <= ctrl_taken & ctrl_word_core[0] & ~command_ack[0];
+      sweep_start <= ctrl_taken & ctrl_word_core[0] & ~command_ack[0] & ~sweep_running & ~sweep_start;
       perr_clear <= ctrl_taken & ctrl_word_core[1] & ~command_ack[1];
+
+      if (sweep_start) begin
+        sweep_running <= 1'b1;
+      end else if (sweep_end) begin
+        sweep_running <= 1'b0;
+      end
+
+      if (ctrl_taken && !ctrl_word_core[0]) begin
+        command_ack[0] <= 1'b0;
+      end else if (sweep_end) begin
+        command_ack[0] <= ctrl_word_core[0];
+      end
+
       if (ctrl_taken) begin
-        command_ack <= ctrl_word_core[COMMANDS-1:0];
+        command_ack[1] <= ctrl_word_core[1];
       end
     end
   end
 
   // snapshot handshake, core half
+  //
+  // The snapshot has no reset. It changes only at a capture, while the
+  // acknowledge is low, and a capture during a core reset takes the reset
+  // values, which the hclk half shows as such.
   logic snap_req_sync;
   logic snap_capture;
 
   eu_sync u_snap_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (snap_req),
     .q     (snap_req_sync)
   );
@@ -433,22 +469,17 @@ module eu_ahb_regs (
   assign snap_capture = snap_req_sync & ~snap_ack;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      snap_ack <= 1'b0;
-      snapshot_core <= '0;
-    end else begin
-      snap_ack <= snap_req_sync;
-      if (snap_capture) begin
-        snapshot_core.command_ack <= command_ack;
-        snapshot_core.sweep_done <= sweep_done;
-        snapshot_core.sweep_busy <= sweep_busy;
-        snapshot_core.perr_flag <= perr_flag;
-        snapshot_core.perr_log <= perr_log;
-        snapshot_core.perr_count <= perr_count;
-        snapshot_core.issue_count <= issue_count;
-        snapshot_core.wb_count <= wb_count;
-        snapshot_core.opnd_count <= opnd_count;
-      end
+    snap_ack <= snap_req_sync;
+    if (snap_capture) begin
+      snapshot_core.command_ack <= command_ack;
+      snapshot_core.sweep_done <= sweep_done;
+      snapshot_core.sweep_busy <= sweep_busy;
+      snapshot_core.perr_flag <= perr_flag;
+      snapshot_core.perr_log <= perr_log;
+      snapshot_core.perr_count <= perr_count;
+      snapshot_core.issue_count <= issue_count;
+      snapshot_core.wb_count <= wb_count;
+      snapshot_core.opnd_count <= opnd_count;
     end
   end
 
