@@ -283,14 +283,18 @@ reset controller already synchronized.
      - resets the core domain from a registered copy (the partitions
        receive the copy). issue_ready, wb_ready and opnd_valid fall at the
        edge where the pin is first sampled low. SRAM contents, CTRL and the
-       AHB registers are kept. Parity flag, log and counters clear, and the
-       AHB side reads STATUS with CORE_RESET set. Every clock gate is open
+       AHB registers are kept, though the core's copy of CTRL may be zero, or
+       a value that CTRL held before, until 24 hclk cycles after the reset
+       ends. Parity flag, log and counters clear, and the AHB side reads
+       STATUS with CORE_RESET set. Every clock gate is open
        while the reset copy is low.
    * - hresetn low
      - resets the AHB registers. hreadyout stays high, hrdata is zero and no
        transfer is taken. The core keeps running and follows CTRL back to
        zero within 24 hclk cycles after the reset ends. A command pending
-       when hresetn falls may or may not be performed.
+       when hresetn falls may or may not be performed. STATUS, PERR_LOG and
+       the counters read zero until the first snapshot after the reset, at
+       most 16 hclk cycles after it ends.
 
 The interface document (section Resets) gives the edge-by-edge outcome.
 The clk halves of the two AHB crossings take no core reset and start from

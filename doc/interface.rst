@@ -145,7 +145,8 @@ same cycle. It is low while any of these holds:
 * the core is in reset, or the first edge after reset has not passed (see
   Resets),
 * a clear sweep has been commanded and has not finished,
-* every collector is in use (the block holds 8 instructions),
+* every collector is in use (8 instructions in collectors and one at the
+  outputs),
 * earlier instructions still have row picks to make, so that a new one would
   miss its latency limit,
 * a bank has a queued write that has waited 8 cycles, or a full write queue
@@ -274,7 +275,8 @@ The subordinate has no wait states: hreadyout is always high and hresp is
 always OKAY. A transfer is taken when hsel, htrans[1] and hready are high.
 Every access acts on the 32-bit word at ``haddr[11:2]``, whatever hsize says;
 hburst and hprot are ignored. Writes to read-only or unmapped words are
-ignored, and unmapped words read as zero.
+ignored, and unmapped words read as zero. Bits that the table does not name
+read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +293,7 @@ ignored, and unmapped words read as zero.
    * - 0x04
      - CTRL
      - RW
-     - bits 15:0 INJECT_BANKS, reset 0; other bits read zero
+     - bits 15:0 INJECT_BANKS, reset 0
    * - 0x08
      - CMD
      - RW
@@ -345,7 +347,8 @@ ignored. PERR_CLEAR clears the flag, PERR_LOG and PERR_COUNT. SWEEP starts a
 clear sweep, and the core acknowledges it when the sweep ends, so the bit
 reads 1 while the sweep runs and reads 0 soon after STATUS.SWEEP_DONE is set.
 A SWEEP command that reaches the core while a sweep runs is answered by the
-end of that sweep.
+end of that sweep. Once a CMD bit reads 0, STATUS, PERR_LOG and the counters
+show the state after the command.
 
 A completed command is never performed again. A core reset after the core has
 performed a command, but before the bit reads 0, can make the core perform it
@@ -375,22 +378,27 @@ rst_n and hresetn are independent. Either can be asserted at any time.
        at edge e on any core port is the last one, and an operand set
        transferred at edge e is delivered. Instructions whose operand sets
        have not been transferred by edge e deliver none. A writeback accepted
-       in the 64 edges up to edge e may or may not be written; earlier ones
-       are written. SRAM contents are kept. The parity error flag, its log and
-       the counters are cleared. A clear sweep commanded or running at edge e
-       is performed in full after the reset, and SWEEP_DONE is set at its end.
+       in the 64 edges up to edge e may or may not be written, lane by lane;
+       earlier ones are written. SRAM contents are kept. The parity error
+       flag, its log and the counters are cleared. A clear sweep commanded or
+       running at edge e is performed in full after the reset, and
+       SWEEP_DONE is set at its end.
    * - rst_n sampled high again at edge r
      - issue_ready and wb_ready are high from edge r+1 unless another rule
        holds them low, so the first transfer is at edge r+2. The first issue or writeback
        accepted then behaves as in a block just out of power-on, with the
        SRAM contents kept. A sweep carried over the reset reaches the core
        again within 24 hclk cycles of edge r, and transfers accepted before
-       then are finished before it, as for any sweep.
+       then are finished before it, as for any sweep. The core's copy of
+       CTRL may be zero, or a value that CTRL held before, until 24 hclk
+       cycles after the reset ends.
    * - hresetn low
      - hreadyout stays high, hrdata is zero and no transfer is taken. CTRL and
        the CMD bits return to zero, and the core follows CTRL within 24 hclk
        cycles of the end of the reset. The core keeps running. A command
-       pending when hresetn falls may or may not be performed.
+       pending when hresetn falls may or may not be performed. STATUS,
+       PERR_LOG and the counters read zero until the first snapshot after the
+       reset, at most 16 hclk cycles after it ends.
    * - AHB write during a core reset
      - taken as usual; the core follows CTRL and performs a pending command
        after its reset ends
