@@ -147,14 +147,18 @@ module eu_pickers
 
   // lane banks after the add: lane l is in bank b when its own low bits
   // equal b less the immediate
+  logic [9:0]       lane_word [LANES];
   logic [3:0]       bank_base [BANKS];
   logic [LANES-1:0] in_bank [BANKS];
 
   always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_word[l] = lane_addr[l];
+    end
     for (int b = 0; b < BANKS; b++) begin
       bank_base[b] = 4'(b) - source_index[3:0];
       for (int l = 0; l < LANES; l++) begin
-        in_bank[b][l] = lane_addr[l][3:0] == bank_base[b];
+        in_bank[b][l] = lane_word[l][3:0] == bank_base[b];
       end
     end
   end
@@ -266,7 +270,7 @@ module eu_pickers
     for (int b = 0; b < BANKS; b++) begin
       lead_addr[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        lead_addr[b] = lead_addr[b] | (lane_addr[l] & {10{first[l] & in_bank[b][l]}});
+        lead_addr[b] = lead_addr[b] | (lane_word[l] & {10{first[l] & in_bank[b][l]}});
       end
       lead_word[b] = lead_addr[b] + source_index;
 
