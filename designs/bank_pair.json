@@ -46,14 +46,14 @@
       "+test=single_sram",
       "+test=latency",
       "+test=gather +seed=1",
-      "+test=ordering",
+      "+test=ordering+reset_core",
       "+test=backpressure +seed=2",
-      "+test=parity",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=sweep",
-      "+test=mixed +seed=3"
+      "+test=parity+sweep",
+      "+test=ahb+reset_ahb",
+      "+test=mixed +seed=3",
+      "+test=gather_rate",
+      "+test=sweep_reset",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -40,7 +40,7 @@ package eu_regfile_ref_pkg;
   // behind, for three direct or three gather sources. A gather adds one edge
   // for each further register in the busiest bank of each source.
   localparam int DIRECT_UNLOADED = 7;
-  localparam int GATHER_UNLOADED = 9;
+  localparam int GATHER_UNLOADED = 7;
 
   // sweep length in cycles
   localparam int SWEEP_ROWS = 256;

@@ -64,6 +64,32 @@ class eu_regfile_stimulus;
     return addresses;
   endfunction
 
+  // lane l on dword l of one register
+  function bit [159:0] register_lanes(input bit [5:0] register);
+    bit [159:0] addresses;
+    for (int lane = 0; lane < 16; lane++) begin
+      addresses[10 * lane +: 10] = {register, 4'(lane)};
+    end
+    return addresses;
+  endfunction
+
+  // lanes 0 to rows-1 on distinct registers of one bank, one lane in each other bank
+  function bit [159:0] busiest_bank_lanes(input int rows);
+    bit [159:0] addresses;
+    bit [3:0] busiest = 4'($urandom);
+    bit [5:0] first = 6'($urandom);
+    bit [3:0] other = busiest;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane < rows) begin
+        addresses[10 * lane +: 10] = {6'(first + lane), busiest};
+      end else begin
+        other = other + 4'd1;
+        addresses[10 * lane +: 10] = {6'($urandom), other};
+      end
+    end
+    return addresses;
+  endfunction
+
   function instruction_t random_instruction(input int gather_percent);
     instruction_t instruction;
     instruction.thread = 3'($urandom);
@@ -276,9 +302,14 @@ module eu_regfile_tb;
 
   // sweep tracking
   int low_run = 0;
+  int last_low_run = 0;
   int sweep_count = 0;
   int sweeps_requested = 0;
   bit sweep_window = 0;
+
+  // gather figure: warm-up and window, in instructions
+  localparam int RATE_WARM = 16;
+  localparam int RATE_WINDOW = 128;
 
   // writeback starvation limit, in edges
   localparam int WB_READY_GAP = 80;
@@ -623,6 +654,9 @@ module eu_regfile_tb;
       if (rst_n && !issue_ready && !wb_ready) begin
         low_run++;
       end else begin
+        if (low_run > 0) begin
+          last_low_run = low_run;
+        end
         low_run = 0;
       end
       if (low_run == SWEEP_ROWS) begin
@@ -1037,6 +1071,11 @@ module eu_regfile_tb;
       end
     end
     wait_idle(20000);
+
+    // Figures of a failing run are not read, so the gather figure is also
+    // measured here, apart from gather_rate, which judges every interval.
+    clk_cycles(40);
+    run_gathers(interval);
   endtask
 
   task automatic idle_instruction(input instruction_t instruction);
@@ -2041,19 +2080,282 @@ module eu_regfile_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // gather issue rate
+
+  // Every case runs before the first mismatch fails the test, so that the
+  // log gives the intervals of all of them.
+  string rate_failure = "";
+
+  // accept edges of one run of instructions, compared every stride instructions
+  task automatic check_spacing(input string name, input int first, input int count, input int stride, input int expected);
+    int gap;
+    int smallest = 1 << 20;
+    int largest = 0;
+    int strides = (count - 1) / stride;
+    string failure = "";
+    for (int index = first + stride; index < first + count; index += stride) begin
+      gap = accept_edges[index] - accept_edges[index - stride];
+      if (gap < smallest) begin
+        smallest = gap;
+      end
+      if (gap > largest) begin
+        largest = gap;
+      end
+      if (gap != expected && failure == "") begin
+        failure = $sformatf("gather_rate, %s: accepted at edges %0d and %0d, %0d edges apart, expected %0d",
+                            name, accept_edges[index - stride], accept_edges[index], gap, expected);
+      end
+    end
+    $display("gather_rate, %s: %0d to %0d edges, mean %0.3f, expected %0d", name, smallest, largest,
+             real'(accept_edges[first + strides * stride] - accept_edges[first]) / real'(strides), expected);
+    if (failure != "" && rate_failure == "") begin
+      rate_failure = failure;
+    end
+  endtask
+
+  function automatic instruction_t rate_gather(input bit [159:0] addresses, input int sources);
+    instruction_t instruction;
+    instruction = stimulus.gather_instruction(3'd1, addresses, 10'd0);
+    instruction.kind[2] = KIND_NONE;
+    if (sources == 2) begin
+      instruction.kind[1] = KIND_GATHER;
+      instruction.index[1] = 10'd16 * 10'($urandom_range(1, 63));
+    end
+    return instruction;
+  endfunction
+
+  // Conflict-free one-source gathers back to back, one register per bank,
+  // on a block with no writeback queued
+  task automatic run_gathers(output real interval);
+    int first = accept_edges.size();
+    for (int index = 0; index < RATE_WARM + RATE_WINDOW + 1; index++) begin
+      issue_queue.push_back(rate_gather(stimulus.register_lanes(6'($urandom)), 1));
+    end
+    wait_idle(4000);
+    interval = real'(accept_edges[first + RATE_WARM + RATE_WINDOW] - accept_edges[first + RATE_WARM]) / real'(RATE_WINDOW);
+    $display("%0d gathers accepted from edge %0d to edge %0d", RATE_WINDOW, accept_edges[first + RATE_WARM], accept_edges[first + RATE_WARM + RATE_WINDOW]);
+    $display("FIGURE gather_issue_interval %0.3f", interval);
+  endtask
+
+  task automatic test_gather_rate();
+    int first;
+    int count;
+    real interval;
+    start_run();
+    fill_threads(8'h02);
+    wait_idle(2000);
+    clk_cycles(40);
+
+    // one register per bank, back to back
+    first = accept_edges.size();
+    run_gathers(interval);
+    check_spacing("one-source gathers, one register per bank", first, RATE_WARM + RATE_WINDOW + 1, 1, 1);
+
+    // gather and two-source direct in turn
+    first = accept_edges.size();
+    count = 80;
+    for (int index = 0; index < count / 2; index++) begin
+      issue_queue.push_back(rate_gather(stimulus.register_lanes(6'($urandom)), 1));
+      issue_queue.push_back(stimulus.direct_instruction(3'd1, 2, 6'd4, 6'd9, 6'd0));
+    end
+    wait_idle(4000);
+    check_spacing("gather and two-source direct in turn, per pair", first, count, 2, 3);
+
+    // k registers in the busiest bank: k edges per one-source gather, 2k per two-source
+    for (int rows = 1; rows <= 16; rows *= 2) begin
+      for (int sources = 1; sources <= 2; sources++) begin
+        first = accept_edges.size();
+        count = 4 + 64 / (rows * sources);
+        for (int index = 0; index < count; index++) begin
+          issue_queue.push_back(rate_gather(stimulus.busiest_bank_lanes(rows), sources));
+        end
+        wait_idle(4000);
+        check_spacing($sformatf("%0d-source gathers, %0d registers in the busiest bank", sources, rows), first, count, 1, rows * sources);
+      end
+    end
+
+    if (gather_measured == 0) begin
+      fail("gather_rate: no latency measured");
+    end
+    if (rate_failure != "") begin
+      fail(rate_failure);
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // clear sweep across a core reset
+
+  localparam int SWEEP_DONE_TIMEOUT = 5000;
+
+  // Reset at a point of a sweep on a full file, then wait for SWEEP_DONE.
+  // An offset counts edges with both readies low; a negative one resets at
+  // the command write.
+  task automatic sweep_reset_case(input string point, input int offset);
+    bit [31:0] status;
+    bit [31:0] command;
+    int sweeps_before;
+    int sweeps_at_release;
+    int started;
+
+    fill_threads(8'hff);
+    wait_idle(2000);
+    clk_cycles(UNCERTAIN_WINDOW + 8);
+
+    sweeps_before = sweep_count;
+    sweep_window = 1;
+    ahb_write(ADDR_CMD, CMD_SWEEP);
+    if (offset >= 0) begin
+      started = edge_count;
+      while (low_run < offset + 1) begin
+        @(negedge clk);
+        if (edge_count - started > 2000) begin
+          fail($sformatf("sweep_reset, reset %s: readies still high 2000 edges after the command", point));
+        end
+      end
+    end
+    $display("sweep_reset: reset %s, rst_n low from edge %0d, %0d edges into the low readies", point, edge_count + 1, low_run);
+    core_reset(2);
+    sweeps_at_release = sweep_count;
+
+    // SWEEP_DONE from before the command can show until the snapshot passes the reset
+    crossing_wait();
+    started = edge_count;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      if (edge_count - started > SWEEP_DONE_TIMEOUT) begin
+        ahb_read(ADDR_CMD, command);
+        fail($sformatf("sweep_reset, reset %s: STATUS.SWEEP_DONE not set %0d edges after the reset (STATUS 0x%0h, CMD 0x%0h)",
+                       point, SWEEP_DONE_TIMEOUT, status, command));
+      end
+    end while (!(status[STATUS_SWEEP_DONE] && !status[STATUS_SWEEP_BUSY]));
+    $display("sweep_reset: reset %s, SWEEP_DONE read at edge %0d", point, edge_count);
+    if (sweep_count == sweeps_at_release) begin
+      fail($sformatf("sweep_reset, reset %s: SWEEP_DONE set with no 256 edges of low readies after the reset", point));
+    end
+
+    // A reset late in the write phase can come after the bench has already
+    // counted 256 low edges, so that request can count as two sweeps.
+    sweeps_requested += sweep_count - sweeps_before;
+    wait_command_done(CMD_SWEEP, 100);
+    sweep_window = 0;
+
+    read_threads(8'hff);
+    issue_queue.push_back(stimulus.direct_instruction(3'd7, 3, 6'd40, 6'd51, 6'd63));
+    wait_idle(4000);
+    check_parity_registers();
+  endtask
+
+  task automatic test_sweep_reset();
+    int drain;
+    start_run();
+    drain = last_low_run - SWEEP_ROWS;
+    $display("sweep_reset: readies low for %0d edges in the power-on sweep, %0d before the write phase", last_low_run, drain);
+    if (drain < 0 || drain > 64) begin
+      fail($sformatf("sweep_reset: the power-on sweep held the readies low for %0d edges", last_low_run));
+    end
+
+    sweep_reset_case("early in the write phase", drain + 8);
+    sweep_reset_case("in the middle of the write phase", drain + 128);
+    sweep_reset_case("late in the write phase", drain + 248);
+    sweep_reset_case("in the drain before the write phase", drain / 2);
+    sweep_reset_case("at the command write", -1);
+  endtask
+
+  // --------------------------------------------------------------------
+  // STATUS read across the start of a core reset
+
+  localparam int STATUS_TRIALS = 120;
+  localparam int STATUS_BURST = 12;
+  localparam int STATUS_RESET_EDGES = 30;
+
+  // reads of one address back to back, one per hclk cycle
+  task automatic read_burst(input bit [11:0] address, output bit [31:0] data [STATUS_BURST], output real done [STATUS_BURST]);
+    for (int index = 0; index <= STATUS_BURST; index++) begin
+      @(negedge hclk);
+      if (index < STATUS_BURST) begin
+        hsel = 1;
+        htrans = 2'b10;
+        haddr = address;
+        hwrite = 0;
+        hsize = 3'd2;
+        hburst = 3'($urandom);
+        hprot = 4'($urandom);
+        hready = 1;
+      end else begin
+        ahb_idle_inputs();
+      end
+      hwdata = $urandom;
+      @(posedge hclk);
+      if (index > 0) begin
+        data[index - 1] = hrdata;
+        done[index - 1] = $realtime;
+      end
+    end
+  endtask
+
+  task automatic test_status_reset();
+    start_run();
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      bit [31:0] data [STATUS_BURST];
+      real done [STATUS_BURST];
+      real sampled_low;
+
+      if (trial > 0) begin
+        sweep();
+      end
+      crossing_wait();
+      ahb_expect(ADDR_STATUS, 32'h1);
+
+      // rst_n falls at a random point of the burst, which also varies its phase to hclk
+      fork
+        read_burst(ADDR_STATUS, data, done);
+        begin
+          @(negedge hclk);
+          #(real'($urandom_range(9999)) / 10000.0 * (STATUS_BURST - 1) * hclk_period);
+          @(negedge clk);
+          rst_n = 0;
+          @(posedge clk);
+          sampled_low = $realtime;
+          clk_cycles(STATUS_RESET_EDGES);
+          rst_n = 1;
+        end
+      join
+
+      for (int index = 0; index < STATUS_BURST; index++) begin
+        if (data[index] != 32'h1 && data[index] != 32'd1 << STATUS_CORE_RESET) begin
+          fail($sformatf("status_reset, trial %0d: read %0d of STATUS completing at %0.3f ns, %0.3f ns after rst_n was first sampled low at %0.3f ns, returns 0x%08h, expected 0x00000001 or 0x00000008",
+                         trial, index, done[index], done[index] - sampled_low, sampled_low, data[index]));
+        end
+      end
+      clk_cycles(4);
+    end
+    $display("status_reset: %0d bursts of %0d reads across the start of a core reset", STATUS_TRIALS, STATUS_BURST);
+  endtask
+
+  // --------------------------------------------------------------------
   // watchdog and run selection
+
+  // Each test of a run gets its own edge budget; status_reset sweeps before
+  // each of its trials and needs more.
+  int watchdog_edge = 40000;
+  string current_test = "";
 
   initial begin
     #1;
-    #(40000.0 * clk_period);
-    fail($sformatf("watchdog: test %s did not finish", test_name));
+    wait (edge_count > watchdog_edge);
+    fail($sformatf("watchdog: test %s did not finish", current_test));
   end
 
-  initial begin
-    #0.5;
+  // a run takes one test or several joined by +, each from its own reset and seed
+  task automatic run_test(input string name);
+    if (current_test != "") begin
+      @(negedge clk);
+    end
+    current_test = name;
+    watchdog_edge = edge_count + (name == "status_reset" ? 120000 : 40000);
     void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
-    case (test_name)
+    $display("test %s, seed %0d, clk period %0.3f ns", name, seed, clk_period);
+    case (name)
       "workload": test_workload();
       "single_sram": test_single_sram();
       "latency": test_latency();
@@ -2067,8 +2369,26 @@ module eu_regfile_tb;
       "sweep": test_sweep();
       "mixed": test_mixed();
       "idle": test_idle();
-      default: fail($sformatf("unknown test %s", test_name));
+      "gather_rate": test_gather_rate();
+      "sweep_reset": test_sweep_reset();
+      "status_reset": test_status_reset();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string names [$];
+    int start = 0;
+    #0.5;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == "+") begin
+        names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    foreach (names[index]) begin
+      run_test(names[index]);
+    end
     wait_idle(2000);
     clk_cycles(300);
     if (sweep_count != sweeps_requested) begin
