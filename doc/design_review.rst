@@ -6,7 +6,9 @@ The plan was read against the requirements by reviewers who had no part in
 it, looking for faults they could show with a concrete case. A second read
 followed once the bank rules and the intake were worked out. Each row gives
 the failing case, its severity, the fix that is now in the plan and the bench
-run (``+test=NAME``) or flow run that covers it.
+run (``+test=NAME``) or flow run that covers it. The rows R5 come from a read
+of the intake change that lets gathers pick from the edge after acceptance,
+made before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,60 @@ it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
      - low
      - Listed as a miss in the README's targets table.
      - make check-final-eu_regfile
+   * - R5-1
+     - The first wording of the backlog rule let a two-round gather followed
+       by a direct source report at its first round, so that a new
+       instruction accepted two edges later replaced the issue register
+       before the direct pick.
+     - high
+     - The rule reports at a gather's last but one round only when no
+       source follows it, as the pickers implement it.
+     - gather, latency, ordering, backpressure: with the rule as first
+       worded, each stops with 8 operand sets outstanding (tried on a copy
+       of the RTL)
+   * - R5-2
+     - The conflict test on the issue pins feeds issue_ready in the
+       accepting cycle, after the 470 ps input budget: about 850 ps at the
+       clean run's 61 ps a level, against 640 ps.
+     - medium
+     - The matrices and the conflict bit are compared at the west pins,
+       beside the ready flop. The synthesized netlist reads +143 ps on
+       this path before placement, and sign-off times it.
+     - sign-off slack
+   * - R5-3
+     - Judging "one round left" from the loop's next pending mask puts the
+       whole loop ahead of issue_ready.
+     - medium
+     - Kept: the synthesized netlist reads +346 ps from the pending mask to
+       issue_ready before placement, and sign-off times it.
+     - sign-off slack
+   * - R5-4
+     - With the address add in the pick cycle, the path from the issue
+       register to the far banks' request rows has the adder, the lane
+       select and the whole strip.
+     - medium
+     - The current source's immediate is a register of its own, the lead
+       lane is selected on the unadded addresses and each bank adds the
+       immediate after the select.
+     - sign-off slack
+   * - R5-5
+     - "Which lanes share a register depends on the lane addresses alone"
+       is false: addresses 15 and 16 are registers 0 and 1, and with
+       immediate 1 both are in register 1.
+     - low
+     - The plan says "share a dword address", which is what the matrix
+       holds.
+     - gather (random immediates)
+   * - R5-6
+     - The requirements' "distinct rows" could be read as SRAM row numbers,
+       which two registers of one bank share.
+     - low
+     - The plan counts one pick for each distinct register, which is one
+       SRAM row of one of the bank's two SRAMs.
+     - gather_rate
+   * - R5-7
+     - The pipeline model's section still gave the old gather figures.
+     - low
+     - The model was run again with gathers picking at the edge after
+       acceptance, and the section gives its new figures.
+     - make model, make model-broken

@@ -111,30 +111,28 @@ after the current edge:
 The fourth term is the backlog rule. Every instruction, direct or gather,
 makes its first pick in the cycle after the edge that accepts it, so it must
 find the pickers free then, and no instruction waits for earlier picks. An
-instruction makes one pick for each direct source and, for each gather
-source, one for each distinct register (one SRAM row) in that source's
-busiest bank. Which lanes share a bank, and which share a dword address,
-depends on issue_lane_addr alone, since the immediate moves every lane by the
-same amount. The intake
-therefore compares the sixteen lane addresses on the pins in the accepting
-cycle and loads the two lane matrices with the instruction, so at acceptance
-it knows whether its gathers have a conflict (two lanes in one bank on
-different registers).
+instruction makes one pick for each direct source and, for each gather source,
+one for each distinct register (one SRAM row) in that source's busiest bank.
+Which lanes share a bank, and which share a dword address, depends on
+issue_lane_addr alone, since the immediate moves every lane by the same
+amount. The intake therefore compares the sixteen lane addresses on the pins
+in the accepting cycle and loads the two lane matrices with the instruction,
+so at acceptance it knows whether its gathers have a conflict (two lanes in
+one bank on different registers).
 
 At the accepting edge the rule holds when the new instruction makes at most
-one pick: it has no source, one direct source, or one gather source without
-a conflict. Otherwise the pickers report it once the pick of the current
-cycle leaves at most one. That is the case when the current source ends in
-this cycle (a direct source, or a gather's last round) and the sources after
-it make at most one pick, or when the current round is a gather's last but
-one (no conflict among the lanes still pending after it) and no source
-follows. So every
-gather source costs as many picker cycles as its busiest bank has registers,
-every direct source one, and no cycle is lost between instructions.
+one pick: it has no source, one direct source, or one gather source without a
+conflict. Otherwise the pickers report it once the pick of the current cycle
+leaves at most one. That is the case when the current source ends in this
+cycle (a direct source, or a gather's last round) and the sources after it
+make at most one pick, or when the current round is a gather's last but one
+(no conflict among the lanes still pending after it) and no source follows. So
+every gather source costs as many picker cycles as its busiest bank has
+registers, every direct source one, and no cycle is lost between instructions.
 Conflict-free one-source gathers issue every cycle, a gather and a two-source
 direct instruction every three cycles, and a sustained two-source direct
-stream every two: the instruction accepted at edge a picks at a+1 and a+2,
-and the next is accepted at a+2.
+stream every two: the instruction accepted at edge a picks at a+1 and a+2, and
+the next is accepted at a+2.
 
 Row pickers
 -----------
@@ -685,16 +683,15 @@ counted. The model checks that:
 The direct limit is reached. With the limit set to 7 the model finds a
 three-source direct instruction whose first read is delayed by a forced
 write, with the bank one cycle behind until its last read. Instructions
-with gathers reach 10 edges plus their extra rows (a gather limit of 9
-fails, 10 holds), so the in-order release never takes the gather path's
-second cycle of slack here. Broken variants each fail with a
+with gathers reach 8 edges plus their extra rows (a gather limit of 7
+fails, 8 holds), so the in-order release never takes more than one of the
+gather path's four cycles of slack here. Broken variants each fail with a
 counterexample: a bank that may fall two cycles behind and one more return
 stage (direct latency), release of the oldest complete collector and a
 registered opnd_ready (order), and one candidate per lane (a return is
-lost). ``make model`` on two threads explored 790,636 states in 25 s for
-the pipeline model and 67,908 states in 24 s for the bank queue model, on
-the shared machine at a load average of about 25, 55 s in all with the
-build.
+lost). With gathers picking from the edge after acceptance, ``make model``
+on four threads explored 4,983,986 states in 307 s for the pipeline model
+and 67,908 states in 30 s for the bank queue model.
 
 The pipeline model leaves out the write queues and all data, which the bank
 queue model covers, and also parity, the clear sweep, resets and the
@@ -703,9 +700,10 @@ the top's. With two lanes a gather source has at most one extra row, and
 with two banks a lane can never see three returns at once, so the claim
 that no more than two banks return to one lane rests on the argument under
 Banks. issue_ready rises as soon as the last picks can end at the next
-edge, which after a gather is one edge sooner than the Intake rule allows,
-so the model covers the real intake as well. The issue interval is measured
-by the bench, not here.
+edge, which is the Intake rule. The model lets each source's kind and a
+gather's layout be chosen as the source reaches the pickers, where the
+intake knows them from the pins, so it covers every instruction the intake
+can take. The issue interval is measured by the bench, not here.
 
 Units and files
 ===============

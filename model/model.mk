@@ -3,8 +3,8 @@
 model_saved_goal := $(.DEFAULT_GOAL)
 
 MODEL_BUILD := build/model
-MODEL_TIME_LIMIT := 300
-MODEL_THREADS ?= 2
+MODEL_TIME_LIMIT := 1200
+MODEL_THREADS ?= 4
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering --colour off
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
@@ -64,9 +64,9 @@ $(MODEL_BUILD)/direct_limit_7.m: model/pipeline.m
 	mkdir -p $(@D)
 	sed 's/^  DIRECT_LIMIT: 8;/  DIRECT_LIMIT: 7;/' $< > $@
 
-$(MODEL_BUILD)/gather_limit_9.m: model/pipeline.m
+$(MODEL_BUILD)/gather_limit_7.m: model/pipeline.m
 	mkdir -p $(@D)
-	sed 's/^  GATHER_LIMIT: 11;/  GATHER_LIMIT: 9;/' $< > $@
+	sed 's/^  GATHER_LIMIT: 11;/  GATHER_LIMIT: 7;/' $< > $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -108,7 +108,7 @@ model-broken: $(MODEL_BUILD)/no_forward.verifier \
               $(MODEL_BUILD)/registered_ready.verifier \
               $(MODEL_BUILD)/one_candidate.verifier \
               $(MODEL_BUILD)/direct_limit_7.verifier \
-              $(MODEL_BUILD)/gather_limit_9.verifier
+              $(MODEL_BUILD)/gather_limit_7.verifier
 	$(call model_fail,no_forward,read misses an earlier writeback)
 	$(call model_fail,no_behind_check,bank at most one cycle behind)
 	$(call model_fail,occupancy_behind,read delayed by more than one cycle)
@@ -118,7 +118,7 @@ model-broken: $(MODEL_BUILD)/no_forward.verifier \
 	$(call model_fail,registered_ready,operand sets leave once each in acceptance order)
 	$(call model_fail,one_candidate,every return reaches its slot)
 	$(call model_fail,direct_limit_7,direct latency within its limit)
-	$(call model_fail,gather_limit_9,gather latency within its limit)
+	$(call model_fail,gather_limit_7,gather latency within its limit)
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c
 

@@ -15,7 +15,7 @@ const
   BANKS: 2;
   REQ_DEPTH: 4;
   CREDITS: 4;
-  MATRIX_EDGES: 2;
+  MATRIX_EDGES: 0;
   DIRECT_LIMIT: 8;
   GATHER_LIMIT: 11;
   MAX_LIMIT: GATHER_LIMIT + SOURCES * (LANES - 1);
@@ -74,7 +74,8 @@ type
     on: boolean;
     coll: position_t;
     age: 0..MAX_LIMIT;
-    limit: DIRECT_LIMIT..MAX_LIMIT;
+    limit: 0..MAX_LIMIT;
+    gathered: boolean;
   end;
 
   picker_t: record
@@ -264,7 +265,8 @@ begin
   else
     picker.kind := GATHER;
     if watched() then
-      if watch.limit < GATHER_LIMIT then
+      if !watch.gathered then
+        watch.gathered := true;
         watch.limit := GATHER_LIMIT;
       end;
     end;
@@ -558,6 +560,7 @@ begin
       watch.coll := count;
       watch.age := 0;
       watch.limit := DIRECT_LIMIT;
+      watch.gathered := false;
     end;
     coll[count].parity := next_parity;
     for s: source_t do
@@ -649,10 +652,10 @@ begin
 end;
 
 invariant "direct latency within its limit"
-  watch.on -> (watch.limit < GATHER_LIMIT -> watch.age < watch.limit);
+  watch.on -> (!watch.gathered -> watch.age < watch.limit);
 
 invariant "gather latency within its limit"
-  watch.on -> (watch.limit >= GATHER_LIMIT -> watch.age < watch.limit);
+  watch.on -> (watch.gathered -> watch.age < watch.limit);
 
 invariant "credits match the queues"
   forall b: bank_t do
