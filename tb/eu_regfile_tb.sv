@@ -2013,14 +2013,17 @@ module eu_regfile_tb;
       wait_idle(2000);
     end
 
-    // Two banks answer one lane at one edge. A slipped bank shows as a
-    // latency one above the unloaded value, which is the bound less 2.
+    // Two banks answer one lane at one edge. The lane's last row of the
+    // second gather source is picked at edge 2 * lane + 2 and read at
+    // 2 * lane + 3. The writes are accepted at edge delay + 2 and the first
+    // is forced 9 edges later, so a delay up to 2 * lane - 8 holds that read
+    // back. A slipped bank shows as a latency one above the unloaded value.
     for (int lane = 4; lane < 16; lane++) begin
       for (int step = 1; step < 16; step++) begin
         int latency;
         int bound;
-        late_bank_pair(lane, (lane + step) % 16, $urandom_range(2 * lane - 5), latency, bound);
-        if (latency == bound - 1) begin
+        late_bank_pair(lane, (lane + step) % 16, $urandom_range(2 * lane - 8), latency, bound);
+        if (latency == bound - GATHER_BASE_LIMIT + GATHER_UNLOADED + 1) begin
           late_count++;
         end
       end
@@ -2330,6 +2333,22 @@ module eu_regfile_tb;
       clk_cycles(4);
     end
     $display("status_reset: %0d bursts of %0d reads across the start of a core reset", STATUS_TRIALS, STATUS_BURST);
+
+    // direct and gather reads after the resets
+    fill_threads(8'h04);
+    wait_idle(2000);
+    issue_queue.push_back(stimulus.direct_instruction(3'd2, 3, 6'($urandom), 6'($urandom), 6'($urandom)));
+    issue_queue.push_back(stimulus.direct_instruction(3'd0, 2, 6'($urandom), 6'($urandom), 6'd0));
+    issue_queue.push_back(stimulus.gather_instruction(3'd2, stimulus.register_lanes(6'($urandom)), 10'd16 * 10'($urandom_range(63))));
+    for (int extra = 1; extra < 16; extra += 7) begin
+      issue_queue.push_back(stimulus.gather_instruction(3'd2, stimulus.lanes_with_extra(extra), 10'($urandom)));
+    end
+    issue_queue.push_back(stimulus.direct_instruction(3'd2, 1, 6'($urandom), 6'd0, 6'd0));
+    wait_idle(2000);
+    check_counters_quiet();
+
+    // the last core reset cleared SWEEP_DONE
+    ahb_expect(ADDR_STATUS, 32'h0);
   endtask
 
   // --------------------------------------------------------------------
