@@ -86,6 +86,13 @@ module eu_regfile
 
   assign sweep_hold = sweep_start | sweep_busy;
 
+  // source fields on the pins, source 0 lowest
+  logic [SOURCES-1:0][1:0] issue_kind;
+  logic [SOURCES-1:0][9:0] issue_index;
+
+  assign issue_kind = {issue_src2_kind, issue_src1_kind, issue_src0_kind};
+  assign issue_index = {issue_src2_index, issue_src1_index, issue_src0_index};
+
   eu_intake u_intake (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -94,8 +101,8 @@ module eu_regfile
     .issue_valid     (issue_valid),
     .issue_ready     (issue_ready),
     .issue_thread    (issue_thread),
-    .issue_kind      ({issue_src2_kind, issue_src1_kind, issue_src0_kind}),
-    .issue_index     ({issue_src2_index, issue_src1_index, issue_src0_index}),
+    .issue_kind      (issue_kind),
+    .issue_index     (issue_index),
     .issue_lane_addr (issue_lane_addr),
     .accept          (issue_accept),
     .fresh           (fresh),
@@ -128,8 +135,8 @@ module eu_regfile
     .core_rst_n      (core_rst_n),
     .test_enable     (test_enable),
     .accept          (issue_accept),
-    .issue_kind      ({issue_src2_kind, issue_src1_kind, issue_src0_kind}),
-    .issue_index     ({issue_src2_index, issue_src1_index, issue_src0_index}),
+    .issue_kind      (issue_kind),
+    .issue_index     (issue_index),
     .issue_lane_addr (issue_lane_addr),
     .new_conflict    (new_conflict),
     .collector       (collector),
