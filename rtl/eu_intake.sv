@@ -1,11 +1,12 @@
 // Issue register and collector allocation at the west end of the strip. The
-// issue register holds an instruction until the next acceptance and feeds all
-// of its picks. issue_ready is set for edge a only when every earlier pick is
-// made by edge a, so the new instruction picks from a+1 as in an idle block
-// and keeps its slack for a bank running behind. An instruction accepted now
-// allows the next edge only if it makes at most one pick, which for a gather
-// the pickers tell from the lane addresses on the pins. Every bank must also
-// hold two credits, so that the last earlier pick cannot be held.
+// issue register holds an instruction until the next acceptance and feeds its
+// picks, and the pickers keep the lane addresses. issue_ready is set for edge
+// a only when every earlier pick is made by edge a, so the new instruction
+// picks from a+1 as in an idle block and keeps its slack for a bank running
+// behind. An instruction accepted now allows the next edge only if it makes at
+// most one pick, which for a gather the pickers tell from the lane addresses
+// on the pins. Every bank must also hold two credits, so that the last earlier
+// pick cannot be held.
 
 module eu_intake
   import eu_regfile_pkg::*;
@@ -20,7 +21,6 @@ module eu_intake
   input  logic [2:0]                    issue_thread,
   input  logic [SOURCES-1:0][1:0]       issue_kind,
   input  logic [SOURCES-1:0][9:0]       issue_index,
-  input  logic [LANES-1:0][9:0]         issue_lane_addr,
 
   output logic                          accept,
   output logic                          fresh,
@@ -29,7 +29,6 @@ module eu_intake
   output logic [SOURCES-1:0]            direct,
   output logic [SOURCES-1:0]            gather,
   output logic [SOURCES-1:0][9:0]       index,
-  output logic [LANES-1:0][9:0]         lane_addr,
 
   input  logic [COLL_W-1:0]             free_count,
   input  logic                          new_conflict,
@@ -117,7 +116,6 @@ module eu_intake
     direct <= new_direct;
     gather <= new_gather;
     index <= issue_index;
-    lane_addr <= issue_lane_addr;
   end
 
 endmodule

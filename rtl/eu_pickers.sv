@@ -26,7 +26,6 @@ module eu_pickers
   input  logic [SOURCES-1:0]            direct,
   input  logic [SOURCES-1:0]            gather,
   input  logic [SOURCES-1:0][9:0]       index,
-  input  logic [LANES-1:0][9:0]         lane_addr,
 
   output logic [BANKS-1:0]              req_valid,
   output logic [BANKS-1:0]              req_sram,
@@ -43,6 +42,26 @@ module eu_pickers
 
   localparam int LANE_PAIRS = LANES * (LANES - 1) / 2;
   localparam int CREDIT_W = 3;
+
+  // Parallel-prefix sum, for the adders that start at the pins: the ripple
+  // carry that synthesis builds from '+' took eight stages there.
+  function automatic logic [9:0] prefix_add(logic [9:0] a, logic [9:0] b);
+    logic [9:0] generate_bits;
+    logic [9:0] propagate;
+    logic [9:0] carry_generate;
+    logic [9:0] carry_propagate;
+    generate_bits = a & b;
+    propagate = a ^ b;
+    carry_generate = generate_bits;
+    carry_propagate = propagate;
+    for (int distance = 1; distance < 10; distance = distance * 2) begin
+      for (int i = 9; i >= distance; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - distance];
+      end
+    end
+    return propagate ^ {carry_generate[8:0], 1'b0};
+  endfunction
 
   // position of lane pair (low, high) in the upper triangle
   function automatic int pair_index(int low, int high);
@@ -145,20 +164,56 @@ module eu_pickers
     end
   end
 
-  // lane banks after the add: lane l is in bank b when its own low bits
-  // equal b less the immediate
+  logic source_done;
+
+  // Lane words of the current source, the lane addresses plus its
+  // immediate. They load from the pins at acceptance, and at each source
+  // step they move by the difference of the two immediates, so that the
+  // lane addresses need no register of their own.
   logic [9:0]       lane_word [LANES];
-  logic [3:0]       bank_base [BANKS];
+  logic [9:0]       index_step;
   logic [LANES-1:0] in_bank [BANKS];
+  logic             word_clk;
+
+  assign index_step = rest_first_index - source_index;
+
+  eu_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept | source_done | ~core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  // At acceptance each source's sums are formed on the pins and the first
+  // source's are taken after, since the source select from issue_kind ahead
+  // of one adder did not fit in the cycle.
+  logic [9:0] pin_sum [SOURCES][LANES];
+  logic [9:0] pin_first_sum [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_word[l] = lane_addr[l];
+      pin_first_sum[l] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        pin_sum[s][l] = prefix_add(pin_word[l], issue_index[s]);
+        pin_first_sum[l] = pin_first_sum[l] | (pin_sum[s][l] & {10{pin_first[s]}});
+      end
     end
+  end
+
+  always_ff @(posedge word_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (accept) begin
+        lane_word[l] <= pin_first_sum[l];
+      end else begin
+        lane_word[l] <= lane_word[l] + index_step;
+      end
+    end
+  end
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_base[b] = 4'(b) - source_index[3:0];
       for (int l = 0; l < LANES; l++) begin
-        in_bank[b][l] = lane_word[l][3:0] == bank_base[b];
+        in_bank[b][l] = lane_word[l][3:0] == 4'(b);
       end
     end
   end
@@ -225,8 +280,6 @@ module eu_pickers
   assign hold = |(bank_need & credit_empty);
 
   // source steps
-  logic source_done;
-
   assign source_done = ~hold & (current_direct | (current_gather & ~conflict));
 
   always_ff @(posedge clk) begin
@@ -256,15 +309,13 @@ module eu_pickers
     end
   end
 
-  // next requests: the lead lane's address is selected first and the
-  // immediate added after, one adder per bank
+  // next requests
   logic [BANKS-1:0]                 valid_next;
   logic [BANKS-1:0]                 sram_next;
   logic [BANKS-1:0][ROW_W-1:0]      row_next;
   logic [BANKS-1:0][TAG_W-1:0]      tag_next;
   logic [BANKS-1:0][LANES-1:0]      mask_next;
   logic [9:0]                       lead_addr [BANKS];
-  logic [9:0]                       lead_word [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -272,13 +323,12 @@ module eu_pickers
       for (int l = 0; l < LANES; l++) begin
         lead_addr[b] = lead_addr[b] | (lane_word[l] & {10{first[l] & in_bank[b][l]}});
       end
-      lead_word[b] = lead_addr[b] + source_index;
 
       tag_next[b] = {collector, source};
       if (current_gather) begin
         valid_next[b] = bank_pending[b] & ~hold;
-        sram_next[b] = lead_word[b][4];
-        row_next[b] = {thread, lead_word[b][9:5]};
+        sram_next[b] = lead_addr[b][4];
+        row_next[b] = {thread, lead_addr[b][9:5]};
         mask_next[b] = clear & pending & in_bank[b];
       end else begin
         valid_next[b] = current_direct & ~hold;

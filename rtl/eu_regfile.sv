@@ -74,7 +74,6 @@ module eu_regfile
   logic [SOURCES-1:0]            direct;
   logic [SOURCES-1:0]            gather;
   logic [SOURCES-1:0][9:0]       index;
-  logic [LANES-1:0][9:0]         lane_addr;
   logic [COLL_W-1:0]             free_count;
   logic                          new_conflict;
   logic                          backlog_ok;
@@ -103,7 +102,6 @@ module eu_regfile
     .issue_thread    (issue_thread),
     .issue_kind      (issue_kind),
     .issue_index     (issue_index),
-    .issue_lane_addr (issue_lane_addr),
     .accept          (issue_accept),
     .fresh           (fresh),
     .collector       (collector),
@@ -111,7 +109,6 @@ module eu_regfile
     .direct          (direct),
     .gather          (gather),
     .index           (index),
-    .lane_addr       (lane_addr),
     .free_count      (free_count),
     .new_conflict    (new_conflict),
     .backlog_ok      (backlog_ok),
@@ -144,7 +141,6 @@ module eu_regfile
     .direct          (direct),
     .gather          (gather),
     .index           (index),
-    .lane_addr       (lane_addr),
     .req_valid       (req_valid),
     .req_sram        (req_sram),
     .req_row         (req_row),
