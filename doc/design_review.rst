@@ -298,9 +298,9 @@ it, first as proposed (R3) and again once R3's fixes were in the plan (R4).
        register to the far banks' request rows has the adder, the lane
        select and the whole strip.
      - medium
-     - The current source's immediate is a register of its own, the lead
-       lane is selected on the unadded addresses and each bank adds the
-       immediate after the select.
+     - The pickers hold the lane words with the immediate added, loaded
+       from the pins at acceptance by 48 parallel-prefix adders, so the
+       pick cycle has no adder.
      - sign-off slack
    * - R5-5
      - "Which lanes share a register depends on the lane addresses alone"

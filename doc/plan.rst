@@ -64,7 +64,7 @@ idle block with opnd_ready high.
    * - step
      - direct, 3 sources
      - gather, 3 sources, conflict-free
-   * - accepted into the issue register, lane matrices loaded
+   * - accepted into the issue register, lane matrices and lane words loaded
      - 0
      - 0
    * - first request registered
@@ -147,10 +147,16 @@ mask of every pending lane that has the same address, and clears those lanes
 from the pending mask. The one-cycle loop is only pending mask, first-lane
 select, matrix row and clear.
 
-A gather source's lane addresses are the issue register's lane addresses plus
-the source's immediate, added in the pick cycle by sixteen 10-bit adders.
-Only the low four bits (the bank) are on the loop's side paths, to the credit
-hold and the lane masks. The sum's upper bits only form the row.
+The pickers hold the current source's sixteen lane words, each lane's
+address plus the source's immediate. At acceptance 48 adders on the pins
+form the sums for all three sources and the first source's are loaded; at
+each source step every word moves by the difference of the two immediates,
+so the lane addresses need no register of their own. The words sit between
+the pins and the banks, as a broadcast bus to every bank's select. With the
+lane addresses in the issue register and the add in the pick cycle instead,
+every bank's select was placed beside the issue register and sent its row
+and mask along the strip, and global route overflowed in 2,759 cells
+between u_pair1 and u_pair2 (runs/gather_rate.rst).
 
 Comparing the full address matters. With lane addresses ``16*l``, every lane
 is in bank 0, and lanes 0 and 1 read registers 0 and 1, which sit on row 0 of
@@ -159,7 +165,8 @@ two different SRAMs. They need two reads.
 A direct source needs no matrix. It is picked straight from the issue
 register in one cycle, lane b from bank b. The backlog rule means the issue
 register is never overwritten while one of its sources waits, so no separate
-source queue or address table is needed.
+source queue or address table is needed. The current source's immediate is
+a register of its own, loaded with the lane words.
 
 Each pick is registered and sent to the bank's request queue in the
 partition with SRAM, row, tag (collector and source) and lane mask. The top
