@@ -1,0 +1,90 @@
+=====================================
+Gather issue rate and the strip's cut
+=====================================
+
+At f83f1c9 conflict-free one-source gathers issued every 4 edges: the
+intake dropped issue_ready after every gather until the pickers held its
+last round, two edges after acceptance (address add, then matrix load).
+The bench case gather_rate, written from the requirements' throughput
+rule, read k+3 edges for one-source gathers with k registers in the
+busiest bank, 2k+3 for two-source ones and 6 for a gather and direct
+pair.
+
+d42235f moved the gathers to the direct path's timing. The lane matrices
+depend on the lane addresses alone, so they are compared on the issue pins
+and loaded with the instruction, and the backlog rule counts picks across
+instructions. The address table went, and the immediate was added in the
+pick cycle, from the issue register's lane addresses. The bench then read
+a gather issue interval of 1.0, every k and 2k interval exact, and no
+latency limit missed (``gather_latency_excess`` -3). The rule was read for
+faults before it was built (doc/design_review.rst, rows R5).
+
+First top placement
+===================
+
+The top's first placement of that RTL (d0bce22) left global route with 2,759 overflowing cells, where
+every run since the outline change had left 30 to 50::
+
+    M2  ... 49.29%  5 / 1 / 1820
+    M4  ... 45.84%  5 / 1 / 1322
+    M6  ... 41.15%  3 / 0 / 615
+    Global route overflowing cells: 2759
+    Error: global_route.tcl, 58 global route left 2759 overflowing cells
+
+Nearly all lay between x = 80 and 140 um, the strip over u_pair1 and
+u_pair2. The RTL at f83f1c9, synthesized, placed and routed globally on
+the same partition views by the same flow, left 40. Counting the nets whose
+pins lie on both sides of x = 110 um in the placed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across x = 110 um
+     - f83f1c9
+     - d0bce22
+   * - partition outputs (return bus sources)
+     - 716
+     - 713
+   * - return bus towards the slots (logic driving ret_*)
+     - 621
+     - 623
+   * - logic driving the request rows' masks
+     - 137
+     - 319
+   * - logic driving the request rows' rows
+     - 151
+     - 244
+   * - the pickers' lane address registers
+     - 129
+     - none
+   * - all
+     - 1,303
+     - 1,580
+
+The return bus did not change. At f83f1c9 the table's output register
+(lane_addr_q) stood between the pins and the banks, and its 160 bits ran
+along the strip to each bank's lane select. With the lane addresses in the
+issue register at the west end, the placer put every bank's select beside
+them and sent each bank's row and mask east instead, 27 nets a bank where
+the bus had needed 160 for all of them.
+
+Fix
+===
+
+989f868 gives the pickers the current source's lane words again, each
+lane's address plus the immediate, loaded at acceptance. 48 adders on the
+pins form all three sources' sums, and the first source's are loaded,
+since the source select from issue_kind ahead of one ripple adder missed by
+55 ps in synthesis. The adders are parallel-prefix sums written out, and
+they still read -31.8 ps before placement on the worst pin path, which is
+left to the flow's repair. At a source step the words move by the
+difference of the two immediates. The bench reads the same figures as at
+d42235f.
+
+Not checked
+===========
+
+* The placed figures above are from the flow's placement, not a routed
+  database; the top of the run at 989f868 is recorded in its own record.
+* Whether the ripple chain in the synthesized pin adders comes from the
+  prefix adder being mapped back to a carry chain was not traced.
