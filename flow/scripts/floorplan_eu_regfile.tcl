@@ -100,10 +100,14 @@ set north [concat $scan_in scan_en test_mode rst_n clk $scan_out]
 set centre [expr { $die_width / 2 }]
 place_pin_row $north north [list [list M5 [expr { $centre - 10 }] [expr { $centre + 10 }]]]
 
+# Scan
+source $scripts_dir/scan_swap.tcl
+
 # The pickers' lane words stand between the issue pins and the banks, over
 # u_pair0 and most of u_pair1, with the issue register and the lane
 # matrices, which the placer would otherwise not spread (GPL-0304 with the
-# lane words alone). Left to the placer, they stood over
+# lane words alone). The region is made after the scan swap, which makes
+# the registers anew. Left to the placer, they stood over
 # the u_pair1 and u_pair2 boundary, so that the pin sums into them and the
 # lane bus out of them both crossed the strip's fullest cut, and global
 # route overflowed in 566 cells there (runs/gather_rate.rst).
@@ -123,11 +127,8 @@ foreach inst [$block getInsts] {
   }
   $lane_group addInst $inst
 }
-if { $lane_words != 160 } {
+if { $lane_words != 160 || [llength [$lane_group getInsts]] < 160 } {
   error "floorplan: $lane_words lane word registers, expected 160"
 }
-
-# Scan
-source $scripts_dir/scan_swap.tcl
 
 write_db $::env(PNR_OUTPUT)
