@@ -103,32 +103,4 @@ place_pin_row $north north [list [list M5 [expr { $centre - 10 }] [expr { $centr
 # Scan
 source $scripts_dir/scan_swap.tcl
 
-# The pickers' lane words stand between the issue pins and the banks, over
-# u_pair0 and most of u_pair1, with the issue register and the lane
-# matrices, which the placer would otherwise not spread (GPL-0304 with the
-# lane words alone). The region is made after the scan swap, which makes
-# the registers anew. Left to the placer, they stood over
-# the u_pair1 and u_pair2 boundary, so that the pin sums into them and the
-# lane bus out of them both crossed the strip's fullest cut, and global
-# route overflowed in 566 cells there (runs/gather_rate.rst).
-set dbu [$block getDbUnitsPerMicron]
-set lane_region [odb::dbRegion_create $block lane_words]
-$lane_region setRegionType INCLUSIVE
-odb::dbBox_create $lane_region [expr { round($side_margin * $dbu) }] [expr { round($strip_bottom * $dbu) }] \
-  [expr { round(100.0 * $dbu) }] [expr { round($strip_top * $dbu) }]
-set lane_group [odb::dbGroup_create $lane_region lane_words]
-set lane_words 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [string match {u_pickers.lane_word*} $name] } {
-    incr lane_words
-  } elseif { ![regexp {^u_intake\.|^u_pickers\.(same_reg_q|same_bank_q|conflict_q|source_index)} $name] } {
-    continue
-  }
-  $lane_group addInst $inst
-}
-if { $lane_words != 160 || [llength [$lane_group getInsts]] < 160 } {
-  error "floorplan: $lane_words lane word registers, expected 160"
-}
-
 write_db $::env(PNR_OUTPUT)
