@@ -1,8 +1,9 @@
 name,figure,value
-bank_pair,bench_cycles,2781
+bank_pair,bench_cycles,2811
 bank_pair,bench_direct_issue_interval,2
 bank_pair,bench_direct_latency,8
-bank_pair,bench_gather_latency_excess,-1
+bank_pair,bench_gather_issue_interval,1
+bank_pair,bench_gather_latency_excess,-3
 bank_pair,bench_single_sram_issue_interval,3.2
 bank_pair,cell_area_um2,3098.94
 bank_pair,core_area_um2,7001.2
@@ -11,7 +12,7 @@ bank_pair,excepted_endpoints,0
 bank_pair,exceptions,4
 bank_pair,hold_slack_ns,0.005075
 bank_pair,period_ns,1.176
-bank_pair,power_mw,24.4474
+bank_pair,power_mw,24.4096
 bank_pair,setup_slack_ns,0.008146
 bank_pair,synth_cells,19434
 bank_pair,timed_endpoints,14122
