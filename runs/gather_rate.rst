@@ -68,8 +68,8 @@ issue register at the west end, the placer put every bank's select beside
 them and sent each bank's row and mask east instead, 27 nets a bank where
 the bus had needed 160 for all of them.
 
-Fix
-===
+Lane words in the pickers
+=========================
 
 989f868 gives the pickers the current source's lane words again, each
 lane's address plus the immediate, loaded at acceptance. 48 adders on the
@@ -81,10 +81,38 @@ left to the flow's repair. At a source step the words move by the
 difference of the two immediates. The bench reads the same figures as at
 d42235f.
 
+The top's placement of 989f868 met setup on placement wires (+10.2 ps)
+and read -42.4 ps after the tree, but global route still left 566
+overflowing cells, 461 of them at x = 100 to 120 um::
+
+    Total          3772884       1380974           36.60%            15 /  6 / 758
+    Global route overflowing cells: 566
+
+The placer put the lane words at x = 77 to 125 um, so at x = 110 um both
+the pin sums into them (209 nets) and the lane bus out of them (245) cross
+the cut, 1,394 nets in all against 1,303 at f83f1c9.
+
+An inclusive placement region for the lane words west of the cut did not
+serve. With the 160 lane words alone global placement diverged at its
+first step (GPL-0304). With the issue register and the lane matrices added
+(451 cells) the placer kept every other cell out of the region, as from a
+fence, and detailed placement failed on 12 repair buffers (DPL-0036). The
+top's netlist is flat, so the pickers' logic cannot be named into a region
+of its own; the region is reverted (4b15d47).
+
+Where this leaves the top
+=========================
+
+The top is not routed at the mended RTL. What the next run needs is fewer
+nets at the cut between u_pair1 and u_pair2, about 100 of them, or a
+placement of the lane words and the banks' selects that keeps the lane bus
+the only picker bus across it, as at f83f1c9. Neither was tried beyond the
+above.
+
 Not checked
 ===========
 
-* The placed figures above are from the flow's placement, not a routed
-  database; the top of the run at 989f868 is recorded in its own record.
+* Every top figure above is from placement, the tree stage or global
+  route; none of these tops was routed.
 * Whether the ripple chain in the synthesized pin adders comes from the
   prefix adder being mapped back to a carry chain was not traced.

@@ -12,7 +12,7 @@ ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
 top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
 request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
 release_1.2.rst, model_checks.rst, outline_trial.rst, outline_run.rst,
-eco_estimates.rst, handoff_arcs.rst, release_1.3.rst.
+eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst.
 
 .. list-table::
    :header-rows: 1
@@ -546,4 +546,49 @@ eco_estimates.rst, handoff_arcs.rst, release_1.3.rst.
      - as above
      - as above
      - 35,062, 22,357, 22,335 markers after three rounds
+     - not recorded
+   * - the gather mend's run, bank_pair from a clean build folder at f83f1c9 (no file that it reads changed since), signed off at 6a73bb5 (runs/gather_rate.rst)
+     - bank_pair
+     - GDS, SIGNOFF PASS
+     - +8.1
+     - 0.0
+     - +5.1 at FF
+     - 0
+     - 0 router markers
+     - 3,098.9
+   * - same build folder, top at d0bce22 (lane addresses in the issue register, add in the pick cycle)
+     - eu_regfile
+     - global route stopped on its overflow
+     - -53.0 after the tree
+     - not recorded
+     - +10.0 after the tree
+     - 2,759 cells, 1,914 of them at x = 100 to 120 um
+     - not routed
+     - not recorded
+   * - top at f83f1c9, the same flow on the same partition views, for comparison
+     - eu_regfile
+     - global route, then stopped by hand
+     - not recorded
+     - not recorded
+     - not recorded
+     - 40 cells
+     - not routed
+     - not recorded
+   * - top at 989f868 (lane words in the pickers, loaded at acceptance)
+     - eu_regfile
+     - global route stopped on its overflow
+     - +10.2 after placement, -42.4 after the tree
+     - -0.076 after the tree
+     - +10.1 after the tree
+     - 566 cells, 461 of them at x = 100 to 120 um
+     - not routed
+     - not recorded
+   * - top at 6a73bb5 (lane words in a placement region, reverted)
+     - eu_regfile
+     - detailed placement failed on 12 repair buffers (DPL-0036)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not routed
      - not recorded

@@ -12,47 +12,59 @@ and two lanes each.
 
 Release 1.2 is the latest release: `make signoff` at commit ca32abe from a
 clean checkout (tag v1.2, runs/release_1.2.rst), bank_pair SIGNOFF PASS and
-the top SIGNOFF OPEN on the outline goal alone. Since then the partition is
-54.00 x 132.84 um, and the latest full flow (runs/outline_run.rst) ran
-from a clean checkout at 2a35205 and was resumed in the same build folder
-at bab8ad2 and fc0ae51 after fixes to the top's ECO stage; it is not a
-release. At fc0ae51 bank_pair is signed off (SIGNOFF PASS, setup +8.1 ps
-at SS, hold +5.1 ps at FF) and the top's die is 476.9 x 176.0 um, 83,958
-um2, inside the outline goal of 84,000 um2. The top is not signed off:
-sign-off reads setup -26.6 ps at SS on 3 return-bus endpoints from u_pair0
-into u_pair7 (pending row eu_regfile:slack), where the last strip wire
-reaches the partition pin with a 464 ps edge that bank_pair's Liberty model
-gave no limit; flat timing of the same routed design, partition netlists
-included, passes that path (+15.2 ps) and every other at SS (+4.2 ps) and
-FF (hold +6.7 ps). The own checks still miss the clock's flat insertion
-delay (655.9 against 595 ps) and skew (112.6 against 100 ps), flat
-utilization (48.2% against 49 to 55%) and the top's Liberty models'
-agreement with flat timing. Every unmet item has a row in signoff/pending
-with its figure and cause. Scan, the X check, Vt and banned cells, idle
-power at SS, the feed points and every bench figure pass.
+the top SIGNOFF OPEN on the outline goal alone. The partition is now 54.00
+x 132.84 um and the top's die 476.9 x 176.0 um, 83,958 um2, inside the
+outline goal of 84,000 um2.
 
-After that run, a8b1ab7 gives every data input of the partition's timing
-model the cells' 320 ps max_transition, so that the top repairs those
-edges. make signoff from a clean checkout at 75b33bd, meant as release
-1.3, signed off bank_pair again (SIGNOFF PASS, setup +9.1 ps at SS, hold
-+4.2 ps at FF), but the top's first ECO round did not route: the strip
-over u_pair1 and u_pair2, where all of global route's 40 overflowing cells
-lie, took a third of the round's new cells, and its route still had
-14,276 markers after eight rounds (runs/release_1.3.rst). That run was
-stopped; it is not a release, and the top has no sign-off from it.
+Since 989f868 gathers pick from the edge after acceptance, as direct
+sources do: the intake compares the lane addresses on the issue pins, so
+it knows at acceptance how many picks a gather makes, and the pickers
+hold the current source's lane words (runs/gather_rate.rst). Conflict-free
+one-source gathers now issue every edge, where they issued every 4 at
+f83f1c9, and a gather with k registers in its busiest bank every k edges.
+Since 2d56329 a clear sweep that a core reset cuts short is performed
+again after the reset, and since 9632504 the AHB crossings' core halves
+take no core reset, so a STATUS read at the start of a core reset returns
+the old value or CORE_RESET. The bench has a case for each
+(`+test=gather_rate`, `sweep_reset`, `status_reset`); each failed at
+f83f1c9 and passes now.
+
+bank_pair, whose files did not change, was built again from an empty build
+folder and signed off with the mended bench at 6a73bb5: SIGNOFF PASS, setup
++8.1 ps at SS, hold +5.1 ps at FF, the same figures as at fc0ae51. The top
+is not laid out at the mended RTL. Its placement at 989f868 meets setup on
+placement wires, but global route leaves 566 overflowing cells in the strip
+over u_pair1 and u_pair2, where the cut carries 1,394 nets against 1,303
+with the RTL of f83f1c9, which left 40 in the same flow; the flow stops
+above 80. So there is no routed top, no top sign-off and no flat timing at
+head. The top's last sign-off is that of the run at fc0ae51
+(runs/outline_run.rst), at the RTL before the mends: setup -26.6 ps at SS
+on 3 return-bus endpoints, every other item passing but the own checks'
+flat clock, flat utilization and hand-off arcs. Every unmet item has a row
+in signoff/pending with its figure and cause.
+
+The top's ECO stage now keeps new cells out of global route's overflowing
+cells, and the top's global-route repair holds slew to 70% of the limit
+(362e7ee), for the ECO route that did not converge in the run at 75b33bd
+(runs/release_1.3.rst). Neither has run yet. `make flat-final` now fails
+on negative setup or hold slack at either corner (1c2c826); its two new
+`-fails` cases have not run, since they need routed databases of both
+levels.
 
 ## Targets and results
 
 Every figure is from the run at fc0ae51 (runs/outline_run.rst: started
 clean at 2a35205, resumed at bab8ad2 and fc0ae51) unless the row names
-another run. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
+another run. The top's layout figures are therefore of the RTL before the
+gather, sweep and STATUS mends; the bench figures and bank_pair's sign-off
+are of the mended RTL, from bank_pair's sign-off at 6a73bb5. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
 setup uncertainty, on routed and extracted layout. Paths through an SRAM
 rest on its typical-only model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +8.1 ps at SS (met), top -26.6 ps on 3 endpoints, u_pair0 rd_data into u_pair7 ret_data through the partition model (MISS); flat +4.2 ps at SS, +263.8 ps at FF (met), the same path +15.2 ps flat | signoff, make flat-final, fc0ae51 |
-| hold | met at every corner | sign-off bank_pair +5.1 ps, top +9.1 ps (FF); flat +26.7 ps at SS, +6.7 ps at FF (met) | signoff, make flat-final, fc0ae51 |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +8.1 ps at SS (met, again at 6a73bb5); top at the mended RTL not routed (global route left 566 overflowing cells at 989f868, MISS); before the mends top -26.6 ps on 3 endpoints, u_pair0 rd_data into u_pair7 ret_data through the partition model (MISS); flat +4.2 ps at SS, +263.8 ps at FF (met), the same path +15.2 ps flat | signoff, make flat-final, fc0ae51 |
+| hold | met at every corner | sign-off bank_pair +5.1 ps (again at 6a73bb5), top +9.1 ps (FF); flat +26.7 ps at SS, +6.7 ps at FF (met) | signoff, make flat-final, fc0ae51 |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, fc0ae51 |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, fc0ae51 |
 | modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 2,295 in the top) | signoff, make check-final-<level>, fc0ae51 |
@@ -68,17 +80,20 @@ rest on its typical-only model, so those figures are estimates.
 | channels | at most 12 um | 5.18 um | make check-final-eu_regfile, fc0ae51 |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, fc0ae51 |
 | routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after eight rounds (62 min on 12 threads), top 0 markers after its route (seven rounds) and after each ECO round's route of the touched nets; sign-off drc, lvs and routing PASS at both levels | signoff, 2a35205 and fc0ae51 |
-| direct issue interval | at most 2.0 | 2.0 | signoff bench, fc0ae51 |
-| direct latency | at most 8 cycles | 8 | signoff bench, fc0ae51; pipeline model (make model) |
-| gather latency excess | at most 0 | -1 | signoff bench, fc0ae51 |
-| single-SRAM issue interval | recorded | 3.2 | signoff bench, fc0ae51 |
+| direct issue interval | at most 2.0 | 2.0 | signoff bench, 6a73bb5 |
+| direct latency | at most 8 cycles | 8 | signoff bench, 6a73bb5; pipeline model (make model, 843d6c5) |
+| gather latency excess | at most 0 | -3 | signoff bench, 6a73bb5; pipeline model (make model, 843d6c5) |
+| gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate`; 4.0 at f83f1c9 | signoff bench, 6a73bb5 |
+| single-SRAM issue interval | recorded | 3.2 | signoff bench, 6a73bb5 |
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 21,251 = 192,875 placed standard cells (168,327 at synthesis), 32 SRAMs | signoff, fc0ae51 |
-| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, fc0ae51 |
+| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 989f868 |
 | scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, fc0ae51 |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's pin writeback term stuck at 1); top 98.7% lines, 97.4% branches, 29 of 30 and 18 of 20 (survivors: u_pickers.bank_need[1] inverted, an address-table write stuck at 1, a write-queue gate's reset term stuck at 0; runs/mutants.rst) | signoff, fc0ae51 |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 28 of 30 and 20 of 20 mutants (survivors: a write queue's count bit inverted in room_sram, eu_bank.sv:417, and wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 (survivors: one slot's filled stuck at 1, eu_slots.sv:158, and a write-queue gate's reset term stuck at 0, eu_bank.sv:238); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | make test (CI), 4a47647 |
 | hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,645 of 4,774 port arcs, by up to 54.0 ps (scan_out[1]) and 44.6 ps (operand outputs) on the earliest clock-to-output at FF (MISS); with 75b33bd's fixes, on the same databases, 1,538 arcs and up to 14.4 ps (operand outputs at FF, MISS; runs/handoff_arcs.rst); hrdata's 215 ps of release 1.2 is gone with the early-path companion models | make handoff-<level>, make handoff-arcs, fc0ae51; 75b33bd |
 
-What is closed: bank_pair's sign-off (SIGNOFF PASS); the outline goal
+What is closed: bank_pair's sign-off (SIGNOFF PASS, at the mended RTL's
+bench too); the gather issue rate and every bench figure at the mended
+RTL; the three RTL faults' bench cases; the outline goal
 (die 83,958 um2); flat setup and hold at SS and FF; at the top every
 sign-off item but setup, hold, clock slew and slew, static drop, LVS and
 DRC among them; scan shift, the X check, Vt and banned cells, idle power
@@ -87,6 +102,15 @@ and the hand-off views' agreement with the layout.
 
 What is open, with its cause (signoff/pending has a row for each):
 
+* The top at the mended RTL has no layout. Global route of its placement
+  at 989f868 left 566 overflowing cells in the strip over u_pair1 and
+  u_pair2 (the flow stops above 80): at x = 110 um 1,394 nets cross, 91
+  more than with the RTL of f83f1c9, since both the pin sums into the lane
+  words and the lane bus out of them cross that cut. A placement region
+  for the lane words acted as a fence and was reverted
+  (runs/gather_rate.rst). So the mended design has no top sign-off, no
+  flat timing and no hand-off figures; the items below are from the run
+  at fc0ae51, before the mends.
 * The top's own setup, -26.6 ps at SS on 3 endpoints from u_pair0's
   rd_data into u_pair7's ret_data, the return bus across the whole row.
   The last strip wire reaches the partition pin with a 464 ps edge, which
@@ -104,7 +128,9 @@ What is open, with its cause (signoff/pending has a row for each):
   route of the 822 nets it touched did not converge there (14,276
   markers after eight rounds; routing every net again, tried at 0c9b0e1
   and reverted, was worse). The top was not signed off in that run
-  (runs/release_1.3.rst).
+  (runs/release_1.3.rst). The ECO's keep-out of global route's
+  overflowing cells and the 70% slew repair at global route (362e7ee) are
+  meant for that and have not run.
 * Flat insertion delay, 655.9 ps against 595 ps, and skew, 112.6 against
   100 ps. Three attempts (wide trunk wires, partition tree variants, fewer
   trunk levels) each moved insertion by under 10 ps; the partition's own
@@ -136,7 +162,15 @@ stage) and global route's overflow (50 cells, limit 80) stay high with the
 derated models. The writeback lanes' -15 ps minimum input delay holds in
 func mode only, shift mode keeps 0 on them; the second pass's two LVS
 shorts were not traced, though LVS has passed in every run since; the
-reset of the lane candidates' valid is not covered by any test; some RTL
+reset of the lane candidates' valid is not covered by any test. At the
+mended RTL, after a core reset that cuts a sweep short, issue_ready and
+wb_ready are high for 5 to 14 edges before the sweep is requested again
+(the interface says that transfers taken then finish before it); the
+pickers' hold of a gather's pending lanes is not reached by the bench; the
+pin adders into the lane words read -31.8 ps in synthesis before
+placement and are left to the flow's repair; the bench's sweep_reset
+point in the drain phase is placed from an estimate of the drain's length;
+the four mutant survivors above have no better test yet. Some RTL
 blocks and the stages' opening lines still share code that `duplicates`
 lists.
 
