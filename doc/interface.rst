@@ -180,8 +180,17 @@ edge). With opnd_ready high from acceptance to delivery:
 The bench reports ``direct_latency`` (largest latency of any instruction
 without gathers), ``gather_latency_excess`` (largest latency less the bound,
 over instructions with gathers), ``direct_issue_interval`` (mean edges between
-accepted instructions in the sustained workload) and
-``single_sram_issue_interval``.
+accepted instructions in the sustained workload),
+``single_sram_issue_interval`` and ``gather_issue_interval``.
+
+A gather source takes one pick cycle for each distinct register in its
+busiest bank, and a direct source one, with no cycle lost between
+instructions. Back-to-back conflict-free one-source gathers (every bank read
+once, one register each) with opnd_ready high and no writebacks are accepted
+one an edge (``gather_issue_interval`` at most 1.0), one-source gathers with
+k registers in the busiest bank one every k edges, two-source gathers one
+every 2k, and a gather alternating with a two-source direct instruction one
+pair every 3 edges.
 
 The sustained workload is back-to-back direct two-source instructions over
 all eight threads, one source register even and one odd, each followed by one
