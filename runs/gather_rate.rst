@@ -100,6 +100,30 @@ fence, and detailed placement failed on 12 repair buffers (DPL-0036). The
 top's netlist is flat, so the pickers' logic cannot be named into a region
 of its own; the region is reverted (4b15d47).
 
+Two placement settings were tried on 7f63fac (the RTL of 989f868), each
+in a build folder of its own with bank_pair's early views, to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - overflowing cells at global route
+     - setup after the tree
+   * - as committed (density 0.70, timing-driven only)
+     - 566
+     - -42.4 ps
+   * - routability-driven as well
+     - 157, 153 of them at x = 80 to 100 um
+     - -83.8 ps (u_pair0/coll_alloc)
+   * - density 0.55
+     - 304, 180 of them at x = 100 to 120 um
+     - -12.0 ps (u_pair7/req_row[8])
+
+Routability-driven placement no longer diverges here (it did on an earlier
+top, GPL-0305) and takes the most overflow away, but setup after the tree
+is worse on coll_alloc, one register's broadcast to all eight partitions;
+where that register was placed was not read.
+
 Where this leaves the top
 =========================
 

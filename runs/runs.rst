@@ -592,3 +592,21 @@ eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst.
      - not reached
      - not routed
      - not recorded
+   * - top at 7f63fac, routability-driven global placement (a trial setting, not committed)
+     - eu_regfile
+     - global route stopped on its overflow
+     - -83.8 after the tree (u_pair0/coll_alloc)
+     - -0.271 after the tree
+     - not recorded
+     - 157 cells, 153 of them at x = 80 to 100 um
+     - not routed
+     - not recorded
+   * - top at 7f63fac, placement density 0.55 (a trial setting, not committed)
+     - eu_regfile
+     - global route stopped on its overflow
+     - -12.0 after the tree (u_pair7/req_row[8])
+     - -0.012 after the tree
+     - not recorded
+     - 304 cells, 180 of them at x = 100 to 120 um
+     - not routed
+     - not recorded
