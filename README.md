@@ -107,8 +107,10 @@ What is open, with its cause (signoff/pending has a row for each):
   u_pair2 (the flow stops above 80): at x = 110 um 1,394 nets cross, 91
   more than with the RTL of f83f1c9, since both the pin sums into the lane
   words and the lane bus out of them cross that cut. A placement region
-  for the lane words acted as a fence and was reverted
-  (runs/gather_rate.rst). So the mended design has no top sign-off, no
+  for the lane words acted as a fence and was reverted. Trial placement
+  settings left 157 overflowing cells (routability-driven placement, with
+  setup -83.8 ps after the tree) and 304 (density 0.55), both still over
+  the flow's limit (runs/gather_rate.rst). So the mended design has no top sign-off, no
   flat timing and no hand-off figures; the items below are from the run
   at fc0ae51, before the mends.
 * The top's own setup, -26.6 ps at SS on 3 endpoints from u_pair0's
