@@ -122,7 +122,8 @@ in a build folder of its own with bank_pair's early views, to global route:
 Routability-driven placement no longer diverges here (it did on an earlier
 top, GPL-0305) and takes the most overflow away, but setup after the tree
 is worse on coll_alloc, one register's broadcast to all eight partitions;
-where that register was placed was not read.
+where that register was placed was not read. Both settings together
+made global placement diverge (GPL-0305).
 
 Where this leaves the top
 =========================

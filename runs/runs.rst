@@ -610,3 +610,12 @@ eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst.
      - 304 cells, 180 of them at x = 100 to 120 um
      - not routed
      - not recorded
+   * - top at 7f63fac, routability-driven placement at density 0.55 (a trial setting, not committed)
+     - eu_regfile
+     - global placement diverged (GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not recorded
