@@ -33,9 +33,12 @@ bank_pair_SETTINGS := PNR_DIE_WIDTH=54.00 PNR_DIE_HEIGHT=132.84 PNR_SRAM_END=sou
 bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 
 # eu_regfile: eight partitions in a row with 5.184 um channels, a 38.88 um
-# strip for the per-cut wire count and a south margin for the port buffers
+# strip for the per-cut wire count and a south margin for the port buffers.
+# The pickers' lane words stand in a column at x = 30 um
+# (floorplan_eu_regfile.tcl): at 30 um global route left 19 overflowing
+# cells, at 60 um 38, and placed by the placer alone 566 (runs/gather_rate.rst).
 eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 PNR_REPAIR_VT=SL \
-  PNR_GPL_ROUTABILITY=0 \
+  PNR_GPL_ROUTABILITY=0 PNR_LANE_WORD_X=30 \
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 PNR_CTS_CLUSTER_DIAMETER=20 PNR_CTS_CLUSTER_SIZE=10 PNR_CTS_MAX_WIRE=35 \
   PNR_CTS_TAPS=1 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \

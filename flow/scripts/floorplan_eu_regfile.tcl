@@ -103,4 +103,76 @@ place_pin_row $north north [list [list M5 [expr { $centre - 10 }] [expr { $centr
 # Scan
 source $scripts_dir/scan_swap.tcl
 
+# Lane words
+#
+# The pickers' 160 lane word registers take the sums formed on the issue pins
+# at the west edge and drive every bank's lane select along the strip. Left to
+# the placer they stood at x = 72 to 125 um, so that both the pin sums and the
+# lane bus crossed the strip over u_pair1 and u_pair2, and global route
+# overflowed there (runs/gather_rate.rst). They are placed here in a column at
+# x = PNR_LANE_WORD_X um, each lane's ten bits in one row and the sixteen
+# lanes spread over the strip's height, and held FIRM through global and
+# detailed placement, so that only the lane bus leaves the west end.
+if { [info exists ::env(PNR_LANE_WORD_X)] } {
+  set rows_in_strip {}
+  foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    if { [lindex $origin 1] >= round(($south_margin + $pair_height + 1.08) * $dbu)
+         && [lindex $origin 0] < round($::env(PNR_LANE_WORD_X) * $dbu) } {
+      lappend rows_in_strip [list [lindex $origin 1] $row]
+    }
+  }
+  set rows_in_strip [lsort -integer -index 0 $rows_in_strip]
+  set row_count [llength $rows_in_strip]
+  if { $row_count < 32 } {
+    error "lane words: only $row_count rows in the strip"
+  }
+  # occupied spans of each row, from the cells placed so far (taps, endcaps)
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] } { continue }
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set site_width [[[lindex $rows_in_strip 0 1] getSite] getWidth]
+  set gap [expr { 2 * $site_width }]
+  set placed 0
+  for {set lane 0} {$lane < 16} {incr lane} {
+    set row_index [expr { ($row_count / 16) * $lane + ($row_count / 16) / 2 }]
+    lassign [lindex $rows_in_strip $row_index] y row
+    set row_x [lindex [$row getOrigin] 0]
+    set word_x [expr { $row_x + ((round($::env(PNR_LANE_WORD_X) * $dbu) - $row_x) / $site_width) * $site_width }]
+    set spans [expr { [dict exists $occupied $y] ? [dict get $occupied $y] : {} }]
+    for {set bit 0} {$bit < 10} {incr bit} {
+      # Synthesis names the 160 bits in two halves of 80, and the netlist's
+      # names keep the escaped brackets.
+      set word_bit [expr { 10 * $lane + $bit }]
+      set name [format {u_pickers.lane_word\[%d\]\[%d\]$_DFF_P_} [expr { $word_bit / 80 }] [expr { $word_bit % 80 }]]
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        error "lane words: no register $name"
+      }
+      set width [[$inst getMaster] getWidth]
+      set clear 0
+      while { !$clear } {
+        set clear 1
+        foreach span $spans {
+          lassign $span from to
+          if { $word_x < $to && $word_x + $width > $from } {
+            set word_x [expr { $row_x + (($to - $row_x + $site_width - 1) / $site_width) * $site_width }]
+            set clear 0
+          }
+        }
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $word_x $y
+      $inst setPlacementStatus FIRM
+      lappend spans [list $word_x [expr { $word_x + $width }]]
+      set word_x [expr { $word_x + $width + $gap }]
+      incr placed
+    }
+  }
+  utl::report "Lane words: $placed registers placed FIRM from x = $::env(PNR_LANE_WORD_X) um"
+}
+
 write_db $::env(PNR_OUTPUT)
