@@ -42,9 +42,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=single_sram",
+      "+test=single_sram+write_room",
       "+test=latency",
-      "+test=gather +seed=1",
+      "+test=gather+late_lanes +seed=1",
       "+test=ordering+reset_core",
       "+test=backpressure +seed=2",
       "+test=parity+sweep",

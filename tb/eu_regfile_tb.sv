@@ -1977,6 +1977,177 @@ module eu_regfile_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------
+  // last lane of a set
+
+  function automatic instruction_t one_source(input int source, input bit [1:0] kind, input bit [9:0] index);
+    instruction_t instruction;
+    instruction = stimulus.direct_instruction(3'($urandom), 0, 6'd0, 6'd0, 6'd0);
+    instruction.kind[source] = kind;
+    instruction.index[source] = index;
+    return instruction;
+  endfunction
+
+  // Lane 0 and the given lane share a bank on two registers, so the lane is
+  // read in the bank's second round, after every other lane of the set.
+  function automatic instruction_t second_round_gather(input int source, input int lane);
+    instruction_t instruction;
+    bit [159:0] addresses;
+    bit [3:0] shared = 4'($urandom);
+    bit [3:0] bank = shared;
+    bit [5:0] first = 6'($urandom);
+    for (int index = 0; index < 16; index++) begin
+      if (index == 0) begin
+        addresses[10 * index +: 10] = {first, shared};
+      end else if (index == lane) begin
+        addresses[10 * index +: 10] = {first + 6'($urandom_range(1, 63)), shared};
+      end else begin
+        bank = bank + 4'd1;
+        addresses[10 * index +: 10] = {6'($urandom), bank};
+      end
+    end
+    instruction = one_source(source, KIND_GATHER, 10'd16 * 10'($urandom_range(63)));
+    instruction.lane_address = addresses;
+    return instruction;
+  endfunction
+
+  // Lane 0 is read in every bank's first round, so bank 0 is put one cycle
+  // behind instead, by a write that is forced under a stream of one-source
+  // direct reads. The first set after the forced write has lane 0 last.
+  task automatic late_lane_zero(input int source, output bit behind);
+    bit parity = 1'($urandom);
+    int started = issue_accepted;
+    int stream = 25;
+    int first_latency;
+    for (int index = 0; index < stream; index++) begin
+      issue_queue.push_back(one_source(source, KIND_DIRECT, {4'($urandom), 5'($urandom), parity}));
+    end
+    wait (issue_accepted >= started + 3);
+    wb_queue.push_back(stimulus.make_writeback(3'($urandom), {5'($urandom), parity}, 16'h0001));
+    wait_idle(2000);
+
+    behind = 0;
+    first_latency = latency_of[accept_edges[started]];
+    for (int index = started + 1; index < started + stream; index++) begin
+      if (latency_of[accept_edges[index]] > first_latency) begin
+        behind = 1;
+      end
+    end
+  endtask
+
+  task automatic test_late_lanes();
+    int behind_count = 0;
+    start_run();
+    fill_threads(8'hff);
+    wait_idle(2000);
+
+    // lanes 1 to 15, eight sets back to back for every collector
+    for (int source = 0; source < 3; source++) begin
+      for (int lane = 1; lane < 16; lane++) begin
+        for (int index = 0; index < 8; index++) begin
+          issue_queue.push_back(second_round_gather(source, lane));
+        end
+        wait_idle(400);
+      end
+    end
+
+    // Lane 0 from a late bank. A stream of 25 moves the collector of the late
+    // set by one from one stream to the next.
+    for (int source = 0; source < 3; source++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        bit behind;
+        late_lane_zero(source, behind);
+        behind_count += behind;
+      end
+    end
+    $display("late_lanes: %0d of 24 streams had bank 0 one cycle behind", behind_count);
+    if (behind_count < 24) begin
+      fail("bench: the forced write no longer puts bank 0 behind in the direct streams");
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // write queue room
+
+  // A three-source gather reads sixteen rows of one SRAM of a bank in every
+  // source. The first write to that SRAM waits until it is forced, which
+  // leaves the bank one request behind, so nothing else is forced before the
+  // gather ends. Three more writes then wait in the queue, four more are
+  // offered after a short pause, and all eight rows are read back once the
+  // gather is done.
+  task automatic write_room_case(input int bank, input bit parity, output int wait_edges);
+    bit [2:0] thread = 3'($urandom);
+    bit [159:0] addresses;
+    bit [5:0] register [8];
+    bit [4:0] row_base = 5'($urandom);
+    instruction_t instruction;
+    int started = issue_accepted;
+    int target;
+    int offered_edge;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      addresses[10 * lane +: 10] = {5'(lane), parity, 4'(bank)};
+    end
+    instruction = stimulus.gather_instruction(3'($urandom), addresses, 10'd0);
+    instruction.kind[1] = KIND_GATHER;
+    instruction.index[1] = 10'd256;
+    instruction.kind[2] = KIND_GATHER;
+    instruction.index[2] = 10'd512;
+    issue_queue.push_back(instruction);
+    for (int index = 0; index < 8; index++) begin
+      register[index] = {row_base + 5'(index), parity};
+    end
+    wait (issue_accepted > started);
+
+    // first write, forced
+    target = wb_accepted + 1;
+    wb_queue.push_back(stimulus.make_writeback(thread, register[0], 16'd1 << bank));
+    wait (wb_accepted == target);
+    clk_cycles(12);
+
+    // three queued, a pause, then four more
+    target = wb_accepted + 3;
+    for (int index = 1; index < 4; index++) begin
+      wb_queue.push_back(stimulus.make_writeback(thread, register[index], 16'd1 << bank));
+    end
+    wait (wb_accepted == target);
+    clk_cycles(2);
+    offered_edge = edge_count;
+    target = wb_accepted + 1;
+    for (int index = 4; index < 8; index++) begin
+      wb_queue.push_back(stimulus.make_writeback(thread, register[index], 16'd1 << bank));
+    end
+    wait (wb_accepted == target);
+    wait_edges = edge_count - offered_edge;
+    wait_idle(2000);
+
+    // read back
+    issue_queue.push_back(stimulus.direct_instruction(thread, 3, register[0], register[1], register[2]));
+    issue_queue.push_back(stimulus.direct_instruction(thread, 3, register[3], register[4], register[5]));
+    issue_queue.push_back(stimulus.direct_instruction(thread, 2, register[6], register[7], 6'd0));
+    wait_idle(400);
+  endtask
+
+  task automatic test_write_room();
+    int held = 0;
+    start_run();
+    fill_threads(8'hff);
+    wait_idle(2000);
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        int wait_edges;
+        write_room_case(bank, 1'(parity), wait_edges);
+        if (wait_edges >= 10) begin
+          held++;
+        end
+      end
+    end
+    $display("write_room: the writes after the pause waited 10 edges or more in %0d of 32 cases", held);
+    if (held < 32) begin
+      fail("bench: the gathers no longer hold the write queue at three");
+    end
+  endtask
+
   // Clocks run with no instruction, writeback or AHB transfer for
   // IDLE_EDGES edges after the sweep, then one read shows the block still
   // answers.
@@ -2391,6 +2562,8 @@ module eu_regfile_tb;
       "gather_rate": test_gather_rate();
       "sweep_reset": test_sweep_reset();
       "status_reset": test_status_reset();
+      "late_lanes": test_late_lanes();
+      "write_room": test_write_room();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
