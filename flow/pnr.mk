@@ -287,7 +287,13 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 PNR_ECO_ROUNDS_bank_pair ?= 1
-PNR_ECO_ROUNDS_eu_regfile ?= 2
+PNR_ECO_ROUNDS_eu_regfile ?= 1
+# At 923da6f the top's first round repaired 155 setup endpoints on extracted
+# wires and touched 1,087 nets, whose route did not converge in the strip
+# (53,129, 24,342 and 20,466 markers in its first three rounds), as in the
+# run at 75b33bd (runs/gather_rate.rst). The top's round therefore balances
+# its registers and routes again the route's marked nets only, with no repair.
+PNR_ECO_ENV_eu_regfile := PNR_ECO_REPAIR=0
 # the database the final stage reads: the routed one, or the last ECO round's
 pnr_final_input = $(if $(filter 1,$(PNR_ECO_$(1))),$(if $(filter 2,$(PNR_ECO_ROUNDS_$(1))),7_4_eco,7_3_eco),7_2_route)
 
@@ -310,6 +316,7 @@ $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef)
 	$$(call pnr_run,$(1),$(2),$(PNR_SCRIPTS)/eco.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3).odb PNR_OUTPUT=$$@.tmp \
 	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef PNR_ECO_NAME=$(2) \
+	  PNR_ECO_MARKERS=$(PNR_BUILD)/$(1)/reports/$(3)_drc.rpt $(PNR_ECO_ENV_$(1)) \
 	  PNR_CORNERS="slow fast" PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) \
 	  PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 	@mv $$@.tmp $$@

@@ -111,17 +111,23 @@ if { $partitions } {
 # parasitics state) in the first make signoff that had it.
 estimate_parasitics -placement
 read_extracted $corners
-repair_design -slew_margin 20 -cap_margin 20
-# Setup is repaired on every failing endpoint: release 1.0 left 21 on
-# bank_pair and 24 on the top after routing. (At global route on the first
-# pass a full repair of bank_pair's 1,693 endpoints took over half an hour,
-# so a level that fails that widely needs its fix before routing.)
-set setup_margin [expr { [info exists ::env(PNR_ECO_SETUP_MARGIN)] ? $::env(PNR_ECO_SETUP_MARGIN) : 5 }]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# Flat timing reads hold at the top's registers a few ps worse than the
-# partition's timing view does (-2.0 ps at FF on the top trial against +1.9
-# in the top's own sign-off), so hold gets twice the setup margin here.
-repair_timing -hold -hold_margin 10
+# A level can leave the repair out (PNR_ECO_REPAIR = 0), where the route of
+# the nets it touches does not converge, and then only balances its registers
+# and routes again the nets that the previous route left markers on.
+set repair [expr { ![info exists ::env(PNR_ECO_REPAIR)] || $::env(PNR_ECO_REPAIR) }]
+if { $repair } {
+  repair_design -slew_margin 20 -cap_margin 20
+  # Setup is repaired on every failing endpoint: release 1.0 left 21 on
+  # bank_pair and 24 on the top after routing. (At global route on the first
+  # pass a full repair of bank_pair's 1,693 endpoints took over half an hour,
+  # so a level that fails that widely needs its fix before routing.)
+  set setup_margin [expr { [info exists ::env(PNR_ECO_SETUP_MARGIN)] ? $::env(PNR_ECO_SETUP_MARGIN) : 5 }]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # Flat timing reads hold at the top's registers a few ps worse than the
+  # partition's timing view does (-2.0 ps at FF on the top trial against +1.9
+  # in the top's own sign-off), so hold gets twice the setup margin here.
+  repair_timing -hold -hold_margin 10
+}
 eco_report "after repair, touched nets estimated"
 # resized cells may now overlap their neighbours, so they move with the new ones
 set resized 0
@@ -186,7 +192,25 @@ foreach net [$block getNets] {
   }
   incr touched
 }
-utl::report "ECO: $touched nets touched"
+# nets with markers in the previous route (PNR_ECO_MARKERS)
+set marked 0
+if { [info exists ::env(PNR_ECO_MARKERS)] } {
+  if { ![file exists $::env(PNR_ECO_MARKERS)] } {
+    error "ECO: no marker report $::env(PNR_ECO_MARKERS)"
+  }
+  set file [open $::env(PNR_ECO_MARKERS) r]
+  set text [read $file]
+  close $file
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr marked
+  }
+}
+utl::report "ECO: $touched nets touched, $marked more with markers"
 global_route -end_incremental
 
 # Fill and decap again, as the route stage places them, then route.
