@@ -125,19 +125,136 @@ is worse on coll_alloc, one register's broadcast to all eight partitions;
 where that register was placed was not read. Both settings together
 made global placement diverge (GPL-0305).
 
+Lane words in a column
+======================
+
+923da6f places the 160 lane word registers in the top's floorplan, before
+global placement, and holds them FIRM: each lane's ten bits in one row at
+x = 30 um, the sixteen lanes spread over the strip's height. The pin sums
+then stay between the west edge and the column, and the lane bus is the
+only picker bus that runs east. Three trials from the same synthesis, each
+to global route on bank_pair's early views (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - most nets across one cut (x in um)
+     - overflowing cells at global route
+     - setup after the tree
+     - setup after global-route repair
+   * - x = 30 um
+     - 1,292 (45); at most 1,235 east of 55
+     - 19
+     - -32.9 ps (u_core_ctrl.quiet_q)
+     - -66.5 ps on 17 endpoints (u_pair7/req_row[1])
+   * - x = 60 um
+     - 1,274 (85)
+     - 38
+     - -55.7 ps (u_core_ctrl.quiet_q)
+     - -64.1 ps on 16 endpoints (u_core_ctrl.perr_first_q[7])
+   * - x = 30 um, routability-driven
+     - not placed
+     - not routed
+     - global placement diverged (GPL-0305)
+     -
+
+For comparison, the RTL of f83f1c9 crossed x = 105 um with 1,342 nets and
+left 40 overflowing cells. The x = 30 um column is committed, and its
+databases up to global route are those of the run that follows.
+
+The routed top
+==============
+
+The run went on from the x = 30 um trial's global route in one build
+folder: the route at 923da6f (10 threads, ten rounds, 2 markers left on
+M3, a spacing and a short), then the ECO, final stage, GDS, views and
+sign-off at 1ceb0fb, with bank_pair's databases from its run at f83f1c9
+(its files did not change) signed off again there. Setup on the route's
+extracted wires read -127.1 ps with 90 slew violations.
+
+The ECO's first round at 923da6f repaired 155 setup endpoints (-117.3 ps
+before, -111.5 ps estimated after) and 136 slew nets, touched 1,087 nets
+and routed them beside the others. That route did not converge in the
+strip::
+
+    [INFO DRT-0199]   Number of violations = 53129.
+    [INFO DRT-0199]   Number of violations = 24342.
+    [INFO DRT-0199]   Number of violations = 20466.
+
+as in the run at 75b33bd (runs/release_1.3.rst), and it was stopped in its
+fourth round. 1ceb0fb runs the top's single ECO round without repair: it
+balances the top's registers against the routed partition's views (78
+nets) and routes again the three nets that the route's markers name. That
+route ended clean (212, 3, 3 and 0 markers), and hold went from -9.0 ps to
++4.5 ps on the estimate.
+
+Sign-off of the top::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 90 pins over; worst place21031/A 0.7835 ns (at most 0.32),
+               u_pair6/req_row[11] 0.7765 ns (at most 0.32)
+    OPEN  slack        29 of 30 items passed
+          fail setup/func/SS: -0.11384 ns (at least 0),
+               u_pickers.req_row[121]$_SDFF_PN0_/QN to u_pair7/req_row[9];
+               141 of 9777 endpoints miss, by 3.807 ns in all
+
+The failing paths start at the pickers' request registers, which the
+placer put at the west end beside the picker logic that the lane-word
+column draws there. Each far bank's row, mask and valid then run up to
+400 um of strip into a partition pin whose budget is 0.30 ns after the
+clock, through a few buffers and with an edge of up to 780 ps at the pin::
+
+    u_pickers.req_row[105]$_SDFF_PN0_/QN   739.1
+    place19332/Y (BUFx3_ASAP7_75t_L)       984.7  slew 259.0
+    u_pair6/req_row[9] (bank_pair)        1089.9  slew 382.4
+    library setup time                    -504.9
+    slack                                 -111.7
+
+The return bus into u_pair7 (ret_data, -30 to -72 ps before the ECO) is
+the other group, the path that missed at fc0ae51.
+
+Request registers over their partitions (trial)
+===============================================
+
+A trial at 1ceb0fb, in a build folder of its own and not committed, also
+held each bank's 26 request registers (valid, SRAM, row and mask) FIRM in
+two strip rows directly over its partition, so that only the lane bus and
+the picker's own results run along the strip to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - overflowing cells at global route
+     - setup after the tree
+     - setup after global-route repair
+   * - lane words at x = 30 um (the run above)
+     - 19
+     - -32.9 ps
+     - -66.5 ps on 17 endpoints (u_pair7/req_row[1])
+   * - lane words and request registers held
+     - 56
+     - +3.6 ps
+     - -38.4 ps on 8 endpoints (u_pair0/coll_alloc)
+
+It was not routed. Its worst path is coll_alloc, one register broadcast to
+all eight partitions.
+
 Where this leaves the top
 =========================
 
-The top is not routed at the mended RTL. What the next run needs is fewer
-nets at the cut between u_pair1 and u_pair2, about 100 of them, or a
-placement of the lane words and the banks' selects that keeps the lane bus
-the only picker bus across it, as at f83f1c9. Neither was tried beyond the
-above.
+The mended top is routed clean and signed off with two misses: setup
+(-113.8 ps at SS) and slew (90 pins), both on the strip nets into the
+partitions' request pins and the return bus into u_pair7. The next run
+places the request registers over their partitions, as in the trial, and
+needs a cure for coll_alloc's broadcast and an ECO route that converges
+before the repair on extracted wires can come back.
 
 Not checked
 ===========
 
-* Every top figure above is from placement, the tree stage or global
-  route; none of these tops was routed.
+* The trials' figures are from placement, the tree stage or global route;
+  only the x = 30 um placement was routed.
 * Whether the ripple chain in the synthesized pin adders comes from the
   prefix adder being mapped back to a carry chain was not traced.
