@@ -12,7 +12,7 @@ ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
 top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
 request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
 release_1.2.rst, model_checks.rst, outline_trial.rst, outline_run.rst,
-eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst.
+eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst (with the runs of 923da6f and 1ceb0fb).
 
 .. list-table::
    :header-rows: 1
@@ -617,5 +617,50 @@ eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst.
      - not reached
      - not reached
      - not reached
+     - not routed
+     - not recorded
+   * - top at 923da6f, lane words in a column at x = 30 um
+     - eu_regfile
+     - global route
+     - -66.5 after global-route repair (u_pair7/req_row[1])
+     - -0.543 after global-route repair
+     - +10.4 after repair (estimate)
+     - 19 cells
+     - not routed here (see 1ceb0fb)
+     - not recorded
+   * - top at 923da6f, lane words at x = 60 um (a trial setting, not committed)
+     - eu_regfile
+     - global route
+     - -64.1 after global-route repair (u_core_ctrl.perr_first_q[7])
+     - -0.397 after global-route repair
+     - +10.2 after repair (estimate)
+     - 38 cells
+     - not routed
+     - not recorded
+   * - top at 923da6f, lane words at x = 30 um, routability-driven (a trial setting, not committed)
+     - eu_regfile
+     - global placement diverged (GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not recorded
+   * - top at 1ceb0fb (the x = 30 um placement routed, ECO without repair), sign-off
+     - eu_regfile
+     - sign-off
+     - -113.8 (u_pair7/req_row[9]), flat -122.6
+     - -3.807
+     - +0.0 at FF, flat +5.5
+     - 19 cells
+     - 0 markers after the ECO route; drc, lvs, routing PASS
+     - 3,329 (top cells)
+   * - top at 1ceb0fb, request registers held over their partitions as well (a trial, not committed)
+     - eu_regfile
+     - global route
+     - -38.4 after global-route repair (u_pair0/coll_alloc)
+     - -0.057 after global-route repair
+     - +10.1 after repair (estimate)
+     - 56 cells
      - not routed
      - not recorded

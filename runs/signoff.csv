@@ -17,21 +17,22 @@ bank_pair,setup_slack_ns,0.008146
 bank_pair,synth_cells,19434
 bank_pair,timed_endpoints,14122
 bank_pair,wire_length_um,181386
-eu_regfile,bench_cycles,2781
+eu_regfile,bench_cycles,2811
 eu_regfile,bench_direct_issue_interval,2
 eu_regfile,bench_direct_latency,8
-eu_regfile,bench_gather_latency_excess,-1
+eu_regfile,bench_gather_issue_interval,1
+eu_regfile,bench_gather_latency_excess,-3
 eu_regfile,bench_single_sram_issue_interval,3.2
-eu_regfile,cell_area_um2,2958
+eu_regfile,cell_area_um2,3328.58
 eu_regfile,core_area_um2,82552.7
 eu_regfile,die_area_um2,83958.4
 eu_regfile,excepted_endpoints,612
 eu_regfile,exceptions,12
-eu_regfile,hold_slack_ns,0.009066
+eu_regfile,hold_slack_ns,2e-06
 eu_regfile,max_delays_ns,1.176
 eu_regfile,period_ns,1.176
-eu_regfile,power_mw,208.333
-eu_regfile,setup_slack_ns,-0.026553
-eu_regfile,synth_cells,12855
-eu_regfile,timed_endpoints,25345
-eu_regfile,wire_length_um,722141
+eu_regfile,power_mw,212.306
+eu_regfile,setup_slack_ns,-0.113837
+eu_regfile,synth_cells,13689
+eu_regfile,timed_endpoints,22735
+eu_regfile,wire_length_um,789910

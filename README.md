@@ -8,7 +8,7 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, run at fc0ae51](runs/eu_regfile_outline_run.png)
+![eu_regfile routed, run at 1ceb0fb](runs/eu_regfile_lane_column_run.png)
 
 Release 1.2 is the latest release: `make signoff` at commit ca32abe from a
 clean checkout (tag v1.2, runs/release_1.2.rst), bank_pair SIGNOFF PASS and
@@ -29,152 +29,151 @@ the old value or CORE_RESET. The bench has a case for each
 (`+test=gather_rate`, `sweep_reset`, `status_reset`); each failed at
 f83f1c9 and passes now.
 
-bank_pair, whose files did not change, was built again from an empty build
-folder and signed off with the mended bench at 6a73bb5: SIGNOFF PASS, setup
-+8.1 ps at SS, hold +5.1 ps at FF, the same figures as at fc0ae51. The top
-is not laid out at the mended RTL. Its placement at 989f868 meets setup on
-placement wires, but global route leaves 566 overflowing cells in the strip
-over u_pair1 and u_pair2, where the cut carries 1,394 nets against 1,303
-with the RTL of f83f1c9, which left 40 in the same flow; the flow stops
-above 80. So there is no routed top, no top sign-off and no flat timing at
-head. The top's last sign-off is that of the run at fc0ae51
-(runs/outline_run.rst), at the RTL before the mends: setup -26.6 ps at SS
-on 3 return-bus endpoints, every other item passing but the own checks'
-flat clock, flat utilization and hand-off arcs. Every unmet item has a row
-in signoff/pending with its figure and cause.
+bank_pair, whose files did not change, was signed off again with the
+mended bench at 1ceb0fb: SIGNOFF PASS, setup +8.1 ps at SS, hold +5.1 ps
+at FF.
 
-The top's ECO stage now keeps new cells out of global route's overflowing
-cells, and the top's global-route repair holds slew to 70% of the limit
-(362e7ee), for the ECO route that did not converge in the run at 75b33bd
-(runs/release_1.3.rst). Neither has run yet. `make flat-final` now fails
-on negative setup or hold slack at either corner (1c2c826); its two new
-`-fails` cases have not run, since they need routed databases of both
-levels.
+The mended top is routed, in the run at 1ceb0fb (runs/gather_rate.rst).
+Its placement had overflowed global route in the strip over u_pair1 and
+u_pair2, because the pickers' lane words stood there and both the pin sums
+into them and the lane bus out of them crossed that cut. Since 923da6f the
+floorplan holds the 160 lane word registers in a column at x = 30 um, and
+global route left 19 overflowing cells (566 before). The route ended with
+2 markers, which the ECO stage routed again to 0. The ECO's repair on
+extracted wires is off for the top since 1ceb0fb, because the route of the
+1,087 nets it touched did not converge (53,129 to 20,466 markers in three
+rounds), as in the run at 75b33bd. Sign-off of the top: SIGNOFF FAIL on
+slew, 90 pins over the 320 ps limit at SS (worst 783.5 ps), with setup
+-113.8 ps at SS on 141 endpoints listed open. Both misses are on long
+strip nets into the partitions: the request rows from the pickers'
+request registers, which the placer put at the west end, into u_pair5 to
+u_pair7, and the return bus (ret_data), where the top's one setup miss lay
+before the mends too. Hold, DRC, LVS, routing, IR drop, the clock checks and
+every other item pass. A trial that also holds each bank's request
+registers over its partition read -38.4 ps at global route against -66.5
+ps, and was not routed. Flat timing of the two levels misses setup by
+122.6 ps at SS, and `make flat-final` now fails on it (1c2c826); its
+`-fails` twin ran on this run's databases and failed as it should on each
+of its six cases, the setup window 700 ps short and the hold window 500 ps
+long among them.
 
 ## Targets and results
 
-Every figure is from the run at fc0ae51 (runs/outline_run.rst: started
-clean at 2a35205, resumed at bab8ad2 and fc0ae51) unless the row names
-another run. The top's layout figures are therefore of the RTL before the
-gather, sweep and STATUS mends; the bench figures and bank_pair's sign-off
-are of the mended RTL, from bank_pair's sign-off at 6a73bb5. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
+Figures marked 1ceb0fb are from the run at 1ceb0fb (runs/gather_rate.rst:
+the top placed, given its tree and routed at 923da6f from the same
+synthesis, its ECO, views and sign-off at 1ceb0fb, with bank_pair's
+databases of its run at f83f1c9, whose files have not changed since).
+Rows that name fc0ae51 are from the run at that commit (runs/outline_run.rst),
+at the RTL before the gather, sweep and STATUS mends. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
 setup uncertainty, on routed and extracted layout. Paths through an SRAM
 rest on its typical-only model, so those figures are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +8.1 ps at SS (met, again at 6a73bb5); top at the mended RTL not routed (global route left 566 overflowing cells at 989f868, MISS); before the mends top -26.6 ps on 3 endpoints, u_pair0 rd_data into u_pair7 ret_data through the partition model (MISS); flat +4.2 ps at SS, +263.8 ps at FF (met), the same path +15.2 ps flat | signoff, make flat-final, fc0ae51 |
-| hold | met at every corner | sign-off bank_pair +5.1 ps (again at 6a73bb5), top +9.1 ps (FF); flat +26.7 ps at SS, +6.7 ps at FF (met) | signoff, make flat-final, fc0ae51 |
-| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, fc0ae51 |
-| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, fc0ae51 |
-| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 2,295 in the top) | signoff, make check-final-<level>, fc0ae51 |
-| core skew, insertion delay | 100 ps, 595 ps | flat skew 112.6 ps and insertion 655.9 ps at SS (MISS); 82.0 and 415.8 ps at FF; bank_pair 307.9 ps of latency and 49.2 ps of skew inside; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, fc0ae51; runs/shared_trunk.rst |
-| clock slew | 60 ps at TT | bank_pair 42.9 ps, top 33.6 ps (met) | signoff, fc0ae51 |
-| slew | 320 ps | none over at either level by sign-off (top worst 295 ps at SS); sign-off judges no limit on partition pins, and u_pair7 ret_data[53] takes a 464 ps edge (see core clock) | signoff, fc0ae51 |
-| SLVT share | at most 25% per level | bank_pair 1.8%, top 1.6% | make vt-final-<level>, fc0ae51 |
-| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, fc0ae51 |
-| idle power | at most 15% of sustained, at SS | SS 14.4% (idle 10.606 mW, workload 73.626 mW standard cells); TT 11.5% (bab8ad2), reported only; SRAMs left out | make idle-power, fc0ae51 |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.31% (VDD), 0.32% (VSS); top 1.14% (VDD), 1.07% (VSS) | signoff, fc0ae51 |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 29.2 ps (bank_pair) and 32.3 ps (top) at SS | signoff, fc0ae51 |
-| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 48.2% (MISS of the check's 49 to 55%) | make check-final-eu_regfile, signoff goals, fc0ae51 |
-| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, fc0ae51 |
-| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, fc0ae51 |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after eight rounds (62 min on 12 threads), top 0 markers after its route (seven rounds) and after each ECO round's route of the touched nets; sign-off drc, lvs and routing PASS at both levels | signoff, 2a35205 and fc0ae51 |
-| direct issue interval | at most 2.0 | 2.0 | signoff bench, 6a73bb5 |
-| direct latency | at most 8 cycles | 8 | signoff bench, 6a73bb5; pipeline model (make model, 843d6c5) |
-| gather latency excess | at most 0 | -3 | signoff bench, 6a73bb5; pipeline model (make model, 843d6c5) |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +8.1 ps at SS (met); top -113.8 ps at SS on 141 of 9,777 endpoints, the request rows into u_pair5 to u_pair7 and the return bus (MISS); flat -122.6 ps at SS (MISS), +236.9 ps at FF | signoff, make flat-final, 1ceb0fb |
+| hold | met at every corner | sign-off bank_pair +5.1 ps, top +0.0 ps (FF, issue_lane_addr[32] into same_bank_q[16]); flat +26.1 ps at SS, +5.5 ps at FF (met) | signoff, make flat-final, 1ceb0fb |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, 1ceb0fb |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, 1ceb0fb |
+| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 1,647 in the top) | signoff, make check-final-<level>, 1ceb0fb |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 116.7 ps and insertion 707.1 ps at SS (MISS); 86.8 and 460.6 ps at FF; bank_pair 307.9 ps of latency and 49.2 ps of skew inside; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, 1ceb0fb; runs/shared_trunk.rst |
+| clock slew | 60 ps at TT | bank_pair 42.9 ps, top 24.9 ps (met) | signoff, 1ceb0fb |
+| slew | 320 ps | bank_pair none over; top 90 pins over at SS, worst 783.5 ps, on the return-bus and request-row nets into the partitions (MISS) | signoff, 1ceb0fb |
+| SLVT share | at most 25% per level | bank_pair 1.8%, top 7.1% | make vt-final-<level>, 1ceb0fb |
+| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 1ceb0fb |
+| idle power | at most 15% of sustained, at SS | SS 13.2% (idle 10.869 mW, workload 82.522 mW standard cells); TT 10.3%, reported only; SRAMs left out | make idle-power, 1ceb0fb |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.31% (VDD), 0.32% (VSS); top 0.98% (VDD), 1.00% (VSS) | signoff, 1ceb0fb |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 29.2 ps (bank_pair) and 13.1 ps (top) at SS | signoff, 1ceb0fb |
+| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 48.6% (MISS of the check's 49 to 55%) | make check-final-eu_regfile, signoff goals, 1ceb0fb |
+| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, 1ceb0fb |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, 1ceb0fb |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair routed clean (run at f83f1c9); top 2 markers after ten rounds (10 threads, 923da6f) and 0 after the ECO's route of 81 nets; sign-off drc, lvs and routing PASS at both levels | signoff, 1ceb0fb |
+| direct issue interval | at most 2.0 | 2.0 | signoff bench, 1ceb0fb |
+| direct latency | at most 8 cycles | 8 | signoff bench, 1ceb0fb; pipeline model (make model, 843d6c5) |
+| gather latency excess | at most 0 | -3 | signoff bench, 1ceb0fb; pipeline model (make model, 843d6c5) |
 | gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate`; 4.0 at f83f1c9 | signoff bench, 6a73bb5 |
-| single-SRAM issue interval | recorded | 3.2 | signoff bench, 6a73bb5 |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 21,251 = 192,875 placed standard cells (168,327 at synthesis), 32 SRAMs | signoff, fc0ae51 |
-| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 989f868 |
-| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, fc0ae51 |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 28 of 30 and 20 of 20 mutants (survivors: a write queue's count bit inverted in room_sram, eu_bank.sv:417, and wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.3% lines, 98.3% branches, 29 of 30 and 19 of 20 (survivors: one slot's filled stuck at 1, eu_slots.sv:158, and a write-queue gate's reset term stuck at 0, eu_bank.sv:238); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | make test (CI), 4a47647 |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,645 of 4,774 port arcs, by up to 54.0 ps (scan_out[1]) and 44.6 ps (operand outputs) on the earliest clock-to-output at FF (MISS); with 75b33bd's fixes, on the same databases, 1,538 arcs and up to 14.4 ps (operand outputs at FF, MISS; runs/handoff_arcs.rst); hrdata's 215 ps of release 1.2 is gone with the early-path companion models | make handoff-<level>, make handoff-arcs, fc0ae51; 75b33bd |
+| single-SRAM issue interval | recorded | 3.2 | signoff bench, 1ceb0fb |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 24,892 = 196,516 placed standard cells (8 x 19,434 + 13,689 = 169,161 at synthesis), 32 SRAMs | signoff, make vt-final-<level>, 1ceb0fb |
+| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 1ceb0fb |
+| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, 1ceb0fb |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.3% lines, 98.3% branches, 30 of 30 and 19 of 20 (survivor: a write-queue gate's reset term stuck at 0, eu_bank.sv:238); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | signoff, 1ceb0fb |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,538 of 4,774 port arcs by more than 10 ps, the earliest clock-to-output at FF of scan_out[3] by 26.7 ps and of the operand outputs by up to 14.3 ps (MISS) | make handoff-<level>, make handoff-arcs, 1ceb0fb |
 
-What is closed: bank_pair's sign-off (SIGNOFF PASS, at the mended RTL's
-bench too); the gather issue rate and every bench figure at the mended
-RTL; the three RTL faults' bench cases; the outline goal
-(die 83,958 um2); flat setup and hold at SS and FF; at the top every
-sign-off item but setup, hold, clock slew and slew, static drop, LVS and
-DRC among them; scan shift, the X check, Vt and banned cells, idle power
-at SS, the bench figures, coverage and mutants, the feed points' coverage
-and the hand-off views' agreement with the layout.
+What is closed: bank_pair's sign-off (SIGNOFF PASS at 1ceb0fb); the
+gather issue rate and every bench figure at the mended RTL; the three RTL
+faults' bench cases; the outline goal (die 83,958 um2); a clean route of
+the mended top; at the top every sign-off item but setup and slew, hold,
+clock slew, static drop, LVS and DRC among them; flat hold at SS and FF;
+scan shift, the X check, Vt and banned cells, idle power at SS, the bench
+figures, coverage and mutants, the feed points' coverage and the hand-off
+views' agreement with the layout.
 
 What is open, with its cause (signoff/pending has a row for each):
 
-* The top at the mended RTL has no layout. Global route of its placement
-  at 989f868 left 566 overflowing cells in the strip over u_pair1 and
-  u_pair2 (the flow stops above 80): at x = 110 um 1,394 nets cross, 91
-  more than with the RTL of f83f1c9, since both the pin sums into the lane
-  words and the lane bus out of them cross that cut. A placement region
-  for the lane words acted as a fence and was reverted. Trial placement
-  settings left 157 overflowing cells (routability-driven placement, with
-  setup -83.8 ps after the tree) and 304 (density 0.55), both still over
-  the flow's limit (runs/gather_rate.rst). So the mended design has no top sign-off, no
-  flat timing and no hand-off figures; the items below are from the run
-  at fc0ae51, before the mends.
-* The top's own setup, -26.6 ps at SS on 3 endpoints from u_pair0's
-  rd_data into u_pair7's ret_data, the return bus across the whole row.
-  The last strip wire reaches the partition pin with a 464 ps edge, which
-  the partition's Liberty model gave no limit, and the model's setup time
-  at that edge is 138 ps; flat timing with the partition's own netlist and
-  parasitics passes the same path with +15.2 ps. Two ECO rounds on
-  extracted wires (the second since fc0ae51) estimated +5.1 and +5.6 ps
-  after repair and the sign-off figure after each was 38 and 32 ps below
-  that: the estimates of the strip nets the stage changes are optimistic
-  (runs/eco_estimates.rst). The models' data inputs carry the cells' 320
-  ps max_transition since a8b1ab7, so that the top repairs those edges.
-  In the run at 75b33bd the top's placement buffered 1,033 such nets
-  (2,081 buffers); global route read -57.1 ps with 40 overflowing cells,
-  all in the strip over u_pair1 and u_pair2, and the first ECO round's
-  route of the 822 nets it touched did not converge there (14,276
-  markers after eight rounds; routing every net again, tried at 0c9b0e1
-  and reverted, was worse). The top was not signed off in that run
-  (runs/release_1.3.rst). The ECO's keep-out of global route's
-  overflowing cells and the 70% slew repair at global route (362e7ee) are
-  meant for that and have not run.
-* Flat insertion delay, 655.9 ps against 595 ps, and skew, 112.6 against
-  100 ps. Three attempts (wide trunk wires, partition tree variants, fewer
+* The top's setup, -113.8 ps at SS on 141 endpoints (flat -122.6 ps), and
+  slew, 90 pins over at SS (worst 783.5 ps), in the run at 1ceb0fb. The
+  failing nets run along the strip into the partitions: the request rows,
+  masks and valids from the pickers' request registers into u_pair5 to
+  u_pair7, and the return bus. The lane-word column that made the top
+  routable also draws the picker logic, and with it the request registers,
+  to the west end, so each far bank's request crosses up to 400 um of
+  strip against the partition's input budget of 0.30 ns. The ECO stage,
+  which repaired such nets on extracted wires before, runs without repair
+  on the top since 1ceb0fb: the route of the 1,087 nets that its repair
+  touched did not converge (53,129 to 20,466 markers in three rounds),
+  as in the run at 75b33bd (runs/release_1.3.rst), so these nets keep the
+  slews of global-route repair. A trial that also holds each bank's
+  request registers over its partition read -38.4 ps at global route
+  against -66.5 ps (56 overflowing cells against 19), its worst path
+  coll_alloc, one register broadcast to all eight partitions; it was not
+  routed (runs/gather_rate.rst). Before the mends the return bus alone
+  missed, by 26.6 ps (runs/outline_run.rst).
+* Flat insertion delay, 707.1 ps against 595 ps, and skew, 116.7 against
+  100 ps (1ceb0fb; 655.9 and 112.6 ps at fc0ae51). Three attempts (wide trunk wires, partition tree variants, fewer
   trunk levels) each moved insertion by under 10 ps; the partition's own
   tree (308 ps, deep because of its clock gates) is what is left.
-* Flat utilization, 48.2% against 49 to 55%, on the largest die that the
+* Flat utilization, 48.6% against 49 to 55% (1ceb0fb), on the largest die that the
   outline goal allows; a smaller die needs a smaller partition, and the
   51.84 x 127.17 um partition did not route (runs/second_pass.rst).
-* The top's Liberty models are optimistic against flat timing on 1,645 of
-  4,774 arcs at fc0ae51: the earliest clock-to-output at FF of scan_out
-  (54.0 ps) and the operand outputs (44.6 ps). Traced on opnd_data0[6]
+* The top's Liberty models are optimistic against flat timing on 1,538 of
+  4,774 arcs at 1ceb0fb: the earliest clock-to-output at FF of scan_out[3]
+  (26.7 ps) and the operand outputs (14.3 ps). At fc0ae51 they were 1,645
+  arcs, scan_out by 54.0 ps and the operand outputs by 44.6 ps. Traced on opnd_data0[6]
   (runs/handoff_arcs.rst): the check derated the flat run but not the
   model, whose arcs are nominal, and the top's views took the partition's
   latest clock-to-output for their early paths. With both fixed (75b33bd)
-  and measured on the same databases, 1,538 arcs remain over 10 ps, the
+  and measured on the databases of fc0ae51, 1,538 arcs remained over 10 ps, the
   operand outputs by up to 14.4 ps; the rest (the partition's clock pin
   and its earliest arc, about 8 ps without derates) was not traced.
 
-Other weaknesses: until fc0ae51 every extraction of the top used the
-fitted estimate's 22.8 ohm on every via where sign-off uses the kit's
-figures, so the flow's extracted timing of the top, flat timing included,
-was about 30 ps pessimistic on long paths in every run before it; the
-figures of earlier run records carry that. The run at fc0ae51 was resumed
-twice in one build folder, so no clean make signoff has run at a commit
-with the 54.00 x 132.84 um partition to its end. The partition's timing
-model gives a 464 ps edge at a pin that flat timing sees far faster, and
-how the top's sign-off and flat timing reach such different edges on the
-same wire was not traced. The top's hold buffers (1,742 at the tree
-stage) and global route's overflow (50 cells, limit 80) stay high with the
-derated models. The writeback lanes' -15 ps minimum input delay holds in
-func mode only, shift mode keeps 0 on them; the second pass's two LVS
-shorts were not traced, though LVS has passed in every run since; the
-reset of the lane candidates' valid is not covered by any test. At the
-mended RTL, after a core reset that cuts a sweep short, issue_ready and
-wb_ready are high for 5 to 14 edges before the sweep is requested again
-(the interface says that transfers taken then finish before it); the
-pickers' hold of a gather's pending lanes is not reached by the bench; the
-pin adders into the lane words read -31.8 ps in synthesis before
-placement and are left to the flow's repair; the bench's sweep_reset
-point in the drain phase is placed from an estimate of the drain's length;
-the four mutant survivors above have no better test yet. Some RTL
-blocks and the stages' opening lines still share code that `duplicates`
-lists.
+Other weaknesses: the run at 1ceb0fb was assembled in one build folder
+(the top's placement and route at 923da6f, its ECO, views and sign-off at
+1ceb0fb, with stamps rewritten for the committed settings and the top's
+route on 10 threads where make signoff gives it 3), so no clean make
+signoff has run at head. The top's hold at FF passes by 0.002 ps (an
+issue pin into same_bank_q). The partition's timing model gives a 464 ps
+edge at a pin that flat timing sees far faster, and how the top's
+sign-off and flat timing reach such different edges on the same wire was
+not traced. The writeback lanes' -15 ps minimum input delay holds in func
+mode only, shift mode keeps 0 on them; the reset of the lane candidates'
+valid is not covered by any test. After a core reset that cuts a sweep
+short, issue_ready and wb_ready are high for 5 to 14 edges before the
+sweep is requested again (the interface says that transfers taken then
+finish before it); the bench's sweep_reset point in the drain phase is
+placed from an estimate of the drain's length. The pin adders into the
+lane words read -31.8 ps in synthesis before placement and are left to
+the flow's repair. Two mutants survive. The top's (a write-queue gate's
+reset term stuck at 0, eu_bank.sv:238) changes only idle SRAM pins as far
+as could be seen, since reset clears the queue's count and an entry is
+read only after a push has written it. bank_pair's (wb_empty's writeback
+term stuck at 1, eu_bank.sv:430) moves the start of a clear sweep by 3
+edges when a writeback is accepted at the edge the command arrives, which
+neither the interface nor the plan fixes, so the bench does not check it.
+The pickers' hold of a gather's pending lanes (`else if (!hold)`) is not
+reached, and it appears unreachable: hold needs a bank with no credit,
+and a bank skips a read only for a forced write with its queue empty, so
+it never has fewer than one (the bank-queue model states the same
+invariant). Neither argument is a proof. Some RTL blocks and the stages'
+opening lines still share code that `duplicates` lists.
 
 ## Layout
 
@@ -227,12 +226,14 @@ handoff-check-<level>`, `make handoff-arcs`. `make signoff`
 rebuilds both levels to GDS, runs `signoff` on each and then every own
 check. `make eco-<level>` runs the ECO stage on the routed database,
 which rebalances the top's registers against the routed partition's views,
-repairs slew, setup and hold on extracted wires and routes only the nets it
-touched. It is the top's last stage by default (`PNR_ECO_eu_regfile ?= 1`),
-in two rounds (`PNR_ECO_ROUNDS_eu_regfile ?= 2`: 11 and 7 minutes at
-fc0ae51), each on the previous database extracted again with the kit's via
-resistances; it is off in bank_pair (`PNR_ECO_bank_pair ?= 0`), where its
-route takes about as long a round as the partition's own route. The views
+repairs slew, setup and hold on extracted wires and routes again the nets
+it touched and those that the previous route left markers on. It is the
+top's last stage by default (`PNR_ECO_eu_regfile ?= 1`), in one round
+(`PNR_ECO_ROUNDS_eu_regfile ?= 1`) and without the repair
+(`PNR_ECO_ENV_eu_regfile := PNR_ECO_REPAIR=0`), since the route of the
+nets that the repair touched did not converge at 923da6f; it is off in
+bank_pair (`PNR_ECO_bank_pair ?= 0`), where its route takes about as long
+a round as the partition's own route. The views
 stage writes beside each Liberty model an early-path companion,
 `<level>_<corner>_min.lib`, for a timer to read with `read_liberty -min`.
 
