@@ -156,7 +156,10 @@ the pins and the banks, as a broadcast bus to every bank's select. With the
 lane addresses in the issue register and the add in the pick cycle instead,
 every bank's select was placed beside the issue register and sent its row
 and mask along the strip, and global route overflowed in 2,759 cells
-between u_pair1 and u_pair2 (runs/gather_rate.rst).
+between u_pair1 and u_pair2 (runs/gather_rate.rst). The floorplan holds the
+160 word registers in a column at the west end of the strip (x = 30 um),
+one lane to a row, so that the pin sums stay west of it and only the lane
+bus runs east.
 
 Comparing the full address matters. With lane addresses ``16*l``, every lane
 is in bank 0, and lanes 0 and 1 read registers 0 and 1, which sit on row 0 of
@@ -174,16 +177,21 @@ keeps a credit counter per bank, 4 at reset. A pick spends a credit and the
 partition's dequeue pulse (``req_credit``) returns it. A bank without credit
 holds all sixteen pickers, so no request is dropped.
 
-Each bank's request registers stand above that bank's partition. Every
+Each bank's request registers should stand above that bank's partition. Every
 bank's row carries the same thread in its top three bits, so synthesis
 would merge those sixteen registers into one per bit, and that one
 register then drives all eight partitions from one place in the strip: in
 release 1.0 those registers stood above u_pair1 and u_pair2, and the path into u_pair6's
 read-forward word crossed 367 ps of strip wire, the worst flat class at
 -157.3 ps. The top's synthesis keeps the sixteen request rows as written
-(flow/eu_regfile/synth_keep.tcl), and placement then puts each above its
-partition, so the strip wire lies on the register's input side, where the
-pickers' logic has the rest of the cycle (runs/request_rows_eco.rst).
+(flow/eu_regfile/synth_keep.tcl), so that each can stand above its
+partition, with the strip wire on the register's input side, where the
+pickers' logic has the rest of the cycle (runs/request_rows_eco.rst). Since
+the lane words are held at the west end, the placer puts the request
+registers there too, beside the pickers' logic, and the far banks' request
+paths miss setup by up to 114 ps at sign-off. A trial that also held each
+bank's registers over its partition read -38.4 ps at global route against
+-66.5 ps (runs/gather_rate.rst).
 
 Banks
 -----
