@@ -37,10 +37,14 @@ bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 # The pickers' lane words stand in a column at x = 30 um
 # (floorplan_eu_regfile.tcl): at 30 um global route left 19 overflowing
 # cells, at 60 um 38, and placed by the placer alone 566 (runs/gather_rate.rst).
+# Each pair's request registers stand over its request pins in strip rows
+# 10 to 16, and the clock trunk runs at y = 172 um near the strip's north
+# edge (floorplan_eu_regfile.tcl and cts_trunk.tcl say why;
+# runs/closure_trial.rst).
 eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 PNR_REPAIR_VT=SL \
-  PNR_GPL_ROUTABILITY=0 PNR_LANE_WORD_X=30 \
+  PNR_GPL_ROUTABILITY=0 PNR_LANE_WORD_X=30 PNR_REQUEST_ROWS="10 12 14 16" \
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 PNR_CTS_CLUSTER_DIAMETER=20 PNR_CTS_CLUSTER_SIZE=10 PNR_CTS_MAX_WIRE=35 \
-  PNR_CTS_TAPS=1 \
+  PNR_CTS_TAPS=1 PNR_CTS_TRUNK_Y=172.0 \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
@@ -83,11 +87,12 @@ PNR_VIEWS_SETTINGS_5_dpl.odb := PNR_VIEWS_TREE=0 PNR_VIEWS_WIRES=placement
 .PHONY: FORCE
 FORCE:
 
-# $(1) level, $(2) stage, $(3) inputs
+# $(1) level, $(2) stage, $(3) inputs, $(4) the stage's own settings (its
+# environment and thread count), which join the stamp where a stage has them
 define pnr_stamp
 $(PNR_BUILD)/$(1)/stamps/$(2).md5: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(3); echo '$$($(1)_SETTINGS)'; } > $$@.new
+	@{ md5sum $(3); echo '$$($(1)_SETTINGS)'; $(if $(strip $(4)),echo '$(strip $(4))';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -291,9 +296,14 @@ PNR_ECO_ROUNDS_eu_regfile ?= 1
 # At 923da6f the top's first round repaired 155 setup endpoints on extracted
 # wires and touched 1,087 nets, whose route did not converge in the strip
 # (53,129, 24,342 and 20,466 markers in its first three rounds), as in the
-# run at 75b33bd (runs/gather_rate.rst). The top's round therefore balances
-# its registers and routes again the route's marked nets only, with no repair.
-PNR_ECO_ENV_eu_regfile := PNR_ECO_REPAIR=0
+# run at 75b33bd (runs/gather_rate.rst), and the top ran its round without
+# repair at 1ceb0fb. With the request registers over their partitions and
+# resistance-aware layer assignment in the incremental routes, the round
+# repairs again: in the trial of runs/closure_trial.rst it touched 806 nets
+# and their route converged (20,412, 2,552, 1,462, 269, 38, 21, 21, 0
+# markers). The top's incremental routes here assign layers by resistance,
+# as its global route does (global_route_repair.tcl says why).
+PNR_ECO_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1
 # the database the final stage reads: the routed one, or the last ECO round's
 pnr_final_input = $(if $(filter 1,$(PNR_ECO_$(1))),$(if $(filter 2,$(PNR_ECO_ROUNDS_$(1))),7_4_eco,7_3_eco),7_2_route)
 
@@ -310,7 +320,7 @@ $(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3).odb $(PNR_BUILD)/$(1)/flow.sdc
   $(PNR_SCRIPTS)/extract.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/route_common.tcl \
   $(if $(PNR_CTS_TRUNK_$(1)),$(PNR_SCRIPTS)/eco_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
   $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/dont_use.tcl $(PNR_DONT_USE) $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) \
-  $(PNR_VIEWS_$(1)))
+  $(PNR_VIEWS_$(1)),$(PNR_ECO_ENV_$(1)) PNR_ROUTE_THREADS=$(PNR_ECO_THREADS_$(1)) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(subst _eco,_extract,$(2)),$(PNR_SCRIPTS)/extract.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3).odb \
 	  PNR_SPEF=$(PNR_BUILD)/$(1)/$(2)_in.spef)
@@ -325,14 +335,14 @@ endef
 define pnr_route_level
 $(call pnr_stamp,$(1),7_1_grt,$(PNR_BUILD)/$(1)/6_cts.odb $(PNR_BUILD)/$(1)/flow.sdc $(PNR_SCRIPTS)/global_route.tcl \
   $(PNR_GRT_REPAIR_$(1)) $(if $(PNR_GRT_REPAIR_$(1)),$(PNR_SCRIPTS)/cts_trim.tcl $(PNR_SCRIPTS)/clock_taps.tcl) \
-  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_SCRIPTS)/routing.tcl $(PNR_PLACE_VIEWS_$(1)),$(PNR_GRT_ENV_$(1)))
 $(PNR_BUILD)/$(1)/7_1_grt.odb: $(PNR_BUILD)/$(1)/stamps/7_1_grt.md5
 	$$(call pnr_run,$(1),7_1_grt,$(PNR_SCRIPTS)/global_route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/6_cts.odb PNR_OUTPUT=$$@.tmp \
 	  $(if $(PNR_GRT_REPAIR_$(1)),PNR_GRT_REPAIR=1 PNR_CORNERS="slow fast") $(PNR_GRT_ENV_$(1)))
 	@mv $$@.tmp $$@
 
 $(call pnr_stamp,$(1),7_2_route,$(PNR_BUILD)/$(1)/7_1_grt.odb $(PNR_SCRIPTS)/route.tcl $(PNR_SCRIPTS)/route_common.tcl $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl \
-  $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_PLACE_VIEWS_$(1)))
+  $(PNR_SCRIPTS)/routing.tcl $(PNR_APPROVED) $(PNR_PLACE_VIEWS_$(1)),PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))
 $(PNR_BUILD)/$(1)/7_2_route.odb: $(PNR_BUILD)/$(1)/stamps/7_2_route.md5
 	$$(call pnr_run,$(1),7_2_route,$(PNR_SCRIPTS)/route.tcl,$(PNR_PLACE_ENV_$(1)) PNR_INPUT=$(PNR_BUILD)/$(1)/7_1_grt.odb PNR_OUTPUT=$$@.tmp \
 	  PNR_APPROVED=$(PNR_APPROVED) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS_$(1)) PNR_DROUTE_END_ITER=$(PNR_DROUTE_END_ITER))

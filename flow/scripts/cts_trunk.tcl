@@ -40,7 +40,20 @@ foreach pin $pins {
   $pin connect $net
 }
 set dbu [$block getDbUnitsPerMicron]
-set trunk_y [expr { [lindex [[lindex $pins 0] getAvgXY] 2] / double($dbu) + 2.0 }]
+# The trunk runs 2 um above the partitions' clock pins, or at y =
+# PNR_CTS_TRUNK_Y um where the level asks for it. At 1ceb0fb the strip's
+# lowest rows, where every partition pin's wire drops in, had no M6 left for
+# the trunk: its branches climbed up to 27 um on M5 and M7 to find a track
+# and back down, the west half by 42 um more than the east, and the pins of
+# u_pair0 and u_pair1 were clocked 39 ps after those of u_pair6 and u_pair7
+# (407 against 368 ps at SS, extracted). A trunk near the strip's north edge
+# keeps its branches on the free tracks there, and each leaf buffer drives
+# its partition's pin straight down on M7.
+if { [info exists ::env(PNR_CTS_TRUNK_Y)] } {
+  set trunk_y $::env(PNR_CTS_TRUNK_Y)
+} else {
+  set trunk_y [expr { [lindex [[lindex $pins 0] getAvgXY] 2] / double($dbu) + 2.0 }]
+}
 set ::root_buffer $root_buffer
 trunk_level $partition_clock_net $pins $trunk_y
 

@@ -211,7 +211,13 @@ if { [info exists ::env(PNR_ECO_MARKERS)] } {
   }
 }
 utl::report "ECO: $touched nets touched, $marked more with markers"
-global_route -end_incremental
+# resistance-aware layer assignment where the level asks for it, as in the
+# global-route stage (global_route_repair.tcl says why)
+set incremental_args {}
+if { [info exists ::env(PNR_GRT_RESISTANCE_AWARE)] && $::env(PNR_GRT_RESISTANCE_AWARE) } {
+  lappend incremental_args -resistance_aware
+}
+global_route -end_incremental {*}$incremental_args
 
 # Fill and decap again, as the route stage places them, then route.
 source $scripts_dir/route_common.tcl

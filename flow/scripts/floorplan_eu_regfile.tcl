@@ -103,76 +103,169 @@ place_pin_row $north north [list [list M5 [expr { $centre - 10 }] [expr { $centr
 # Scan
 source $scripts_dir/scan_swap.tcl
 
+# Registers held in place
+#
+# Some registers of the top are placed here by name and held FIRM through
+# global and detailed placement. Each row of the strip is listed by height,
+# with the spans that taps and endcaps already take; a register goes at the
+# first free place at or east of the x asked for, a gap of two sites after
+# the one before it.
+set strip_rows {}
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if { [lindex $origin 1] >= round(($south_margin + $pair_height + 1.08) * $dbu) } {
+    lappend strip_rows [list [lindex $origin 1] [lindex $origin 0] $row]
+  }
+}
+set strip_rows [lsort -integer -index 0 [lsort -integer -index 1 $strip_rows]]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } { continue }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set site_width [[[lindex $strip_rows 0 2] getSite] getWidth]
+
+# the strip's rows at height index $index (0 is the lowest), as {y row} pairs
+proc strip_row_at { index } {
+  set heights [lsort -unique -integer [lmap entry $::strip_rows { lindex $entry 0 }]]
+  if { $index >= [llength $heights] } {
+    error "held registers: the strip has [llength $heights] rows, not [expr { $index + 1 }]"
+  }
+  set y [lindex $heights $index]
+  return [lmap entry $::strip_rows { expr { [lindex $entry 0] == $y ? [list $y [lindex $entry 2]] : [continue] } }]
+}
+
+# Places the registers named in $names from x = $x_um um eastwards in the
+# strip row at height index $index, and returns the x after the last.
+proc place_held { names index x_um what } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr { round($x_um * $dbu) }]
+  set gap [expr { 2 * $::site_width }]
+  set rows [strip_row_at $index]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "$what: no register $name"
+    }
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    foreach entry $rows {
+      lassign $entry y row
+      set row_box [$row getBBox]
+      set row_x [$row_box xMin]
+      if { $x + $width > [$row_box xMax] } {
+        continue
+      }
+      set x [expr { $row_x + (max(0, $x - $row_x) / $::site_width) * $::site_width }]
+      set spans [expr { [dict exists $::occupied $y] ? [dict get $::occupied $y] : {} }]
+      set clear 0
+      while { !$clear } {
+        set clear 1
+        foreach span $spans {
+          lassign $span from to
+          if { $x < $to && $x + $width > $from } {
+            set x [expr { $row_x + (($to - $row_x + $::site_width - 1) / $::site_width) * $::site_width }]
+            set clear 0
+          }
+        }
+      }
+      if { $x + $width > [$row_box xMax] } {
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend ::occupied $y [list $x [expr { $x + $width }]]
+      set x [expr { $x + $width + $gap }]
+      set placed 1
+      break
+    }
+    if { !$placed } {
+      error "$what: no room for $name in strip row $index from x = $x_um um"
+    }
+  }
+  return [expr { double($x) / $dbu }]
+}
+
 # Lane words
 #
 # The pickers' 160 lane word registers take the sums formed on the issue pins
 # at the west edge and drive every bank's lane select along the strip. Left to
 # the placer they stood at x = 72 to 125 um, so that both the pin sums and the
 # lane bus crossed the strip over u_pair1 and u_pair2, and global route
-# overflowed there (runs/gather_rate.rst). They are placed here in a column at
+# overflowed there (runs/gather_rate.rst). They are placed in a column at
 # x = PNR_LANE_WORD_X um, each lane's ten bits in one row and the sixteen
-# lanes spread over the strip's height, and held FIRM through global and
-# detailed placement, so that only the lane bus leaves the west end.
+# lanes spread over the strip's height, so that only the lane bus leaves the
+# west end.
 if { [info exists ::env(PNR_LANE_WORD_X)] } {
-  set rows_in_strip {}
-  foreach row [$block getRows] {
-    set origin [$row getOrigin]
-    if { [lindex $origin 1] >= round(($south_margin + $pair_height + 1.08) * $dbu)
-         && [lindex $origin 0] < round($::env(PNR_LANE_WORD_X) * $dbu) } {
-      lappend rows_in_strip [list [lindex $origin 1] $row]
-    }
-  }
-  set rows_in_strip [lsort -integer -index 0 $rows_in_strip]
-  set row_count [llength $rows_in_strip]
+  set row_count [llength [lsort -unique -integer [lmap entry $strip_rows { lindex $entry 0 }]]]
   if { $row_count < 32 } {
     error "lane words: only $row_count rows in the strip"
   }
-  # occupied spans of each row, from the cells placed so far (taps, endcaps)
-  set occupied [dict create]
-  foreach inst [$block getInsts] {
-    if { ![$inst isPlaced] } { continue }
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  set site_width [[[lindex $rows_in_strip 0 1] getSite] getWidth]
-  set gap [expr { 2 * $site_width }]
   set placed 0
   for {set lane 0} {$lane < 16} {incr lane} {
-    set row_index [expr { ($row_count / 16) * $lane + ($row_count / 16) / 2 }]
-    lassign [lindex $rows_in_strip $row_index] y row
-    set row_x [lindex [$row getOrigin] 0]
-    set word_x [expr { $row_x + ((round($::env(PNR_LANE_WORD_X) * $dbu) - $row_x) / $site_width) * $site_width }]
-    set spans [expr { [dict exists $occupied $y] ? [dict get $occupied $y] : {} }]
+    set names {}
     for {set bit 0} {$bit < 10} {incr bit} {
       # Synthesis names the 160 bits in two halves of 80, and the netlist's
       # names keep the escaped brackets.
       set word_bit [expr { 10 * $lane + $bit }]
-      set name [format {u_pickers.lane_word\[%d\]\[%d\]$_DFF_P_} [expr { $word_bit / 80 }] [expr { $word_bit % 80 }]]
-      set inst [$block findInst $name]
-      if { $inst == "NULL" } {
-        error "lane words: no register $name"
-      }
-      set width [[$inst getMaster] getWidth]
-      set clear 0
-      while { !$clear } {
-        set clear 1
-        foreach span $spans {
-          lassign $span from to
-          if { $word_x < $to && $word_x + $width > $from } {
-            set word_x [expr { $row_x + (($to - $row_x + $site_width - 1) / $site_width) * $site_width }]
-            set clear 0
-          }
-        }
-      }
-      $inst setOrient [$row getOrient]
-      $inst setLocation $word_x $y
-      $inst setPlacementStatus FIRM
-      lappend spans [list $word_x [expr { $word_x + $width }]]
-      set word_x [expr { $word_x + $width + $gap }]
-      incr placed
+      lappend names [format {u_pickers.lane_word\[%d\]\[%d\]$_DFF_P_} [expr { $word_bit / 80 }] [expr { $word_bit % 80 }]]
     }
+    place_held $names [expr { ($row_count / 16) * $lane + ($row_count / 16) / 2 }] $::env(PNR_LANE_WORD_X) "lane words"
+    incr placed [llength $names]
   }
   utl::report "Lane words: $placed registers placed FIRM from x = $::env(PNR_LANE_WORD_X) um"
+}
+
+# Request registers
+#
+# Each bank's request (req_valid, req_sram, req_row and req_mask, 26
+# registers) enters its partition at the pins that the partition's abstract
+# gathers 28.8 to 32.6 um from its west edge, with a budget of 0.30 ns after
+# the clock (Design review R5-4). Left to the placer, which drew them to the
+# picker logic beside the lane-word column, the far banks' requests crossed
+# up to 400 um of strip from their registers, and sign-off at 1ceb0fb read
+# -113.8 ps on them with up to 776 ps of slew at the partition pins
+# (runs/gather_rate.rst). Here each pair's 52 request registers stand over
+# the pin cluster, in strip rows PNR_REQUEST_ROWS (13 a row, centred on it),
+# so that only the picker logic's full-cycle paths cross the strip. In rows
+# 1 to 7 they took the routing over the partitions' north edge, where every
+# pin's wire drops in, and global route left 53 overflowing cells there; in
+# rows 10 to 16, 2 um higher, it left 10 (runs/closure_trial.rst). The
+# request tags (six registers that synthesis shares among all banks) stay
+# with the placer.
+if { [info exists ::env(PNR_REQUEST_ROWS)] } {
+  set request_rows $::env(PNR_REQUEST_ROWS)
+  set placed 0
+  set per_row 13
+  for {set pair 0} {$pair < 8} {incr pair} {
+    set names {}
+    foreach bank [list [expr { 2 * $pair }] [expr { 2 * $pair + 1 }]] {
+      foreach {field width} {req_valid 1 req_sram 1 req_row 8 req_mask 16} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+          lappend names [format {u_pickers.%s\[%d\]$_SDFF_PN0_} $field [expr { $bank * $width + $bit }]]
+        }
+      }
+    }
+    set rows_needed [expr { ([llength $names] + $per_row - 1) / $per_row }]
+    if { [llength $request_rows] < $rows_needed } {
+      error "request registers: PNR_REQUEST_ROWS names [llength $request_rows] rows, $rows_needed needed"
+    }
+    set first [$block findInst [lindex $names 0]]
+    if { $first == "NULL" } {
+      error "request registers: no register [lindex $names 0]"
+    }
+    set span [expr { $per_row * ([[$first getMaster] getWidth] + 2 * $site_width) / double($dbu) }]
+    set from [expr { $x($pair) + 30.7 - $span / 2 }]
+    for {set row 0} {$row < $rows_needed} {incr row} {
+      place_held [lrange $names [expr { $row * $per_row }] [expr { ($row + 1) * $per_row - 1 }]] \
+        [lindex $request_rows $row] $from "request registers"
+    }
+    incr placed [llength $names]
+  }
+  utl::report "Request registers: $placed placed FIRM over their partitions"
 }
 
 write_db $::env(PNR_OUTPUT)

@@ -44,12 +44,26 @@ if { !$partitions } {
 # (PNR_GRT_SLEW_MARGIN, percent). bank_pair's scan enable branches read up
 # to 337 ps at sign-off in release 1.0 against 320, about 1.3 times the 256
 # ps that this repair had held them to, so it repairs to 70% (224 ps).
+# Each global_route call sets the router's layer assignment anew, so the
+# incremental routes after each repair ask for resistance-aware assignment
+# again where the level asks for it (PNR_GRT_RESISTANCE_AWARE). Without it
+# every net that a repair changed or whose cells the detailed placement
+# moved was routed again by the plain assignment. At 1ceb0fb the return-bus
+# net from place21035 to u_pair2 to u_pair4 (210 um along the strip) left
+# this stage with 130 um of its guides on M4 and 67 um on M6, and sign-off
+# read 783 ps of slew at its far end. On that run's tree stage the flag
+# took the end of this stage from -113.6 to -100.6 ps, TNS from -1.923 to
+# -1.127 ns (runs/closure_trial.rst, trial A).
+set incremental_args {}
+if { [info exists ::env(PNR_GRT_RESISTANCE_AWARE)] && $::env(PNR_GRT_RESISTANCE_AWARE) } {
+  lappend incremental_args -resistance_aware
+}
 set slew_margin [expr { [info exists ::env(PNR_GRT_SLEW_MARGIN)] ? $::env(PNR_GRT_SLEW_MARGIN) : 20 }]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion {*}$incremental_args
 
 # Setup is repaired on global-route wires at both levels. On the first pass
 # bank_pair's 1,693 failing endpoints here ran for over an hour without
@@ -68,4 +82,4 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion {*}$incremental_args
