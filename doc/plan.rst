@@ -187,11 +187,12 @@ read-forward word crossed 367 ps of strip wire, the worst flat class at
 (flow/eu_regfile/synth_keep.tcl), so that each can stand above its
 partition, with the strip wire on the register's input side, where the
 pickers' logic has the rest of the cycle (runs/request_rows_eco.rst). Since
-the lane words are held at the west end, the placer puts the request
+the lane words are held at the west end, the placer put the request
 registers there too, beside the pickers' logic, and the far banks' request
-paths miss setup by up to 114 ps at sign-off. A trial that also held each
-bank's registers over its partition read -38.4 ps at global route against
--66.5 ps (runs/gather_rate.rst).
+paths missed setup by up to 114 ps at sign-off (run at 1ceb0fb). The top's
+floorplan therefore places each pair's 52 request registers over its
+request pins, in strip rows 10 to 16, and holds them FIRM; in rows 1 to 7
+they crowded the routing over the partitions' north edge (runs/closure_trial.rst).
 
 Banks
 -----
@@ -498,9 +499,17 @@ top. The gates open on their write enables, on the core reset and on scan.
 The partition pins get a trunk of their own rather than a place in the tree
 builder's balancing, which spread them over 190 ps in a trial. The pins lie
 on one line along the top of the partition row, so the trunk is a binary
-tree of equal branches 2 um above them: one BUFx16f over the middle, one
-over each half and one for each pair of pins. Delay buffers ahead of each
-pin's last trunk buffer hold the eight pins within 12 ps of the latest.
+tree of equal branches: one BUFx16f over the middle, one over each half and
+one for each pair of pins, and a leaf BUFx16f over each pin. The trunk runs
+at y = 172 um, near the strip's north edge, and each leaf drives its pin
+straight down on M7. Run 2 um above the pins, its branches found no M6
+track in the strip's lowest rows, where every partition pin's wire drops
+in, and climbed and fell on M5 and M7 to find one, so that the pins
+arrived at 368 to 407 ps at SS in the run at 1ceb0fb; near the north edge
+they arrived at 204 to 251 ps in trial D (runs/closure_trial.rst). Delay buffers ahead of each
+pin's last trunk buffer hold the eight pins within 12 ps of the latest on
+the tree stage's placement wires; routed, the west half of trial D read
+47 ps slower than the east, which is not mended.
 
 The top's registers hang from register taps: two over each partition, in
 the strip's lowest rows where the registers sit. Each partition's two taps
@@ -541,8 +550,9 @@ branches moved the pins by a few ps only, and a trunk without its last
 level (one BUFx24 for each pair of pins) moved them by about 8 ps at SS and
 broke the 60 ps clock slew limit at the pins (89 to 96 ps at TT): a level
 taken out puts its load and wire on the level above (runs/shared_trunk.rst).
-The trunk as built is kept; what is left is the partition's own tree, whose
-depth comes from its clock gates.
+What did move the pins was the trunk's height in the strip: at y = 172 um
+flat timing of trial D read 552.5 ps of insertion and 97.6 ps of skew at SS
+(runs/closure_trial.rst), a trial and not a sign-off.
 
 The registers' share of the partition trunk is there for setup. Up to
 f1e4905 the registers had a second trunk of their own from the clock port,

@@ -12,7 +12,8 @@ ir_top.rst, rc_calibration.rst, return_bus_run.rst, bank_pair_route.rst,
 top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
 request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
 release_1.2.rst, model_checks.rst, outline_trial.rst, outline_run.rst,
-eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst (with the runs of 923da6f and 1ceb0fb).
+eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst (with the runs of 923da6f and 1ceb0fb),
+closure_trial.rst.
 
 .. list-table::
    :header-rows: 1
@@ -664,3 +665,39 @@ eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst (with the 
      - 56 cells
      - not routed
      - not recorded
+   * - top trial A: the 1ceb0fb tree stage, incremental routes resistance-aware
+     - eu_regfile
+     - global route
+     - -100.6
+     - -1.127
+     - +10.1 (estimate)
+     - 19 cells
+     - not routed
+     - not recorded
+   * - top trial B: request registers over their partitions, strip rows 1 to 7
+     - eu_regfile
+     - detailed route, stopped in its second round
+     - -69.9 at global route
+     - -1.063 at global route
+     - +5.8 (estimate)
+     - 53 cells
+     - stopped
+     - not recorded
+   * - top trial C: request registers in strip rows 10 to 16, ECO with repair
+     - eu_regfile
+     - sign-off (no run of bank_pair's own in its folder)
+     - -71.0 (u_pair0/rd_data[17] into u_pair7), 87 endpoints
+     - -1.186
+     - +10.6
+     - 10 cells
+     - 0 markers after the ECO route; drc, lvs and routing PASS
+     - 3,495.9 (top cells)
+   * - top trial D: C with the clock trunk at y = 172 um
+     - eu_regfile
+     - sign-off
+     - -64.6 (u_pair0/rd_data[26] into u_pair7), 63 endpoints
+     - -1.016
+     - +10.7
+     - 7 cells
+     - 0 markers after the ECO route; drc, lvs and routing PASS
+     - 3,493.5 (top cells)

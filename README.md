@@ -16,49 +16,59 @@ the top SIGNOFF OPEN on the outline goal alone. The partition is now 54.00
 x 132.84 um and the top's die 476.9 x 176.0 um, 83,958 um2, inside the
 outline goal of 84,000 um2.
 
-Since 989f868 gathers pick from the edge after acceptance, as direct
-sources do: the intake compares the lane addresses on the issue pins, so
-it knows at acceptance how many picks a gather makes, and the pickers
-hold the current source's lane words (runs/gather_rate.rst). Conflict-free
-one-source gathers now issue every edge, where they issued every 4 at
-f83f1c9, and a gather with k registers in its busiest bank every k edges.
-Since 2d56329 a clear sweep that a core reset cuts short is performed
-again after the reset, and since 9632504 the AHB crossings' core halves
-take no core reset, so a STATUS read at the start of a core reset returns
-the old value or CORE_RESET. The bench has a case for each
-(`+test=gather_rate`, `sweep_reset`, `status_reset`); each failed at
-f83f1c9 and passes now.
+Gathers pick from the edge after acceptance, as direct sources do: the
+intake compares the lane addresses on the issue pins, so it knows at
+acceptance how many picks a gather makes, and the pickers hold the current
+source's lane words (runs/gather_rate.rst). Conflict-free one-source
+gathers issue every edge, and a gather with k registers in its busiest
+bank every k edges. A clear sweep that a core reset cuts short is
+performed again after the reset, and the AHB crossings' core halves take
+no core reset, so a STATUS read at the start of a core reset returns the
+old value or CORE_RESET. The bench has a case for each
+(`+test=gather_rate`, `sweep_reset`, `status_reset`).
 
-bank_pair, whose files did not change, was signed off again with the
-mended bench at 1ceb0fb: SIGNOFF PASS, setup +8.1 ps at SS, hold +5.1 ps
-at FF.
+The targets table below is of the run at 1ceb0fb, the last sign-off of
+both levels (bank_pair SIGNOFF PASS; the top OPEN on setup, -113.8 ps at
+SS, and FAIL on slew, 90 pins over 320 ps at SS, with both rows in
+signoff/pending). The top's flow has changed since, and no `make signoff`
+has run with it; its trials are in runs/closure_trial.rst:
 
-The mended top is routed, in the run at 1ceb0fb (runs/gather_rate.rst).
-Its placement had overflowed global route in the strip over u_pair1 and
-u_pair2, because the pickers' lane words stood there and both the pin sums
-into them and the lane bus out of them crossed that cut. Since 923da6f the
-floorplan holds the 160 lane word registers in a column at x = 30 um, and
-global route left 19 overflowing cells (566 before). The route ended with
-2 markers, which the ECO stage routed again to 0. The ECO's repair on
-extracted wires is off for the top since 1ceb0fb, because the route of the
-1,087 nets it touched did not converge (53,129 to 20,466 markers in three
-rounds), as in the run at 75b33bd. Sign-off of the top: SIGNOFF FAIL on
-slew, 90 pins over the 320 ps limit at SS (worst 783.5 ps), with setup
--113.8 ps at SS on 141 endpoints listed open. With the slew rows added to
-signoff/pending (97d7689), `signoff run --only electrical,slack` on the
-same databases reads both checks OPEN, so the top stands at SIGNOFF OPEN,
-not signed off. Both misses are on long
-strip nets into the partitions: the request rows from the pickers'
-request registers, which the placer put at the west end, into u_pair5 to
-u_pair7, and the return bus (ret_data), where the top's one setup miss lay
-before the mends too. Hold, DRC, LVS, routing, IR drop, the clock checks and
-every other item pass. A trial that also holds each bank's request
-registers over its partition read -38.4 ps at global route against -66.5
-ps, and was not routed. Flat timing of the two levels misses setup by
-122.6 ps at SS, and `make flat-final` now fails on it (1c2c826); its
-`-fails` twin ran on this run's databases and failed as it should on each
-of its six cases, the setup window 700 ps short and the hold window 500 ps
-long among them.
+* Each pair's 52 request registers stand over its request pins, in strip
+  rows 10 to 16 (PNR_REQUEST_ROWS), where the placer had drawn them to
+  the west end, up to 400 um of strip from the far banks' pins.
+* The clock trunk to the partitions runs at y = 172 um near the strip's
+  north edge (PNR_CTS_TRUNK_Y), where at 2 um above the pins its branches
+  climbed and fell on M5 and M7 to find an M6 track.
+* The incremental global routes after each repair, and the ECO's, assign
+  layers by resistance as the first global route does; before, the nets
+  they routed again were assigned layers as plain nets (trial A: the
+  stage's end from -113.6 to -100.6 ps on the same tree).
+* The top's ECO round repairs slew, setup and hold on extracted wires
+  again (`PNR_ECO_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1`); its
+  route of about 800 touched nets converged to 0 markers in both routed
+  trials.
+* A stage's own environment and thread count now join its build stamp.
+
+In the trial with all of these (trial D, the top placed, routed with
+8 threads and given its ECO on the bank_pair databases of the run at
+f83f1c9), sign-off of the top read setup -64.6 ps at SS on 63 endpoints
+(TNS -1.016 ns), the worst the return bus from u_pair0 into u_pair7, and
+one pin over the slew limit, u_pair0/test_mode at 950 ps, on a wire that
+the ECO's route took round a detour; its partition clock pins arrived at
+204 to 251 ps at SS, against 368 to 407 ps at 1ceb0fb. Flat timing of
+the trial (make flat-final) read insertion 552.5 ps and skew 97.6 ps at
+SS, both within the targets of 595 and 100 ps, setup -54.7 ps at SS and
+hold +26.7 ps at SS and +5.4 ps at FF. In its sign-off every
+other item passed, DRC, LVS, routing and hold (+10.7 ps) among them; the
+top's Liberty models were optimistic against flat timing by at most 13.1
+ps (1,540 of 4,774 arcs by more than 10 ps), and flat utilization read
+48.8%. These figures are a
+trial's and not a sign-off; the next step is one make signoff of a clean
+checkout with this flow. Two causes of the remaining setup miss are seen
+and not mended: the trunk's west half still arrives 47 ps after its east
+half, against every west-to-east return-bus path, and the ECO's estimate
+of the nets it repairs read about 70 ps better than their route; a
+second ECO round (`PNR_ECO_ROUNDS_eu_regfile = 2`) was not tried.
 
 ## Targets and results
 
@@ -66,8 +76,7 @@ Figures marked 1ceb0fb are from the run at 1ceb0fb (runs/gather_rate.rst:
 the top placed, given its tree and routed at 923da6f from the same
 synthesis, its ECO, views and sign-off at 1ceb0fb, with bank_pair's
 databases of its run at f83f1c9, whose files have not changed since).
-Rows that name fc0ae51 are from the run at that commit (runs/outline_run.rst),
-at the RTL before the gather, sweep and STATUS mends. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
+Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
 setup uncertainty, on routed and extracted layout. Paths through an SRAM
 rest on its typical-only model, so those figures are estimates.
 
@@ -93,7 +102,7 @@ rest on its typical-only model, so those figures are estimates.
 | direct issue interval | at most 2.0 | 2.0 | signoff bench, 1ceb0fb |
 | direct latency | at most 8 cycles | 8 | signoff bench, 1ceb0fb; pipeline model (make model, 843d6c5) |
 | gather latency excess | at most 0 | -3 | signoff bench, 1ceb0fb; pipeline model (make model, 843d6c5) |
-| gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate`; 4.0 at f83f1c9 | signoff bench, 6a73bb5 |
+| gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate` | signoff bench, 1ceb0fb |
 | single-SRAM issue interval | recorded | 3.2 | signoff bench, 1ceb0fb |
 | size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 24,892 = 196,516 placed standard cells (8 x 19,434 + 13,689 = 169,161 at synthesis), 32 SRAMs | signoff, make vt-final-<level>, 1ceb0fb |
 | reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 1ceb0fb |
@@ -120,18 +129,16 @@ What is open, with its cause (signoff/pending has a row for each):
   routable also draws the picker logic, and with it the request registers,
   to the west end, so each far bank's request crosses up to 400 um of
   strip against the partition's input budget of 0.30 ns. The ECO stage,
-  which repaired such nets on extracted wires before, runs without repair
-  on the top since 1ceb0fb: the route of the 1,087 nets that its repair
-  touched did not converge (53,129 to 20,466 markers in three rounds),
-  as in the run at 75b33bd (runs/release_1.3.rst), so these nets keep the
-  slews of global-route repair. A trial that also holds each bank's
+  which repaired such nets on extracted wires before, ran without repair
+  at 1ceb0fb, since the route of the 1,087 nets that its repair touched
+  at 923da6f did not converge (53,129 to 20,466 markers in three rounds),
+  so these nets kept the slews of global-route repair. At head the
+  repair is back (see above). A trial that also holds each bank's
   request registers over its partition read -38.4 ps at global route
-  against -66.5 ps (56 overflowing cells against 19), its worst path
-  coll_alloc, one register broadcast to all eight partitions; it was not
-  routed (runs/gather_rate.rst). Before the mends the return bus alone
-  missed, by 26.6 ps (runs/outline_run.rst).
+  against -66.5 ps (56 overflowing cells against 19); the flow now holds
+  them in strip rows 10 to 16 (trial D above, runs/closure_trial.rst).
 * Flat insertion delay, 707.1 ps against 595 ps, and skew, 116.7 against
-  100 ps (1ceb0fb; 655.9 and 112.6 ps at fc0ae51). Three attempts (wide trunk wires, partition tree variants, fewer
+  100 ps (1ceb0fb). Three attempts (wide trunk wires, partition tree variants, fewer
   trunk levels) each moved insertion by under 10 ps; the partition's own
   tree (308 ps, deep because of its clock gates) is what is left.
 * Flat utilization, 48.6% against 49 to 55% (1ceb0fb), on the largest die that the
@@ -139,14 +146,12 @@ What is open, with its cause (signoff/pending has a row for each):
   51.84 x 127.17 um partition did not route (runs/second_pass.rst).
 * The top's Liberty models are optimistic against flat timing on 1,538 of
   4,774 arcs at 1ceb0fb: the earliest clock-to-output at FF of scan_out[3]
-  (26.7 ps) and the operand outputs (14.3 ps). At fc0ae51 they were 1,645
-  arcs, scan_out by 54.0 ps and the operand outputs by 44.6 ps. Traced on opnd_data0[6]
-  (runs/handoff_arcs.rst): the check derated the flat run but not the
-  model, whose arcs are nominal, and the top's views took the partition's
-  latest clock-to-output for their early paths. With both fixed (75b33bd)
-  and measured on the databases of fc0ae51, 1,538 arcs remained over 10 ps, the
-  operand outputs by up to 14.4 ps; the rest (the partition's clock pin
-  and its earliest arc, about 8 ps without derates) was not traced.
+  (26.7 ps) and the operand outputs (14.3 ps). Traced on opnd_data0[6]
+  (runs/handoff_arcs.rst): the check had derated the flat run but not
+  the model, whose arcs are nominal, and the top's views had taken the
+  partition's latest clock-to-output for their early paths; both are
+  fixed. The rest (the partition's clock pin and its earliest arc, about
+  8 ps without derates) and the scan_out[3] arc were not traced.
 
 Other weaknesses: the run at 1ceb0fb was assembled in one build folder
 (the top's placement and route at 923da6f, its ECO, views and sign-off at
@@ -232,9 +237,9 @@ which rebalances the top's registers against the routed partition's views,
 repairs slew, setup and hold on extracted wires and routes again the nets
 it touched and those that the previous route left markers on. It is the
 top's last stage by default (`PNR_ECO_eu_regfile ?= 1`), in one round
-(`PNR_ECO_ROUNDS_eu_regfile ?= 1`) and without the repair
-(`PNR_ECO_ENV_eu_regfile := PNR_ECO_REPAIR=0`), since the route of the
-nets that the repair touched did not converge at 923da6f; it is off in
+(`PNR_ECO_ROUNDS_eu_regfile ?= 1`), with resistance-aware layer assignment
+for the nets it routes again (`PNR_ECO_ENV_eu_regfile :=
+PNR_GRT_RESISTANCE_AWARE=1`; `PNR_ECO_REPAIR=0` leaves the repair out); it is off in
 bank_pair (`PNR_ECO_bank_pair ?= 0`), where its route takes about as long
 a round as the partition's own route. The views
 stage writes beside each Liberty model an early-path companion,
