@@ -159,13 +159,14 @@ OWN_CHECKS := check-final-bank_pair check-final-eu_regfile vt-final-bank_pair vt
   power-sources xcheck scan-sim flat-final handoff-arcs idle-power
 
 # The top is placed and routed on the partition's early views while the
-# partition routes and is signed off (two jobs); its final stage and GDS then
-# wait for the routed partition's views.
+# partition routes (two jobs); the top's ECO rounds, which read the routed
+# partition's views, then run beside the partition's sign-off. The top's
+# sign-off runs beside our own checks, which read none of its outputs.
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-level-bank_pair route-eu_regfile
+	$(MAKE) --no-print-directory -j 2 signoff-level-bank_pair pre-final-eu_regfile
 	$(MAKE) --no-print-directory gds-eu_regfile views-eu_regfile handoff-eu_regfile
-	-$(SIGNOFF) run $(CONFIG_eu_regfile) --record --out build/signoff/eu_regfile
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	{ $(SIGNOFF) run $(CONFIG_eu_regfile) --record --out build/signoff/eu_regfile || true; } & \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || failed=1; wait; [ -z "$$failed" ]
 	@for level in $(LEVELS); do \
 	  verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$level/report.json); \
 	  echo "$$level: SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed=1; \

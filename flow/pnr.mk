@@ -257,16 +257,18 @@ $(foreach level,bank_pair eu_regfile,$(eval $(call pnr_level,$(level))))
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # Detailed route threads by level: the top's route runs beside the
 # partition's in make signoff. The partition's route is the longest stage of
-# the run (2 h 13 min on 8 threads in release 1.0, while the top's route of
-# 28 minutes on 7 threads ran beside it, and 7 cores then stood idle), so it
-# gets 12 threads and the top's 3, which still ends the top's route well
-# ahead of the partition's. The router stops after ten rounds: the third
+# the run (2 h 55 min on 12 threads in the run at f83f1c9), so it keeps its
+# 12 threads. The top's route, with its request registers over their
+# partitions, took 57 minutes on 8 threads in trial D of
+# runs/closure_trial.rst; on 3 it would end after the partition's and make
+# the top the longest branch, so it runs on 8 beside the partition's 12 for
+# that hour (20 threads on 15 cores), and repeats trial D's route. The router stops after ten rounds: the third
 # pass's top was clean after seven, and bank_pair's rounds five to seven
 # (12 to 96 markers) took 15 to 27 minutes each without a gain. Markers left
 # after the last round are reported and judged by sign-off's routing and drc
 # checks; the stage does not stop on them.
 PNR_ROUTE_THREADS_bank_pair := 12
-PNR_ROUTE_THREADS_eu_regfile := 3
+PNR_ROUTE_THREADS_eu_regfile := 8
 # The ECO stages run one at a time (the top's reads the partition's routed
 # views), beside the partition's sign-off only.
 PNR_ECO_THREADS_bank_pair := 12
@@ -292,7 +294,12 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 PNR_ECO_ROUNDS_bank_pair ?= 1
-PNR_ECO_ROUNDS_eu_regfile ?= 1
+# The top runs two rounds: in trial D the first round's repair read +5.1 ps
+# of setup on its own estimates of the nets it changed, and -64.6 ps once
+# they were routed and extracted, with one slew miss on a repaired net's
+# detour (u_pair0/test_mode, 950 ps). The second round repairs those on
+# extracted wires.
+PNR_ECO_ROUNDS_eu_regfile ?= 2
 # At 923da6f the top's first round repaired 155 setup endpoints on extracted
 # wires and touched 1,087 nets, whose route did not converge in the strip
 # (53,129, 24,342 and 20,466 markers in its first three rounds), as in the
@@ -370,13 +377,15 @@ $(PNR_BUILD)/$(1)/8_final.gds: $(PNR_BUILD)/$(1)/stamps/8_gds.md5
 	  grep '^Warning' $(PNR_BUILD)/$(1)/logs/8_gds.log | head -n 5; echo "$(1) GDS streamed with warnings"; exit 1; fi
 	@mv $(PNR_BUILD)/$(1)/8_final.tmp.gds $$@
 
-.PHONY: global-route-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: global-route-$(1) route-$(1) eco-$(1) pre-final-$(1) final-$(1) gds-$(1)
 global-route-$(1): $(PNR_BUILD)/$(1)/7_1_grt.odb
 route-$(1): $(PNR_BUILD)/$(1)/7_2_route.odb
 	@grep -E 'Detailed route DRC markers|Unrouted nets' $(PNR_BUILD)/$(1)/logs/7_2_route.log
 eco-$(1): $(PNR_BUILD)/$(1)/7_3_eco.odb
 	@cat $(PNR_BUILD)/$(1)/reports/7_3_eco.rpt
 	@grep -E 'ECO' $(PNR_BUILD)/$(1)/logs/7_3_eco.log
+# the database that the final stage reads: the last ECO round's, or the route
+pre-final-$(1): $(PNR_BUILD)/$(1)/$$(call pnr_final_input,$(1)).odb
 final-$(1): $(PNR_BUILD)/$(1)/8_final.odb
 	@head -n 5 $(PNR_BUILD)/$(1)/reports/8_final.rpt
 gds-$(1): $(PNR_BUILD)/$(1)/8_final.gds
