@@ -294,12 +294,11 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 PNR_ECO_ROUNDS_bank_pair ?= 1
-# The top runs two rounds: in trial D the first round's repair read +5.1 ps
-# of setup on its own estimates of the nets it changed, and -64.6 ps once
-# they were routed and extracted, with one slew miss on a repaired net's
-# detour (u_pair0/test_mode, 950 ps). The second round repairs those on
-# extracted wires.
-PNR_ECO_ROUNDS_eu_regfile ?= 2
+# The top runs one round. A second round on trial D's routed top
+# (runs/closure_trial.rst, trial E) estimated -4.5 ps after its repair and
+# read -99.6 ps of setup once routed and extracted, against -64.6 ps after
+# the first round, and left the slew miss on u_pair0/test_mode.
+PNR_ECO_ROUNDS_eu_regfile ?= 1
 # At 923da6f the top's first round repaired 155 setup endpoints on extracted
 # wires and touched 1,087 nets, whose route did not converge in the strip
 # (53,129, 24,342 and 20,466 markers in its first three rounds), as in the

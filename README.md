@@ -236,8 +236,8 @@ check. `make eco-<level>` runs the ECO stage on the routed database,
 which rebalances the top's registers against the routed partition's views,
 repairs slew, setup and hold on extracted wires and routes again the nets
 it touched and those that the previous route left markers on. It is the
-top's last stage by default (`PNR_ECO_eu_regfile ?= 1`), in two rounds
-(`PNR_ECO_ROUNDS_eu_regfile ?= 2`; `make pre-final-<level>` builds the
+top's last stage by default (`PNR_ECO_eu_regfile ?= 1`), in one round
+(`PNR_ECO_ROUNDS_eu_regfile ?= 1`; `make pre-final-<level>` builds the
 last round's database), with resistance-aware layer assignment
 for the nets it routes again (`PNR_ECO_ENV_eu_regfile :=
 PNR_GRT_RESISTANCE_AWARE=1`; `PNR_ECO_REPAIR=0` leaves the repair out); it is off in
