@@ -506,10 +506,11 @@ straight down on M7. Run 2 um above the pins, its branches found no M6
 track in the strip's lowest rows, where every partition pin's wire drops
 in, and climbed and fell on M5 and M7 to find one, so that the pins
 arrived at 368 to 407 ps at SS in the run at 1ceb0fb; near the north edge
-they arrived at 204 to 251 ps in trial D (runs/closure_trial.rst). Delay buffers ahead of each
+they arrived at 233 to 251 ps in trial D (runs/closure_trial.rst). Delay buffers ahead of each
 pin's last trunk buffer hold the eight pins within 12 ps of the latest on
-the tree stage's placement wires; routed, the west half of trial D read
-47 ps slower than the east, which is not mended.
+the tree stage's placement wires; routed, the west pins of trial D
+arrived 18.5 ps after the east ones, on wire detours of the west branches,
+which is not mended.
 
 The top's registers hang from register taps: two over each partition, in
 the strip's lowest rows where the registers sit. Each partition's two taps

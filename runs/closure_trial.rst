@@ -183,29 +183,81 @@ request registers' own inputs from the picker logic (req_row, req_mask,
 req_valid, req_sram: 19), the parity log's first-error register
 (perr_first_q: 8), the request clock gates' enables and a few tags. The
 worst path, u_pair0/rd_data[26] into u_pair7/ret_data[26], reads the clock
-at u_pair0's pin at 251.4 ps and at u_pair7's at 203.9 ps: the trunk's west
-half is still 47 ps slower than its east half (4 to 14 ps at each of
-its levels), and the return bus travels 587 ps through seven buffers, three of
-them BUFx3. The ECO's estimate of its repaired nets had read +5.1 ps.
+at u_pair0's pin at 251.4 ps (late, launching) and at u_pair7's at
+203.9 ps (early, capturing, with the 5% early derate), and the return bus
+travels 587 ps through seven buffers, three of them BUFx3. The ECO's
+estimate of its repaired nets had read +5.1 ps.
+
+Of those 47.5 ps between launch and capture, 18.5 ps is the trunk's own
+difference: read late at both pins on sign-off's SS parasitics (an
+OpenSTA session on D's 8_final.odb), u_pair0's pin arrives at 251.4 ps and
+u_pair7's at 232.8 ps; the eight pins arrive at 232.8 to 251.4 ps, the two
+easternmost earliest. The rest is the early derate on the capturing branch.
+The west branches carry wire that their east twins don't: the net from
+trunk_2_60 to the leaves of u_pair0 and u_pair1 has 30 um of M3 and 42 um
+of M7 besides its 55 um of M6 (its twin from trunk_2_416, 57 um of M6
+alone; 48.6 against 34.3 ps of buffer delay, rising, late), and the net
+from trunk_4_120 has 59 um of M5 besides its 117 um of M6 (its twin, 58 um
+of M3; 45.9 against 39.9 ps).
 
 D's one slew pin is a wire of 43 fF between the ECO's buffer wire30688
 and u_pair0/test_mode, whose pins lie 34 um apart: the ECO's route took
 it round a detour.
 
+Trial E: a second ECO round
+===========================
+
+E ran the ECO stage a second time (7_4_eco, the stage's own rule, on 8
+threads) on D's routed top, extracted again, and sign-off's slack and
+electrical checks (``signoff run --only slack,electrical``) on its final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D (one round)
+     - E (two rounds)
+   * - extracted before the round's repair
+     - setup -94.2 ps, 125 slew violations
+     - setup -64.6 ps, hold +10.7 ps, 1 slew violation
+   * - after the repair (touched nets estimated)
+     - setup +5.1 ps
+     - setup -4.5 ps, hold +10.5 ps, 1 slew violation
+   * - nets touched, cells resized
+     - 802, 118
+     - 248, 61 (10 setup and 11 hold buffers, 4 slew buffers)
+   * - ECO route markers by round
+     - 13,791, 1,423, 894, 82, 30, 18, 18, 0
+     - 5,075, 473, 274, 31, 28, 28, 0
+   * - sign-off setup at SS
+     - -64.6 ps, 63 endpoints, TNS -1.016 ns
+     - -99.6 ps, 44 endpoints, TNS -0.756 ns
+   * - pins over 320 ps at SS
+     - 1 (u_pair0/test_mode, 950 ps)
+     - 2 (u_pair0/test_mode 949.9 ps, place26479/A 335.8 ps)
+
+The second round took the return bus's worst bit from -64.6 to -99.6 ps:
+on u_pair0/rd_data[17] into u_pair7/ret_data[17] it resized the first
+buffer to BUFx24, whose net to the next buffer (place26479) read 42.5 fF
+and a 335.8 ps edge at that buffer's input once routed again, and the
+next stage then took 185 ps. As in the first round, the repair timed the
+nets it changed on estimates, and their new routes read far slower. The
+test_mode wire kept its detour. make signoff runs the top's ECO in one
+round (ba5d8ff).
+
 What is left
 ============
 
 * Setup at the top, -64.6 ps at SS in D, against -26.6 ps before the
-  gather-rate mend. Two causes are seen and not yet mended: the trunk's
-  west-east difference of 47 ps, which counts against every west-to-east
-  return-bus path, and the ECO's estimates of the nets it repairs, which
-  read 70 ps better than the route that followed. A second ECO round
-  (PNR_ECO_ROUNDS_eu_regfile = 2) repairs on the first round's extracted
-  wires and was not run.
-* The one slew pin of D, a detoured ECO wire, which a second ECO round
-  would also see.
+  gather-rate mend. The ECO's estimates of the nets it repairs read 70 ps
+  better than the route that followed, and a second round (E) did worse;
+  the trunk's west branches arrive 18.5 ps after the east ones, on wire
+  detours of their own.
+* The one slew pin of D, a detoured ECO wire, which the second round did
+  not mend.
 * No make signoff has run with this flow; the trials used 8 threads for
-  the top's route, where make signoff gives it 3.
+  the top's route, where make signoff gave it 3 until b8e513a.
 
 Further figures of D: the top's Liberty models are optimistic against flat
 timing on 1,540 of 4,774 arcs by more than 10 ps, at most 13.1 ps

@@ -13,7 +13,7 @@ top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
 request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
 release_1.2.rst, model_checks.rst, outline_trial.rst, outline_run.rst,
 eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst (with the runs of 923da6f and 1ceb0fb),
-closure_trial.rst.
+closure_trial.rst, closure_run.rst.
 
 .. list-table::
    :header-rows: 1
@@ -701,3 +701,12 @@ closure_trial.rst.
      - 7 cells
      - 0 markers after the ECO route; drc, lvs and routing PASS
      - 3,493.5 (top cells)
+   * - top trial E: D with a second ECO round
+     - eu_regfile
+     - sign-off slack and electrical only
+     - -99.6 (u_pair0/rd_data[17] into u_pair7), 44 endpoints
+     - -0.756
+     - +10.7
+     - 7 cells (D's global route)
+     - 0 markers after the second ECO route
+     - not recorded

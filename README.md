@@ -65,10 +65,11 @@ ps (1,540 of 4,774 arcs by more than 10 ps), and flat utilization read
 48.8%. These figures are a
 trial's and not a sign-off; the next step is one make signoff of a clean
 checkout with this flow. Two causes of the remaining setup miss are seen
-and not mended: the trunk's west half still arrives 47 ps after its east
-half, against every west-to-east return-bus path, and the ECO's estimate
-of the nets it repairs read about 70 ps better than their route; a
-second ECO round (`PNR_ECO_ROUNDS_eu_regfile = 2`) was not tried.
+and not mended: the trunk's west branches arrive 18.5 ps after the east
+ones at SS, on wire detours of their own, and the ECO's estimate of the
+nets it repairs read about 70 ps better than their route. A second ECO
+round on trial D's top (trial E) read -99.6 ps once routed, so the top's
+ECO stays at one round.
 
 ## Targets and results
 
