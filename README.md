@@ -55,7 +55,7 @@ f83f1c9), sign-off of the top read setup -64.6 ps at SS on 63 endpoints
 (TNS -1.016 ns), the worst the return bus from u_pair0 into u_pair7, and
 one pin over the slew limit, u_pair0/test_mode at 950 ps, on a wire that
 the ECO's route took round a detour; its partition clock pins arrived at
-204 to 251 ps at SS, against 368 to 407 ps at 1ceb0fb. Flat timing of
+233 to 251 ps at SS, against 368 to 407 ps at 1ceb0fb. Flat timing of
 the trial (make flat-final) read insertion 552.5 ps and skew 97.6 ps at
 SS, both within the targets of 595 and 100 ps, setup -54.7 ps at SS and
 hold +26.7 ps at SS and +5.4 ps at FF. In its sign-off every
