@@ -193,6 +193,9 @@ paths missed setup by up to 114 ps at sign-off (run at 1ceb0fb). The top's
 floorplan therefore places each pair's 52 request registers over its
 request pins, in strip rows 10 to 16, and holds them FIRM; in rows 1 to 7
 they crowded the routing over the partitions' north edge (runs/closure_trial.rst).
+In make signoff at ba5d8ff no request row, mask or valid into a partition
+missed; the request registers' own inputs from the core reset (13) and
+from the picker logic (7) did (runs/closure_run.rst).
 
 Banks
 -----
@@ -552,8 +555,8 @@ level (one BUFx24 for each pair of pins) moved them by about 8 ps at SS and
 broke the 60 ps clock slew limit at the pins (89 to 96 ps at TT): a level
 taken out puts its load and wire on the level above (runs/shared_trunk.rst).
 What did move the pins was the trunk's height in the strip: at y = 172 um
-flat timing of trial D read 552.5 ps of insertion and 97.6 ps of skew at SS
-(runs/closure_trial.rst), a trial and not a sign-off.
+flat timing read 552.8 ps of insertion and 98.7 ps of skew at SS in make
+signoff at ba5d8ff (runs/closure_run.rst), within the targets.
 
 The registers' share of the partition trunk is there for setup. Up to
 f1e4905 the registers had a second trunk of their own from the clock port,

@@ -710,3 +710,21 @@ closure_trial.rst, closure_run.rst.
      - 7 cells (D's global route)
      - 0 markers after the second ECO route
      - not recorded
+   * - make signoff at ba5d8ff, clean checkout (closure_run.rst)
+     - bank_pair
+     - sign-off
+     - +9.1
+     - 0
+     - +4.2 at FF
+     - none
+     - 0 markers after nine rounds; drc, lvs, routing PASS
+     - 3,098.9
+   * - make signoff at ba5d8ff, clean checkout (closure_run.rst)
+     - eu_regfile
+     - sign-off
+     - -62.8 (u_pair0/rd_data[19] into u_pair7), 69 endpoints; flat -48.2
+     - -1.192
+     - +10.3 at FF, flat +4.9
+     - 7 cells
+     - 0 markers after the ECO route; drc, lvs and routing PASS
+     - 3,491.8 (top cells)

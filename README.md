@@ -8,7 +8,7 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, run at 1ceb0fb](runs/eu_regfile_lane_column_run.png)
+![eu_regfile routed, make signoff at ba5d8ff](runs/eu_regfile_closure_run.png)
 
 Release 1.2 is the latest release: `make signoff` at commit ca32abe from a
 clean checkout (tag v1.2, runs/release_1.2.rst), bank_pair SIGNOFF PASS and
@@ -27,11 +27,23 @@ no core reset, so a STATUS read at the start of a core reset returns the
 old value or CORE_RESET. The bench has a case for each
 (`+test=gather_rate`, `sweep_reset`, `status_reset`).
 
-The targets table below is of the run at 1ceb0fb, the last sign-off of
-both levels (bank_pair SIGNOFF PASS; the top OPEN on setup, -113.8 ps at
-SS, and FAIL on slew, 90 pins over 320 ps at SS, with both rows in
-signoff/pending). The top's flow has changed since, and no `make signoff`
-has run with it; its trials are in runs/closure_trial.rst:
+The targets table below is of one `make signoff` from a clean checkout of
+ba5d8ff with an empty build folder (runs/closure_run.rst), which rebuilt
+both levels to GDS, the top's ECO included, and ran sign-off and every own
+check. bank_pair: SIGNOFF PASS. The top: setup at SS misses by 62.8 ps on
+69 endpoints; every other sign-off item passes, slew at every corner
+among them. The run's own verdict for the top read FAIL, since the
+signoff/pending of ba5d8ff still held slew rows for misses that the run
+no longer has. With signoff/pending rewritten to the run's misses at
+9a7e708 (between ba5d8ff and 9a7e708 only documents and signoff/pending
+changed; later commits change the rows' wording and the own checks'
+rows, which sign-off does not judge), sign-off of the same build folder
+reads SIGNOFF OPEN on setup at SS alone (28 passed; open: slack). Of the own checks, flat setup at SS (-48.2 ps), flat
+utilization (48.8%) and the top's Liberty arcs (at most 12.9 ps
+optimistic) miss, and make signoff ended with status 2 on them; each has
+a row in signoff/pending.
+
+The top's flow, against the run at 1ceb0fb before it (runs/closure_trial.rst):
 
 * Each pair's 52 request registers stand over its request pins, in strip
   rows 10 to 16 (PNR_REQUEST_ROWS), where the placer had drawn them to
@@ -40,149 +52,117 @@ has run with it; its trials are in runs/closure_trial.rst:
   north edge (PNR_CTS_TRUNK_Y), where at 2 um above the pins its branches
   climbed and fell on M5 and M7 to find an M6 track.
 * The incremental global routes after each repair, and the ECO's, assign
-  layers by resistance as the first global route does; before, the nets
-  they routed again were assigned layers as plain nets (trial A: the
-  stage's end from -113.6 to -100.6 ps on the same tree).
-* The top's ECO round repairs slew, setup and hold on extracted wires
-  again (`PNR_ECO_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1`); its
-  route of about 800 touched nets converged to 0 markers in both routed
-  trials.
-* A stage's own environment and thread count now join its build stamp.
-
-In the trial with all of these (trial D, the top placed, routed with
-8 threads and given its ECO on the bank_pair databases of the run at
-f83f1c9), sign-off of the top read setup -64.6 ps at SS on 63 endpoints
-(TNS -1.016 ns), the worst the return bus from u_pair0 into u_pair7, and
-one pin over the slew limit, u_pair0/test_mode at 950 ps, on a wire that
-the ECO's route took round a detour; its partition clock pins arrived at
-233 to 251 ps at SS, against 368 to 407 ps at 1ceb0fb. Flat timing of
-the trial (make flat-final) read insertion 552.5 ps and skew 97.6 ps at
-SS, both within the targets of 595 and 100 ps, setup -54.7 ps at SS and
-hold +26.7 ps at SS and +5.4 ps at FF. In its sign-off every
-other item passed, DRC, LVS, routing and hold (+10.7 ps) among them; the
-top's Liberty models were optimistic against flat timing by at most 13.1
-ps (1,540 of 4,774 arcs by more than 10 ps), and flat utilization read
-48.8%. These figures are a
-trial's and not a sign-off; the next step is one make signoff of a clean
-checkout with this flow. Two causes of the remaining setup miss are seen
-and not mended: the trunk's west branches arrive 18.5 ps after the east
-ones at SS, on wire detours of their own, and the ECO's estimate of the
-nets it repairs read about 70 ps better than their route. A second ECO
-round on trial D's top (trial E) read -99.6 ps once routed, so the top's
-ECO stays at one round.
+  layers by resistance as the first global route does.
+* The top's ECO repairs slew, setup and hold on extracted wires again, in
+  one round (`PNR_ECO_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1`); a
+  second round read -99.6 ps once routed, against -64.6 ps after the
+  first (trial E).
+* The top routes on 8 threads beside the partition's 12, and its ECO and
+  sign-off run beside the partition's sign-off and the own checks.
 
 ## Targets and results
 
-Figures marked 1ceb0fb are from the run at 1ceb0fb (runs/gather_rate.rst:
-the top placed, given its tree and routed at 923da6f from the same
-synthesis, its ECO, views and sign-off at 1ceb0fb, with bank_pair's
-databases of its run at f83f1c9, whose files have not changed since).
-Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps
-setup uncertainty, on routed and extracted layout. Paths through an SRAM
-rest on its typical-only model, so those figures are estimates.
+Every figure below is from make signoff at ba5d8ff (runs/closure_run.rst)
+unless the row says otherwise. Timing is at SS (0.63 V, 100 C) with 5%
+derates and 35 ps setup uncertainty, on routed and extracted layout.
+Paths through an SRAM rest on its typical-only model, so those figures
+are estimates.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +8.1 ps at SS (met); top -113.8 ps at SS on 141 of 9,777 endpoints, the request rows into u_pair5 to u_pair7 and the return bus (MISS); flat -122.6 ps at SS (MISS), +236.9 ps at FF | signoff, make flat-final, 1ceb0fb |
-| hold | met at every corner | sign-off bank_pair +5.1 ps, top +0.0 ps (FF, issue_lane_addr[32] into same_bank_q[16]); flat +26.1 ps at SS, +5.5 ps at FF (met) | signoff, make flat-final, 1ceb0fb |
-| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff, 1ceb0fb |
-| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff, 1ceb0fb |
-| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 1,647 in the top) | signoff, make check-final-<level>, 1ceb0fb |
-| core skew, insertion delay | 100 ps, 595 ps | flat skew 116.7 ps and insertion 707.1 ps at SS (MISS); 86.8 and 460.6 ps at FF; bank_pair 307.9 ps of latency and 49.2 ps of skew inside; wide trunk wires, partition tree variants and fewer trunk levels each moved insertion by under 10 ps | make flat-final, 1ceb0fb; runs/shared_trunk.rst |
-| clock slew | 60 ps at TT | bank_pair 42.9 ps, top 24.9 ps (met) | signoff, 1ceb0fb |
-| slew | 320 ps | bank_pair none over; top 90 pins over at SS, worst 783.5 ps, on the return-bus and request-row nets into the partitions (MISS) | signoff, 1ceb0fb |
-| SLVT share | at most 25% per level | bank_pair 1.8%, top 7.1% | make vt-final-<level>, 1ceb0fb |
-| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level>, 1ceb0fb |
-| idle power | at most 15% of sustained, at SS | SS 13.2% (idle 10.869 mW, workload 82.522 mW standard cells); TT 10.3%, reported only; SRAMs left out | make idle-power, 1ceb0fb |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.31% (VDD), 0.32% (VSS); top 0.98% (VDD), 1.00% (VSS) | signoff, 1ceb0fb |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 29.2 ps (bank_pair) and 13.1 ps (top) at SS | signoff, 1ceb0fb |
-| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 48.6% (MISS of the check's 49 to 55%) | make check-final-eu_regfile, signoff goals, 1ceb0fb |
-| channels | at most 12 um | 5.18 um | make check-final-eu_regfile, 1ceb0fb |
-| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile, 1ceb0fb |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair routed clean (run at f83f1c9); top 2 markers after ten rounds (10 threads, 923da6f) and 0 after the ECO's route of 81 nets; sign-off drc, lvs and routing PASS at both levels | signoff, 1ceb0fb |
-| direct issue interval | at most 2.0 | 2.0 | signoff bench, 1ceb0fb |
-| direct latency | at most 8 cycles | 8 | signoff bench, 1ceb0fb; pipeline model (make model, 843d6c5) |
-| gather latency excess | at most 0 | -3 | signoff bench, 1ceb0fb; pipeline model (make model, 843d6c5) |
-| gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate` | signoff bench, 1ceb0fb |
-| single-SRAM issue interval | recorded | 3.2 | signoff bench, 1ceb0fb |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 24,892 = 196,516 placed standard cells (8 x 19,434 + 13,689 = 169,161 at synthesis), 32 SRAMs | signoff, make vt-final-<level>, 1ceb0fb |
-| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck, 1ceb0fb |
-| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim, 1ceb0fb |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.3% lines, 98.3% branches, 30 of 30 and 19 of 20 (survivor: a write-queue gate's reset term stuck at 0, eu_bank.sv:238); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | signoff, 1ceb0fb |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,538 of 4,774 port arcs by more than 10 ps, the earliest clock-to-output at FF of scan_out[3] by 26.7 ps and of the operand outputs by up to 14.3 ps (MISS) | make handoff-<level>, make handoff-arcs, 1ceb0fb |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +9.1 ps at SS (met); top -62.8 ps at SS on 69 of 9,779 endpoints, TNS -1.192 ns, the return bus between the row's ends, the core reset into the request registers and the parity log (MISS); flat -48.2 ps at SS on 36 endpoints (MISS), +260.5 ps at FF | signoff, make flat-final |
+| hold | met at every corner | sign-off bank_pair +4.2 ps, top +10.3 ps (both at FF); flat +26.5 ps at SS, +4.9 ps at FF (met) | signoff, make flat-final |
+| setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff |
+| fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff |
+| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 1,647 in the top) | signoff, make check-final-<level> |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 98.7 ps and insertion 552.8 ps at SS (met); 67.2 and 345.2 ps at FF; bank_pair 306.9 ps of latency and 47.8 ps of skew inside | make flat-final |
+| clock slew | 60 ps at TT | bank_pair 41.2 ps, top 49.3 ps (met) | signoff |
+| slew | 320 ps | none over at either level, at every corner and mode; worst bank_pair 302.1 ps, top 275.3 ps (at SS) | signoff |
+| SLVT share | at most 25% per level | bank_pair 1.8%, top 6.9% | make vt-final-<level> |
+| banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level> |
+| idle power | at most 15% of sustained, at SS | SS 13.0% (idle 10.949 mW, workload 83.997 mW standard cells); TT 10.2%, reported only; SRAMs left out | make idle-power |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.32% (VDD and VSS); top 0.98% (VDD), 1.00% (VSS) | signoff |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 28.9 ps (bank_pair) and 13.3 ps (top) at SS | signoff |
+| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 48.8% (MISS of the check's 49 to 55%) | make check-final-eu_regfile, signoff goals |
+| channels | at most 12 um | 5.18 um | make check-final-eu_regfile |
+| pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds; top 0 after six, and 0 after the ECO's route of 805 touched nets; sign-off drc, lvs and routing PASS at both levels | signoff |
+| direct issue interval | at most 2.0 | 2.0 | signoff bench |
+| direct latency | at most 8 cycles | 8 | signoff bench; pipeline model (make model, 843d6c5) |
+| gather latency excess | at most 0 | -3 | signoff bench; pipeline model (make model, 843d6c5) |
+| gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate` | signoff bench |
+| single-SRAM issue interval | recorded | 3.2 | signoff bench |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 25,533 = 197,157 placed standard cells (8 x 19,434 + 13,689 = 169,161 at synthesis), 32 SRAMs | signoff |
+| reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck |
+| scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.3% lines, 98.3% branches, 30 of 30 and 19 of 20 (survivor: a write-queue gate's reset term stuck at 0, eu_bank.sv:238); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | signoff |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,540 of 4,774 port arcs by more than 10 ps, at most 12.9 ps, every one an earliest clock-to-output at FF (MISS) | make handoff-<level>, make handoff-arcs |
 
-What is closed: bank_pair's sign-off (SIGNOFF PASS at 1ceb0fb); the
-gather issue rate and every bench figure at the mended RTL; the three RTL
-faults' bench cases; the outline goal (die 83,958 um2); a clean route of
-the mended top; at the top every sign-off item but setup and slew, hold,
-clock slew, static drop, LVS and DRC among them; flat hold at SS and FF;
-scan shift, the X check, Vt and banned cells, idle power at SS, the bench
-figures, coverage and mutants, the feed points' coverage and the hand-off
-views' agreement with the layout.
+What is closed: bank_pair's sign-off (SIGNOFF PASS); at the top every
+sign-off item but setup at SS, slew at every corner, hold, clock slew,
+static drop, crossings, LVS and DRC among them; flat hold at SS and FF;
+flat insertion delay and skew; the gather issue rate and every bench
+figure; scan shift, the X check, Vt and banned cells, idle power at SS,
+coverage and mutants, the feed points' coverage and the hand-off views'
+agreement with the layout. The ECO's repair on extracted wires is back,
+and its route converged (15,041 markers to 0 in eight rounds).
 
 What is open, with its cause (signoff/pending has a row for each):
 
-* The top's setup, -113.8 ps at SS on 141 endpoints (flat -122.6 ps), and
-  slew, 90 pins over at SS (worst 783.5 ps), in the run at 1ceb0fb. The
-  failing nets run along the strip into the partitions: the request rows,
-  masks and valids from the pickers' request registers into u_pair5 to
-  u_pair7, and the return bus. The lane-word column that made the top
-  routable also draws the picker logic, and with it the request registers,
-  to the west end, so each far bank's request crosses up to 400 um of
-  strip against the partition's input budget of 0.30 ns. The ECO stage,
-  which repaired such nets on extracted wires before, ran without repair
-  at 1ceb0fb, since the route of the 1,087 nets that its repair touched
-  at 923da6f did not converge (53,129 to 20,466 markers in three rounds),
-  so these nets kept the slews of global-route repair. At head the
-  repair is back (see above). A trial that also holds each bank's
-  request registers over its partition read -38.4 ps at global route
-  against -66.5 ps (56 overflowing cells against 19); the flow now holds
-  them in strip rows 10 to 16 (trial D above, runs/closure_trial.rst).
-* Flat insertion delay, 707.1 ps against 595 ps, and skew, 116.7 against
-  100 ps (1ceb0fb). Three attempts (wide trunk wires, partition tree variants, fewer
-  trunk levels) each moved insertion by under 10 ps; the partition's own
-  tree (308 ps, deep because of its clock gates) is what is left.
-* Flat utilization, 48.6% against 49 to 55% (1ceb0fb), on the largest die that the
+* The top's setup, -62.8 ps at SS on 69 endpoints (flat -48.2 ps on 36),
+  against -26.6 ps on 3 endpoints before the gather-rate mend. The misses
+  are the return bus between the ends of the partition row (31, worst
+  u_pair0/rd_data[19] into u_pair7/ret_data[19]), the core reset's
+  synchronous fan-out to the request registers, their clock gates and two
+  partitions' rst_n (19), the parity log's first-error register (8) and
+  request masks, valids and tags from the picker logic (9). A return-bus
+  bit leaves its partition about 400 ps after the clock and crosses about
+  400 um of strip through seven or eight buffers to an input whose setup
+  check is 170 to 200 ps. The trunk's west pins arrive 18.5 ps after the east ones,
+  on wire detours of the west branches, and the ECO repairs on estimates
+  of the nets it changes that read about 70 ps better than their route.
+  Three attempts since the mend (the request registers over their pins,
+  the trunk near the north edge, a second ECO round) took the top from
+  -113.8 ps to -62.8 ps; the miss is not within the figure before the
+  mend.
+* Flat utilization, 48.8% against 49 to 55%, on the largest die that the
   outline goal allows; a smaller die needs a smaller partition, and the
   51.84 x 127.17 um partition did not route (runs/second_pass.rst).
-* The top's Liberty models are optimistic against flat timing on 1,538 of
-  4,774 arcs at 1ceb0fb: the earliest clock-to-output at FF of scan_out[3]
-  (26.7 ps) and the operand outputs (14.3 ps). Traced on opnd_data0[6]
-  (runs/handoff_arcs.rst): the check had derated the flat run but not
-  the model, whose arcs are nominal, and the top's views had taken the
-  partition's latest clock-to-output for their early paths; both are
-  fixed. The rest (the partition's clock pin and its earliest arc, about
-  8 ps without derates) and the scan_out[3] arc were not traced.
+* The top's Liberty models are optimistic against flat timing on 1,540 of
+  4,774 arcs by more than 10 ps, at most 12.9 ps, all earliest
+  clock-to-outputs at FF. Traced on opnd_data0[6] at 1ceb0fb
+  (runs/handoff_arcs.rst): the partition's clock pin and its earliest arc,
+  about 8 ps without derates, were not traced further.
 
-Other weaknesses: the run at 1ceb0fb was assembled in one build folder
-(the top's placement and route at 923da6f, its ECO, views and sign-off at
-1ceb0fb, with stamps rewritten for the committed settings and the top's
-route on 10 threads where make signoff gives it 3), so no clean make
-signoff has run at head. The top's hold at FF passes by 0.002 ps (an
-issue pin into same_bank_q). The partition's timing model gives a 464 ps
-edge at a pin that flat timing sees far faster, and how the top's
-sign-off and flat timing reach such different edges on the same wire was
-not traced. The writeback lanes' -15 ps minimum input delay holds in func
-mode only, shift mode keeps 0 on them; the reset of the lane candidates'
-valid is not covered by any test. After a core reset that cuts a sweep
-short, issue_ready and wb_ready are high for 5 to 14 edges before the
-sweep is requested again (the interface says that transfers taken then
-finish before it); the bench's sweep_reset point in the drain phase is
-placed from an estimate of the drain's length. The pin adders into the
-lane words read -31.8 ps in synthesis before placement and are left to
-the flow's repair. Two mutants survive. The top's (a write-queue gate's
-reset term stuck at 0, eu_bank.sv:238) changes only idle SRAM pins as far
-as could be seen, since reset clears the queue's count and an entry is
-read only after a push has written it. bank_pair's (wb_empty's writeback
-term stuck at 1, eu_bank.sv:430) moves the start of a clear sweep by 3
-edges when a writeback is accepted at the edge the command arrives, which
+Other weaknesses: the top's hold at FF passes by 10.3 ps and flat hold at
+FF by 4.9 ps. The partition's timing model gives a 464 ps edge at a pin
+that flat timing sees far faster, and how the top's sign-off and flat
+timing reach such different edges on the same wire was not traced. The
+writeback lanes' -15 ps minimum input delay holds in func mode only,
+shift mode keeps 0 on them; the reset of the lane candidates' valid is not
+covered by any test. After a core reset that cuts a sweep short,
+issue_ready and wb_ready are high for 5 to 14 edges before the sweep is
+requested again (the interface says that transfers taken then finish
+before it); the bench's sweep_reset point in the drain phase is placed
+from an estimate of the drain's length. The pin adders into the lane
+words read -31.8 ps in synthesis before placement and are left to the
+flow's repair. Two mutants survive. The top's (a write-queue gate's reset
+term stuck at 0, eu_bank.sv:238) changes only idle SRAM pins as far as
+could be seen, since reset clears the queue's count and an entry is read
+only after a push has written it. bank_pair's (wb_empty's writeback term
+stuck at 1, eu_bank.sv:430) moves the start of a clear sweep by 3 edges
+when a writeback is accepted at the edge the command arrives, which
 neither the interface nor the plan fixes, so the bench does not check it.
 The pickers' hold of a gather's pending lanes (`else if (!hold)`) is not
 reached, and it appears unreachable: hold needs a bank with no credit,
 and a bank skips a read only for a forced write with its queue empty, so
 it never has fewer than one (the bank-queue model states the same
-invariant). Neither argument is a proof. Some RTL blocks and the stages'
-opening lines still share code that `duplicates` lists.
+invariant). Neither argument is a proof. The detailed routes of both
+levels differ between runs of the same files on the same thread counts
+(bank_pair's first round 9,914 markers here, 9,862 in the run at f83f1c9;
+the top's 18,685 here, 18,612 in trial D), so a rerun's figures can
+differ from these by a few ps. Some RTL blocks and the stages' opening
+lines still share code that `duplicates` lists.
 
 ## Layout
 
