@@ -58,7 +58,7 @@
       "+test=gather+late_lanes +seed=1",
       "+test=ordering+reset_core",
       "+test=backpressure +seed=2",
-      "+test=parity+sweep",
+      "+test=parity+sweep+perr_saturate",
       "+test=ahb+reset_ahb",
       "+test=mixed +seed=3",
       "+test=gather_rate",

@@ -271,6 +271,8 @@ before it) and delivers its operand set, and every accepted writeback is
 written. Then all 256 rows of all 32 SRAMs are written with zero and good
 parity, one row per cycle, in 256 cycles. STATUS.SWEEP_DONE is then set, and
 the readies rise again. STATUS.SWEEP_BUSY is set from the command to the end.
+When no work is in flight at the command's edge, the drain takes four edges
+and the readies are low for 260 edges in all.
 A register that no writeback has written since the sweep reads as zero with
 no parity error.
 

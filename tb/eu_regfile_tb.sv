@@ -303,6 +303,7 @@ module eu_regfile_tb;
   // sweep tracking
   int low_run = 0;
   int last_low_run = 0;
+  localparam int IDLE_SWEEP_EDGES = SWEEP_ROWS + 4;
   int sweep_count = 0;
   int sweeps_requested = 0;
   bit sweep_window = 0;
@@ -983,9 +984,15 @@ module eu_regfile_tb;
     clk_cycles(4);
   endtask
 
+  // The power-on sweep meets an idle block, so its readies are low for the
+  // drain and the rows exactly (interface, clear sweep).
   task automatic start_run();
     reset_both();
     sweep();
+    if (last_low_run != IDLE_SWEEP_EDGES) begin
+      fail($sformatf("the sweep of an idle block held the readies low for %0d edges, expected %0d",
+                     last_low_run, IDLE_SWEEP_EDGES));
+    end
   endtask
 
   task automatic core_reset(input int cycles);
@@ -1893,6 +1900,60 @@ module eu_regfile_tb;
     ahb_expect(ADDR_STATUS, 32'h1);
   endtask
 
+  // PERR_COUNT saturates at 0xffff (interface, AHB registers). Every lane of
+  // six registers is written with bad parity, and fifteen lanes of a seventh
+  // (bank 15's lane keeps the sweep's zero). Direct reads add one error for
+  // each bad lane of each source: the count is read at 0xfff0, at 0xffff
+  // reached with no carry, after one read that carries past it, and after
+  // eight more; a clear then starts it from zero again.
+  task automatic test_perr_saturate();
+    bit [2:0] thread = 3'($urandom);
+    int full_reads = 65520 / 48;
+    start_run();
+
+    set_inject(16'hffff);
+    for (int register = 0; register < 6; register++) begin
+      wb_queue.push_back(stimulus.make_writeback(thread, 6'(register), 16'hffff));
+    end
+    wb_queue.push_back(stimulus.make_writeback(thread, 6'd6, 16'h7fff));
+    wait_idle(200);
+    set_inject(16'h0000);
+    clk_cycles(30);
+
+    for (int index = 0; index < full_reads; index++) begin
+      bit [5:0] first = index % 2 == 0 ? 6'd0 : 6'd3;
+      issue_queue.push_back(stimulus.direct_instruction(thread, 3, first, first + 6'd1, first + 6'd2));
+    end
+    wait_idle(20000);
+    check_parity_registers();
+    check_equal("PERR_COUNT below saturation", model.perr_count, 32'hfff0);
+
+    // fifteen more: 0xffff with no carry
+    issue_queue.push_back(stimulus.direct_instruction(thread, 1, 6'd6, 6'd0, 6'd0));
+    wait_idle(200);
+    check_parity_registers();
+    check_equal("PERR_COUNT at 0xffff", model.perr_count, 32'hffff);
+
+    // sixteen, then 8 x 48, each carrying past 0xffff
+    issue_queue.push_back(stimulus.direct_instruction(thread, 1, 6'd1, 6'd0, 6'd0));
+    wait_idle(200);
+    check_parity_registers();
+    check_equal("PERR_COUNT after a carry", model.perr_count, 32'hffff);
+    for (int index = 0; index < 8; index++) begin
+      issue_queue.push_back(stimulus.direct_instruction(thread, 3, 6'd0, 6'd1, 6'd2));
+    end
+    wait_idle(400);
+    check_parity_registers();
+    check_equal("PERR_COUNT saturated", model.perr_count, 32'hffff);
+
+    perr_clear();
+    check_parity_registers();
+    issue_queue.push_back(stimulus.direct_instruction(thread, 1, 6'd4, 6'd0, 6'd0));
+    wait_idle(200);
+    check_parity_registers();
+    check_equal("PERR_COUNT after the clear", model.perr_count, 16);
+  endtask
+
   // A forced write holds the bank one cycle behind through a gather's rows,
   // so the lane's last row from that bank reaches the collector at the same
   // edge as the lane's direct source from its own, on-time bank.
@@ -2561,6 +2622,7 @@ module eu_regfile_tb;
       "idle": test_idle();
       "gather_rate": test_gather_rate();
       "sweep_reset": test_sweep_reset();
+      "perr_saturate": test_perr_saturate();
       "status_reset": test_status_reset();
       "late_lanes": test_late_lanes();
       "write_room": test_write_room();
