@@ -109,3 +109,42 @@ Survivors
    * - rtl/eu_bank.sv:238, reset term of a write-queue data clock gate (top,
        control)
      - The data behind that gate needs no reset.
+
+Two faults outside the draw
+===========================
+
+Two one-line faults of rtl/eu_core_ctrl.sv, each seen at the top's ports,
+are caught by checks added at 1827969. Each was put into a copy of the RTL
+and the bench built with the bench's own Verilator command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - fault
+     - check
+     - with the fault
+   * - line 89, the drain's quiet-count compare inverted: the row writes
+       start after one registered quiet cycle instead of two
+     - start_run, every run: the power-on sweep of an idle block holds the
+       readies low for 260 edges (interface, clear sweep)
+     - every run fails at edge 380, 259 edges
+   * - line 185, the saturated PERR_COUNT written as 0xfffe
+     - perr_saturate, in the parity run: PERR_COUNT read at 0xfff0, at
+       0xffff with no carry, after one read that carries past it, after
+       eight more and after a clear
+     - the parity run fails at edge 13990, PERR_COUNT 0xfffe
+
+The first fault changes no operand set and no register contents that the
+bench could find. A probe, not kept, offered one writeback and one
+instruction at the edge where the command reaches an idle block, in 18
+trials, two of which had both accepted at that edge: the operand sets
+carried the old contents and the written register read zero after the
+sweep, with the fault and without it. Only the length of the low readies
+shows it.
+
+Without the faults, ``signoff run signoff/eu_regfile.toml --only
+lock,design,bench,coverage,mutants -j 12`` at 1827969 passes: the twelve
+runs take 15.0 s together, coverage is 99.3% of lines and 98.7% of
+branches, and the draw catches 30 of 30 and 19 of 20 (the survivor is the
+write-queue gate's reset term, rtl/eu_bank.sv:238).

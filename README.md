@@ -25,7 +25,11 @@ bank every k edges. A clear sweep that a core reset cuts short is
 performed again after the reset, and the AHB crossings' core halves take
 no core reset, so a STATUS read at the start of a core reset returns the
 old value or CORE_RESET. The bench has a case for each
-(`+test=gather_rate`, `sweep_reset`, `status_reset`).
+(`+test=gather_rate`, `sweep_reset`, `status_reset`). Every bench run
+checks that its power-on sweep, which meets an idle block, holds the
+readies low for the 260 edges that the interface gives, and the parity
+run's `perr_saturate` reads PERR_COUNT at 0xfff0, at 0xffff and after
+reads that carry past it (runs/mutants.rst, 1827969).
 
 The targets table below is of one `make signoff` from a clean checkout of
 ba5d8ff with an empty build folder (runs/closure_run.rst), which rebuilt
