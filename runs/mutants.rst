@@ -135,13 +135,16 @@ and the bench built with the bench's own Verilator command.
        eight more and after a clear
      - the parity run fails at edge 13990, PERR_COUNT 0xfffe
 
-The first fault changes no operand set and no register contents that the
-bench could find. A probe, not kept, offered one writeback and one
-instruction at the edge where the command reaches an idle block, in 18
-trials, two of which had both accepted at that edge: the operand sets
-carried the old contents and the written register read zero after the
-sweep, with the fault and without it. Only the length of the low readies
-shows it.
+The first fault starts the sweep's row writes after one registered quiet
+cycle instead of two, so work accepted at the edge where the command
+reaches the core is no longer finished first, as the interface's clear
+sweep requires. A writeback accepted at that edge can be written after its
+row has been cleared, and the register then keeps the written value after
+the sweep instead of zero. An instruction accepted at that edge can be
+delivered after the sweep, some 260 cycles after its acceptance, against
+the direct latency bound of 8 cycles, with the cleared contents. On an
+idle block the sweep is one edge short: the readies are low for 259 edges
+instead of 260, which the length check in start_run finds on every run.
 
 Without the faults, ``signoff run signoff/eu_regfile.toml --only
 lock,design,bench,coverage,mutants -j 12`` at 1827969 passes: the twelve
