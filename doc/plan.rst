@@ -390,7 +390,15 @@ Resets
 ------
 
 rst_n is registered once and the core logic is reset from that copy; the
-partitions receive the copy on their rst_n port. issue_ready, wb_ready and
+partitions receive the copy on their rst_n port. The copy is nine registers
+of the pin, all loaded at the same edge and so always equal: one for the
+strip's own logic, and one over each partition, which drives that
+partition's rst_n pin and the synchronous reset of its two banks' request
+registers. Top synthesis keeps the nine apart (flow/eu_regfile/synth_keep.tcl).
+As one register, its wire crossed the strip to all eight partitions, and in
+make signoff at ba5d8ff it gave 19 of the top's setup misses at SS: the
+request registers' reset, the request clock gates' enables and the rst_n
+pins of u_pair1 and u_pair7 (runs/closure_run.rst). issue_ready, wb_ready and
 opnd_valid are registered from the pin and the copy's present value
 together, so that each falls at the edge where the pin is first sampled
 low and rises no earlier than one edge after the copy has gone high. A

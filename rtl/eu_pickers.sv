@@ -13,6 +13,8 @@ module eu_pickers
 (
   input  logic                          clk,
   input  logic                          core_rst_n,
+  // the core reset copy over each bank's partition, for its request registers
+  input  logic [BANKS-1:0]              bank_rst_n,
   input  logic                          test_enable,
 
   input  logic                          accept,
@@ -340,37 +342,53 @@ module eu_pickers
   end
 
   // request registers
-  logic busy;
-  logic request_clk;
+  // Each pair's request registers have a clock gate of their own, opened on
+  // that pair's copy of the core reset, so that the reset term of the
+  // enable stays over the partition. The request tags, which synthesis
+  // shares among all banks, take pair 0's gated clock.
+  logic             busy;
+  logic [PAIRS-1:0] request_clk;
 
   assign busy = |todo;
 
-  eu_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (busy | ~core_rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (request_clk)
-  );
+  for (genvar p = 0; p < PAIRS; p++) begin : g_request_gate
+    eu_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (busy | ~bank_rst_n[2*p]),
+      .test_enable (test_enable),
+      .gated_clk   (request_clk[p])
+    );
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      req_valid <= '0;
-    end else begin
-      req_valid <= valid_next;
+    always_ff @(posedge request_clk[p]) begin
+      for (int j = 0; j < 2; j++) begin
+        if (!bank_rst_n[2*p+j]) begin
+          req_sram[2*p+j] <= 1'b0;
+          req_row[2*p+j] <= '0;
+          req_mask[2*p+j] <= '0;
+        end else begin
+          req_sram[2*p+j] <= sram_next[2*p+j];
+          req_row[2*p+j] <= row_next[2*p+j];
+          req_mask[2*p+j] <= mask_next[2*p+j];
+        end
+      end
     end
   end
 
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!bank_rst_n[b]) begin
+        req_valid[b] <= 1'b0;
+      end else begin
+        req_valid[b] <= valid_next[b];
+      end
+    end
+  end
+
+  always_ff @(posedge request_clk[0]) begin
     if (!core_rst_n) begin
-      req_sram <= '0;
-      req_row <= '0;
       req_tag <= '0;
-      req_mask <= '0;
     end else begin
-      req_sram <= sram_next;
-      req_row <= row_next;
       req_tag <= tag_next;
-      req_mask <= mask_next;
     end
   end
 

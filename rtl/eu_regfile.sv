@@ -60,10 +60,25 @@ module eu_regfile
   assign test_enable = scan_en | test_mode;
 
   // core reset copy
-  logic core_rst_n;
+  // The copy is nine registers of the one pin: core_rst_n for the strip's
+  // own logic, and pair_rst_n[p] over partition p, for its rst_n pin and its
+  // two banks' request registers. All nine take rst_n at the same edge, so
+  // each is the same signal; the copies keep that signal's wire to each
+  // partition short (synth_keep.tcl keeps them apart in synthesis).
+  logic             core_rst_n;
+  logic [PAIRS-1:0] pair_rst_n;
+  logic [BANKS-1:0] bank_rst_n;
 
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_rst
+    always_ff @(posedge clk) begin
+      pair_rst_n[p] <= rst_n;
+    end
+
+    assign bank_rst_n[2*p +: 2] = {2{pair_rst_n[p]}};
   end
 
   // intake
@@ -130,6 +145,7 @@ module eu_regfile
   eu_pickers u_pickers (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .bank_rst_n      (bank_rst_n),
     .test_enable     (test_enable),
     .accept          (issue_accept),
     .issue_kind      (issue_kind),
@@ -298,7 +314,7 @@ module eu_regfile
   // keep the names u_pair0 to u_pair7 that the floorplan and sign-off use.
   bank_pair u_pair0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[1:0]),
@@ -342,7 +358,7 @@ module eu_regfile
 
   bank_pair u_pair1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:2]),
@@ -386,7 +402,7 @@ module eu_regfile
 
   bank_pair u_pair2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[5:4]),
@@ -430,7 +446,7 @@ module eu_regfile
 
   bank_pair u_pair3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:6]),
@@ -474,7 +490,7 @@ module eu_regfile
 
   bank_pair u_pair4 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[9:8]),
@@ -518,7 +534,7 @@ module eu_regfile
 
   bank_pair u_pair5 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:10]),
@@ -562,7 +578,7 @@ module eu_regfile
 
   bank_pair u_pair6 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[13:12]),
@@ -606,7 +622,7 @@ module eu_regfile
 
   bank_pair u_pair7 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pair_rst_n[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:14]),

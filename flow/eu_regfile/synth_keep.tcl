@@ -13,3 +13,19 @@ select -set request_rows */w:req_row %ci1 */t:*dff* %i
 select -assert-count 16 @request_rows
 setattr -set keep 1 @request_rows
 select -clear
+
+# Core reset copies kept one register per partition
+#
+# eu_regfile takes rst_n into nine registers: core_rst_n for the strip's own
+# logic and pair_rst_n[p] over each partition. They share their input, so
+# synthesis would merge them into one, whose wire then crosses the strip to
+# every request register and partition rst_n pin; in the run at ba5d8ff that
+# wire gave 19 of the top's 69 setup misses at SS (runs/closure_run.rst).
+# Kept, the nine stay apart: unkept, core_rst_n's register merged into pair
+# 0's copy, which stands at the west end of the strip.
+select -set reset_copies */w:pair_rst_n %ci1 */t:*dff* %i
+select -assert-count 8 @reset_copies
+select -set core_reset */w:core_rst_n %ci1 */t:*dff* %i
+select -assert-count 1 @core_reset
+setattr -set keep 1 @reset_copies @core_reset
+select -clear
