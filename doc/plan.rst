@@ -482,6 +482,21 @@ um; the router's 25% adjustment leaves 46.8, the M6 straps take 2.4, and 15%
 is kept for the strip's own cells, which leaves 37.7. 1,371 wires then need
 36.4 um, rounded up to nine rows of the grid.
 
+Some of the strip's cells are held in place. Besides the lane words at the
+west end and each pair's request registers over its request pins (Pickers,
+above), each partition's return-bus outputs (rd_valid, rd_tag, rd_mask,
+rd_data) and its coll_head_done drive a BUFx8 of their own, held in strip
+rows 1 to 8 just above the output pins, 111 a partition. The partition was
+built against 5 fF on each output and drives its outputs through small
+cells (rd_data leaves 386 ps after the clock pin at 1.4 fF, and 2.5 ps
+later for each further fF); driving the whole strip net itself, with its
+own ret_data pin on it, it left 450 ps after its clock pin into 32.5 fF on
+the worst return-bus path of a trial. The parity log's perr_first_q and
+perr_number_q are held over the middle of the row in strip rows 70 and 71,
+so that no parity report register is more than half the row away from
+them; left to the placer they stood towards the AHB end, and the select
+from u_pair0's reports missed setup (runs/setup_recovery.rst).
+
 Flat utilization, the standard cells of both levels and the 32 SRAMs over
 the top's core, was 51.5% at placement and 55.4% after routing on the
 second pass's 459.6 x 170.4 um die, against the requirement's 52%. The
@@ -512,16 +527,18 @@ builder's balancing, which spread them over 190 ps in a trial. The pins lie
 on one line along the top of the partition row, so the trunk is a binary
 tree of equal branches: one BUFx16f over the middle, one over each half and
 one for each pair of pins, and a leaf BUFx16f over each pin. The trunk runs
-at y = 172 um, near the strip's north edge, and each leaf drives its pin
-straight down on M7. Run 2 um above the pins, its branches found no M6
+at y = 174 um, near the strip's north edge and above every lane word row,
+and each leaf drives its pin straight down on M7. Run 2 um above the pins, its branches found no M6
 track in the strip's lowest rows, where every partition pin's wire drops
 in, and climbed and fell on M5 and M7 to find one, so that the pins
 arrived at 368 to 407 ps at SS in the run at 1ceb0fb; near the north edge
 they arrived at 233 to 251 ps in trial D (runs/closure_trial.rst). Delay buffers ahead of each
 pin's last trunk buffer hold the eight pins within 12 ps of the latest on
-the tree stage's placement wires; routed, the west pins of trial D
-arrived 18.5 ps after the east ones, on wire detours of the west branches,
-which is not mended.
+the tree stage's placement wires. Routed at y = 172 um, the west pins of
+trial D arrived 18.5 ps after the east ones, on wire detours of the west
+branches beside lane 15's lane words (strip row 124, right below the
+trunk's row); at y = 174 um the trunk stands about eight rows above the
+highest lane word row.
 
 The top's registers hang from register taps: two over each partition, in
 the strip's lowest rows where the registers sit. Each partition's two taps

@@ -38,13 +38,15 @@ bank_pair_CHECK := PNR_MAX_UTILIZATION=0.85
 # (floorplan_eu_regfile.tcl): at 30 um global route left 19 overflowing
 # cells, at 60 um 38, and placed by the placer alone 566 (runs/gather_rate.rst).
 # Each pair's request registers stand over its request pins in strip rows
-# 10 to 16, and the clock trunk runs at y = 172 um near the strip's north
-# edge (floorplan_eu_regfile.tcl and cts_trunk.tcl say why;
-# runs/closure_trial.rst).
+# 10 to 16, each partition's return-bus outputs drive a BUFx8 of their own
+# held in strip rows 1 to 8 above the pins, the parity log's registers stand
+# over the middle of the row in strip rows 70 and 71, and the clock trunk
+# runs at y = 174 um near the strip's north edge (floorplan_eu_regfile.tcl
+# and cts_trunk.tcl say why; runs/closure_trial.rst, runs/setup_recovery.rst).
 eu_regfile_SETTINGS := PNR_TOP_LAYER=M7 PNR_CHANNEL=5.184 PNR_STRIP=38.88 PNR_SOUTH_MARGIN=4.32 PNR_REPAIR_VT=SL \
   PNR_GPL_ROUTABILITY=0 PNR_LANE_WORD_X=30 PNR_REQUEST_ROWS="10 12 14 16" \
   PNR_SIDE_MARGIN=4.32 PNR_DENSITY=0.70 PNR_CTS_CLUSTER_DIAMETER=20 PNR_CTS_CLUSTER_SIZE=10 PNR_CTS_MAX_WIRE=35 \
-  PNR_CTS_TAPS=1 PNR_CTS_TRUNK_Y=172.0 \
+  PNR_CTS_TAPS=1 PNR_CTS_TRUNK_Y=174.0 PNR_PARITY_ROW=70 PNR_RETURN_ROWS="1 2 3 4 5 6 7 8" \
   PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views/bank_pair.lef \
   PNR_BLOCK_LIBS=$(PNR_BUILD)/bank_pair/views/bank_pair_CORNER.lib
 PNR_GRT_REPAIR_eu_regfile := $(PNR_SCRIPTS)/global_route_repair.tcl
@@ -57,7 +59,14 @@ PNR_GRT_ENV_bank_pair := PNR_GRT_SLEW_MARGIN=30 PNR_GRT_SETUP_MARGIN=25
 # read 307 slew violations on extracted wires, and the first ECO round's 215
 # slew buffers, a third of them in the strip's fullest window, left a route
 # that did not converge (runs/release_1.3.rst).
-PNR_GRT_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1 PNR_GRT_SLEW_MARGIN=30
+# It repairs setup to 60 ps. Its global-route estimate reads the long strip
+# paths far better than their extracted route: in make signoff at ba5d8ff the
+# stage ended at -31.1 ps and the routed top read -93.6 ps before the ECO, on
+# the return bus between the row's ends. On the same tree stage, a repair to
+# 10 ps ended the stage at -47.3 ps and routed to -61.7 ps on the flow's
+# extraction, and a repair to 60 ps ended it at -3.3 ps and routed to -3.1 ps
+# (runs/setup_recovery.rst).
+PNR_GRT_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1 PNR_GRT_SLEW_MARGIN=30 PNR_GRT_SETUP_MARGIN=60
 PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk.tcl $(PNR_SCRIPTS)/cts_balance.tcl $(PNR_SCRIPTS)/clock_taps.tcl
 # The top is placed, given its tree and routed on the partition's early views
 # (from its tree stage, views_early/), so that it can start while the

@@ -48,7 +48,13 @@ set dbu [$block getDbUnitsPerMicron]
 # u_pair0 and u_pair1 were clocked 39 ps after those of u_pair6 and u_pair7
 # (407 against 368 ps at SS, extracted). A trunk near the strip's north edge
 # keeps its branches on the free tracks there, and each leaf buffer drives
-# its partition's pin straight down on M7.
+# its partition's pin straight down on M7. At y = 172 um (trial D of
+# runs/closure_trial.rst) the trunk stood in strip row 125, directly above
+# lane 15's lane words (row 124, x = 30 to 44 um), whose lane bus leaves
+# eastwards at that height beside u_pair0's leaf; the west branches
+# detoured on M3, M5 and M7 and the west pins arrived 18.5 ps after the
+# east ones. That crowding is the likely cause. The top asks for
+# y = 174 um, above every lane word row (runs/setup_recovery.rst).
 if { [info exists ::env(PNR_CTS_TRUNK_Y)] } {
   set trunk_y $::env(PNR_CTS_TRUNK_Y)
 } else {

@@ -268,4 +268,106 @@ if { [info exists ::env(PNR_REQUEST_ROWS)] } {
   utl::report "Request registers: $placed placed FIRM over their partitions"
 }
 
+# Return-bus drivers
+#
+# The partition's outputs onto the return bus (rd_valid, rd_tag, rd_mask,
+# rd_data) and its coll_head_done leave through weak drivers: its timing
+# view gives rd_data 386 ps from the clock pin at 1.4 fF and 2.5 ps more for
+# each further fF, and the partition was built against a load of 5 fF on
+# every output (its constraints, "port electrical"). The top loaded them
+# with its whole strip net instead: in the trial of this change on the
+# flow without it, u_pair1/rd_data[54] drove 32.5 fF (its own partition's
+# ret_data pin, 6.1 fF, and the wire to two strip buffers) and left the
+# partition 450 ps after its clock pin with a 136 ps edge, on the worst
+# return-bus path at global route. Each such output gets a BUFx8 (0.8 fF
+# at its input) of its own, held FIRM in the strip rows just above the
+# partition's output pins (PNR_RETURN_ROWS), in the pins' order, and that
+# buffer drives every load the pin drove. The repair then builds the strip
+# net from the buffer. The buffers are marked don't-touch: held FIRM, a
+# buffer that the tree stage's repair had resized to BUFx12f overlapped its
+# neighbour, and detailed placement stopped (DPL-0033).
+proc insert_driver_buffer { iterm name } {
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if { $load != $iterm } {
+      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  if { [llength [$net getBTerms]] || ![llength $loads] } {
+    error "return-bus drivers: [$net getName] has [llength $loads] instance loads and [llength [$net getBTerms]] ports"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins $loads \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu + 2.0 }]] -buffer_name $name -net_name ${name}_net
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"] 0]
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+if { [info exists ::env(PNR_RETURN_ROWS)] } {
+  set return_rows $::env(PNR_RETURN_ROWS)
+  set per_row 14
+  set buffered 0
+  for {set pair 0} {$pair < 8} {incr pair} {
+    set partition [$block findInst u_pair$pair]
+    set outputs {}
+    foreach iterm [$partition getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { [regexp {^(rd_(valid|tag|mask|data)\[[0-9]+\]|coll_head_done)$} $pin] && [$iterm getNet] != "NULL" } {
+        lappend outputs [list [lindex [$iterm getAvgXY] 1] $iterm]
+      }
+    }
+    set names {}
+    foreach entry [lsort -integer -index 0 $outputs] {
+      set name [insert_driver_buffer [lindex $entry 1] retbuf_${pair}]
+      [$block findInst $name] setDoNotTouch 1
+      lappend names $name
+    }
+    set rows_needed [expr { ([llength $names] + $per_row - 1) / $per_row }]
+    if { [llength $return_rows] < $rows_needed } {
+      error "return-bus drivers: PNR_RETURN_ROWS names [llength $return_rows] rows, $rows_needed needed"
+    }
+    set width [[[$block findInst [lindex $names 0]] getMaster] getWidth]
+    set span [expr { $per_row * ($width + 2 * $site_width) / double($dbu) }]
+    set xs [lmap entry $outputs { lindex $entry 0 }]
+    set centre [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu }]
+    for {set row 0} {$row < $rows_needed} {incr row} {
+      place_held [lrange $names [expr { $row * $per_row }] [expr { ($row + 1) * $per_row - 1 }]] \
+        [lindex $return_rows $row] [expr { $centre - $span / 2 }] "return-bus drivers"
+    }
+    incr buffered [llength $names]
+  }
+  utl::report "Return-bus drivers: $buffered BUFx8 placed FIRM over their partitions' output pins"
+}
+
+# Parity log registers
+#
+# The parity reports are registered as they arrive (perr_valid_q and its
+# row and SRAM fields, placed by the placer near their partitions), and the
+# lowest reporting bank and the count are registered a cycle later in
+# perr_first_q and perr_number_q. Left to the placer, those 18 registers
+# stood towards the AHB end of the strip, and the select from u_pair0's
+# reports crossed most of the row in one cycle: sign-off at ba5d8ff read 8 of
+# the top's setup misses on perr_first_q (runs/closure_run.rst). Held over
+# the middle of the row, in the strip's middle row, no report register is
+# more than half the row away.
+if { [info exists ::env(PNR_PARITY_ROW)] } {
+  set names {}
+  for {set bit 0} {$bit < 13} {incr bit} {
+    lappend names [format {u_core_ctrl.perr_first_q\[%d\]$_SDFF_PN0_} $bit]
+  }
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend names [format {u_core_ctrl.perr_number_q\[%d\]$_SDFF_PN0_} $bit]
+  }
+  set first [$block findInst [lindex $names 0]]
+  if { $first == "NULL" } {
+    error "parity log registers: no register [lindex $names 0]"
+  }
+  set span [expr { 9 * ([[$first getMaster] getWidth] + 2 * $site_width) / double($dbu) }]
+  set from [expr { $die_width / 2 - $span / 2 }]
+  place_held [lrange $names 0 8] $::env(PNR_PARITY_ROW) $from "parity log registers"
+  place_held [lrange $names 9 end] [expr { $::env(PNR_PARITY_ROW) + 1 }] $from "parity log registers"
+  utl::report "Parity log registers: [llength $names] placed FIRM over the middle of the row"
+}
+
 write_db $::env(PNR_OUTPUT)
