@@ -23,6 +23,37 @@ source $scripts_dir/rc.tcl
 source $scripts_dir/routing.tcl
 set block [ord::get_db_block]
 
+# Supply pins of don't-touch cells
+#
+# global_connect leaves the supply pins of a don't-touch cell alone, so the
+# top's return-bus drivers (floorplan_eu_regfile.tcl), marked don't-touch
+# before the grid stage, reached sign-off with 1,776 supply pins on no net,
+# and sign-off's grid and IR checks failed on them (run of 10fe881,
+# runs/setup_recovery.rst). The cells stand on the rails, so only the
+# netlist lacked the join. Each such cell is released for the join and
+# marked again.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+set unjoined 0
+foreach inst $held {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      incr unjoined
+    }
+  }
+}
+if { $unjoined } {
+  error "ECO: $unjoined supply pins of don't-touch cells still on no net"
+}
+utl::report "ECO: supply pins of [llength $held] don't-touch cells joined"
+
 # Extracted wires, from a session of their own (extract.tcl says why), read
 # for each corner.
 proc read_extracted { corners } {

@@ -13,6 +13,144 @@
 
 source $scripts_dir/clock_taps.tcl
 
+# Partition pins
+#
+# The trunk's branches are balanced on the tree stage's placement wires.
+# Routed, they can drift apart: in the run of 10fe881 the four west pins
+# arrived at 248.5 to 253.0 ps at SS on extracted wires and the four east
+# pins at 219.6 to 228.9 ps, whose west trunk nets carry up to twice the
+# wire of their east twins, and flat skew read 113.8 ps against the 100 ps
+# target (runs/setup_recovery.rst). Here, from the trunk's root down, at
+# each trunk buffer whose output feeds two branches, the branch whose
+# partition pins arrive earlier on average gets whole BUFx16f delays at its
+# input, as many as leave the two means within half a delay of each other.
+# A delay is read from the trunk_delay buffers below the pins (BUFx16f
+# driving BUFx16f), and each level below is judged on the arrivals that the
+# delays above it leave, since the nets they make have no extracted wires.
+
+# partition clock pins below a trunk buffer: through any buffer but the
+# register chains (trunk_delay, rtap, tap_delay)
+proc trunk_pins_under {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [[$load getMaster] isBlock] } {
+      if { [[$iterm getMTerm] getName] eq "clk" } {
+        lappend pins [$load getName]/clk
+      }
+    } elseif { [string match BUF* [[$load getMaster] getName]] \
+      && ![regexp {^(trunk_delay|rtap_|tap_delay|eco_tap_delay)} [$load getName]] } {
+      set pins [concat $pins [trunk_pins_under $load]]
+    }
+  }
+  return $pins
+}
+
+proc pin_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [dict get $::pin_arrival $pin] + [dict get $::pin_shift $pin] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc balance_pins {inst} {
+  set branches {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [[$load getMaster] isBlock] || ![string match BUF* [[$load getMaster] getName]] } {
+      continue
+    }
+    set pins [trunk_pins_under $load]
+    if { [llength $pins] } {
+      lappend branches [list $load $pins]
+    }
+  }
+  if { [llength $branches] > 2 } {
+    error "trunk buffer [$inst getName] feeds [llength $branches] branches to partition pins"
+  }
+  if { [llength $branches] == 2 } {
+    lassign [lindex $branches 0] first first_pins
+    lassign [lindex $branches 1] second second_pins
+    set first_mean [pin_mean $first_pins]
+    set second_mean [pin_mean $second_pins]
+    if { $first_mean < $second_mean } {
+      set early $first
+      set early_pins $first_pins
+    } else {
+      set early $second
+      set early_pins $second_pins
+    }
+    set count [expr { int(round(abs($first_mean - $second_mean) / $::pin_step)) }]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$early getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set load [get_pins [$early getName]/A]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name pin_delay -net_name pin_delay_clk
+    }
+    foreach pin $early_pins {
+      dict set ::pin_shift $pin [expr { [dict get $::pin_shift $pin] + $count * $::pin_step }]
+    }
+    incr ::pin_added $count
+    utl::report [format "trunk %s: branches at %.1f and %.1f ps, %d delay buffers ahead of %s" \
+      [$inst getName] $first_mean $second_mean $count [$early getName]]
+  }
+  foreach branch $branches {
+    balance_pins [lindex $branch 0]
+  }
+}
+
+set pin_block [ord::get_db_block]
+set pin_shift [dict create]
+set pin_list {}
+foreach inst [$pin_block getInsts] {
+  if { [[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]] } {
+    dict set pin_shift [$inst getName]/clk 0.0
+    lappend pin_list [$inst getName]/clk
+  }
+}
+set pin_steps {}
+foreach inst [$pin_block getInsts] {
+  if { [string match trunk_delay* [$inst getName]] } {
+    set name [$inst getName]
+    lappend pin_steps [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+  }
+}
+if { ![llength $pin_steps] } {
+  error "no trunk_delay buffer to measure a partition pin delay by"
+}
+set pin_step [expr { [tcl::mathop::+ {*}$pin_steps] / [llength $pin_steps] }]
+# the trunk's root: up from a partition pin to the buffer on the clock port's net
+set pin_root [[[[[$pin_block findInst [lindex [split [lindex $pin_list 0] /] 0]] findITerm clk] getNet] getFirstOutput] getInst]
+for {set depth 0} {[llength [[[$pin_root findITerm A] getNet] getBTerms]] == 0} {incr depth} {
+  if { $depth > 20 } {
+    error "no trunk root found above [lindex $pin_list 0]"
+  }
+  set pin_root [[[[$pin_root findITerm A] getNet] getFirstOutput] getInst]
+}
+if { [llength [trunk_pins_under $pin_root]] != [llength $pin_list] } {
+  error "trunk root [$pin_root getName] reaches [llength [trunk_pins_under $pin_root]] of [llength $pin_list] partition pins"
+}
+set pin_arrival [dict create]
+foreach pin $pin_list {
+  dict set pin_arrival $pin [get_property [get_pins $pin] arrival_max_rise]
+}
+set pin_before [dict values $pin_arrival]
+set pin_added 0
+balance_pins $pin_root
+set pin_after [lmap pin $pin_list { expr { [dict get $pin_arrival $pin] + [dict get $pin_shift $pin] } }]
+utl::report [format "partition pins %.1f to %.1f ps, %.1f ps a delay buffer, %d added, about %.1f to %.1f ps after" \
+  [tcl::mathfunc::min {*}$pin_before] [tcl::mathfunc::max {*}$pin_before] $pin_step $pin_added \
+  [tcl::mathfunc::min {*}$pin_after] [tcl::mathfunc::max {*}$pin_after]]
+
 # Tap sides
 #
 # The tree stage holds every tap side within 12 ps on estimated wires, and
