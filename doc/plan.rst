@@ -193,9 +193,10 @@ paths missed setup by up to 114 ps at sign-off (run at 1ceb0fb). The top's
 floorplan therefore places each pair's 52 request registers over its
 request pins, in strip rows 10 to 16, and holds them FIRM; in rows 1 to 7
 they crowded the routing over the partitions' north edge (runs/closure_trial.rst).
-In make signoff at ba5d8ff no request row, mask or valid into a partition
-missed; the request registers' own inputs from the core reset (13) and
-from the picker logic (7) did (runs/closure_run.rst).
+In make signoff at 273047f the request registers' inputs from the picker
+logic are the top's closest paths after the return bus, +20.5 ps at SS
+(u_pickers.req_mask[207]), and their reset comes from their pair's own
+core reset copy (Resets, below; runs/setup_recovery.rst).
 
 Banks
 -----
@@ -392,9 +393,13 @@ Resets
 rst_n is registered once and the core logic is reset from that copy; the
 partitions receive the copy on their rst_n port. The copy is nine registers
 of the pin, all loaded at the same edge and so always equal: one for the
-strip's own logic, and one over each partition, which drives that
+strip's own logic, and one for each partition, which drives that
 partition's rst_n pin and the synchronous reset of its two banks' request
 registers. Top synthesis keeps the nine apart (flow/eu_regfile/synth_keep.tcl).
+The placer puts them; in the run of runs/setup_recovery.rst five of the eight
+stood over or beside their own partition and those of u_pair5, u_pair6 and
+u_pair7 near the middle of the row or further west, so the wire to those
+three partitions still crosses part of the strip.
 As one register, its wire crossed the strip to all eight partitions, and in
 make signoff at ba5d8ff it gave 19 of the top's setup misses at SS: the
 request registers' reset, the request clock gates' enables and the rst_n
@@ -950,7 +955,7 @@ own registers, with a BUFx2 driving each input and 5 fF on each pin.
      - top registers in the strip
    * - rst_n
      - in 300, 60 ps
-     - the core reset copy
+     - the partition's own core reset copy
    * - ret_*
      - in 640, 30 ps
      - other partitions' output registers, across the strip

@@ -110,6 +110,38 @@ Survivors
        control)
      - The data behind that gate needs no reset.
 
+Survivors of the draw at 7115d39
+================================
+
+7115d39 gives each pair its own core reset copy and request clock gate, and
+the draw, which follows the RTL, changed with it. ``signoff run
+signoff/eu_regfile.toml --only lock,design,bench,coverage,mutants`` at
+7115d39 passes: lines 99.4% (617 of 621), branches 98.7% (232 of 235),
+mutants 29 of 30 (2 others proved equivalent) and 19 of 20 (4 proved
+equivalent, 1 set aside). Two survive, and no bench run was written that
+kills either: by the reasoning below neither changes a port, and neither
+was proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no bench run fails
+   * - rtl/eu_pickers.sv:364, bit 2 of req_row's reset value inverted
+       (all modules)
+     - The reset clears req_valid, and a bank queues or reads a request
+       only with req_valid, which comes with a new req_row. With req_valid
+       low, req_row reaches at most the address of an SRAM that is not
+       read (eu_bank.sv, head), so the reset value changes no port.
+   * - rtl/eu_pickers.sv:357, the reset term of a pair's request gate
+       enable stuck at 1 (control)
+     - The gate then stays open: the pair's request registers load every
+       edge instead of only while a pick is pending. req_valid is clocked
+       without the gate and is low whenever no pick is made, so the extra
+       loads reach at most the address of an SRAM that is not read; only
+       power changes.
+
 Two faults outside the draw
 ===========================
 

@@ -8,7 +8,7 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, make signoff at ba5d8ff](runs/eu_regfile_closure_run.png)
+![eu_regfile routed, make signoff at 273047f](runs/eu_regfile_setup_recovery.png)
 
 Release 1.2 is the latest release: `make signoff` at commit ca32abe from a
 clean checkout (tag v1.2, runs/release_1.2.rst), bank_pair SIGNOFF PASS and
@@ -31,42 +31,51 @@ readies low for the 260 edges that the interface gives, and the parity
 run's `perr_saturate` reads PERR_COUNT at 0xfff0, at 0xffff and after
 reads that carry past it (runs/mutants.rst, 1827969).
 
-The targets table below is of one `make signoff` from a clean checkout of
-ba5d8ff with an empty build folder (runs/closure_run.rst), which rebuilt
-both levels to GDS, the top's ECO included, and ran sign-off and every own
-check. bank_pair: SIGNOFF PASS. The top: setup at SS misses by 62.8 ps on
-69 endpoints; every other sign-off item passes, slew at every corner
-among them. The run's own verdict for the top read FAIL, since the
-signoff/pending of ba5d8ff still held slew rows for misses that the run
-no longer has. With signoff/pending rewritten to the run's misses at
-9a7e708 (between ba5d8ff and 9a7e708 only documents and signoff/pending
-changed; later commits change the rows' wording and the own checks'
-rows, which sign-off does not judge), sign-off of the same build folder
-reads SIGNOFF OPEN on setup at SS alone (28 passed; open: slack). Of the own checks, flat setup at SS (-48.2 ps), flat
-utilization (48.8%) and the top's Liberty arcs (at most 12.9 ps
-optimistic) miss, and make signoff ended with status 2 on them; each has
-a row in signoff/pending.
+The targets table below is of `make signoff` at 273047f
+(runs/setup_recovery.rst), which gave SIGNOFF PASS at both levels: bank_pair
+27 items passed, the top 29. Every own check passed but make handoff-arcs,
+whose listed miss grew by 0.4 ps (below), and make signoff ended with
+status 2 on it. That run was not from a clean checkout: bank_pair's flow
+(unchanged since ba5d8ff) ran from an empty build folder in the same
+session, the top's global and detailed route ran with the stage scripts and
+273047f's settings in a folder of their own and were copied in with their
+content stamps, and make signoff then ran the top's ECO, final stage,
+views, sign-off and every own check. Commits after 273047f change
+documents, comments and signoff/pending only. No make signoff from a
+clean checkout has run at these commits.
 
-The top's flow, against the run at 1ceb0fb before it (runs/closure_trial.rst):
+The top's flow, against make signoff at ba5d8ff (runs/closure_run.rst):
 
-* Each pair's 52 request registers stand over its request pins, in strip
-  rows 10 to 16 (PNR_REQUEST_ROWS), where the placer had drawn them to
-  the west end, up to 400 um of strip from the far banks' pins.
-* The clock trunk to the partitions runs at y = 172 um near the strip's
-  north edge (PNR_CTS_TRUNK_Y), where at 2 um above the pins its branches
-  climbed and fell on M5 and M7 to find an M6 track.
-* The incremental global routes after each repair, and the ECO's, assign
-  layers by resistance as the first global route does.
-* The top's ECO repairs slew, setup and hold on extracted wires again, in
-  one round (`PNR_ECO_ENV_eu_regfile := PNR_GRT_RESISTANCE_AWARE=1`); a
-  second round read -99.6 ps once routed, against -64.6 ps after the
-  first (trial E).
-* The top routes on 8 threads beside the partition's 12, and its ECO and
-  sign-off run beside the partition's sign-off and the own checks.
+* rst_n loads nine registers at the same edge: core_rst_n for the strip's
+  logic and one for each partition's rst_n pin and request registers, each
+  pair's request registers with a clock gate of their own (7115d39). At
+  ba5d8ff the one core_rst_n wire to every partition gave 19 setup misses.
+* Each partition's return-bus outputs and coll_head_done drive a BUFx8 of
+  their own, held in strip rows 1 to 8 above the output pins (888 in all,
+  don't-touch): the partition drives its outputs through small cells and
+  was built against 5 fF on each, and the strip net had put 32.5 fF and
+  450 ps on one of them.
+* The parity log's perr_first_q and perr_number_q stand over the middle of
+  the row, in strip rows 70 and 71.
+* The top's global-route repair targets 60 ps of setup (10 before): on one
+  tree stage a 10 ps repair routed to -61.7 ps and a 60 ps repair to
+  -3.1 ps on the flow's extraction, before the ECO.
+* The clock trunk runs at y = 174 um (172 before), above every lane word
+  row. Its west branches still carry more wire than the east ones, and the
+  ECO now puts whole BUFx16f delays ahead of the earlier branch of each
+  trunk buffer (one, ahead of the east half, in this run): without it flat
+  skew read 113.8 ps at SS.
+* The ECO joins the supply pins of don't-touch cells, which global_connect
+  leaves alone: without it sign-off's grid and IR checks failed on the 888
+  return-bus drivers.
+* Kept from ba5d8ff: each pair's 52 request registers over its request
+  pins in strip rows 10 to 16, resistance-aware layer assignment in every
+  incremental global route, the ECO's repair on extracted wires in one
+  round, and the top's route on 8 threads beside the partition's 12.
 
 ## Targets and results
 
-Every figure below is from make signoff at ba5d8ff (runs/closure_run.rst)
+Every figure below is from make signoff at 273047f (runs/setup_recovery.rst)
 unless the row says otherwise. Timing is at SS (0.63 V, 100 C) with 5%
 derates and 35 ps setup uncertainty, on routed and extracted layout.
 Paths through an SRAM rest on its typical-only model, so those figures
@@ -74,72 +83,63 @@ are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +9.1 ps at SS (met); top -62.8 ps at SS on 69 of 9,779 endpoints, TNS -1.192 ns, the return bus between the row's ends, the core reset into the request registers and the parity log (MISS); flat -48.2 ps at SS on 36 endpoints (MISS), +260.5 ps at FF | signoff, make flat-final |
-| hold | met at every corner | sign-off bank_pair +4.2 ps, top +10.3 ps (both at FF); flat +26.5 ps at SS, +4.9 ps at FF (met) | signoff, make flat-final |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +9.1 ps at SS, top +18.7 ps at SS (u_pair0/rd_tag[10] into u_pair7/ret_tag[10]), +176.3 ps at TT, +251.6 ps at FF (met); flat +19.2 ps at SS, +270.9 ps at FF (met) | signoff, make flat-final |
+| hold | met at every corner | sign-off bank_pair +4.2 ps, top +10.2 ps (both at FF); flat +26.5 ps at SS, +3.6 ps at FF (met) | signoff, make flat-final |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff |
-| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 1,647 in the top) | signoff, make check-final-<level> |
-| core skew, insertion delay | 100 ps, 595 ps | flat skew 98.7 ps and insertion 552.8 ps at SS (met); 67.2 and 345.2 ps at FF; bank_pair 306.9 ps of latency and 47.8 ps of skew inside | make flat-final |
-| clock slew | 60 ps at TT | bank_pair 41.2 ps, top 49.3 ps (met) | signoff |
-| slew | 320 ps | none over at either level, at every corner and mode; worst bank_pair 302.1 ps, top 275.3 ps (at SS) | signoff |
-| SLVT share | at most 25% per level | bank_pair 1.8%, top 6.9% | make vt-final-<level> |
+| modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 1,655 in the top) | signoff, make check-final-<level> |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 97.7 ps and insertion 554.3 ps at SS (met); 69.4 and 347.5 ps at FF; bank_pair 306.9 ps of latency and 47.8 ps of skew inside | make flat-final |
+| clock slew | 60 ps at TT | bank_pair 41.2 ps, top 37.6 ps (met) | signoff |
+| slew | 320 ps | none over at either level, at every corner and mode; worst bank_pair 302.1 ps at SS, top 299.5 ps at SS and 313.6 ps at FF (u_pickers.credit[0]/SE) | signoff |
+| SLVT share | at most 25% per level | bank_pair 1.8%, top 9.9% | make vt-final-<level> |
 | banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level> |
-| idle power | at most 15% of sustained, at SS | SS 13.0% (idle 10.949 mW, workload 83.997 mW standard cells); TT 10.2%, reported only; SRAMs left out | make idle-power |
+| idle power | at most 15% of sustained, at SS | SS 13.0% (idle 11.376 mW, workload 87.664 mW standard cells); TT 9.8%, reported only; SRAMs left out | make idle-power |
 | static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.32% (VDD and VSS); top 0.98% (VDD), 1.00% (VSS) | signoff |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 28.9 ps (bank_pair) and 13.3 ps (top) at SS | signoff |
-| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 48.8% (MISS of the check's 49 to 55%) | make check-final-eu_regfile, signoff goals |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 28.9 ps (bank_pair) and 19.3 ps (top) at SS | signoff |
+| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 49.8% (within the check's 49 to 55%) | make check-final-eu_regfile, signoff goals |
 | channels | at most 12 um | 5.18 um | make check-final-eu_regfile |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds; top 0 after six, and 0 after the ECO's route of 805 touched nets; sign-off drc, lvs and routing PASS at both levels | signoff |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds; top 0 after nine, and 0 after the ECO's route of 780 touched nets in six; sign-off drc, lvs and routing PASS at both levels | signoff |
 | direct issue interval | at most 2.0 | 2.0 | signoff bench |
 | direct latency | at most 8 cycles | 8 | signoff bench; pipeline model (make model, 843d6c5) |
 | gather latency excess | at most 0 | -3 | signoff bench; pipeline model (make model, 843d6c5) |
 | gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate` | signoff bench |
 | single-SRAM issue interval | recorded | 3.2 | signoff bench |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 25,533 = 197,157 placed standard cells (8 x 19,434 + 13,689 = 169,161 at synthesis), 32 SRAMs | signoff |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 25,995 = 197,619 placed standard cells (8 x 19,434 + 13,855 = 169,327 at synthesis, SRAMs and partitions aside), 32 SRAMs | signoff |
 | reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck |
 | scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim |
-| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.3% lines, 98.3% branches, 30 of 30 and 19 of 20 (survivor: a write-queue gate's reset term stuck at 0, eu_bank.sv:238); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | signoff |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,540 of 4,774 port arcs by more than 10 ps, at most 12.9 ps, every one an earliest clock-to-output at FF (MISS) | make handoff-<level>, make handoff-arcs |
+| bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.4% lines, 98.7% branches, 29 of 30 and 19 of 20 (survivors: req_row's reset value, eu_pickers.sv:364, and a pair's request gate held open, eu_pickers.sv:357); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | signoff |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,540 of 4,774 port arcs by more than 10 ps, at most 13.3 ps, every one an earliest clock-to-output at FF (MISS) | make handoff-<level>, make handoff-arcs |
 
-What is closed: bank_pair's sign-off (SIGNOFF PASS); at the top every
-sign-off item but setup at SS, slew at every corner, hold, clock slew,
-static drop, crossings, LVS and DRC among them; flat hold at SS and FF;
-flat insertion delay and skew; the gather issue rate and every bench
-figure; scan shift, the X check, Vt and banned cells, idle power at SS,
-coverage and mutants, the feed points' coverage and the hand-off views'
-agreement with the layout. The ECO's repair on extracted wires is back,
-and its route converged (15,041 markers to 0 in eight rounds).
+What is closed: sign-off of both levels (SIGNOFF PASS), the top's setup
+at every corner among its items; flat setup and hold at SS and FF; flat
+insertion delay and skew; flat utilization; slew at both levels; the
+gather issue rate and every bench figure; scan shift, the X check, Vt and
+banned cells, idle power at SS, coverage and mutants, the feed points'
+coverage and the hand-off views' agreement with the layout. The ECO's
+repair on extracted wires and its route converged (2,333 markers to 0 in
+six rounds).
 
 What is open, with its cause (signoff/pending has a row for each):
 
-* The top's setup, -62.8 ps at SS on 69 endpoints (flat -48.2 ps on 36),
-  against -26.6 ps on 3 endpoints before the gather-rate mend. The misses
-  are the return bus between the ends of the partition row (31, worst
-  u_pair0/rd_data[19] into u_pair7/ret_data[19]), the core reset's
-  synchronous fan-out to the request registers, their clock gates and two
-  partitions' rst_n (19), the parity log's first-error register (8) and
-  request masks, valids and tags from the picker logic (9). A return-bus
-  bit leaves its partition about 400 ps after the clock and crosses about
-  400 um of strip through seven or eight buffers to an input whose setup
-  check is 170 to 200 ps. The trunk's west pins arrive 18.5 ps after the east ones,
-  on wire detours of the west branches, and the ECO repairs on estimates
-  of the nets it changes that read about 70 ps better than their route.
-  Three attempts since the mend (the request registers over their pins,
-  the trunk near the north edge, a second ECO round) took the top from
-  -113.8 ps to -62.8 ps; the miss is not within the figure before the
-  mend.
-* Flat utilization, 48.8% against 49 to 55%, on the largest die that the
-  outline goal allows; a smaller die needs a smaller partition, and the
-  51.84 x 127.17 um partition did not route (runs/second_pass.rst).
 * The top's Liberty models are optimistic against flat timing on 1,540 of
-  4,774 arcs by more than 10 ps, at most 12.9 ps, all earliest
-  clock-to-outputs at FF. Traced on opnd_data0[6] at 1ceb0fb
-  (runs/handoff_arcs.rst): the partition's clock pin and its earliest arc,
-  about 8 ps without derates, were not traced further.
+  4,774 arcs by more than 10 ps, at most 13.3 ps, all earliest
+  clock-to-outputs at FF; at ba5d8ff the most was 12.9 ps, so this listed
+  miss grew by 0.4 ps, and this layout was not traced for it. Traced on
+  opnd_data0[6] at 1ceb0fb (runs/handoff_arcs.rst): the partition's clock
+  pin and its earliest arc, about 8 ps without derates, were not traced
+  further.
+* The figures rest on the build folder that runs/setup_recovery.rst
+  describes; no make signoff from a clean checkout has run at 273047f.
 
-Other weaknesses: the top's hold at FF passes by 10.3 ps and flat hold at
-FF by 4.9 ps. The partition's timing model gives a 464 ps edge at a pin
+Other weaknesses: the top's hold at FF passes by 10.2 ps and flat hold at
+FF by 3.6 ps; the top's worst slew at FF is
+313.6 ps against 320. The partition reset copies of u_pair5 to u_pair7
+stand where the placer put them, near the middle of the row or further
+west, not over their partitions; their paths pass. The trunk's west
+branches carry more wire than the east ones, where the wire detours was
+not traced, and the ECO's delay ahead of the east half repairs the skew
+without removing the cause. The partition's timing model gives a 464 ps edge at a pin
 that flat timing sees far faster, and how the top's sign-off and flat
 timing reach such different edges on the same wire was not traced. The
 writeback lanes' -15 ps minimum input delay holds in func mode only,
@@ -150,10 +150,13 @@ requested again (the interface says that transfers taken then finish
 before it); the bench's sweep_reset point in the drain phase is placed
 from an estimate of the drain's length. The pin adders into the lane
 words read -31.8 ps in synthesis before placement and are left to the
-flow's repair. Two mutants survive. The top's (a write-queue gate's reset
-term stuck at 0, eu_bank.sv:238) changes only idle SRAM pins as far as
-could be seen, since reset clears the queue's count and an entry is read
-only after a push has written it. bank_pair's (wb_empty's writeback term
+flow's repair. Three mutants survive. The top's two (runs/mutants.rst),
+req_row's reset value with bit 2 set (eu_pickers.sv:364) and a pair's
+request gate held open (eu_pickers.sv:357), reach at most the address of
+an SRAM that is not read, as far as could be seen, since a bank takes a
+request only with req_valid, which the reset clears and the ungated clock
+keeps low when no pick is made; neither was proved equivalent, and no
+bench run was written that could tell them apart at the ports. bank_pair's (wb_empty's writeback term
 stuck at 1, eu_bank.sv:430) moves the start of a clear sweep by 3 edges
 when a writeback is accepted at the edge the command arrives, which
 neither the interface nor the plan fixes, so the bench does not check it.
@@ -163,9 +166,9 @@ and a bank skips a read only for a forced write with its queue empty, so
 it never has fewer than one (the bank-queue model states the same
 invariant). Neither argument is a proof. The detailed routes of both
 levels differ between runs of the same files on the same thread counts
-(bank_pair's first round 9,914 markers here, 9,862 in the run at f83f1c9;
-the top's 18,685 here, 18,612 in trial D), so a rerun's figures can
-differ from these by a few ps. Some RTL blocks and the stages' opening
+(bank_pair's first round 9,914 markers at ba5d8ff and at 273047f, 9,862
+in the run at f83f1c9; the top's 18,685 at ba5d8ff against 18,612 in
+trial D), so a rerun's figures can differ from these by a few ps. Some RTL blocks and the stages' opening
 lines still share code that `duplicates` lists.
 
 ## Layout
