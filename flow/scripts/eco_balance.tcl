@@ -28,14 +28,46 @@ source $scripts_dir/clock_taps.tcl
 # driving BUFx16f), and each level below is judged on the arrivals that the
 # delays above it leave, since the nets they make have no extracted wires.
 
+# mean late rising delay of the buffers whose names match a pattern, from
+# input to output; stops with the message given when there is none
+proc mean_buffer_delay {pattern message} {
+  set steps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      set name [$inst getName]
+      lappend steps [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+    }
+  }
+  if { ![llength $steps] } {
+    error $message
+  }
+  return [expr { [tcl::mathop::+ {*}$steps] / [llength $steps] }]
+}
+
 # partition clock pins below a trunk buffer: through any buffer but the
 # register chains (trunk_delay, rtap, tap_delay)
+# count buffers of a cell ahead of an instance's input A, at its place
+proc insert_delays {inst count cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set load [get_pins [$inst getName]/A]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name $name -net_name ${name}_clk
+  }
+}
+
+# the input pins that a buffer's output drives
+proc buffer_loads {inst} {
+  return [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : [continue] }
+  }]
+}
+
 proc trunk_pins_under {inst} {
   set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
+  foreach iterm [buffer_loads $inst] {
     set load [$iterm getInst]
     if { [[$load getMaster] isBlock] } {
       if { [[$iterm getMTerm] getName] eq "clk" } {
@@ -59,10 +91,7 @@ proc pin_mean {pins} {
 
 proc balance_pins {inst} {
   set branches {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
+  foreach iterm [buffer_loads $inst] {
     set load [$iterm getInst]
     if { [[$load getMaster] isBlock] || ![string match BUF* [[$load getMaster] getName]] } {
       continue
@@ -88,14 +117,7 @@ proc balance_pins {inst} {
       set early_pins $second_pins
     }
     set count [expr { int(round(abs($first_mean - $second_mean) / $::pin_step)) }]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$early getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set load [get_pins [$early getName]/A]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
-        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-        -buffer_name pin_delay -net_name pin_delay_clk
-    }
+    insert_delays $early $count BUFx16f_ASAP7_75t_L pin_delay
     foreach pin $early_pins {
       dict set ::pin_shift $pin [expr { [dict get $::pin_shift $pin] + $count * $::pin_step }]
     }
@@ -117,17 +139,7 @@ foreach inst [$pin_block getInsts] {
     lappend pin_list [$inst getName]/clk
   }
 }
-set pin_steps {}
-foreach inst [$pin_block getInsts] {
-  if { [string match trunk_delay* [$inst getName]] } {
-    set name [$inst getName]
-    lappend pin_steps [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
-  }
-}
-if { ![llength $pin_steps] } {
-  error "no trunk_delay buffer to measure a partition pin delay by"
-}
-set pin_step [expr { [tcl::mathop::+ {*}$pin_steps] / [llength $pin_steps] }]
+set pin_step [mean_buffer_delay trunk_delay* "no trunk_delay buffer to measure a partition pin delay by"]
 # the trunk's root: up from a partition pin to the buffer on the clock port's net
 set pin_root [[[[[$pin_block findInst [lindex [split [lindex $pin_list 0] /] 0]] findITerm clk] getNet] getFirstOutput] getInst]
 for {set depth 0} {[llength [[[$pin_root findITerm A] getNet] getBTerms]] == 0} {incr depth} {
@@ -169,33 +181,16 @@ dict for {x entries} [tap_means $tap_clock] {
 if { [llength $tap_sides] < 2 } {
   error "fewer than two register tap sides found"
 }
-set tap_steps {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match tap_delay* [$inst getName]] } {
-    set name [$inst getName]
-    lappend tap_steps [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
-  }
-}
-if { ![llength $tap_steps] } {
-  error "no tap delay buffer to measure"
-}
-set tap_step [expr { [tcl::mathop::+ {*}$tap_steps] / [llength $tap_steps] }]
+set tap_step [mean_buffer_delay tap_delay* "no tap delay buffer to measure"]
 set tap_latest [tcl::mathfunc::max {*}[lmap side $tap_sides { lindex $side 0 }]]
 set tap_added 0
-set tap_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach side $tap_sides {
   lassign $side arrival tap label
   set count [expr { int(round(($tap_latest - $arrival) / $tap_step)) }]
   if { $tap_latest - $arrival <= 12.0 || $count < 1 } {
     continue
   }
-  lassign [$tap getLocation] tx ty
-  for {set index 0} {$index < $count} {incr index} {
-    set load [get_pins [$tap getName]/A]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
-      -location [list [expr { $tx / double($tap_dbu) }] [expr { $ty / double($tap_dbu) }]] \
-      -buffer_name eco_tap_delay -net_name eco_tap_delay_clk
-  }
+  insert_delays $tap $count BUFx2_ASAP7_75t_L eco_tap_delay
   incr tap_added $count
   utl::report [format "tap %s at %.1f ps: %d delay buffers" $label $arrival $count]
 }

@@ -41,7 +41,10 @@ session, the top's global and detailed route ran with the stage scripts and
 273047f's settings in a folder of their own and were copied in with their
 content stamps, and make signoff then ran the top's ECO, final stage,
 views, sign-off and every own check. Commits after 273047f change
-documents, comments and signoff/pending only. No make signoff from a
+documents, comments and signoff/pending, and put two repeated pieces of
+the ECO's balance script (flow/scripts/eco_balance.tcl) into procedures;
+on the run's routed top the script so changed makes the same 40 balance
+decisions, line for line, as in the run. No make signoff from a
 clean checkout has run at these commits.
 
 The top's flow, against make signoff at ba5d8ff (runs/closure_run.rst):
