@@ -13,7 +13,7 @@ module eu_pickers
 (
   input  logic                          clk,
   input  logic                          core_rst_n,
-  // the core reset copy over each bank's partition, for its request registers
+  // each bank's partition's copy of the core reset, for its request registers
   input  logic [BANKS-1:0]              bank_rst_n,
   input  logic                          test_enable,
 
@@ -343,9 +343,9 @@ module eu_pickers
 
   // request registers
   // Each pair's request registers have a clock gate of their own, opened on
-  // that pair's copy of the core reset, so that the reset term of the
-  // enable stays over the partition. The request tags, which synthesis
-  // shares among all banks, take pair 0's gated clock.
+  // that pair's copy of the core reset, so that no gate's enable waits for
+  // another pair's copy. The request tags, which synthesis shares among all
+  // banks, take pair 0's gated clock.
   logic             busy;
   logic [PAIRS-1:0] request_clk;
 

@@ -61,10 +61,10 @@ module eu_regfile
 
   // core reset copy
   // The copy is nine registers of the one pin: core_rst_n for the strip's
-  // own logic, and pair_rst_n[p] over partition p, for its rst_n pin and its
-  // two banks' request registers. All nine take rst_n at the same edge, so
-  // each is the same signal; the copies keep that signal's wire to each
-  // partition short (synth_keep.tcl keeps them apart in synthesis).
+  // own logic, and pair_rst_n[p] for partition p's rst_n pin and its two
+  // banks' request registers. All nine take rst_n at the same edge, so each
+  // is the same signal, and each drives only its own partition's loads
+  // (synth_keep.tcl keeps them apart in synthesis).
   logic             core_rst_n;
   logic [PAIRS-1:0] pair_rst_n;
   logic [BANKS-1:0] bank_rst_n;

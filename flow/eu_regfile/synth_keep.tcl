@@ -17,7 +17,7 @@ select -clear
 # Core reset copies kept one register per partition
 #
 # eu_regfile takes rst_n into nine registers: core_rst_n for the strip's own
-# logic and pair_rst_n[p] over each partition. They share their input, so
+# logic and pair_rst_n[p] for each partition. They share their input, so
 # synthesis would merge them into one, whose wire then crosses the strip to
 # every request register and partition rst_n pin; in the run at ba5d8ff that
 # wire gave 19 of the top's 69 setup misses at SS (runs/closure_run.rst).
