@@ -73,8 +73,9 @@ PNR_CTS_TRUNK_eu_regfile := $(PNR_SCRIPTS)/cts_taps.tcl $(PNR_SCRIPTS)/cts_trunk
 # partition routes; its ECO, final stage, GDS and sign-off read the routed
 # partition's views (views/).
 PNR_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.lef _slow.lib _fast.lib)
-# The top's own views also read the partition's early-path models
-# (write_views.tcl).
+# A top model written over the partition's models also reads their
+# early-path companions (write_views.tcl); the routed views take the top's
+# model from the flat netlist instead (PNR_VIEWS_FLAT_eu_regfile_views).
 PNR_VIEWS_MIN_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,_slow_min.lib _fast_min.lib _typical_min.lib)
 PNR_PLACE_VIEWS_eu_regfile := $(addprefix $(PNR_BUILD)/bank_pair/views_early/bank_pair,.lef _slow.lib _fast.lib)
 PNR_PLACE_ENV_eu_regfile := PNR_BLOCK_LEF=$(PNR_BUILD)/bank_pair/views_early/bank_pair.lef \
@@ -126,18 +127,36 @@ define pnr_run
 	  || { tail -n 30 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# $(1) level, $(2) log name, $(3) script, extra environment in $(4), in sta
+define pnr_sta_run
+	@echo "$(1) $(2)"
+	@env LEVEL=$(1) $(4) $(STA) -no_init -exit -threads $(PNR_THREADS) $(3) \
+	  > $(PNR_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(PNR_BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# The top's routed views take its timing model from the flat netlist, with
+# each partition's routed netlist and parasitics (model_flat.tcl), one sta
+# session a corner after the three write_views.tcl sessions.
+PNR_VIEWS_FLAT_eu_regfile_views := bank_pair=$(PNR_BUILD)/bank_pair/views
+PNR_VIEWS_FLAT_DEPS_eu_regfile_views := $(PNR_SCRIPTS)/model_flat.tcl scripts/sta_libs.tcl \
+  $(addprefix $(PNR_BUILD)/bank_pair/views/bank_pair,.v _slow.spef _fast.spef _typical.spef)
+
 # $(1) level, $(2) views folder, $(3) database they are written from. Each
 # corner is written in a session of its own.
 define pnr_views
 $(call pnr_stamp,$(1),$(2),$(PNR_BUILD)/$(1)/$(3) $(PNR_BUILD)/$(1)/flow.sdc \
-  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)) $(PNR_VIEWS_MIN_$(1)))
+  $(PNR_SCRIPTS)/write_views.tcl $(PNR_SCRIPTS)/model_tails.tcl $(PNR_SCRIPTS)/kit_cuts.tcl $(PNR_SCRIPTS)/model_checks.py $(PNR_SCRIPTS)/model_min.py $(PNR_SCRIPTS)/libs.tcl $(PNR_SCRIPTS)/rc.tcl $(PNR_VIEWS_$(1)) $(PNR_VIEWS_MIN_$(1)) $(PNR_VIEWS_FLAT_DEPS_$(1)_$(2)))
 $(PNR_BUILD)/$(1)/$(2)/$(1).lef: $(PNR_BUILD)/$(1)/stamps/$(2).md5
 	$$(call pnr_run,$(1),$(2)_slow,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
-	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)))
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=slow $(PNR_VIEWS_SETTINGS_$(3)) $(if $(PNR_VIEWS_FLAT_$(1)_$(2)),PNR_VIEWS_FLAT=1))
 	$$(call pnr_run,$(1),$(2)_fast,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
-	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=fast $(PNR_VIEWS_SETTINGS_$(3)))
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=fast $(PNR_VIEWS_SETTINGS_$(3)) $(if $(PNR_VIEWS_FLAT_$(1)_$(2)),PNR_VIEWS_FLAT=1))
 	$$(call pnr_run,$(1),$(2)_typical,$(PNR_SCRIPTS)/write_views.tcl,PNR_INPUT=$(PNR_BUILD)/$(1)/$(3) \
-	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=typical $(PNR_VIEWS_SETTINGS_$(3)))
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_CORNER=typical $(PNR_VIEWS_SETTINGS_$(3)) $(if $(PNR_VIEWS_FLAT_$(1)_$(2)),PNR_VIEWS_FLAT=1))
+$(if $(PNR_VIEWS_FLAT_$(1)_$(2)),$(foreach corner,slow fast typical,
+	$$(call pnr_sta_run,$(1),$(2)_model_$(corner),$(PNR_SCRIPTS)/model_flat.tcl,PNR_CORNER=$(corner) \
+	  PNR_VIEWS_DIR=$(PNR_BUILD)/$(1)/$(2) PNR_BLOCK_VIEWS="$(PNR_VIEWS_FLAT_$(1)_$(2))")))
 $(addprefix $(PNR_BUILD)/$(1)/$(2)/$(1)_,slow.lib fast.lib typical.lib slow_min.lib fast_min.lib typical_min.lib): \
   $(PNR_BUILD)/$(1)/$(2)/$(1).lef ;
 endef
