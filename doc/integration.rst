@@ -51,8 +51,16 @@ alone. ``make gds-<level>`` and ``make views-<level>`` rebuild the GDS
    * - constraints
      - eu_regfile_func.sdc, eu_regfile_shift.sdc
 
-Each Liberty model is written in an OpenROAD session that has only its own
-corner loaded, from the flow's SDC without set_driving_cell. With both
+Each Liberty model is written in a session that has only its own corner
+loaded, from the flow's SDC without set_driving_cell. bank_pair's model is
+written from its routed database with extracted parasitics. The top's is
+written from its flat netlist: the top's netlist and parasitics with each
+partition's routed netlist and parasitics, in sta
+(flow/scripts/model_flat.tcl, since bcfbd36). Written over the partitions'
+own models, as before bcfbd36, it took each partition's clock pin as one
+lumped capacitance and its earliest clock-to-output arc in place of its
+path, and its earliest clock-to-output at FF was up to 13.3 ps later than
+flat timing (runs/handoff_arcs.rst). With both
 corners loaded the fast model took the slow clock-to-output and hid hold
 misses at the next level up. OpenSTA's model writer takes no derate into a
 model, so the views stage then times each input with the SDC's 5% derates

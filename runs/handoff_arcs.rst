@@ -105,3 +105,61 @@ at SS is now pessimistic (operand outputs by about 30 ps), and so are the
 setup and hold times of the inputs (19 to 48 ps). scan_out's earliest
 arcs at FF are up to 179 ps pessimistic, which was not traced. The check
 still fails.
+
+The top's model from the flat netlist
+=====================================
+
+make signoff at 273047f (runs/setup_recovery.rst) still found 1,540 arcs
+optimistic by more than 10 ps, every one an earliest clock-to-output at FF,
+the worst 13.3 ps (opnd_data1[329]). Both parts of the 8.2 ps traced above
+come from reading each partition as its model: a lumped clock pin
+capacitance where flat timing has the partition's clock wire, and the
+partition's earliest arc in place of its path. Since bcfbd36 the top's
+routed views write the top's model from the flat netlist instead: the top's
+netlist and parasitics with each partition's routed netlist and parasitics,
+one sta session a corner (flow/scripts/model_flat.tcl), followed by the
+same check derates and early-path companion as before
+(flow/scripts/model_tails.tcl).
+
+Trial on the databases of make signoff at 273047f: the top's views were
+written again from its 8_final.odb with the scripts of bcfbd36, one session
+a corner, and make handoff-arcs compared them with that run's flat
+netlists and parasitics:
+
+::
+
+    HANDOFF ARCS PASS: 4774 arcs, 0 optimistic by more than 10 ps, 3119 pessimistic by more,
+      0 on one side only, largest difference -165.1 ps (scan_out[20] clock to output, earliest at fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, corner
+     - models of the partitions (273047f)
+     - flat netlist (trial)
+   * - earliest clock-to-output, FF, operand outputs
+     - 11.3 to 13.3 ps optimistic
+     - 6.2 to 6.3 ps optimistic
+   * - earliest clock-to-output, FF, hrdata
+     - 5.9 to 6.3 ps optimistic
+     - 5.9 to 6.3 ps optimistic
+   * - latest clock-to-output, SS, operand outputs
+     - 20.3 to 26.2 ps pessimistic
+     - 12.6 to 14.8 ps pessimistic
+   * - setup, SS, inputs on clk (762)
+     - 8.3 to 60.5 ps pessimistic
+     - 0.0 to 21.8 ps pessimistic (0.0 on scan_en and test_mode)
+   * - hold, FF, inputs on clk (762)
+     - 3.1 to 28.7 ps pessimistic
+     - up to 13.2 ps pessimistic, scan_en 1.8 ps optimistic
+
+The figures are differences of the port slacks in the lists that make
+handoff-arcs writes, per group, read from both runs' lists. The remaining
+6.2 to 6.3 ps is the same on every core output and on hrdata, so it does
+not depend on the path; it was not traced. The check compares setup at SS
+and hold at FF only; the earliest clock-to-output at SS, which it does not
+compare, is 11.3 to 13.3 ps optimistic on the operand outputs in both
+runs. scan_out's
+earliest arcs stay pessimistic by up to 165 ps, as before. The views
+check (handoff_check.py) passed on these views, 36 items. The figures of
+the release run are in its own record.
