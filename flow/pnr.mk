@@ -322,11 +322,18 @@ PNR_GDS_eu_regfile := $(PNR_BUILD)/bank_pair/8_final.gds
 PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 PNR_ECO_ROUNDS_bank_pair ?= 1
-# The top runs one round. A second round on trial D's routed top
-# (runs/closure_trial.rst, trial E) estimated -4.5 ps after its repair and
-# read -99.6 ps of setup once routed and extracted, against -64.6 ps after
-# the first round, and left the slew miss on u_pair0/test_mode.
-PNR_ECO_ROUNDS_eu_regfile ?= 1
+# The top runs two rounds. The first times the nets that it adds or changes
+# on placement estimates: in make signoff at bcfbd36 (runs/clean_run.rst)
+# it added a BUFx16f (load_slew18692) whose 110 um net it read under its
+# 256 ps target, and sign-off read 321.9 ps at SS on that net's far load
+# (wire7440/A), the one pin over the 320 ps limit; the routed top had 9 pins
+# over 256 ps, setup +13.0 ps and hold +8.5 ps at FF. The second round
+# repairs on the extracted wires of the first round's route. On trial D's
+# routed top (runs/closure_trial.rst, trial E), which missed setup by
+# 64.6 ps after its first round, a second round's setup repair read
+# -99.6 ps once routed; here setup is above the round's 5 ps margin, so the
+# second round repairs slew and hold only.
+PNR_ECO_ROUNDS_eu_regfile ?= 2
 # At 923da6f the top's first round repaired 155 setup endpoints on extracted
 # wires and touched 1,087 nets, whose route did not converge in the strip
 # (53,129, 24,342 and 20,466 markers in its first three rounds), as in the
