@@ -125,7 +125,11 @@ foreach inst [$block getInsts] {
     incr partitions
   }
 }
-if { $partitions } {
+# The clock is balanced in the first round only. The balance measures its
+# delays on the register chains' trunk_delay buffers, which the first round
+# may take out: a second round on the top of bcfbd36's make signoff stopped
+# there with none left to measure by.
+if { $partitions && $::eco_name eq "7_3_eco" } {
   source $scripts_dir/eco_balance.tcl
 }
 # Placement estimates under the extracted wires for the repair. A net that
