@@ -146,6 +146,57 @@ if { $partitions && $::eco_name eq "7_3_eco" } {
 # parasitics state) in the first make signoff that had it.
 estimate_parasitics -placement
 read_extracted $corners
+# Repeaters on the load pins that repair_design leaves over the slew limit.
+# repair_design buffers a net on its Steiner estimate, so a long net whose
+# extracted wire is slower than that estimate keeps its miss: in make
+# signoff at bcfbd36 the first round's load_slew18692, a BUFx16f, drove a
+# 110 um net whose far load, wire7440/A, read 321.9 ps at SS against 320 on
+# extracted wires, and the second round's repair_design left it so. Each
+# such load pin gets a BUFx16f halfway between its driver and itself, which
+# drives that pin alone and leaves the driver the nearer part of the wire.
+# 320 ps is the max_transition of every cell input in the kit's Liberty.
+proc insert_slew_repeaters { block } {
+  if { [sta::max_slew_violation_count] == 0 } {
+    return
+  }
+  set slew_limit 320.0
+  set dbu [$block getDbUnitsPerMicron]
+  set over {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if { [string is double -strict $slew] && $slew > $slew_limit } {
+        lappend over [list $name $iterm $net $slew]
+      }
+    }
+  }
+  set count 0
+  foreach entry $over {
+    lassign $entry name iterm net slew
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::warn FLW 3 [format "ECO: %s at %.1f ps has no cell driver, left for sign-off" $name $slew]
+      continue
+    }
+    lassign [$driver getAvgXY] ok_driver x1 y1
+    lassign [$iterm getAvgXY] ok_load x2 y2
+    if { !$ok_driver || !$ok_load } {
+      error "ECO: no pin place on the net of $name"
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_pins $name] \
+      -location [list [expr { ($x1 + $x2) / 2.0 / $dbu }] [expr { ($y1 + $y2) / 2.0 / $dbu }]] \
+      -buffer_name slew_repeater -net_name slew_repeater_net
+    utl::report [format "ECO: %s at %.1f ps, a repeater halfway from %s" $name $slew \
+      "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    incr count
+  }
+  utl::report "ECO: $count slew repeaters"
+}
 # A level can leave the repair out (PNR_ECO_REPAIR = 0), where the route of
 # the nets it touches does not converge, and then only balances its registers
 # and routes again the nets that the previous route left markers on.
@@ -162,6 +213,7 @@ if { $repair } {
   # partition's timing view does (-2.0 ps at FF on the top trial against +1.9
   # in the top's own sign-off), so hold gets twice the setup margin here.
   repair_timing -hold -hold_margin 10
+  insert_slew_repeaters $block
 }
 eco_report "after repair, touched nets estimated"
 # resized cells may now overlap their neighbours, so they move with the new ones
