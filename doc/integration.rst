@@ -214,19 +214,19 @@ short path inside its own budget. hreadyout and hresp are constant and the
 unused AHB inputs (haddr[1:0], hsize, hburst, hprot, htrans[0] and
 hwdata[31:16]) have no arc in the models.
 
-The Liberty models are optimistic against flat timing of the same routed
-design. On the f1e4905 views (run record "Hand-off views at f1e4905", port
-by port) the setup and hold times were short by the 5% derate on the paths
-inside the block, and the earliest clock-to-output at FF was late by up to
-231 ps on hrdata, whose short path through the read enable the model
-writer drops. The models' setup and hold times carry the derates since
-da28181 and the early-path companions exist since 2a35205. On the views of
-the run at fc0ae51, read with their companions, 1,645 of 4,774 arcs are
-still optimistic by more than 10 ps: the earliest clock-to-output at FF by
-up to 54.0 ps on scan_out and 44.6 ps on the operand outputs, and hrdata
-no longer among them; why the core outputs still differ was not traced.
-Until it is, the integrator must add these differences to the budgets or
-time the block flat. On bank_pair's routed model the derates add 20 to 72
+The top's Liberty model against flat timing of the same routed design
+(make handoff-arcs in make signoff at da86a45, runs/clean_signoff.rst): no
+port arc is more than 10 ps optimistic. The most optimistic are the
+earliest clock-to-outputs at FF: 6.2 to 6.3 ps on every core output and
+on hrdata, 6.8 ps on scan_out[5]. scan_en's hold time at FF is 2.1 ps
+optimistic. The latest clock-to-outputs at SS and the other setup and
+hold times are pessimistic, by up to 21.8 ps on the core inputs' setup
+times at SS, and scan_out[20]'s earliest arc at FF by 165 ps. The check
+compares setup and latest arcs at SS and hold and earliest arcs at FF
+only: the earliest clock-to-output at SS is 11.3 to 13.3 ps optimistic on
+the operand outputs and 14.9 ps on scan_out[5]. An integrator who times
+hold at SS against this block should add that difference or time the
+block flat. On bank_pair's routed model the derates add 20 to 72
 ps to the setup times at SS (mean 34 ps) and 6 to 22 ps to the hold times
 at FF (mean 18 ps) (runs/model_checks.rst).
 

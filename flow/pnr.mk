@@ -323,12 +323,14 @@ PNR_ECO_bank_pair ?= 0
 PNR_ECO_eu_regfile ?= 1
 PNR_ECO_ROUNDS_bank_pair ?= 1
 # The top runs two rounds. The first times the nets that it adds or changes
-# on placement estimates: in make signoff at bcfbd36 (runs/clean_run.rst)
+# on placement estimates: in make signoff at bcfbd36 (runs/clean_signoff.rst)
 # it added a BUFx16f (load_slew18692) whose 110 um net it read under its
 # 256 ps target, and sign-off read 321.9 ps at SS on that net's far load
 # (wire7440/A), the one pin over the 320 ps limit; the routed top had 9 pins
 # over 256 ps, setup +13.0 ps and hold +8.5 ps at FF. The second round
-# repairs on the extracted wires of the first round's route. On trial D's
+# repairs on the extracted wires of the first round's route, and puts a
+# repeater on each load pin that its repair_design leaves over the limit
+# (eco.tcl: repair_design left that pin so). On trial D's
 # routed top (runs/closure_trial.rst, trial E), which missed setup by
 # 64.6 ps after its first round, a second round's setup repair read
 # -99.6 ps once routed; here setup is above the round's 5 ps margin, so the

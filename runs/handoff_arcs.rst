@@ -159,7 +159,8 @@ handoff-arcs writes, per group, read from both runs' lists. The remaining
 not depend on the path; it was not traced. The check compares setup at SS
 and hold at FF only; the earliest clock-to-output at SS, which it does not
 compare, is 11.3 to 13.3 ps optimistic on the operand outputs in both
-runs. scan_out's
-earliest arcs stay pessimistic by up to 165 ps, as before. The views
-check (handoff_check.py) passed on these views, 36 items. The figures of
-the release run are in its own record.
+runs. scan_out's earliest arcs at FF run from 165 ps pessimistic
+(scan_out[20]) to 6.8 ps optimistic (scan_out[5]). The views check
+(handoff_check.py) passed on these views, 36 items. make signoff at da86a45
+gave the same ranges within 0.1 ps, but for scan_en's hold time at FF,
+2.1 ps optimistic there (runs/clean_signoff.rst).

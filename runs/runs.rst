@@ -13,7 +13,7 @@ top_eco_trial.rst, handoff_views.rst, shared_trunk.rst, release_1.0.rst,
 request_rows_eco.rst, release_1.1.rst, port_budgets.rst, budgets_run.rst,
 release_1.2.rst, model_checks.rst, outline_trial.rst, outline_run.rst,
 eco_estimates.rst, handoff_arcs.rst, release_1.3.rst, gather_rate.rst (with the runs of 923da6f and 1ceb0fb),
-closure_trial.rst, closure_run.rst.
+closure_trial.rst, closure_run.rst, setup_recovery.rst, clean_signoff.rst.
 
 .. list-table::
    :header-rows: 1
@@ -728,3 +728,31 @@ closure_trial.rst, closure_run.rst.
      - 7 cells
      - 0 markers after the ECO route; drc, lvs and routing PASS
      - 3,491.8 (top cells)
+   * - make signoff at bcfbd36, clean checkout (clean_signoff.rst)
+     - eu_regfile
+     - sign-off
+     - +13.0 (u_pickers.pending[6] into u_pickers.req_mask[245]); flat +12.4
+     - 0
+     - +8.5 at FF, flat +4.9
+     - 11 cells
+     - 0 markers after the ECO route; one pin over 320 ps of slew
+       (wire7440/A, 321.9 ps at SS), electrical FAIL
+     - 4,269.2 (top cells)
+   * - make signoff at da86a45, clean checkout (clean_signoff.rst)
+     - bank_pair
+     - sign-off
+     - +9.1
+     - 0
+     - +4.2 at FF
+     - none
+     - 0 markers after nine rounds; drc, lvs, routing PASS
+     - 3,098.9
+   * - make signoff at da86a45, clean checkout (clean_signoff.rst)
+     - eu_regfile
+     - sign-off
+     - +13.0 (u_pickers.pending[6] into u_pickers.req_mask[245]); flat +12.4
+     - 0
+     - +11.1 at FF, flat +4.9
+     - 11 cells
+     - 0 markers after both ECO rounds' routes; drc, lvs and routing PASS
+     - 4,270.1 (top cells)

@@ -23,16 +23,16 @@ eu_regfile,bench_direct_latency,8
 eu_regfile,bench_gather_issue_interval,1
 eu_regfile,bench_gather_latency_excess,-3
 eu_regfile,bench_single_sram_issue_interval,3.2
-eu_regfile,cell_area_um2,4279.89
+eu_regfile,cell_area_um2,4270.12
 eu_regfile,core_area_um2,82552.7
 eu_regfile,die_area_um2,83958.4
 eu_regfile,excepted_endpoints,612
 eu_regfile,exceptions,12
-eu_regfile,hold_slack_ns,0.010207
+eu_regfile,hold_slack_ns,0.011056
 eu_regfile,max_delays_ns,1.176
 eu_regfile,period_ns,1.176
-eu_regfile,power_mw,215.446
-eu_regfile,setup_slack_ns,0.018655
+eu_regfile,power_mw,215.402
+eu_regfile,setup_slack_ns,0.012973
 eu_regfile,synth_cells,13855
 eu_regfile,timed_endpoints,22779
-eu_regfile,wire_length_um,766152
+eu_regfile,wire_length_um,766103

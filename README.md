@@ -8,7 +8,7 @@ address add, sixteen row pickers, the return bus, the in-order release and the
 AHB-Lite registers, and places eight hardened bank_pair partitions of two banks
 and two lanes each.
 
-![eu_regfile routed, make signoff at 273047f](runs/eu_regfile_setup_recovery.png)
+![eu_regfile routed, make signoff at da86a45](runs/eu_regfile_clean_signoff.png)
 
 Release 1.2 is the latest release: `make signoff` at commit ca32abe from a
 clean checkout (tag v1.2, runs/release_1.2.rst), bank_pair SIGNOFF PASS and
@@ -31,21 +31,14 @@ readies low for the 260 edges that the interface gives, and the parity
 run's `perr_saturate` reads PERR_COUNT at 0xfff0, at 0xffff and after
 reads that carry past it (runs/mutants.rst, 1827969).
 
-The targets table below is of `make signoff` at 273047f
-(runs/setup_recovery.rst), which gave SIGNOFF PASS at both levels: bank_pair
-27 items passed, the top 29. Every own check passed but make handoff-arcs,
-whose listed miss grew by 0.4 ps (below), and make signoff ended with
-status 2 on it. That run was not from a clean checkout: bank_pair's flow
-(unchanged since ba5d8ff) ran from an empty build folder in the same
-session, the top's global and detailed route ran with the stage scripts and
-273047f's settings in a folder of their own and were copied in with their
-content stamps, and make signoff then ran the top's ECO, final stage,
-views, sign-off and every own check. Commits after 273047f change
-documents, comments and signoff/pending, and put two repeated pieces of
-the ECO's balance script (flow/scripts/eco_balance.tcl) into procedures;
-on the run's routed top the script so changed makes the same 40 balance
-decisions, line for line, as in the run. No make signoff from a
-clean checkout has run at these commits.
+The targets table below is of `make signoff` at da86a45 from a clean
+checkout and an empty build folder (runs/clean_signoff.rst): SIGNOFF PASS
+at both levels, bank_pair 27 items passed and the top 29, and every own
+check passed. The clone was made at 0276c2a and fast-forwarded to da86a45
+at 17:57, while both levels were in detailed route; da86a45 changes only
+the ECO script, which no stage had read by then, so every stage ran from
+da86a45's files. Commits after da86a45 change documents, comments and
+signoff/pending only.
 
 The top's flow, against make signoff at ba5d8ff (runs/closure_run.rst):
 
@@ -71,14 +64,30 @@ The top's flow, against make signoff at ba5d8ff (runs/closure_run.rst):
 * The ECO joins the supply pins of don't-touch cells, which global_connect
   leaves alone: without it sign-off's grid and IR checks failed on the 888
   return-bus drivers.
+* The ECO runs two rounds (767aa35, 0276c2a, da86a45). The first balances
+  the clock and repairs on extracted wires; the second repairs on the
+  extracted wires of the first round's route and puts a repeater on each
+  load pin that its repair_design leaves over the slew limit. At bcfbd36,
+  with one round, the top's sign-off failed on one pin: wire7440/A at
+  321.9 ps against 320, the far load of a net that the round had added and
+  timed on a placement estimate. In this run the first round made the
+  same pin; the second round's repair added one slew buffer and one hold
+  buffer, the repeater went ahead of wire7440/A, and the round's 8 touched
+  nets routed to 0 markers.
+* The top's Liberty model is written from the flat netlist, with each
+  partition's routed netlist and parasitics (bcfbd36,
+  flow/scripts/model_flat.tcl): over the partitions' own models its
+  earliest clock-to-output at FF was up to 13.3 ps optimistic against flat
+  timing at 273047f, and is now at most 6.8 ps, 6.3 ps on the core outputs
+  (runs/handoff_arcs.rst).
 * Kept from ba5d8ff: each pair's 52 request registers over its request
   pins in strip rows 10 to 16, resistance-aware layer assignment in every
-  incremental global route, the ECO's repair on extracted wires in one
-  round, and the top's route on 8 threads beside the partition's 12.
+  incremental global route, the ECO's repair on extracted wires, and the
+  top's route on 8 threads beside the partition's 12.
 
 ## Targets and results
 
-Every figure below is from make signoff at 273047f (runs/setup_recovery.rst)
+Every figure below is from make signoff at da86a45 (runs/clean_signoff.rst)
 unless the row says otherwise. Timing is at SS (0.63 V, 100 C) with 5%
 derates and 35 ps setup uncertainty, on routed and extracted layout.
 Paths through an SRAM rest on its typical-only model, so those figures
@@ -86,58 +95,59 @@ are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +9.1 ps at SS, top +18.7 ps at SS (u_pair0/rd_tag[10] into u_pair7/ret_tag[10]), +176.3 ps at TT, +251.6 ps at FF (met); flat +19.2 ps at SS, +270.9 ps at FF (met) | signoff, make flat-final |
-| hold | met at every corner | sign-off bank_pair +4.2 ps, top +10.2 ps (both at FF); flat +26.5 ps at SS, +3.6 ps at FF (met) | signoff, make flat-final |
+| core clock | 850 MHz (1.176 ns) | sign-off bank_pair +9.1 ps at SS, top +13.0 ps at SS (u_pickers.pending[6] into u_pickers.req_mask[245]), +190.5 ps at TT, +275.5 ps at FF (met); flat +12.4 ps at SS, +282.0 ps at FF (met) | signoff, make flat-final |
+| hold | met at every corner | sign-off bank_pair +4.2 ps, top +11.1 ps (both at FF); flat +26.5 ps at SS, +4.9 ps at FF (met) | signoff, make flat-final |
 | setup and hold uncertainty | 35 ps, 8 ps | in every SDC; sign-off sdc PASS | signoff |
 | fabric clock | 400 MHz, asynchronous | hclk at 2.5 ns; crossings bounded by 1.176 ns max delay; sign-off crossings PASS | signoff |
 | modes | func and shift (100 MHz), full scan | both SDCs per level, both modes timed in sign-off; every flop on a chain (3,235 per partition, 1,655 in the top) | signoff, make check-final-<level> |
-| core skew, insertion delay | 100 ps, 595 ps | flat skew 97.7 ps and insertion 554.3 ps at SS (met); 69.4 and 347.5 ps at FF; bank_pair 306.9 ps of latency and 47.8 ps of skew inside | make flat-final |
+| core skew, insertion delay | 100 ps, 595 ps | flat skew 97.5 ps and insertion 554.0 ps at SS (met); 69.2 and 347.3 ps at FF (27,368 sinks) | make flat-final |
 | clock slew | 60 ps at TT | bank_pair 41.2 ps, top 37.6 ps (met) | signoff |
-| slew | 320 ps | none over at either level, at every corner and mode; worst bank_pair 302.1 ps at SS, top 299.5 ps at SS and 313.6 ps at FF (u_pickers.credit[0]/SE) | signoff |
-| SLVT share | at most 25% per level | bank_pair 1.8%, top 9.9% | make vt-final-<level> |
+| slew | 320 ps | none over at either level, at every corner and mode; worst bank_pair 302.1 ps at SS, top 279.1 ps at SS (u_pair0/ret_tag[61]) and 269.8 ps at FF | signoff |
+| SLVT share | at most 25% per level | bank_pair 1.8%, top 10.0% | make vt-final-<level> |
 | banned cells | zero at every level | zero at both levels, tree, hold and repair buffers included | make vt-final-<level> |
-| idle power | at most 15% of sustained, at SS | SS 13.0% (idle 11.376 mW, workload 87.664 mW standard cells); TT 9.8%, reported only; SRAMs left out | make idle-power |
-| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.32% (VDD and VSS); top 0.98% (VDD), 1.00% (VSS) | signoff |
-| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 28.9 ps (bank_pair) and 19.3 ps (top) at SS | signoff |
-| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 49.8% (within the check's 49 to 55%) | make check-final-eu_regfile, signoff goals |
+| idle power | at most 15% of sustained, at SS | SS 13.0% (idle 11.376 mW, workload 87.623 mW standard cells); TT 9.8%, reported only; SRAMs left out | make idle-power |
+| static IR drop | 2.5% (0.7% partition, 1.8% top) | bank_pair 0.31% (VDD), 0.32% (VSS); top 0.98% (VDD), 1.00% (VSS) | signoff |
+| port budgets | 470 / 530 / 600 ps, AHB 1.3 ns | in the SDC; sign-off constrained and sdc PASS; port skew 28.9 ps (bank_pair) and 11.9 ps (top) at SS | signoff |
+| rectangle | about 2.7:1 at 52% | 476.9 x 176.0 um (2.71:1), die 83,958 um2 inside the outline goal of 84,000 um2 (met); flat utilization 49.7% (within the check's 49 to 55%) | make check-final-eu_regfile, signoff goals |
 | channels | at most 12 um | 5.18 um | make check-final-eu_regfile |
 | pin sides | operands and writeback south in lane order, issue west, AHB east | all ports on their sides, lane order kept | make check-final-eu_regfile |
-| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds; top 0 after nine, and 0 after the ECO's route of 780 touched nets in six; sign-off drc, lvs and routing PASS at both levels | signoff |
+| routing layers | partitions M1-M6, top M7, M8 and M9 power | bank_pair 0 markers after nine rounds; top 0 after eight, 0 after the first ECO round's route of 502 touched nets in seven and after the second's of 8 in six; sign-off drc, lvs and routing PASS at both levels | signoff |
 | direct issue interval | at most 2.0 | 2.0 | signoff bench |
 | direct latency | at most 8 cycles | 8 | signoff bench; pipeline model (make model, 843d6c5) |
 | gather latency excess | at most 0 | -3 | signoff bench; pipeline model (make model, 843d6c5) |
 | gather issue interval | at most 1.0 (conflict-free one-source gathers back to back) | 1.0; k edges for one-source gathers with k registers in the busiest bank and 2k for two-source ones (k = 1 to 16), exact in `+test=gather_rate` | signoff bench |
 | single-SRAM issue interval | recorded | 3.2 | signoff bench |
-| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 25,995 = 197,619 placed standard cells (8 x 19,434 + 13,855 = 169,327 at synthesis, SRAMs and partitions aside), 32 SRAMs | signoff |
+| size | about 169,000 placed cells, 32 SRAMs | 8 x 21,453 + 25,858 = 197,482 placed standard cells (8 x 19,434 + 13,855 = 169,327 at synthesis, SRAMs and partitions aside), 32 SRAMs | signoff |
 | reset X check | no control output unknown after reset | XCHECK PASS (Icarus, RTL from unknown state); fails without reset | make xcheck |
 | scan shift | every chain shifts | SCAN PASS, 21 chains, 1,746 shift cycles on the routed netlists | make scan-sim |
 | bench, coverage, mutants | bench passes; 90% lines and branches; mutants | PASS at both levels: bank_pair 100% lines and branches, 29 of 30 and 20 of 20 mutants (survivor: wb_empty's writeback term stuck at 1, eu_bank.sv:430); top 99.4% lines, 98.7% branches, 29 of 30 and 19 of 20 (survivors: req_row's reset value, eu_pickers.sv:364, and a pair's request gate held open, eu_pickers.sv:357); the pickers' hold of a gather's pending lanes (eu_pickers.sv, `else if (!hold)`) is not reached | signoff |
-| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is optimistic on 1,540 of 4,774 port arcs by more than 10 ps, at most 13.3 ps, every one an earliest clock-to-output at FF (MISS) | make handoff-<level>, make handoff-arcs |
+| hand-off views | agree with the routed database and each other; Liberty no more than 10 ps optimistic against flat | view checks PASS at both levels (bank_pair 35, top 36 items); the top's Liberty is at most 6.8 ps optimistic on its 4,774 port arcs (scan_out[5], earliest clock-to-output at FF; 6.2 to 6.3 ps on every core output), none over 10 ps | make handoff-<level>, make handoff-arcs |
 
 What is closed: sign-off of both levels (SIGNOFF PASS), the top's setup
 at every corner among its items; flat setup and hold at SS and FF; flat
 insertion delay and skew; flat utilization; slew at both levels; the
-gather issue rate and every bench figure; scan shift, the X check, Vt and
-banned cells, idle power at SS, coverage and mutants, the feed points'
-coverage and the hand-off views' agreement with the layout. The ECO's
-repair on extracted wires and its route converged (2,333 markers to 0 in
-six rounds).
+top's Liberty against flat timing; the gather issue rate and every bench
+figure; scan shift, the X check, Vt and banned cells, idle power at SS,
+coverage and mutants, the feed points' coverage and the hand-off views'
+agreement with the layout. Both ECO rounds' routes converged (2,284
+markers to 0 in seven rounds, 203 to 0 in six).
 
-What is open, with its cause (signoff/pending has a row for each):
+What is open: nothing that this run measures; signoff/pending is empty.
 
-* The top's Liberty models are optimistic against flat timing on 1,540 of
-  4,774 arcs by more than 10 ps, at most 13.3 ps, all earliest
-  clock-to-outputs at FF; at ba5d8ff the most was 12.9 ps, so this listed
-  miss grew by 0.4 ps, and this layout was not traced for it. Traced on
-  opnd_data0[6] at 1ceb0fb (runs/handoff_arcs.rst): the partition's clock
-  pin and its earliest arc, about 8 ps without derates, were not traced
-  further.
-* The figures rest on the build folder that runs/setup_recovery.rst
-  describes; no make signoff from a clean checkout has run at 273047f.
-
-Other weaknesses: the top's hold at FF passes by 10.2 ps and flat hold at
-FF by 3.6 ps; the top's worst slew at FF is
-313.6 ps against 320. The partition reset copies of u_pair5 to u_pair7
+Other weaknesses: setup passes by 13.0 ps at the top and 12.4 ps flat, at
+SS, 5.7 and 6.8 ps less than in the run at 273047f, whose global route
+this run reproduced to the figure; the first ECO round read -1.8 ps
+before its repair here and -3.1 ps there, and the worst path is now
+inside the pickers (u_pickers.pending[6] into u_pickers.req_mask[245]);
+flat hold at FF passes by 4.9 ps. The top's Liberty is 6.2 to 6.3 ps
+optimistic on every core output's earliest clock-to-output at FF, the
+same on paths of any length, and 6.8 ps on scan_out[5]; this was not
+traced. Its earliest clock-to-output at SS, which make handoff-arcs does
+not compare, is 11.3 to 13.3 ps optimistic on the operand outputs and
+14.9 ps on scan_out[5]. The ECO's repeater step acts only on pins over the
+limit itself, after repair_design's own 20% margin has been tried, so a
+net that its repeater makes is not timed on extracted wires before
+sign-off. The partition reset copies of u_pair5 to u_pair7
 stand where the placer put them, near the middle of the row or further
 west, not over their partitions; their paths pass. The trunk's west
 branches carry more wire than the east ones, where the wire detours was
@@ -171,7 +181,10 @@ invariant). Neither argument is a proof. The detailed routes of both
 levels differ between runs of the same files on the same thread counts
 (bank_pair's first round 9,914 markers at ba5d8ff and at 273047f, 9,862
 in the run at f83f1c9; the top's 18,685 at ba5d8ff against 18,612 in
-trial D), so a rerun's figures can differ from these by a few ps. Some RTL blocks and the stages' opening
+trial D), so a rerun's figures can differ from these by a few ps. The
+two clean runs of runs/clean_signoff.rst, at bcfbd36 and da86a45, gave the
+same marker counts in every round of both levels' routes and the same
+figures up to the first ECO round's route. Some RTL blocks and the stages' opening
 lines still share code that `duplicates` lists.
 
 ## Layout
@@ -227,15 +240,19 @@ check. `make eco-<level>` runs the ECO stage on the routed database,
 which rebalances the top's registers against the routed partition's views,
 repairs slew, setup and hold on extracted wires and routes again the nets
 it touched and those that the previous route left markers on. It is the
-top's last stage by default (`PNR_ECO_eu_regfile ?= 1`), in one round
-(`PNR_ECO_ROUNDS_eu_regfile ?= 1`; `make pre-final-<level>` builds the
-last round's database), with resistance-aware layer assignment
+top's last stage by default (`PNR_ECO_eu_regfile ?= 1`; `make
+pre-final-<level>` builds the last round's database), with resistance-aware layer assignment
 for the nets it routes again (`PNR_ECO_ENV_eu_regfile :=
 PNR_GRT_RESISTANCE_AWARE=1`; `PNR_ECO_REPAIR=0` leaves the repair out); it is off in
 bank_pair (`PNR_ECO_bank_pair ?= 0`), where its route takes about as long
-a round as the partition's own route. The views
-stage writes beside each Liberty model an early-path companion,
-`<level>_<corner>_min.lib`, for a timer to read with `read_liberty -min`.
+a round as the partition's own route. The top
+runs two ECO rounds (`PNR_ECO_ROUNDS_eu_regfile ?= 2`): the second repairs
+on the extracted wires of the first's route, balances no clock and puts a
+repeater on each load pin that its repair leaves over the slew limit. The
+views stage writes beside each Liberty model an early-path companion,
+`<level>_<corner>_min.lib`, for a timer to read with `read_liberty -min`;
+the top's model is written from its flat netlist, with each partition's
+routed netlist and parasitics (flow/scripts/model_flat.tcl).
 
 `build/` holds every result and is not committed; make rebuilds it from the
 committed files. A stage reruns when the content of its inputs changes.
